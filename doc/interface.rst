@@ -1,0 +1,243 @@
+====================================
+Ranohira-DSP interface specification
+====================================
+
+1 Ports
+=======
+
+Every input and output is registered at the boundary, except result_ready,
+which drives the result output register's load enable and the result FIFO's
+pop directly. Table 1 lists the ports.
+
+.. table:: Table 1. Ports
+
+   ==================  ====  =====  =========  ======  =============================================
+   Port                Dir   Width  Clock      Edge    Function
+   ==================  ====  =====  =========  ======  =============================================
+   core_clk            in    1                 south   core clock, 120 MHz
+   core_rst_n          in    1      async      south   core reset, active low
+   host_valid          in    1      core_clk   south   host word valid
+   host_data           in    32     core_clk   south   host word
+   host_ready          out   1      core_clk   south   host word accepted
+   sample_valid        in    1      core_clk   west    sample valid
+   sample_data         in    32     core_clk   west    sample word
+   sample_ready        out   1      core_clk   west    sample accepted
+   result_ready        in    1      core_clk   east    result taken
+   result_valid        out   1      core_clk   east    result valid
+   result_data         out   32     core_clk   east    result word
+   ring_clk            in    1                 south   ring clock, 25 MHz
+   ring_rst_n          in    1      async      south   ring reset, active low
+   ring_in_valid       in    1      ring_clk   south   ring byte valid, from the previous node
+   ring_in_data        in    8      ring_clk   south   ring byte
+   ring_out_valid      out   1      ring_clk   south   ring byte valid, to the next node
+   ring_out_data       out   8      ring_clk   south   ring byte
+   scan_en             in    1      static     south   scan shift enable
+   scan_mode           in    1      static     south   scan mode, bypasses reset synchronizers
+   scan_in             in    8      both       south   scan chain inputs
+   scan_out            out   8      both       south   scan chain outputs
+   ==================  ====  =====  =========  ======  =============================================
+
+In the functional mode scan_en and scan_mode are 0, and scan_out is driven
+low in the RTL. Scan chains are stitched in the layout.
+
+2 Stream and host ports
+=======================
+
+The three core_clk data ports use valid and ready. A word is transferred at a
+rising edge of core_clk at which valid and ready are both high. A sender
+holds valid and data until the word is transferred.
+
+* Sample port. sample_ready is registered. The core takes one word a cycle in
+  sustained flow when the program pops one a cycle.
+* Result port. result_valid and result_data come from an output register. The
+  word moves at exactly the edge at which result_ready is high, and the
+  register reloads from the result FIFO at that edge. Every pushed word
+  appears once, in push order. The core can send one word a cycle.
+* Host port. host_ready is registered. It is high only while the core is
+  halted and out of reset. The loader takes one word a cycle.
+
+While a domain is in reset none of its ports accepts a transfer: host_ready,
+sample_ready, result_valid and ring_out_valid are low.
+
+3 Host loader
+=============
+
+The loader is closed after a core reset. While closed and halted it accepts
+host words and discards them, so that a transfer that a reset cut off drains.
+A LOAD command on the ring opens it, and it then expects a header word. A
+header is followed by its count of data words, which are written with
+auto-increment. Another header may follow. A LOAD command always returns the
+loader to expecting a header and abandons a transfer in progress. Table 2
+gives the header word.
+
+.. table:: Table 2. Host header word
+
+   =======  ===========  =====================================================
+   Bits     Field        Meaning
+   =======  ===========  =====================================================
+   31:29    memory       0 program, 1 table A, 2 table B, 3 bank 0, 4 bank 1;
+                         5 to 7: the data words are accepted and dropped
+   28:19    index        first word index
+   18:8     count        number of data words, 0 to 2047
+   7:0      (ignored)
+   =======  ===========  =====================================================
+
+The word index counts 32-bit words and increments after each data word,
+wrapping at 1024. For the 64-bit memories, entry = index / 2, and an even
+index writes bits 31:0 and an odd index bits 63:32 through the bit mask. For
+the program SRAM all 10 index bits are used, for the tables bits 8:0, and for
+the data banks bits 8:0 with one word an entry.
+
+The loader is busy from the header until its last data word is written, and
+while a word is in its registers. Otherwise it is idle.
+
+4 Register ring
+===============
+
+The ring is a daisy chain of nodes on ring_clk. The node forwards every byte
+from ring_in to ring_out with one cycle of latency. A packet is three bytes
+on consecutive cycles with ring_in_valid high: a header, data bits 7:0 and
+data bits 15:8. A cycle with ring_in_valid low ends any partial packet, which
+then has no effect on this node. Table 3 gives the header.
+
+.. table:: Table 3. Ring packet header
+
+   =====  ========  ===================================================
+   Bits   Field     Meaning
+   =====  ========  ===================================================
+   7:5    node      node address; this core is node 1
+   4      done      set by the node that served the packet
+   3      write     1 write, 0 read
+   2:0    register  register address (Table 4)
+   =====  ========  ===================================================
+
+The node serves a packet whose node field is 1 and whose done bit is 0. It
+forwards the header with done set. For a read it replaces both data bytes with
+the register's value. A write takes effect after the third byte. All other
+packets pass unchanged. Table 4 is the register map.
+
+.. table:: Table 4. Ring registers
+
+   ====  ==========  ======  ========================================================
+   Addr  Name        Access  Bits
+   ====  ==========  ======  ========================================================
+   0     CONTROL     W       2:0 command: 1 START, 2 HALT, 3 RESUME, 4 LOAD; reads 0
+   1     STATUS      R       the core's status word (Table 5)
+   2     START_ADDR  R/W     8:0 start address
+   3     BREAK0      R/W     8:0 breakpoint address, 15 enable
+   4     BREAK1      R/W     8:0 breakpoint address, 15 enable
+   5-7   (none)      R       read 0, writes ignored
+   ====  ==========  ======  ========================================================
+
+Unused bits read 0. A write to CONTROL with another code sends no command.
+Ring reset clears START_ADDR, BREAK0, BREAK1 and the status copy.
+
+The status word is copied continuously from the core. Table 5 gives its bits.
+
+.. table:: Table 5. Status word
+
+   ====  ==============  ============================================================
+   Bit   Name            Meaning
+   ====  ==============  ============================================================
+   0     halted          the core is halted
+   1     started         a start was taken since core reset
+   2     stop_halt_op    stopped by a HALT opcode
+   3     stop_break0     stopped by breakpoint 0
+   4     stop_break1     stopped by breakpoint 1
+   5     stop_ring       stopped by a HALT command
+   6     resume_ignored  the last resume came with no program started
+   7     refused         the last start or resume came while the loader was busy
+   8     loader_open     the loader has been opened by LOAD
+   9     loader_busy     the loader is busy
+   15:10                 0
+   ====  ==============  ============================================================
+
+Bits 2 to 7 are cleared by the next start or resume that is taken. A core
+reset clears all status bits except halted, which it sets.
+
+5 Commands and crossings
+========================
+
+A write to CONTROL makes a command in the ring node. The command crosses to
+core_clk as a four-phase request and acknowledge, each level through a
+two-flop synchronizer. Its payload is the command code, START_ADDR, BREAK0 and
+BREAK1 as they stand when the command is sent. The payload registers have no
+reset. They change only while the request and the synchronized acknowledge are
+both low, and they are captured on the receiver's rising request. The node
+holds one waiting command behind the one in flight. A newer command replaces
+the waiting one.
+
+The core acts on every command that it receives. It also loads its breakpoint
+addresses and enables from the payload of each one, so a breakpoint written on
+the ring takes effect with the next command. Table 6 gives the actions.
+
+.. table:: Table 6. Commands
+
+   =======  =========================================================================
+   Command  Action in the core
+   =======  =========================================================================
+   START    if the loader is idle: PC = start address, refill, run; else refused
+   HALT     halted state set
+   RESUME   if the loader is idle and a program was started: run; else refused or
+            ignored
+   LOAD     loader expects a header
+   =======  =========================================================================
+
+The status word crosses the other way by the same handshake. The core repeats
+the transfer continuously: it loads the payload from the current status while
+the request and the synchronized acknowledge are low, raises the request, and
+drops it once the acknowledge is seen.
+
+A receiver arms two cycles after its own reset ends. A command request that is
+already high when the command receiver arms is acknowledged without being
+acted on. The status receiver captures a request that is high when it arms,
+because the status payload is always the current state.
+
+6 Resets of one domain
+======================
+
+core_rst_n and ring_rst_n are asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each must be held low for at least
+three ring_clk cycles. In scan_mode the synchronizers are bypassed.
+
+A core reset alone clears the pipeline, the FIFOs, the loader and the core's
+crossing ends. The core comes out halted, with its loader closed. The ring
+keeps running and forwarding. A command in flight during the core reset is
+acknowledged without action when the core's receiver arms. The ring's status
+copy is refreshed by the next status transfer.
+
+A ring reset alone clears the ring node, its registers, its waiting command and
+its status copy, and drops its requests. The core keeps running. A command
+whose request the core had already sampled before the reset completes with its
+held payload, since that payload has no reset. No other command, status change
+or transfer appears in the core.
+
+7 Contention
+============
+
+Table 7 gives the outcome wherever two requests meet on one address or
+resource.
+
+.. table:: Table 7. Contention outcomes
+
+   =================================================  ===========================================================
+   Case                                               Outcome
+   =================================================  ===========================================================
+   Both RF write ports name one entry                 write port 1 wins
+   RF read and write of one entry in one cycle        the read returns the old value
+   Load and store on one bank                         cannot be encoded; one opcode a bank
+   Load in the cycle after a store to that address    the load returns the stored word
+   Host write against fetch                           cannot meet: the host port is open only while halted
+   Start or resume while the loader is busy           refused, refused flag set, loader unchanged
+   Start while the last host word is in the loader    refused (the loader is busy)
+   Host word in the cycle a start is taken            it is a header or is discarded, never a write
+   Ring command during a core reset                   acknowledged without action when the core arms
+   Ring command during a ring reset                   lost with the ring's registers
+   Second command while one is in flight              waits in the node; a third replaces it
+   Breakpoint during a freeze                         fires when the freeze ends and the PC is loaded
+   Breakpoint and HALT opcode in one cycle            halts once; both stop flags set
+   Start during a freeze                              the start overrides it; the frozen CW is discarded
+   Pop and port push on the sample FIFO in one cycle  both take place
+   Push and port pop on the result FIFO in one cycle  both take place
+   Push while the full flag is set                    freeze, even if the port takes a word that cycle
+   =================================================  ===========================================================

@@ -1,0 +1,526 @@
+==========================================
+Ranohira-DSP core specification
+==========================================
+
+1 Design
+========
+
+Ranohira-DSP is an exposed-datapath DSP core for an industrial
+condition-monitoring controller. It runs vibration and motor-current kernels
+that the host MCU loads. It is built as one flat block ``ranohira_dsp`` in
+IHP SG13G2 and runs at 120 MHz at the slow corner (1.08 V, 125 C).
+
+There is no instruction decoder. Each cycle a 64-bit compressed instruction is
+read from the program SRAM. It carries a 32-bit immediate and two 8-bit
+indices, and each index reads one 64-bit word from a lookup-table SRAM. The two
+words form the 128-bit control word (CW), which is registered once and sets
+every unit's opcode, enable and operand select for one cycle. Operands move
+over a fixed, sparse set of links between unit output registers (sources) and
+unit inputs (destinations). The link set was pruned for the target kernels in
+the manner of Design Space Exploration for an Embedded Processor with Flexible
+Datapath Interconnect, Section IV, and is fixed in Section 7.
+
+The core contains:
+
+* a program SRAM (512 x 64) and two lookup-table SRAMs (256 x 64 each),
+* a register file of 32 x 32 bits in flip-flops, with four read and two write
+  ports,
+* two 32-bit ALUs,
+* four twin-precision multiply-accumulate units (MACs), each doing one signed
+  16 x 16 or two signed 8 x 8 products a cycle into two 40-bit accumulators,
+* a load/store unit with one port to each of two 512 x 32 data SRAM banks,
+* a PC unit with branches, halt and two breakpoints,
+* a sample FIFO and a result FIFO of four entries each,
+* a host loader, which writes all five SRAMs from the host port,
+* a register-ring node in its own clock domain.
+
+Peak throughput is one CW a cycle, which is four 16 x 16 or eight 8 x 8
+multiply-accumulates a cycle. All arithmetic is two's complement and is
+bit-exact against the reference model (``model/ranohira_model.py``).
+
+The ports, the host load format, the ring packets and the register map are
+given in the interface specification (``doc/interface.rst``).
+
+2 MAC count
+===========
+
+The MAC count sets the size of the core more than any other parameter. It was
+planned at four, with three to five acceptable after trial synthesis. The
+count is four (``MAC_COUNT`` in ``rtl/ranohira_pkg.sv``). The cell counts that
+confirmed it are recorded in ``runs/``. The CW layout, the link table and the
+throughput goal below are given for four MACs.
+
+3 Pipeline
+==========
+
+The front end is four stages ahead of execute. Table 1 lists the stages.
+
+.. table:: Table 1. Pipeline stages
+
+   ======  ==========================================  ==================================
+   Stage   Work                                        Register at its end
+   ======  ==========================================  ==================================
+   F1      PC drives the program SRAM address          program SRAM input latch
+   F2      program SRAM read (6.48 ns at slow)         IR, 64 bits
+   F3      IR indices drive both table SRAM addresses  table SRAM input latches, immediate
+   F4      table SRAM reads (5.22 ns at slow)          CW, 128 bits, and immediate, 32 bits
+   EX      operand selects, unit operations            unit output registers
+   ======  ==========================================  ==================================
+
+Each front-end stage has a valid bit that reset and a start command clear. A
+stage that is not valid carries a no-op, so the CW in EX does nothing until
+the first fetched word reaches it. The SRAM outputs go straight to the IR and
+CW registers with no logic between, so the valid bit of the CW qualifies its
+enables and opcodes in EX instead.
+
+A branch is resolved in EX and loads the PC at the end of EX. The four words
+behind it (in F1 to F4) execute, so every branch has four delay slots.
+
+3.1 Freeze
+----------
+
+The only dynamic behaviour is a freeze. The pipeline freezes in a cycle when
+any of these holds, each taken from registers only:
+
+* the core is halted,
+* the CW in EX pops the sample FIFO and the FIFO's registered empty flag is
+  set,
+* the CW in EX pushes the result FIFO and the FIFO's registered full flag is
+  set.
+
+A freeze holds the pipeline registers (PC, IR, table stage, CW, immediate,
+register file, ALU, MAC, load/store and valid bits) through one enable into
+their clock gates. It also masks the pipeline's own SRAM enables, register
+writes, pushes, pops and branches. Every latency of the static schedule
+therefore holds in instruction cycles, whatever the freezes. The SRAMs keep
+their outputs between reads, so the pipeline resumes where it stopped.
+
+Everything that ends a freeze or runs while halted stays on the free-running
+clock: the stream FIFOs and their flags, the port registers, the host loader
+and its SRAM writes, the crossing receivers and senders, the run state and the
+reset synchronizers.
+
+Note that a result push that meets a full flag freezes for at least one cycle
+even if the port takes a word in that cycle, because the flag is registered.
+
+4 Control word
+==============
+
+The CW is the table B word (bits 127:64) above the table A word (bits 63:0).
+Table A carries the MAC fields, three register-file read addresses and the PC
+operand select. Table B carries the rest, including the fourth read address,
+so that each table faces its own units in the floorplan. Table 2 gives the
+field budget.
+
+.. table:: Table 2. CW field budget
+
+   =========================================================  ====  ============
+   Fields                                                     Bits  Table
+   =========================================================  ====  ============
+   MAC: a select (3), b select (3), opcode (3), each of 4     36    A
+   RF: read addresses 0 to 2, 5 bits each                     15    A
+   PC: operand select                                         3     A
+   ALU: a select (3), b select (3), opcode (4), each of 2     20    B
+   RF: read address 3                                         5     B
+   RF: two writes of select (3), address (5), enable (1)      18    B
+   Load/store: two address selects, store data select,        13    B
+   two 2-bit opcodes
+   PC: opcode                                                 3     B
+   Streams: result select (3), push (1), pop (1)              5     B
+   Total                                                      118
+   =========================================================  ====  ============
+
+The bit positions are listed in Table 3. Within a MAC field the a select is
+bits 2:0, the b select bits 5:3 and the opcode bits 8:6. Within an ALU field
+the selects are at the same places and the opcode is bits 9:6. Within an RF
+write field the select is bits 2:0, the address bits 7:3 and the enable bit 8.
+
+.. table:: Table 3. CW bit positions
+
+   =================  =========  ====================  =========
+   Field              Bits       Field                 Bits
+   =================  =========  ====================  =========
+   MAC0               8:0        ALU0                  73:64
+   MAC1               17:9       ALU1                  83:74
+   MAC2               26:18      RF read address 3     88:84
+   MAC3               35:27      RF write 0            97:89
+   RF read address 0  40:36      RF write 1            106:98
+   RF read address 1  45:41      bank 0 address select 109:107
+   RF read address 2  50:46      bank 1 address select 112:110
+   PC operand select  53:51      store data select     115:113
+   unused, ignored    63:54      bank 0 opcode         117:116
+                                 bank 1 opcode         119:118
+                                 PC opcode             122:120
+                                 result select         125:123
+                                 result push           126
+                                 sample pop            127
+   =================  =========  ====================  =========
+
+The all-zero CW is the no-op.
+
+The compressed instruction holds the immediate in bits 31:0, the table A index
+in bits 39:32 and the table B index in bits 47:40. Bits 63:48 are ignored.
+
+5 Units
+=======
+
+Every unit registers its outputs, and these registers are the link sources.
+The latencies below count cycles of the CW in EX. A result written at the end
+of cycle t can be selected by the CW in EX in cycle t + 1 when Table 4 gives a
+latency of 1. Table 4 summarizes the units.
+
+.. table:: Table 4. Units
+
+   ============== ===== ======================================= =============== ================
+   Unit           Count Function                                Link sources    Latency
+   ============== ===== ======================================= =============== ================
+   Register file  1     32 x 32 in flip-flops, 4 read, 2 write  RF0 to RF3      read 1
+   ALU            2     32-bit add, subtract, logic, shift,     ALU0, ALU1      1
+                        compare
+   MAC            4     16 x 16 or two 8 x 8, two 40-bit        MAC0 to MAC3    issue to
+                        accumulators, rounded readout                           accumulator 4,
+                                                                                readout 6
+   Load/store     1     one port to each data bank              LS0, LS1        load 2
+   PC             1     jump, branch, halt, breakpoints         IMM
+   Streams        2     sample FIFO head, result FIFO tail      SMP
+   ============== ===== ======================================= =============== ================
+
+5.1 Register file
+-----------------
+
+Each read port registers the entry that its CW address names into RF0 to RF3
+at the end of the cycle. Each write port writes the source that its select
+names into the entry that its address names at the end of the cycle, when its
+enable is set. A read in the same cycle as a write to the same entry returns
+the old value. When both write ports name the same entry, write port 1 wins.
+All 32 entries are general. Reset clears every entry.
+
+5.2 ALU
+-------
+
+Each ALU computes from its a and b operands and registers the result in its
+output register. The opcodes are listed in Table 5. Shift amounts are
+b[4:0]. Comparisons return 1 or 0.
+
+.. table:: Table 5. ALU opcodes
+
+   ====  ======  ==================================
+   Code  Name    Result
+   ====  ======  ==================================
+   0     NOP     output register holds
+   1     ADD     a + b
+   2     SUB     a - b
+   3     AND     a AND b
+   4     OR      a OR b
+   5     XOR     a XOR b
+   6     SLL     a shifted left by b[4:0]
+   7     SRL     a shifted right logically by b[4:0]
+   8     SRA     a shifted right arithmetically
+   9     SLT     1 if a < b signed
+   10    SLTU    1 if a < b unsigned
+   11    EQ      1 if a = b
+   12    MIN     signed minimum
+   13    MAX     signed maximum
+   14    PASS    a
+   15    ABS     absolute value of a (-2^31 stays -2^31)
+   ====  ======  ==================================
+
+5.3 MAC
+-------
+
+Each MAC has two 40-bit accumulators, ACC0 and ACC1, and one 32-bit output
+register (its link source). The pipeline is issue (operand registers), two
+multiplier stages and accumulate. The 16 x 16 product is a[15:0] x b[15:0].
+The dual 8 x 8 products are a[7:0] x b[7:0] and a[15:8] x b[15:8]. All
+operands are signed, and the operand bits above 15 are ignored. Accumulators
+wrap modulo 2^40. The opcodes are listed in Table 6.
+
+.. table:: Table 6. MAC opcodes
+
+   ====  =====  ============================================================
+   Code  Name   Operation
+   ====  =====  ============================================================
+   0     NOP    nothing
+   1     MUL0   ACC0 = 16 x 16 product
+   2     MUL1   ACC1 = 16 x 16 product
+   3     ACC0   ACC0 = ACC0 + 16 x 16 product
+   4     ACC1   ACC1 = ACC1 + 16 x 16 product
+   5     DUAL8  ACC0 = ACC0 + low product, ACC1 = ACC1 + high product
+   6     READ0  output register = readout of ACC0
+   7     READ1  output register = readout of ACC1
+   ====  =====  ============================================================
+
+An operation issued by the CW in EX in cycle t changes its accumulator at the
+end of cycle t + 3. A readout issued in cycle t reads the accumulator as left
+by every operation issued before cycle t, and its result is in the output
+register at the end of cycle t + 5, so the CW in EX in cycle t + 6 can select
+it. The output register holds between readouts.
+
+The readout shift amount s is imm[5:0] of the issuing CW. For an accumulator
+value A, the readout is
+
+   R = saturate32( floor( (A + h) / 2^s ) ), where h = 2^(s-1) for s > 0 and h = 0 for s = 0.
+
+This is a right shift that rounds half up. saturate32 clamps to the range
+-2^31 to 2^31 - 1. For s of 40 or more the result is 0.
+
+5.4 Load/store
+--------------
+
+The load/store unit has one port to each data bank and takes one access a bank
+a cycle. Each bank has its own 2-bit opcode (Table 7) and address select, and
+both banks share the store data select. The address is the low 9 bits of the
+selected source.
+
+.. table:: Table 7. Load/store opcodes
+
+   ====  =======  ==================================================
+   Code  Name     Operation
+   ====  =======  ==================================================
+   0     NONE     no access
+   1     LOAD     read the bank; the data is in LS0 or LS1 two cycles later
+   2     STORE    write the store data at the end of the cycle
+   3     (none)   no access
+   ====  =======  ==================================================
+
+A load in cycle t reads the bank at the end of t, and the word is in LS0 (bank
+0) or LS1 (bank 1) at the end of t + 1. A load in cycle t + 1 returns a word
+stored in cycle t. LS0 and LS1 hold between loads. A load and a store cannot
+meet on one bank, because each bank has one opcode.
+
+5.5 PC unit
+-----------
+
+The PC opcode (Table 8) uses the PC operand, chosen by the PC operand select,
+and the immediate. Targets are 9 bits. Without a taken branch the PC
+increments by one and wraps at 512.
+
+.. table:: Table 8. PC opcodes
+
+   ====  ========  ==========================================================
+   Code  Name      Operation
+   ====  ========  ==========================================================
+   0     NEXT      no branch
+   1     JUMP      PC = imm[8:0]
+   2     JUMPR     PC = operand[8:0]
+   3     BEQZ      PC = imm[8:0] if the operand is 0
+   4     BNEZ      PC = imm[8:0] if the operand is not 0
+   5     BLTZ      PC = imm[8:0] if the operand is negative
+   6     BGEZ      PC = imm[8:0] if the operand is 0 or positive
+   7     HALT      the core halts at the end of the cycle
+   ====  ========  ==========================================================
+
+The immediate of the CW in EX is also the link source IMM.
+
+5.6 Streams
+-----------
+
+The sample FIFO and the result FIFO hold four words each. SMP is the head of
+the sample FIFO, and it reads 0 while the FIFO is empty. The pop bit removes
+the head at the end of the cycle. The push bit writes the source named by the
+result select into the result FIFO at the end of the cycle. The push and pop
+are masked by a freeze, so a CW that pops an empty FIFO or pushes a full one
+waits in EX until it can complete.
+
+6 Run control
+=============
+
+Out of reset the core is halted with a no-op CW and cleared valid bits. The
+MCU opens the host loader with a LOAD command on the ring, writes the
+memories over the host port and sends START with a start address. The core
+then fetches from that address and runs until a HALT opcode, a breakpoint or
+a HALT command stops it. RESUME continues a halted core.
+
+A start command loads the PC with the start address, clears the front-end
+valid bits and the CW valid bit and clears the halted state, all in one
+cycle. The start overrides a freeze. In that cycle the CW in EX is discarded:
+none of its writes, pushes, pops, stores, MAC operations or branches takes
+place. Operations issued before the start (MAC pipeline, loads) complete. The
+first fetched word reaches EX four cycles after the start.
+
+Start and resume are taken only while the host loader is idle, since the
+program SRAM has one port. A start or resume that arrives while the loader is
+busy is refused and sets the refused flag in status. A resume with no program
+started since reset is ignored and sets the resume-ignored flag. A halt
+command sets the halted state at the end of the cycle in which the core
+receives it.
+
+A breakpoint fires when the PC is loaded with its address by a sequential
+step or a branch, not while the PC equals it, and not by a start. The core
+halts at the end of that cycle, with the instruction at the breakpoint in F1.
+A resume therefore moves past it, and the next pass through a loop stops
+again. A breakpoint cannot fire during a freeze, since the PC is not loaded.
+
+The stop cause flags of the status word are cleared by the next start or
+resume that is taken.
+
+7 Link table
+============
+
+Every destination is an operand select of at most eight sources, driven by a
+3-bit CW field. Table 9 lists the sources of each destination by select code.
+The MAC rows hold for MAC k, with k from 0 to 3.
+
+.. table:: Table 9. Link table
+
+   ==================  =====  =====  =====  =====  =====  =====  =====  =====
+   Destination         0      1      2      3      4      5      6      7
+   ==================  =====  =====  =====  =====  =====  =====  =====  =====
+   ALU0 a              RF0    ALU0   ALU1   MAC0   MAC1   LS0    IMM    SMP
+   ALU0 b              RF1    ALU0   ALU1   MAC2   MAC3   LS1    IMM    RF2
+   ALU1 a              RF2    ALU0   ALU1   MAC2   MAC3   LS1    IMM    SMP
+   ALU1 b              RF3    ALU0   ALU1   MAC0   MAC1   LS0    IMM    RF1
+   MAC k a             RFk    RFk+1  LS0    LS1    SMP    ALU0   ALU1   IMM
+   MAC k b             RF0    RF1    RF2    RF3    LS0    LS1    ALU1   IMM
+   RF write 0          ALU0   ALU1   MAC0   MAC1   LS0    LS1    SMP    IMM
+   RF write 1          ALU1   ALU0   MAC2   MAC3   LS1    LS0    SMP    IMM
+   bank 0 address      ALU0   ALU1   RF0    RF1    RF2    RF3    IMM    LS0
+   bank 1 address      ALU1   ALU0   RF0    RF1    RF2    RF3    IMM    LS1
+   store data          ALU0   ALU1   MAC0   MAC1   MAC2   MAC3   SMP    RF0
+   PC operand          ALU0   ALU1   RF0    RF1    RF2    RF3    LS0    SMP
+   result data         MAC0   MAC1   MAC2   MAC3   ALU0   ALU1   LS0    SMP
+   ==================  =====  =====  =====  =====  =====  =====  =====  =====
+
+RFk+1 is RF((k + 1) mod 4), so MAC3 a select 1 is RF0.
+
+The forwarding path of a link runs from its source register through the
+destination's select into the destination register (or the SRAM pin for the
+bank addresses and store data). Every implemented link is one cycle, and its
+worst setup slack at the slow corner is reported for each link by the link
+slack report.
+
+8 Memories
+==========
+
+Each SRAM stands behind a wrapper, with its BIST inputs tied inactive and
+A_DLY tied to 1. Table 10 lists them.
+
+.. table:: Table 10. Memories
+
+   ==============  ==============================  =================  ============  ===========
+   Role            Macro                           Size (um)          Clock to Q    Orientation
+   ==============  ==============================  =================  ============  ===========
+   Program         RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34    6.48 ns       N
+   Table A         RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    5.22 ns       N
+   Table B         RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    5.22 ns       N
+   Data bank 0     RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    6.45 ns       FS
+   Data bank 1     RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    6.45 ns       FS
+   ==============  ==============================  =================  ============  ===========
+
+Each SRAM's chip enable is the pipeline's request without the freeze, or the
+loader's write. The loader writes with the read enable low, so the SRAM output
+keeps the last word that the pipeline read. A host write to the program or
+tables while halted does not change words already fetched. Only a start
+refetches. Every SRAM output goes to one register and to nothing else.
+
+9 Floorplan
+===========
+
+The outline is derived in Table 11. Utilization is standard cells and macros
+over the core area. The figure is recomputed from the netlist at RTL freeze
+and then fixed.
+
+.. table:: Table 11. Outline
+
+   ============================  ============================================
+   Item                          Value
+   ============================  ============================================
+   Macro area                    495,900 um2
+   Standard cells, estimate      455,000 um2 (3,300 scan flip-flops at 64 um2
+                                 and 25,700 other cells at 9.5 um2)
+   Core at 53 %                  1,794,000 um2
+   Die at 1.4 : 1, 25 um margin  about 1,645 x 1,175 um
+   Core                          about 1,595 x 1,125 um
+   ============================  ============================================
+
+The three 64-bit SRAMs are 784 um wide, so no two fit side by side. They are
+stacked as a front-end column at the north centre, about 610 um tall.
+Channel C1 (90 um, between the program SRAM and table A) holds the PC, the IR
+and the program write port. Channel C2 (90 um, between the tables) holds the
+table A half of the CW. The table B half sits along table B's pin edge. Only
+horizontal Metal5 crosses the SRAMs, so no signal crosses the column
+vertically, and both channels open to the wings at each end.
+
+The wings either side of the column are about 400 um wide and hold two MACs
+each. The centre band below the column holds the register file under table
+B, the ALUs beside it, the load/store unit over the data banks' pin edges, the
+sample FIFO at the west edge and the result FIFO at the east edge. The host
+loader is in the south-west corner and the ring node in the south-east. The
+data banks leave an 80 um gap at the south centre for core_clk and
+core_rst_n. Pins are placed by edge as the interface specification lists. The
+north edge abuts the power-management block and takes no pins.
+
+Signals use Metal1 to Metal5. Standard cells get Metal1 rails. Metal5 straps
+run horizontally over the whole core and across the SRAMs' Metal4 supply
+pins. TopMetal1 straps run vertically and are the block's supply pins.
+TopMetal2 is left to the chip. VDDARRAY is tied to VDD. Static IR drop is at
+most 3 % of the supply on each rail, fed from the TopMetal1 pins.
+
+10 Clocks
+=========
+
+core_clk runs at 120 MHz (8.333 ns) and ring_clk at 25 MHz (40 ns). They are
+asynchronous in the functional mode. Uncertainty is 0.25 ns for setup and
+0.05 ns for hold. The scan shift mode runs both at 40 ns.
+
+core_clk enters at the south-centre pin and runs up the gap between the data
+banks to a root in the centre band below table B. One balanced tree feeds
+every flip-flop and SRAM clock pin, with the clock gates as tree cells.
+Insertion delay is at most 2.7 ns at every flip-flop and SRAM clock pin, with
+skew within 0.6 ns, both measured on those pins and not on clock-gate pins.
+The farthest sinks (wing corners, and the program SRAM, reached round the
+column) are about 1.9 mm from the pin, which gives an estimated 2.0 to 2.2 ns
+at slow.
+
+The program SRAM and the data banks drive their capture registers (IR and the
+load/store output registers) with 0.1 to 0.3 ns to spare. Those registers are
+placed within 100 um of the SRAM's output pins, with no logic between, hang
+from the same clock branch as the SRAM, and are clocked 0.2 to 0.3 ns after
+the SRAM's A_CLK as planned useful skew. The paths that they launch (IR to the
+table addresses, load/store outputs to the links) have more than 4 ns to
+spare. The table SRAM outputs reach the CW register within 300 um.
+
+11 Timing budget
+================
+
+Table 12 gives the estimated critical paths at the slow corner, with 5 % OCV
+and 0.25 ns uncertainty, against the 8.333 ns period.
+
+.. table:: Table 12. Timing budget
+
+   ====================================================  ==================================  =====
+   Path                                                  Estimate (ns)                       Slack
+   ====================================================  ==================================  =====
+   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75
+                                                         + 0.2 clock OCV, capture 0.25 late
+   The same without the planned skew                                                         0.5
+   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46
+   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9
+                                                         + 0.4 result mux + 0.2 scan + 0.15
+   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4
+                                                         + 0.7 select + 0.35
+   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8
+   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2
+   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3
+   ====================================================  ==================================  =====
+
+The ALU loop and the accumulator loop are one cycle by architecture, because
+the compiler's schedule assumes that any ALU result reaches any linked unit on
+the next cycle. These loops, not the multipliers, set the clock.
+
+12 Test
+=======
+
+The design has full scan in eight chains. Seven are on core_clk and one on
+ring_clk. No chain mixes clocks, and none ends on a synchronizer's first
+stage. Every register group with an enable has a clock gate (sg13g2_slgcp_1
+behind a wrapper), whose test enable is scan_en. Shift runs at 25 MHz. In
+scan_mode the reset synchronizers are bypassed, so that the reset ports act
+directly.
+
+13 Throughput goal
+==================
+
+The sustained workload prints ``FIGURE macs_per_cycle X``, the number of
+16 x 16 multiply-accumulates completed per core_clk cycle over its steady
+window. The goal is 90 % of the peak, 0.9 N, which is 3.6 for four MACs.
