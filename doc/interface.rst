@@ -145,15 +145,18 @@ The status word is copied continuously from the core. Table 5 gives its bits.
    3     stop_break0     stopped by breakpoint 0
    4     stop_break1     stopped by breakpoint 1
    5     stop_ring       stopped by a HALT command
-   6     resume_ignored  the last resume came with no program started
-   7     refused         the last start or resume came while the loader was busy
+   6     resume_ignored  a resume came with no program started
+   7     refused         a start, or a resume of a started program, came while the
+                         loader was busy
    8     loader_open     the loader has been opened by LOAD
    9     loader_busy     the loader is busy
    15:10                 0
    ====  ==============  ============================================================
 
-Bits 2 to 7 are cleared by the next start or resume that is taken. A core
-reset clears all status bits except halted, which it sets.
+Bits 2 to 7 are cleared only by the next start or resume that is taken. A
+resume with no program started sets bit 6 whether or not the loader is busy. A
+HALT command to a halted core changes nothing. A core reset clears all status
+bits except halted, which it sets.
 
 5 Commands and crossings
 ========================
@@ -169,7 +172,8 @@ the waiting one.
 
 The core acts on every command that it receives. It also loads its breakpoint
 addresses and enables from the payload of each one, so a breakpoint written on
-the ring takes effect with the next command. Table 6 gives the actions.
+the ring takes effect with the next command. A core reset disables both
+breakpoints until the next command. Table 6 gives the actions.
 
 .. table:: Table 6. Commands
 

@@ -36,18 +36,18 @@ The core contains:
 
 Peak throughput is one CW a cycle, which is four 16 x 16 or eight 8 x 8
 multiply-accumulates a cycle. All arithmetic is two's complement and is
-bit-exact against the reference model (``model/ranohira_model.py``).
+bit-exact against the reference model.
 
 The ports, the host load format, the ring packets and the register map are
-given in the interface specification (``doc/interface.rst``).
+given in the Ranohira-DSP interface specification.
 
 2 MAC count
 ===========
 
 The MAC count sets the size of the core more than any other parameter. It was
 planned at four, with three to five acceptable after trial synthesis. The
-count is four (``MAC_COUNT`` in ``rtl/ranohira_pkg.sv``). The cell counts that
-confirmed it are recorded in ``runs/``. The CW layout, the link table and the
+count is four (``MAC_COUNT`` in the RTL package). The cell counts that
+confirmed it are recorded with the runs. The CW layout, the link table and the
 throughput goal below are given for four MACs.
 
 3 Pipeline
@@ -69,7 +69,8 @@ The front end is four stages ahead of execute. Table 1 lists the stages.
 
 Each front-end stage has a valid bit that reset and a start command clear. A
 stage that is not valid carries a no-op, so the CW in EX does nothing until
-the first fetched word reaches it. The SRAM outputs go straight to the IR and
+the first fetched word reaches it. Like the all-zero CW, an invalid CW reads
+register-file entry 0 into RF0 to RF3. The SRAM outputs go straight to the IR and
 CW registers with no logic between, so the valid bit of the CW qualifies its
 enables and opcodes in EX instead.
 
@@ -165,6 +166,8 @@ in bits 39:32 and the table B index in bits 47:40. Bits 63:48 are ignored.
 =======
 
 Every unit registers its outputs, and these registers are the link sources.
+Reset clears every register of the core, the accumulators included, except
+the payload registers of the clock-domain crossings.
 The latencies below count cycles of the CW in EX. A result written at the end
 of cycle t can be selected by the CW in EX in cycle t + 1 when Table 4 gives a
 latency of 1. Table 4 summarizes the units.
@@ -261,8 +264,9 @@ value A, the readout is
 
    R = saturate32( floor( (A + h) / 2^s ) ), where h = 2^(s-1) for s > 0 and h = 0 for s = 0.
 
-This is a right shift that rounds half up. saturate32 clamps to the range
--2^31 to 2^31 - 1. For s of 40 or more the result is 0.
+This is a right shift that rounds half up. The sum A + h is exact, with no
+wrap at 40 bits. saturate32 clamps to the range -2^31 to 2^31 - 1. For s of 40
+or more the result is 0.
 
 5.4 Load/store
 --------------
@@ -335,8 +339,10 @@ A start command loads the PC with the start address, clears the front-end
 valid bits and the CW valid bit and clears the halted state, all in one
 cycle. The start overrides a freeze. In that cycle the CW in EX is discarded:
 none of its writes, pushes, pops, stores, MAC operations or branches takes
-place. Operations issued before the start (MAC pipeline, loads) complete. The
-first fetched word reaches EX four cycles after the start.
+place, and the execute pipelines hold. Operations issued before the start (MAC
+pipeline, loads) complete in the cycles after it. The
+first fetched word is in F1 in the cycle after the start and reaches EX in the
+fifth cycle after it.
 
 Start and resume are taken only while the host loader is idle, since the
 program SRAM has one port. A start or resume that arrives while the loader is
