@@ -46,7 +46,8 @@ module run_control
   logic start_command;
   logic halt_command;
   logic resume_command;
-  logic start_or_resume;
+  logic resume_unstarted;
+  logic refused_command;
   logic resume_taken;
   logic flags_clear;
   logic ring_stop;
@@ -61,7 +62,8 @@ module run_control
   assign halt_command    = command_valid & (command_code == COMMAND_HALT);
   assign resume_command  = command_valid & (command_code == COMMAND_RESUME);
   assign load_command    = command_valid & (command_code == COMMAND_LOAD);
-  assign start_or_resume = start_command | resume_command;
+  assign resume_unstarted = resume_command & !started;
+  assign refused_command  = (start_command | (resume_command & started)) & loader_busy;
 
   assign start_taken  = start_command & !loader_busy;
   assign resume_taken = resume_command & !loader_busy & started;
@@ -111,14 +113,15 @@ module run_control
     end
   end
 
-  // Each start or resume rewrites both flags, so they describe the last one.
+  // A resume with no program started counts as ignored, even while the loader
+  // is busy. Both flags stay set until a start or resume is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resume_ignored <= 1'b0;
       refused        <= 1'b0;
     end else begin
-      resume_ignored <= start_or_resume ? (resume_command & !loader_busy & !started) : resume_ignored;
-      refused        <= start_or_resume ? loader_busy : refused;
+      resume_ignored <= resume_unstarted | (resume_ignored & !flags_clear);
+      refused        <= refused_command | (refused & !flags_clear);
     end
   end
 
