@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eqcheck.py : fill and run the eqcheck job for one netlist
+# =============================================================================
+"""Prove a netlist equal to the RTL of design.json with eqcheck.
+
+Usage: tools/eqcheck.py NETLIST WORK_DIR [--hints DIR]
+
+NETLIST is a Verilog netlist, or a layout database (.odb) or DEF, from which
+the layout tool writes one. A netlist with scan flip-flops is compared with
+scan_en held at 0 and without the scan outputs. Only exit status 0 passes.
+"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import string
+import subprocess
+import sys
+from pathlib import Path
+
+SYNTH = os.environ.get("SYNTH", "gatesyn")
+PNR = os.environ.get("PNR", "laypnr")
+EQUIV = os.environ.get("EQUIV", "eqcheck")
+
+# Cell views as synthesis reads them: the flow platform's copies of the kit
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+SRAM_DIR = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
+SRAM_MACROS = [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+]
+LIBERTY = [PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"] + [
+    SRAM_DIR / f"lib/{m}_slow_1p08V_125C.lib" for m in SRAM_MACROS
+]
+LEF = [PLATFORM / "lef/sg13g2_tech.lef", PLATFORM / "lef/sg13g2_stdcell.lef"] + [
+    SRAM_DIR / f"lef/{m}.lef" for m in SRAM_MACROS
+]
+
+# Cells without logic, left out of a netlist written from a layout
+PHYSICAL_CELLS = [
+    "sg13g2_fill_1", "sg13g2_fill_2", "sg13g2_fill_4", "sg13g2_fill_8",
+    "sg13g2_decap_4", "sg13g2_decap_8", "sg13g2_antennanp",
+]
+
+SCAN_OUTPUT = "scan_out"
+SCAN_ENABLE = "scan_en"
+
+
+def run(command, log, cwd=None):
+    """Run a command, append its output to log, and return its exit status."""
+    with open(log, "a") as out:
+        out.write("$ " + " ".join(str(word) for word in command) + "\n")
+        out.flush()
+        return subprocess.run([str(word) for word in command], cwd=cwd, stdout=out,
+                              stderr=subprocess.STDOUT).returncode
+
+
+def write_layout_netlist(database, netlist, work, log):
+    """Write the netlist of a layout database or DEF with the layout tool."""
+    script = work / "write_netlist.tcl"
+    if database.suffix == ".odb":
+        read = f"read_db {database}\n"
+    else:
+        read = "".join(f"read_lef {lef}\n" for lef in LEF) + f"read_def {database}\n"
+    script.write_text(read + f"write_verilog -remove_cells {{{' '.join(PHYSICAL_CELLS)}}} {netlist}\n")
+    return run([PNR, "-no_init", "-no_splash", "-exit", script], log)
+
+
+def remove_output_port(netlist, port):
+    """Turn an output port of the top into an inner wire."""
+    text = netlist.read_text()
+    head_end = text.index(";")
+    head = re.sub(rf"\s*\b{port}\b\s*,|,\s*\b{port}\b(?=\s*\))", "", text[:head_end])
+    body, count = re.subn(rf"^(\s*)output(\s+\[[^\]]*\])?\s+{port}\s*;", r"\1wire\2 " + port + ";",
+                          text[head_end:], flags=re.M)
+    if count != 1:
+        raise SystemExit(f"eqcheck.py: no output declaration of {port} in {netlist}")
+    netlist.write_text(head + body)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("work", type=Path)
+    parser.add_argument("--hints", type=Path, help="stages of the synthesis run")
+    parser.add_argument("--budget", type=int, default=int(os.environ.get("EQUIV_BUDGET", "1800")))
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    args = parser.parse_args()
+
+    design = json.loads(Path("design.json").read_text())
+    top = design["top"]
+    rtl = [Path(name).resolve() for name in design["files"]]
+    netlist_in = args.netlist.resolve()
+    if not netlist_in.is_file():
+        raise SystemExit(f"eqcheck.py: {args.netlist} does not exist")
+
+    # eqcheck refuses links and inputs beside its job, so work in the real
+    # folder with the inputs one folder below
+    work = Path(os.path.realpath(args.work))
+    shutil.rmtree(work, ignore_errors=True)
+    inputs = work / "in"
+    inputs.mkdir(parents=True)
+    log = work / "run.log"
+
+    # Candidate
+    netlist = inputs / "net.v"
+    if netlist_in.suffix in (".odb", ".def"):
+        if write_layout_netlist(netlist_in, netlist, work, log) != 0 or not netlist.is_file():
+            print(f"eqcheck.py: no netlist written from {args.netlist}; see {log}")
+            return 5
+    else:
+        shutil.copyfile(netlist_in, netlist)
+    scan = "sg13g2_sdf" in netlist.read_text()
+
+    # Reference
+    reference = [SYNTH, "ref", "--top", top, "-o", inputs / "ref.v", "--findings", inputs / "ref.findings"]
+    for lib in LIBERTY:
+        reference += ["--lib", lib]
+    for folder in design.get("inc", []):
+        reference += ["-I", Path(folder).resolve()]
+    if scan:
+        reference += ["--remove-port", SCAN_OUTPUT]
+    if run(reference + rtl, log) != 0:
+        print(f"eqcheck.py: the reference was not written; see {log}")
+        return 4
+
+    if scan:
+        remove_output_port(netlist, SCAN_OUTPUT)
+
+    # Hints guide the search only, so stages of an older run do no harm
+    hints = []
+    if args.hints and args.hints.is_dir():
+        shutil.copytree(args.hints, inputs / "stages")
+        hints = ["in/stages"]
+
+    # Job
+    template = string.Template((Path(__file__).parent / "eqcheck.yaml").read_text())
+    job = template.substitute(
+        top=top,
+        liberty_files="[" + ", ".join(f"'{lib}'" for lib in LIBERTY) + "]",
+        constants=f"{{{SCAN_ENABLE}: 0}}" if scan else "{}",
+        hints="[" + ", ".join(f"'{hint}'" for hint in hints) + "]",
+        budget_wall_s=args.budget,
+        threads=args.threads,
+    )
+    (work / "job.yaml").write_text(job)
+
+    status = run([EQUIV, "--config", "job.yaml"], log, cwd=work)
+    verdict = [line for line in log.read_text().splitlines() if "Verdict:" in line]
+    print(f"{args.netlist}: {'scan held off, ' if scan else ''}exit {status}")
+    for line in verdict[-1:]:
+        print(line.split("[eqcheck] ", 1)[-1])
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
