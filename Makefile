@@ -1,0 +1,173 @@
+# =============================================================================
+# Makefile : synthesis, layout, equivalence and sign-off flow
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+
+TOP     := ranohira_dsp
+SIGNOFF := signoff/$(TOP).toml
+
+# build is a link that CI gives with an empty target
+BUILD := $(shell readlink -m build)
+
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+comma       := ,
+
+.PHONY: all synth floorplan place cts route final equiv checks early bench signoff ci ci-flow clean FORCE
+all: place
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+# A stamp is written again only when the content of its files or its words
+# changes. Stages depend on stamps, so dates alone never redo a stage.
+define stamp
+	@mkdir -p $(BUILD)/stamps
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_logged,COMMAND,LOG): run with its output in LOG, and show the end
+# of LOG if it fails
+define run_logged
+	@mkdir -p $(BUILD)/logs
+	@echo "$(1) > $(2)"
+	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+SYNTH_OUT    := build/synth/$(TOP).v
+SYNTH_INPUTS := design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+
+synth: $(SYNTH_OUT)
+
+build/stamps/synth: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
+
+$(SYNTH_OUT): build/stamps/synth
+	@mkdir -p $(BUILD)/synth
+	$(call run_logged,$(SYNTH_RUN) build/synth $(RTL_FILES),build/logs/synth.log)
+	@$(call SYNTH_LOG_CHECK,build/logs/synth.log)
+	@cat build/synth/report/summary.txt
+
+# =============================================================================
+# Layout
+# =============================================================================
+# Each stage script reads the database of the stage before and writes its own
+# .odb and .def. A stage whose script is missing fails.
+LAYOUT_INPUTS = $(SYNTH_OUT) $(CONSTRAINTS) flow/config.tcl \
+                $(filter-out flow/%_floorplan.tcl flow/%_place.tcl flow/%_cts.tcl flow/%_route.tcl flow/%_final.tcl, \
+                    $(wildcard flow/*.tcl)) \
+                $(wildcard flow/*.py) $(filter-out tools/synth.tcl,$(wildcard tools/*.tcl)) tools/tools.mk
+
+# Files of a stage, passed in the environment: $(call layout_env,NAME,PREVIOUS)
+layout_env = NETLIST=$(SYNTH_OUT) SDC=constraints/flow.sdc IN_DB=$(if $(2),build/pnr/$(2).odb) OUT_PREFIX=build/pnr/$(1) REPORT_DIR=build/pnr/report/$(1)
+
+# $(call layout_stage,TARGET,NAME,PREVIOUS,OUTPUTS)
+define layout_stage
+$(1): build/pnr/$(2).def
+
+build/stamps/$(1): FORCE $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def) $(SYNTH_OUT)
+	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is missing, so the $(1) stage cannot run"; exit 1; }
+	@test -f flow/config.tcl || { echo "flow/config.tcl is missing, so the $(1) stage cannot run"; exit 1; }
+	$$(call stamp,$$(LAYOUT_INPUTS) flow/$(2).tcl $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def),$$(TOOL_VERSIONS) $$(THREADS))
+
+$(foreach suffix,$(4),build/pnr/$(2).$(suffix)) &: build/stamps/$(1)
+	@mkdir -p $$(BUILD)/pnr/report/$(2)
+	$$(call run_logged,$$(call layout_env,$(2),$(3)) $$(PNR_RUN) flow/$(2).tcl,build/logs/$(1).log)
+	@for out in $(foreach suffix,$(4),build/pnr/$(2).$(suffix)); do \
+	    test -s $$$$out || { echo "$$$$out was not written, see build/logs/$(1).log"; exit 1; }; touch $$$$out; done
+endef
+
+$(eval $(call layout_stage,floorplan,1_floorplan,,odb def))
+$(eval $(call layout_stage,place,2_place,1_floorplan,odb def))
+$(eval $(call layout_stage,cts,3_cts,2_place,odb def))
+$(eval $(call layout_stage,route,4_route,3_cts,odb def))
+$(eval $(call layout_stage,final,5_final,4_route,odb def gds))
+
+# =============================================================================
+# Checks
+# =============================================================================
+checks: $(SYNTH_OUT) build/pnr/2_place.def
+	@! grep -q '^self-check *open' build/synth/report/summary.txt || \
+	    { echo "synthesis left steps of its self-check open"; exit 1; }
+	@! grep -qE '^\s*sg13g2_(dl[hl]|sdf)' $(SYNTH_OUT) || \
+	    { echo "the synthesized netlist holds a latch or a scan flip-flop"; exit 1; }
+	@grep -qE '^\s*sg13g2_slgcp_1 ' $(SYNTH_OUT) || { echo "the clock gates are missing"; exit 1; }
+	@awk '/^COMPONENTS/ { count = $$2 } /\+ (PLACED|FIXED|COVER)/ { placed++ } \
+	    END { if (placed < count) { print count - placed " cells of 2_place.def are not placed"; exit 1 } }' \
+	    build/pnr/2_place.def
+	@grep -qE '^\s*- .* sg13g2_sdf' build/pnr/2_place.def || { echo "2_place.def has no scan flip-flops"; exit 1; }
+	@echo "checks passed: $$(grep -cE '^\s*sg13g2_slgcp_1 ' $(SYNTH_OUT)) clock gates," \
+	    "$$(grep -cE '^\s*- .* sg13g2_sdf' build/pnr/2_place.def) scan flip-flops placed"
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+# make equiv NETLIST=build/pnr/2_place.odb proves the netlist of a layout
+NETLIST ?= $(SYNTH_OUT)
+EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
+EQUIV_INPUTS := $(NETLIST) design.json $(RTL_FILES) $(EQUIV_FILES) tools/tools.mk
+
+equiv: build/equiv/$(EQUIV_NAME).pass
+
+build/stamps/equiv_$(EQUIV_NAME): $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(TOOL_VERSIONS))
+
+build/equiv/$(EQUIV_NAME).pass: build/stamps/equiv_$(EQUIV_NAME)
+	@mkdir -p $(BUILD)/equiv
+	@rm -f $@
+	$(call run_logged,$(EQUIV_RUN) $(NETLIST) build/equiv/$(EQUIV_NAME) --hints build/synth/stages,build/logs/equiv_$(EQUIV_NAME).log)
+	@tail -n 2 build/logs/equiv_$(EQUIV_NAME).log | tee $@
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+early: build/pnr/2_place.def
+	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the early check cannot run"; exit 1; }
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --early build/pnr/2_place.def,build/logs/early.log)
+	@tail -n 5 build/logs/early.log
+
+bench:
+	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the bench cannot run"; exit 1; }
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench --out build/signoff_bench,build/logs/bench.log)
+	@tail -n 5 build/logs/bench.log
+
+signoff: build/pnr/5_final.def
+	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so sign-off cannot run"; exit 1; }
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS),build/logs/signoff.log)
+	@tail -n 5 build/logs/signoff.log
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) checks
+	python3 scripts/check_floorplan.py build/pnr/2_place.def
+	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
+	$(MAKE) equiv NETLIST=build/pnr/2_place.odb
+	$(MAKE) early
+
+# The test command of the repository: bench and mutants, then the flow
+# through global placement with its checks
+ci:
+	$(MAKE) bench
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf build/synth build/pnr build/equiv build/stamps build/logs \
+	       build/signoff_bench build/signoff/$(TOP) build/signoff/$(TOP).early
