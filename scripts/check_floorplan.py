@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against the floorplan rules
+# ============================================================================
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(ROOT / "flow"))
+
+import floorplan  # noqa: E402
+import pins  # noqa: E402
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+SETTINGS_SCRIPT = r"""
+source [lindex $argv end]
+foreach name {lef_files macros utilization_band macro_keepout macro_pin_keepout
+              min_signal_layer max_signal_layer pin_layer_vertical pin_layer_horizontal
+              scan_flop_map scan_chains_core scan_chains_ring core_clock_port
+              ring_clock_port scan_in_port scan_out_port scan_enable_port
+              sync_first_stage_patterns} {
+  puts "$name\t[list {*}[set $name]]"
+}
+"""
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.checked = 0
+
+    def check(self, ok, message):
+        self.checked += 1
+        if not ok:
+            self.failures.append(message)
+            print(f"FAIL  {message}")
+
+    def note(self, message):
+        print(f"      {message}")
+
+
+def read_settings(config):
+    result = subprocess.run(["tclsh", "-", str(config)], input=SETTINGS_SCRIPT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"check_floorplan: cannot read {config}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value.split()
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            block = re.search(r"CLASS\s+BLOCK", body) is not None
+            directions = dict(re.findall(r"PIN\s+(\S+).*?DIRECTION\s+(\w+)", body, re.S))
+            masters[name] = {"size": (float(size.group(1)), float(size.group(2))),
+                             "block": block, "directions": directions}
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    rows = []
+    for x, y, orient, count, step in re.findall(
+            r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units))
+
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
+        components[unescape(match.group(1))] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "origin": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [float(v) / units for v in halo.groups()] if halo else None,
+        }
+
+    ports = {}
+    for entry in re.split(r"\n\s*-\s+", section(text, "PINS")):
+        name = re.match(r"\s*(\S+)", entry)
+        if not name or "+ NET" not in entry:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        direction = re.search(r"DIRECTION\s+(\w+)", entry)
+        special = "+ SPECIAL" in entry
+        ports[unescape(name.group(1))] = {
+            "place": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
+            "layers": layers, "special": special,
+            "direction": direction.group(1) if direction else None,
+        }
+
+    blockages = []
+    for entry in section(text, "BLOCKAGES").split(";"):
+        if "PLACEMENT" not in entry:
+            continue
+        owner = re.search(r"\+\s+COMPONENT\s+(\S+)", entry)
+        for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            blockages.append((unescape(owner.group(1)) if owner else None,
+                              [float(v) / units for v in rect]))
+
+    nets = {}
+    for entry in section(text, "NETS").split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name:
+            continue
+        head = entry.split("+", 1)[0]
+        pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        nets[unescape(name.group(1))] = [(unescape(a), b) for a, b in pairs]
+    return {"units": units, "die": die, "rows": rows, "components": components,
+            "ports": ports, "blockages": blockages, "nets": nets}
+
+
+def macro_box(component, size):
+    x, y = component["origin"]
+    width, height = size
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def contains(outer, inner, slack=0.01):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def check_layers(report, settings):
+    low = settings["min_signal_layer"][0]
+    high = settings["max_signal_layer"][0]
+    report.check(low in SIGNAL_LAYERS, f"lowest signal layer {low} is not one of Metal1 to Metal5")
+    report.check(high == "Metal5", f"highest signal layer is {high}, not Metal5")
+    for key in ("pin_layer_vertical", "pin_layer_horizontal"):
+        layer = settings[key][0]
+        report.check(layer in SIGNAL_LAYERS, f"{key} {layer} is not one of Metal1 to Metal5")
+
+
+def check_utilization(report, layout, masters, settings, placed):
+    rows = layout["rows"]
+    report.check(bool(rows), "the DEF has no rows")
+    if not rows:
+        return None
+    core = [min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows)]
+    row_height = min((m["size"][1] for m in masters.values() if not m["block"]), default=0.0)
+    core[3] += row_height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    unplaced = 0
+    for name, component in layout["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            report.check(False, f"{name}: master {component['master']} is in no LEF of the settings")
+            continue
+        if component["status"] == "UNPLACED":
+            unplaced += 1
+        area += master["size"][0] * master["size"][1]
+    if placed:
+        report.check(unplaced == 0, f"{unplaced} instances are not placed")
+    utilization = area / core_area
+    low, high = (float(v) for v in settings["utilization_band"])
+    report.check(low <= utilization <= high,
+                 f"utilization {100 * utilization:.1f} % is outside {100 * low:.0f} to {100 * high:.0f} %")
+    report.note(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                f"utilization {100 * utilization:.1f} %")
+    return core
+
+
+def check_macros(report, layout, masters, settings, core):
+    die = layout["die"]
+    boxes = {}
+    for role, pattern, master, orient in floorplan.MACRO_PLAN:
+        hits = [n for n, c in layout["components"].items()
+                if c["master"] == master and re.search(pattern, n)]
+        report.check(len(hits) == 1, f"{role}: expected one {master} named like {pattern}, found {len(hits)}")
+        if len(hits) != 1:
+            continue
+        name = hits[0]
+        component = layout["components"][name]
+        planned = floorplan.DEF_ORIENT[orient]
+        report.check(component["status"] in ("FIXED", "PLACED"), f"{name} is not placed")
+        if component["origin"] is None:
+            continue
+        report.check(component["orient"] == planned,
+                     f"{name} is {component['orient']}, planned {planned}")
+        box = macro_box(component, masters[master]["size"])
+        boxes[name] = (box, orient)
+        report.check(contains(die, box), f"{name} lies outside the die")
+        report.note(f"{role:8s} {name:28s} {component['orient']:3s} "
+                    f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
+
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            report.check(not overlap(boxes[first][0], boxes[second][0]), f"{first} overlaps {second}")
+
+    # Keep-outs: a placement blockage or a halo that clears the macro on every side
+    side = float(settings["macro_keepout"][0])
+    pin_side = float(settings["macro_pin_keepout"][0])
+    for name, (box, orient) in boxes.items():
+        pins_up = orient == "MX"
+        wanted = [box[0] - side, box[1] - (side if pins_up else pin_side),
+                  box[2] + side, box[3] + (pin_side if pins_up else side)]
+        if core:
+            wanted = [max(wanted[0], core[0]), max(wanted[1], core[1]),
+                      min(wanted[2], core[2]), min(wanted[3], core[3])]
+        halo = layout["components"][name]["halo"]
+        by_halo = halo is not None and min(halo) >= side
+        by_blockage = any(contains(rect, wanted) for owner, rect in layout["blockages"]
+                          if owner in (None, name))
+        report.check(by_halo or by_blockage, f"{name} has no keep-out of {side} um ({pin_side} um on its pins)")
+    return boxes
+
+
+def edge_of_point(die, x, y, tolerance=2.0):
+    if abs(x - die[0]) <= tolerance:
+        return "west"
+    if abs(x - die[2]) <= tolerance:
+        return "east"
+    if abs(y - die[1]) <= tolerance:
+        return "south"
+    if abs(y - die[3]) <= tolerance:
+        return "north"
+    return "inside"
+
+
+def check_pins(report, layout, boxes):
+    die = layout["die"]
+    centre = (die[0] + die[2]) / 2.0
+    banks = sorted((box for box, orient in boxes.values() if orient == "MX"), key=lambda b: b[0])
+    gap = (banks[0][2], banks[1][0]) if len(banks) == 2 else None
+    counted = 0
+    for name, port in layout["ports"].items():
+        if port["special"]:
+            continue
+        counted += 1
+        base = re.sub(r"\[\d+\]$", "", name)
+        edge, part = pins.edge_of(base)
+        report.check(edge is not None, f"port {name} has no planned edge")
+        if port["place"] is None:
+            report.check(False, f"port {name} is not placed")
+            continue
+        x, y = port["place"]
+        actual = edge_of_point(die, x, y)
+        report.check(actual != "north", f"port {name} is on the north edge")
+        report.check(actual == edge, f"port {name} is on the {actual} edge, planned {edge}")
+        for layer in port["layers"]:
+            report.check(layer in SIGNAL_LAYERS, f"port {name} is on {layer}")
+        if actual == "south" and part == "west":
+            report.check(x < (banks[0][0] if banks else centre), f"port {name} is not in the south-west part")
+        elif actual == "south" and part == "east":
+            report.check(x > (banks[1][2] if len(banks) == 2 else centre),
+                         f"port {name} is not in the south-east part")
+        elif actual == "south" and part == "centre" and gap:
+            report.check(gap[0] < x < gap[1], f"port {name} is not in the gap between the data banks")
+    report.note(f"{counted} signal ports on their planned edges")
+
+
+def check_chains(report, layout, masters, settings):
+    components = layout["components"]
+    nets = layout["nets"]
+    scan_masters = set(settings["scan_flop_map"][1::2])
+    first_stage = settings["sync_first_stage_patterns"]
+
+    pin_net = {}
+    for net, pairs in nets.items():
+        for owner, pin in pairs:
+            pin_net[(owner, pin)] = net
+
+    def is_output(owner, pin):
+        if owner == "PIN":
+            return layout["ports"].get(pin, {}).get("direction") == "INPUT"
+        master = masters.get(components.get(owner, {}).get("master"))
+        return master is not None and master["directions"].get(pin) == "OUTPUT"
+
+    def driver(net):
+        for owner, pin in nets.get(net, []):
+            if is_output(owner, pin):
+                return owner, pin
+        return None
+
+    def through_buffers(net, wanted_pin, limit=32):
+        # follows a net forward through buffers to the pins named wanted_pin
+        found = []
+        frontier = [net]
+        for _ in range(limit):
+            following = []
+            for current in frontier:
+                for owner, pin in nets.get(current, []):
+                    if owner == "PIN":
+                        continue
+                    master = components[owner]["master"]
+                    if pin == wanted_pin and master in scan_masters:
+                        found.append(owner)
+                    elif re.search(r"_buf_|_dlygate", master) and pin == "A":
+                        out = pin_net.get((owner, "X"))
+                        if out:
+                            following.append(out)
+            if not following:
+                break
+            frontier = following
+        return found
+
+    def clock_port(instance):
+        net = pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = driver(net)
+            if source is None:
+                return None
+            owner, pin = source
+            if owner == "PIN":
+                return pin
+            master = components[owner]["master"]
+            if "gcp" in master:
+                net = pin_net.get((owner, "CLK"))
+            elif re.search(r"_(buf|inv|clkbuf|clkinv|dlygate)", master):
+                net = pin_net.get((owner, "A"))
+            else:
+                return None
+        return None
+
+    def reaches_port(net, port, limit=32):
+        frontier = [net]
+        for _ in range(limit):
+            following = []
+            for current in frontier:
+                for owner, pin in nets.get(current, []):
+                    if owner == "PIN" and pin == port:
+                        return True
+                    if owner != "PIN" and re.search(r"_buf_", components[owner]["master"]) and pin == "A":
+                        out = pin_net.get((owner, "X"))
+                        if out:
+                            following.append(out)
+            if not following:
+                return False
+            frontier = following
+        return False
+
+    scan_in = settings["scan_in_port"][0]
+    scan_out = settings["scan_out_port"][0]
+    count = int(settings["scan_chains_core"][0]) + int(settings["scan_chains_ring"][0])
+    on_chain = set()
+    clocks = defaultdict(int)
+    for index in range(count):
+        port_in, port_out = f"{scan_in}[{index}]", f"{scan_out}[{index}]"
+        net = pin_net.get(("PIN", port_in))
+        report.check(net is not None, f"chain {index}: {port_in} drives nothing")
+        if net is None:
+            continue
+        chain = []
+        while True:
+            loads = through_buffers(net, "SCD")
+            if len(loads) != 1:
+                break
+            flop = loads[0]
+            if flop in on_chain or flop in chain:
+                report.check(False, f"chain {index}: {flop} is stitched twice")
+                break
+            chain.append(flop)
+            net = pin_net.get((flop, "Q"))
+            if net is None:
+                break
+        if not chain:
+            report.check(False, f"chain {index}: no scan flop behind {port_in}")
+            continue
+        on_chain.update(chain)
+        report.check(reaches_port(pin_net.get((chain[-1], "Q")), port_out),
+                     f"chain {index}: last flop {chain[-1]} does not drive {port_out}")
+        domains = {clock_port(flop) for flop in chain}
+        report.check(len(domains) == 1 and None not in domains,
+                     f"chain {index}: mixes or loses clocks {sorted(str(d) for d in domains)}")
+        last = chain[-1]
+        report.check(not any(re.fullmatch(p.replace("*", ".*"), last) for p in first_stage),
+                     f"chain {index}: ends on a synchronizer's first stage {last}")
+        clock = next(iter(domains))
+        clocks[clock] += 1
+        report.note(f"chain {index}: {len(chain):5d} flops on {clock}")
+
+    report.check(clocks.get(settings["core_clock_port"][0], 0) == int(settings["scan_chains_core"][0]),
+                 f"{clocks.get(settings['core_clock_port'][0], 0)} chains on core_clk, "
+                 f"planned {settings['scan_chains_core'][0]}")
+    report.check(clocks.get(settings["ring_clock_port"][0], 0) == int(settings["scan_chains_ring"][0]),
+                 f"{clocks.get(settings['ring_clock_port'][0], 0)} chains on ring_clk, "
+                 f"planned {settings['scan_chains_ring'][0]}")
+    scan_flops = {n for n, c in components.items() if c["master"] in scan_masters}
+    plain = [n for n, c in components.items()
+             if c["master"] in set(settings["scan_flop_map"][0::2])]
+    report.check(not plain, f"{len(plain)} flops were not swapped for scan flops, such as {plain[:1]}")
+    missing = scan_flops - on_chain
+    report.check(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:1]}")
+    enable = pin_net.get(("PIN", settings["scan_enable_port"][0]))
+    enabled = set(through_buffers(enable, "SCE", limit=64)) if enable else set()
+    report.check(enabled == scan_flops,
+                 f"{len(scan_flops - enabled)} scan flops have no scan enable from the port")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="checks a placed DEF against the floorplan rules")
+    parser.add_argument("def_file", nargs="?", default="build/pnr/2_place.def")
+    parser.add_argument("--config", default=str(ROOT / "flow" / "config.tcl"))
+    parser.add_argument("--floorplan", action="store_true",
+                        help="for the floorplan DEF, whose cells are not placed and chains not stitched")
+    args = parser.parse_args()
+
+    if not Path(args.def_file).is_file():
+        print(f"FAIL  no placed DEF at {args.def_file}")
+        return 1
+
+    settings = read_settings(args.config)
+    masters = read_lef(settings["lef_files"])
+    layout = read_def(args.def_file)
+    report = Report()
+
+    check_layers(report, settings)
+    core = check_utilization(report, layout, masters, settings, placed=not args.floorplan)
+    boxes = check_macros(report, layout, masters, settings, core)
+    check_pins(report, layout, boxes)
+    if not args.floorplan:
+        check_chains(report, layout, masters, settings)
+
+    failed = len(report.failures)
+    print(f"{report.checked - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
