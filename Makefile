@@ -11,6 +11,7 @@ THREADS ?= 4
 export THREADS
 
 include tools/tools.mk
+include scripts/reports.mk
 
 TOP     := ranohira_dsp
 SIGNOFF := signoff/$(TOP).toml
