@@ -172,3 +172,4 @@ ci:
 clean:
 	rm -rf build/synth build/pnr build/equiv build/stamps build/logs \
 	       build/signoff_bench build/signoff/$(TOP) build/signoff/$(TOP).early
+include scripts/checks.mk
