@@ -20,38 +20,38 @@ covers each. Test names are runs of the top-level testbench.
 
 .. table:: Table 1. First review
 
-   ====  ==========================================================  ========  ==============================================  ===============================
-   Item  Failing case                                                Severity  Fix                                             Covered by
-   ====  ==========================================================  ========  ==============================================  ===============================
-   R1    A freeze stopped every register and SRAM. Out of reset the  critical  The freeze holds only the pipeline registers    streams, host
-         core is halted, so host words were never written, the                and masks the pipeline's own SRAM requests.
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   R1    A freeze stopped every register and SRAM. Out of reset the  critical  The freeze holds only the pipeline registers      streams, host
+         core is halted, so host words were never written, the                 and masks the pipeline's own SRAM requests.
          start command was never seen, and a pop of an empty sample            FIFOs, flags, port registers, loader, crossing
          FIFO froze the FIFO's own write side forever.                         ends, run state and reset synchronizers run on
                                                                                the free clock.
-   R2    The 512-word SRAMs were budgeted at the table SRAM's 5.22   high      6.6 ns budget; capture registers within 100 um  placement run records; clock
-         ns. Program SRAM to IR and bank to LS register had 0.1 to             of the pins, no logic between, same clock       report
+   R2    The 512-word SRAMs were budgeted at the table SRAM's 5.22   high      6.6 ns budget; capture registers within 100 um    placement run records; clock
+         ns. Program SRAM to IR and bank to LS register had 0.1 to             of the pins, no logic between, same clock         report
          0.3 ns, not 1.8 ns.                                                   branch, clocked 0.2 to 0.3 ns late.
-   R3    Commands crossed as toggles. A ring reset alone turned a    high      Four-phase request and acknowledge levels. A    core_reset, ring_reset
+   R3    Commands crossed as toggles. A ring reset alone turned a    high      Four-phase request and acknowledge levels. A      core_reset, ring_reset
          toggle into a start from address 0, and a core reset alone            receiver arms two cycles after its reset and
          made a start come out of reset by itself.                             does not act on a request already high.
-   R4    A registered result_ready left the block unable to tell     high      result_ready drives the output register's load  streams, workload
+   R4    A registered result_ready left the block unable to tell     high      result_ready drives the output register's load    streams, workload
          whether the word on the port was taken, so words repeated,            enable and the FIFO pop directly.
          dropped or moved at half rate.
-   R5    A goal of 3.6 MACs a cycle cannot be met with three MACs    high      Goal 0.9 N, 3.6 for four MACs.                  workload
+   R5    A goal of 3.6 MACs a cycle cannot be met with three MACs    high      Goal 0.9 N, 3.6 for four MACs.                    workload
          and is only 72 % of peak with five.
-   R6    With five MACs table A needed 65 bits.                      medium    Table A carries the MAC fields, three read      specification Table 2
+   R6    With five MACs table A needed 65 bits.                      medium    Table A carries the MAC fields, three read        specification Table 2
                                                                                addresses and the PC select.
-   R7    A breakpoint compared the PC with its address, so after a   medium    A breakpoint fires when the PC is loaded with   breakpoints
+   R7    A breakpoint compared the PC with its address, so after a   medium    A breakpoint fires when the PC is loaded with     breakpoints
          resume the frozen PC matched again and never moved on.                its address.
-   R8    After a core reset the SRAM outputs still hold old words.   medium    Front-end valid bits cleared by reset; a        core_reset, ring; four-state
-         A resume before any start executed them.                              resume with no program started is ignored and   reset simulation
+   R8    After a core reset the SRAM outputs still hold old words.   medium    Front-end valid bits cleared by reset; a          core_reset, ring; four-state
+         A resume before any start executed them.                              resume with no program started is ignored and     reset simulation
                                                                                flagged.
-   R9    Skew measured over clock-gate pins read a 0.35 ns flop      medium    Insertion and skew balanced and measured on     clock report
+   R9    Skew measured over clock-gate pins read a 0.35 ns flop      medium    Insertion and skew balanced and measured on       clock report
          spread as 0.65 ns.                                                    flip-flop and SRAM clock pins only.
-   R10   The clock root at the core centre lies inside table B.      low       Root in the centre band below table B.          clock tree run, clock report
-   R11   A start taken while the last host word is still in the      low       Start and resume are taken only while the       host
+   R10   The clock root at the core centre lies inside table B.      low       Root in the centre band below table B.            clock tree run, clock report
+   R11   A start taken while the last host word is still in the      low       Start and resume are taken only while the         host
          loader collides with the first fetch on the program SRAM.             loader is idle, and are refused otherwise.
-   ====  ==========================================================  ========  ==============================================  ===============================
+   ====  ==========================================================  ========  ================================================  ===============================
 
 3 Second review
 ===============
@@ -61,25 +61,25 @@ the plan and is settled in the specification.
 
 .. table:: Table 2. Second review
 
-   ====  ==========================================================  ========  ==============================================  ===============================
-   Item  Failing case                                                Severity  Fix                                             Covered by
-   ====  ==========================================================  ========  ==============================================  ===============================
-   S1    A start cannot clear a CW that waits on an empty sample     high      A start overrides the freeze, loads the PC,     host (start while frozen)
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   S1    A start cannot clear a CW that waits on an empty sample     high      A start overrides the freeze, loads the PC,       host (start while frozen)
          FIFO, because the freeze holds PC, IR and CW. The core                clears the valid bits and discards the CW in
          hangs, or the old CW runs first and takes the new                     EX with all its effects.
          program's sample.
-   S2    A ring reset after the core's first synchronizer flop has   medium    Payload registers have no reset and change only ring_reset (reset swept after a
-         sampled a start request clears the start address before               while the request and the synchronized          start)
+   S2    A ring reset after the core's first synchronizer flop has   medium    Payload registers have no reset and change only   ring_reset (reset swept after a
+         sampled a start request clears the start address before               while the request and the synchronized            start)
          the core captures it, so the core starts at a wrong                   acknowledge are both low.
          address.
-   S3    A halt sent while a start waits for a busy loader is lost   medium    Start and resume are refused at once while the  host, ring
+   S3    A halt sent while a start waits for a busy loader is lost   medium    Start and resume are refused at once while the    host, ring
          or overtaken, so the core runs after the last command was             loader is busy, with a status flag. The node
          halt.                                                                 keeps one waiting command and a newer one
                                                                                replaces it.
-   S4    A ring reset alone discards the core's status transfer      medium    The discard rule applies to commands only. The  ring_reset
+   S4    A ring reset alone discards the core's status transfer      medium    The discard rule applies to commands only. The    ring_reset
          when the receiver arms, so a breakpoint stop during the               core repeats the status transfer continuously.
          reset is never shown.
-   S5    After a core reset in mid-load, the next data word is       medium    After a core reset the loader is closed and     core_reset
+   S5    After a core reset in mid-load, the next data word is       medium    After a core reset the loader is closed and       core_reset
          taken as a header and overwrites an arbitrary memory.                 discards host words until a LOAD command opens
                                                                                it.
-   ====  ==========================================================  ========  ==============================================  ===============================
+   ====  ==========================================================  ========  ================================================  ===============================

@@ -136,22 +136,22 @@ The status word is copied continuously from the core. Table 5 gives its bits.
 
 .. table:: Table 5. Status word
 
-   ====  ==============  ============================================================
-   Bit   Name            Meaning
-   ====  ==============  ============================================================
-   0     halted          the core is halted
-   1     started         a start was taken since core reset
-   2     stop_halt_op    stopped by a HALT opcode
-   3     stop_break0     stopped by breakpoint 0
-   4     stop_break1     stopped by breakpoint 1
-   5     stop_ring       stopped by a HALT command
-   6     resume_ignored  a resume came with no program started
-   7     refused         a start, or a resume of a started program, came while the
-                         loader was busy
-   8     loader_open     the loader has been opened by LOAD
-   9     loader_busy     the loader is busy
-   15:10                 0
-   ====  ==============  ============================================================
+   ======  ==============  ================================================================
+   Bit     Name            Meaning
+   ======  ==============  ================================================================
+   0       halted          the core is halted
+   1       started         a start was taken since core reset
+   2       stop_halt_op    stopped by a HALT opcode
+   3       stop_break0     stopped by breakpoint 0
+   4       stop_break1     stopped by breakpoint 1
+   5       stop_ring       stopped by a HALT command
+   6       resume_ignored  a resume came with no program started
+   7       refused         a start, or a resume of a started program, came while the
+                           loader was busy
+   8       loader_open     the loader has been opened by LOAD
+   9       loader_busy     the loader is busy
+   15:10                   0
+   ======  ==============  ================================================================
 
 Bits 2 to 7 are cleared only by the next start or resume that is taken. A
 resume with no program started sets bit 6 whether or not the loader is busy. A

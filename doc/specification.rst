@@ -138,24 +138,24 @@ write field the select is bits 2:0, the address bits 7:3 and the enable bit 8.
 
 .. table:: Table 3. CW bit positions
 
-   =================  =========  ====================  =========
-   Field              Bits       Field                 Bits
-   =================  =========  ====================  =========
-   MAC0               8:0        ALU0                  73:64
-   MAC1               17:9       ALU1                  83:74
-   MAC2               26:18      RF read address 3     88:84
-   MAC3               35:27      RF write 0            97:89
-   RF read address 0  40:36      RF write 1            106:98
-   RF read address 1  45:41      bank 0 address select 109:107
-   RF read address 2  50:46      bank 1 address select 112:110
-   PC operand select  53:51      store data select     115:113
-   unused, ignored    63:54      bank 0 opcode         117:116
-                                 bank 1 opcode         119:118
-                                 PC opcode             122:120
-                                 result select         125:123
-                                 result push           126
-                                 sample pop            127
-   =================  =========  ====================  =========
+   =================  =========  ======================  =========
+   Field              Bits       Field                   Bits
+   =================  =========  ======================  =========
+   MAC0               8:0        ALU0                    73:64
+   MAC1               17:9       ALU1                    83:74
+   MAC2               26:18      RF read address 3       88:84
+   MAC3               35:27      RF write 0              97:89
+   RF read address 0  40:36      RF write 1              106:98
+   RF read address 1  45:41      bank 0 address select   109:107
+   RF read address 2  50:46      bank 1 address select   112:110
+   PC operand select  53:51      store data select       115:113
+   unused, ignored    63:54      bank 0 opcode           117:116
+                                 bank 1 opcode           119:118
+                                 PC opcode               122:120
+                                 result select           125:123
+                                 result push             126
+                                 sample pop              127
+   =================  =========  ======================  =========
 
 The all-zero CW is the no-op.
 
@@ -403,15 +403,15 @@ A_DLY tied to 1. Table 10 lists them.
 
 .. table:: Table 10. Memories
 
-   ==============  ==============================  =================  ============  ===========
-   Role            Macro                           Size (um)          Clock to Q    Orientation
-   ==============  ==============================  =================  ============  ===========
-   Program         RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34    6.48 ns       N
-   Table A         RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    5.22 ns       N
-   Table B         RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78    5.22 ns       N
-   Data bank 0     RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    6.45 ns       FS
-   Data bank 1     RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34    6.45 ns       FS
-   ==============  ==============================  =================  ============  ===========
+   ==============  ================================  =================  ============  ===========
+   Role            Macro                             Size (um)          Clock to Q    Orientation
+   ==============  ================================  =================  ============  ===========
+   Program         RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34    6.48 ns       N
+   Table A         RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78    5.22 ns       N
+   Table B         RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78    5.22 ns       N
+   Data bank 0     RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34    6.45 ns       FS
+   Data bank 1     RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34    6.45 ns       FS
+   ==============  ================================  =================  ============  ===========
 
 Each SRAM's chip enable is the pipeline's request without the freeze, or the
 loader's write. The loader writes with the read enable low, so the SRAM output
