@@ -192,10 +192,14 @@ the transfer continuously: it loads the payload from the current status while
 the request and the synchronized acknowledge are low, raises the request, and
 drops it once the acknowledge is seen.
 
-A receiver arms two cycles after its own reset ends. A command request that is
-already high when the command receiver arms is acknowledged without being
-acted on. The status receiver captures a request that is high when it arms,
-because the status payload is always the current state.
+A sender and a receiver each arm two cycles after their own reset ends. A
+sender launches nothing and keeps its payload while it is in reset and until
+it is armed, so that its acknowledge synchronizer shows the other side's level
+first. A command request that is already high when the command receiver arms
+is acknowledged without being acted on. The status receiver captures a request
+that is high when it arms, because the status payload is always the current
+state. While the core is in reset its status sender is held, so the ring's
+status copy keeps its last value until the first transfer after the reset.
 
 6 Resets of one domain
 ======================

@@ -16,6 +16,8 @@ module status_sender (
 );
 
   logic acknowledge_sync;
+  logic arming;
+  logic armed;
   logic launch;
   logic payload_clk;
 
@@ -27,9 +29,25 @@ module status_sender (
   );
 
   // --------------------------------------------------------------------------
+  // Arming
+  // --------------------------------------------------------------------------
+  // Launch only two cycles after reset, once the acknowledge synchronizer
+  // shows the receiver's level, so that the payload never changes while the
+  // receiver may still see an earlier request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arming <= 1'b0;
+      armed  <= 1'b0;
+    end else begin
+      arming <= 1'b1;
+      armed  <= arming;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Four-phase request
   // --------------------------------------------------------------------------
-  assign launch = !request & !acknowledge_sync;
+  assign launch = armed & !request & !acknowledge_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
