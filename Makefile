@@ -142,7 +142,7 @@ early: build/pnr/2_place.def
 
 bench:
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the bench cannot run"; exit 1; }
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench --out build/signoff_bench,build/logs/bench.log)
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff_bench,build/logs/bench.log)
 	@tail -n 5 build/logs/bench.log
 
 signoff: build/pnr/5_final.def
