@@ -1,0 +1,8 @@
+# =============================================================================
+# cts.tcl : layout tool options for the clock tree stage
+# =============================================================================
+
+# Without a bound the tool's tree builder spends skew on setup, which gave
+# 0.54 ns of skew here. The bound leaves room for the planned skew of the
+# SRAM capture registers and for routing within the 0.6 ns limit.
+set cts_tool_options {-max_skew 0.2}
