@@ -23,7 +23,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 comma       := ,
 
-.PHONY: all synth floorplan place cts route final equiv checks early bench signoff ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final eco equiv checks early bench signoff signoff-run own-checks clock-report ci ci-flow clean FORCE
 all: place
 
 # =============================================================================
@@ -68,12 +68,20 @@ $(SYNTH_OUT): build/stamps/synth
 # Each stage script reads the database of the stage before and writes its own
 # .odb and .def. A stage whose script is missing fails.
 LAYOUT_INPUTS = $(SYNTH_OUT) $(CONSTRAINTS) flow/config.tcl \
-                $(filter-out flow/%_floorplan.tcl flow/%_place.tcl flow/%_cts.tcl flow/%_route.tcl flow/%_final.tcl, \
+                $(filter-out flow/%_floorplan.tcl flow/%_place.tcl flow/%_cts.tcl flow/%_route.tcl flow/%_final.tcl flow/%_eco.tcl, \
                     $(wildcard flow/*.tcl)) \
-                $(wildcard flow/*.py) $(filter-out tools/synth.tcl,$(wildcard tools/*.tcl)) tools/tools.mk
+                $(filter-out flow/gds_merge.py,$(wildcard flow/*.py)) \
+                $(filter-out tools/synth.tcl,$(wildcard tools/*.tcl)) tools/tools.mk
+
+# The GDS is streamed by the last two stages only
+stage_extra = $(if $(filter final eco,$(1)),flow/gds_merge.py)
+
+# The ECO reads sign-off's parasitics only when ECO_SPEF_DIR names them, and
+# otherwise extracts its own, so that a clean build repeats exactly
+ECO_SPEF_DIR ?=
 
 # Files of a stage, passed in the environment: $(call layout_env,NAME,PREVIOUS)
-layout_env = NETLIST=$(SYNTH_OUT) SDC=constraints/flow.sdc IN_DB=$(if $(2),build/pnr/$(2).odb) OUT_PREFIX=build/pnr/$(1) REPORT_DIR=build/pnr/report/$(1)
+layout_env = NETLIST=$(SYNTH_OUT) SDC=constraints/flow.sdc IN_DB=$(if $(2),build/pnr/$(2).odb) OUT_PREFIX=build/pnr/$(1) REPORT_DIR=build/pnr/report/$(1) SPEF_DIR=$(ECO_SPEF_DIR)
 
 # $(call layout_stage,TARGET,NAME,PREVIOUS,OUTPUTS)
 define layout_stage
@@ -82,7 +90,7 @@ $(1): build/pnr/$(2).def
 build/stamps/$(1): FORCE $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def) $(SYNTH_OUT)
 	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is missing, so the $(1) stage cannot run"; exit 1; }
 	@test -f flow/config.tcl || { echo "flow/config.tcl is missing, so the $(1) stage cannot run"; exit 1; }
-	$$(call stamp,$$(LAYOUT_INPUTS) flow/$(2).tcl $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def),$$(TOOL_VERSIONS) $$(THREADS))
+	$$(call stamp,$$(LAYOUT_INPUTS) $$(call stage_extra,$(1)) flow/$(2).tcl $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def),$$(TOOL_VERSIONS) $$(THREADS) $$(ECO_SPEF_DIR))
 
 $(foreach suffix,$(4),build/pnr/$(2).$(suffix)) &: build/stamps/$(1)
 	@mkdir -p $$(BUILD)/pnr/report/$(2)
@@ -96,6 +104,7 @@ $(eval $(call layout_stage,place,2_place,1_floorplan,odb def))
 $(eval $(call layout_stage,cts,3_cts,2_place,odb def))
 $(eval $(call layout_stage,route,4_route,3_cts,odb def))
 $(eval $(call layout_stage,final,5_final,4_route,odb def gds))
+$(eval $(call layout_stage,eco,6_eco,5_final,odb def gds))
 
 # =============================================================================
 # Checks
@@ -145,10 +154,40 @@ bench:
 	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff_bench,build/logs/bench.log)
 	@tail -n 5 build/logs/bench.log
 
-signoff: build/pnr/5_final.def
+# The whole sign-off run, then the project's own checks on the same layout.
+# Both always run; the target fails if either fails.
+signoff: build/pnr/6_eco.def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so sign-off cannot run"; exit 1; }
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-run: build/pnr/6_eco.def
 	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS),build/logs/signoff.log)
 	@tail -n 5 build/logs/signoff.log
+
+# Sign-off's slow and fast parasitics of the final layout, when it has run
+SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(TOP)/parasitics/slow*.spef))
+SIGNOFF_SPEF_FAST = $(firstword $(wildcard build/signoff/$(TOP)/parasitics/fast*.spef))
+
+own-checks: build/pnr/6_eco.def
+	@mkdir -p $(BUILD)/reports
+	@status=0; \
+	python3 scripts/check_floorplan.py build/pnr/6_eco.def || status=1; \
+	$(MAKE) utilization REPORT_DEF=build/pnr/6_eco.def || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) link-slack LINK_DB=build/pnr/6_eco.odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
+	$(MAKE) scan-flush SCAN_STAGE=6_eco || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	exit $$status
+
+clock-report: build/pnr/6_eco.odb
+	@mkdir -p $(BUILD)/reports
+	$(call run_logged,IN_DB=build/pnr/6_eco.odb REPORT_DIR=build/reports \
+	    $(if $(SIGNOFF_SPEF_FAST),SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST)) \
+	    $(PNR_RUN) scripts/clock_report.tcl,build/logs/clock_report.log)
+	@cat build/reports/clock.txt
 
 # =============================================================================
 # Continuous integration

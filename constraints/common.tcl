@@ -192,4 +192,6 @@ if {$constraint_mode eq "flow"} {
     set_max_delay $crossing_bound -ignore_clock_latency -from $test_controls
     # No hold check on scan_en and scan_mode, for the same reason
     set_false_path -hold -from $test_controls
+    # scan_mode and the reset ports reach every register through the reset bypass, which only the shift mode uses, so they keep its 40 ns bound here
+    set_max_delay 40.0 -ignore_clock_latency -from [concat [get_ports scan_mode] $reset_ports]
 }

@@ -109,3 +109,70 @@ set sync_first_stage_patterns {*first_stage*}
 set place_density      0.50
 set capture_distance_max   100.0
 set table_distance_max     300.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree as well, leaves included.
+set cts_cluster_size   8
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
+set insertion_max      2.7
+set skew_max           0.6
+
+# The capture registers of these SRAMs are clocked within the window after
+# the SRAM at slow, as planned useful skew. The other SRAMs are left to the
+# tree builder.
+set planned_skew {
+  u_program_ram.u_macro
+  u_bank0_ram.u_macro
+  u_bank1_ram.u_macro
+}
+set planned_skew_window    {0.2 0.3}
+set planned_skew_margin    0.015
+set planned_skew_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+                            sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold into the kit's SRAMs needs a margin of 0.1 ns to pass at sign-off.
+set hold_margin        0.1
+set setup_margin       0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks that the global route leaves to the detailed
+# route, most on Metal2 for pin access. At 0.3 on Metal3 to Metal5 the west
+# mouth of channel C2 ran over, so those layers give up less.
+set routing_adjustments {
+  Metal2  0.3
+  Metal3  0.15
+  Metal4  0.15
+  Metal5  0.15
+}
+
+# Detailed routing starts only if setup at global route misses by less
+# than this
+set route_start_slack  -0.05
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+
+# Decap cells break rule M1.b of the kit's deck, so the rows get plain fill
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Extraction and GDS
+# ----------------------------------------------------------------------------
+# The rules hold one nominal model, which serves both corners.
+set rcx_rules          $platform_dir/rcx_patterns.rules
+
+set gds_layer_map      $platform_dir/sg13g2.map
+set cell_gds           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set gds_files          [list $cell_gds]
+foreach macro $macros {
+  lappend gds_files $sram_dir/gds/$macro.gds
+}
+# The SRAM layouts ship these bit-cell placeholders empty
+set gds_allow_empty    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

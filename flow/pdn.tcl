@@ -34,7 +34,7 @@ set top_offset        13.6
 # kept at 1.4 um, and the pitch is a whole number of rows.
 set m5_width          1.4
 set m5_pitch          60.48
-set m5_offset         20.09
+set m5_offset         20.79
 set sram_m5_width     1.8
 set sram_m5_pitch     30.24
 set sram_m5_offset    6.0

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/ranohira_dsp.v"
-def = "build/pnr/5_final.def"
-gds = "build/pnr/5_final.gds"
+def = "build/pnr/6_eco.def"
+gds = "build/pnr/6_eco.gds"
 
 # -----------------------------------------------------------------------------
 # Memories

@@ -1,0 +1,336 @@
+# ============================================================================
+# 3_cts.tcl : clock trees, SRAM clock branches, timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+set in_db      [flow_env IN_DB]
+set sdc_file   [flow_env SDC]
+set out_prefix [flow_env OUT_PREFIX]
+set report_dir [flow_env REPORT_DIR]
+file mkdir [file dirname $out_prefix] $report_dir
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $libs_slow {
+  read_liberty -corner slow $lib
+}
+foreach lib $libs_fast {
+  read_liberty -corner fast $lib
+}
+read_db $in_db
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set stage_start [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer at each switching port. They go in ahead of the
+# tree and the repairs, which keep them.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The SRAMs with planned skew are taken off the clock while the trees are
+# built, and hung back afterwards on the branch of their own capture
+# registers, ahead of them by the planned skew.
+set srams {}
+foreach name $planned_skew {
+  set sram [$block findInst $name]
+  if {$sram eq "NULL"} {
+    error "no SRAM $name"
+  }
+  lappend srams $sram
+  [$sram findITerm A_CLK] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set cts_tool_options {}
+set cts_hook [file join $flow_dir .. tools cts.tcl]
+if {[file exists $cts_hook]} {
+  source $cts_hook
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
+
+# The root must stand in the centre band, between the data banks and table B.
+set port_net  [[$block findBTerm $core_clock_port] getNet]
+set root      [[lindex [$port_net getITerms] 0] getInst]
+lassign [$root getLocation] root_x root_y
+set band_bottom [[[$block findInst u_bank0_ram.u_macro] getBBox] yMax]
+set table_box   [[$block findInst u_table_b_ram.u_macro] getBBox]
+puts [format "clock root: %s at (%.1f, %.1f) um" [$root getName] \
+  [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+if {[llength [$port_net getITerms]] != 1 || $root_y < $band_bottom || $root_y > [$table_box yMin]
+    || $root_x < [$table_box xMin] || $root_x > [$table_box xMax]} {
+  error "the root of $core_clock_port is not a single cell in the centre band below table B"
+}
+
+# ----------------------------------------------------------------------------
+# Planned skew
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+proc late_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "no rising clock arrival at $pin at $corner"
+  }
+  return $arrival
+}
+
+# Registers loaded directly by an SRAM's outputs
+proc capture_registers {sram} {
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $sram && [[$load getMTerm] getName] eq "D"} {
+        lappend flops [$load getInst]
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Clock gate above a register, through the tree's buffers
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match {*gcp*} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc net_fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Clock net one level up, above the buffer that drives this one
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Earliest and latest slow-corner time from the SRAM's clock pin to its
+# capture registers
+proc capture_gap {sram_name flop_pins} {
+  set sram_arrival [late_arrival $sram_name/A_CLK slow]
+  set gaps {}
+  foreach pin $flop_pins {
+    lappend gaps [expr {[late_arrival $pin slow] - $sram_arrival}]
+  }
+  set gaps [lsort -real $gaps]
+  return [list [lindex $gaps 0] [lindex $gaps end]]
+}
+
+lassign $planned_skew_window skew_low skew_high
+set sram_clock_buffers {}
+set sram_report [open $report_dir/3_cts_sram_clocks.txt w]
+puts $sram_report [format "%-24s %-36s %-44s %7s %7s" sram anchor cells "gap min" "max"]
+foreach sram $srams {
+  set name   [$sram getName]
+  set flops  [capture_registers $sram]
+  if {[llength $flops] == 0} {
+    error "$name drives no capture register"
+  }
+  set gates {}
+  foreach flop $flops {
+    lappend gates [clock_gate_of $flop]
+  }
+  set gates [lsort -unique $gates]
+  if {[llength $gates] != 1 || $gates eq ""} {
+    error "the capture registers of $name do not share one clock gate"
+  }
+  set flop_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lappend flop_pins "[$flop getName]/CLK"
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [expr {double($sum_x) / [llength $flops] / $dbu}] \
+                     [expr {double($sum_y) / [llength $flops] / $dbu}]]
+  set clock_pin [$sram findITerm A_CLK]
+
+  # The SRAM hangs on the clock net of the capture gate, or higher up, and
+  # a chain of up to three buffers placed by the capture registers delays
+  # it until every register lies within the planned window after it. Each
+  # length of chain is tried with every mix of cells, and the first length
+  # that keeps the registers the planned margin inside the window takes the
+  # mix with the most margin. Where no length fits, the anchor moves one
+  # level up.
+  set anchor [[$gates findITerm CLK] getNet]
+  set buffers {}
+  while {1} {
+    while {$anchor ne "" && [net_fanout $anchor] >= $cts_cluster_size} {
+      set anchor [parent_net $anchor]
+    }
+    if {$anchor eq ""} {
+      error "$name: no clock net above its capture gate gives the planned skew"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $anchor
+
+    set best_margin -1.0e9
+    set cell_count [llength $planned_skew_cells]
+    while {$best_margin < $planned_skew_margin && [llength $buffers] < 3} {
+      set index [expr {[llength $sram_clock_buffers] + [llength $buffers] + 1}]
+      lappend buffers [insert_buffer -buffer_cell [lindex $planned_skew_cells 0] \
+        -load_pins [get_pins $name/A_CLK] -location $location \
+        -buffer_name sram_clock_$index -net_name sram_clock_$index]
+      estimate_parasitics -placement
+      set mixes [expr {int(pow($cell_count, [llength $buffers]))}]
+      for {set mix 0} {$mix < $mixes} {incr mix} {
+        set cells {}
+        set code $mix
+        foreach buffer $buffers {
+          set cell [lindex $planned_skew_cells [expr {$code % $cell_count}]]
+          set code [expr {$code / $cell_count}]
+          replace_cell $buffer $cell
+          lappend cells $cell
+        }
+        set gap [capture_gap $name $flop_pins]
+        set margin [expr {min([lindex $gap 0] - $skew_low, $skew_high - [lindex $gap 1])}]
+        if {$margin > $best_margin} {
+          set best_margin $margin
+          set best_cells  $cells
+        }
+      }
+    }
+    if {$best_margin >= 0.0} {
+      break
+    }
+    remove_buffers $buffers
+    set buffers {}
+    set anchor [parent_net $anchor]
+  }
+  if {[llength $buffers] > [llength $best_cells]} {
+    remove_buffers [lrange $buffers [llength $best_cells] end]
+    set buffers [lrange $buffers 0 [llength $best_cells]-1]
+  }
+  foreach buffer $buffers cell $best_cells {
+    replace_cell $buffer $cell
+  }
+  set gap [capture_gap $name $flop_pins]
+
+  set cells {}
+  foreach buffer $buffers {
+    lappend cells [get_property [get_cells $buffer] ref_name]
+  }
+  lappend sram_clock_buffers {*}$buffers
+  puts $sram_report [format "%-24s %-36s %-44s %7.3f %7.3f" $name [$anchor getName] \
+    [join $cells ,] {*}$gap]
+}
+close $sram_report
+if {[llength $sram_clock_buffers] > 0} {
+  set_dont_touch $sram_clock_buffers
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the tree, so the constraints
+# are read again now that it stands.
+read_sdc $sdc_file
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+set tree_done [clock seconds]
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+set repair_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $out_prefix.odb
+write_def $out_prefix.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_design_area > $report_dir/3_cts_area.txt
+
+puts [format "%-10s %-6s %9s %9s %9s %9s" constraints corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach corner {slow fast} {
+  puts [format "%-10s %-6s %9.3f %9.3f %9.3f %9.3f" flow $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 10 \
+  -format full_clock_expanded -fields {capacitance slew fanout} \
+  > $report_dir/3_cts_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 \
+  -format full_clock_expanded -fields {capacitance slew fanout} \
+  > $report_dir/3_cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/3_cts_limits.txt
+
+source [file join $flow_dir .. scripts clock_report.tcl]
+
+# Timing in the functional mode, with scan_en and scan_mode held at 0
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc $func_sdc
+foreach corner {slow fast} {
+  puts [format "%-10s %-6s %9.3f %9.3f %9.3f %9.3f" func $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+
+puts [format "run time: tree and SRAM branches %d s, repair and legal placement %d s" \
+  [expr {$tree_done - $stage_start}] [expr {$repair_done - $tree_done}]]

@@ -1,0 +1,127 @@
+# ============================================================================
+# 4_route.tcl : global route, repair, antennas, detailed route, fill
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+set in_db      [flow_env IN_DB]
+set sdc_file   [flow_env SDC]
+set out_prefix [flow_env OUT_PREFIX]
+set report_dir [flow_env REPORT_DIR]
+file mkdir [file dirname $out_prefix] $report_dir
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $libs_slow {
+  read_liberty -corner slow $lib
+}
+foreach lib $libs_fast {
+  read_liberty -corner fast $lib
+}
+read_db $in_db
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set stage_start [clock seconds]
+
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "%-22s %-5s setup %7.3f %9.3f   hold %7.3f %9.3f" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+timing_summary "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+timing_summary "after repair"
+
+report_checks -path_delay max -corner slow -group_path_count 10 \
+  -format full_clock_expanded -fields {capacitance slew fanout} \
+  > $report_dir/4_route_global_setup_paths.txt
+set setup_slack [worst_slack -max]
+if {$setup_slack < $route_start_slack} {
+  error [format "setup misses by %.3f ns at global route, so detailed routing is not started" \
+    [expr {-$setup_slack}]]
+}
+set global_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+# A second round for antennas that the detailed route left
+check_antennas -report_file $report_dir/4_route_antennas.txt
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  check_antennas -report_file $report_dir/4_route_antennas.txt
+}
+set antenna_violations [ant::antenna_violation_count]
+set detail_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $out_prefix.odb
+write_def $out_prefix.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_design_area
+report_design_area > $report_dir/4_route_area.txt
+report_wire_length -summary
+puts "detailed route: $violations violations, $antenna_violations antenna violations"
+
+puts [format "run time: global route and repair %d s, antennas and detailed route %d s" \
+  [expr {$global_done - $stage_start}] [expr {$detail_done - $global_done}]]
+
+if {$violations > 0 || $antenna_violations > 0} {
+  error "the route has $violations violations and $antenna_violations antenna violations"
+}
