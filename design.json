@@ -74,7 +74,8 @@
       "+test=breakpoints",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
-      "+test=workload"
+      "+test=workload",
+      "+test=restart +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,10 +51,13 @@ holds valid and data until the word is transferred.
   sustained flow when the program pops one a cycle.
 * Result port. result_valid and result_data come from an output register. The
   word moves at exactly the edge at which result_ready is high, and the
-  register reloads from the result FIFO at that edge. Every pushed word
-  appears once, in push order. The core can send one word a cycle.
-* Host port. host_ready is registered. It is high only while the core is
-  halted and out of reset. The loader takes one word a cycle.
+  register reloads from the result FIFO at that edge. An empty output register
+  (result_valid low) loads from the FIFO without waiting for result_ready, so
+  up to five pushed words can wait in the core. Every pushed word appears
+  once, in push order. The core can send one word a cycle.
+* Host port. host_ready is registered. It is high exactly while the core is
+  halted and out of reset, and falls at the edge at which the core starts
+  running. The loader takes one word a cycle.
 
 While a domain is in reset none of its ports accepts a transfer: host_ready,
 sample_ready, result_valid and ring_out_valid are low.

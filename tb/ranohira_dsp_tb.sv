@@ -384,6 +384,7 @@ module ranohira_dsp_tb;
   logic        result_armed       = 1'b0;
   logic        result_disarm      = 1'b0;
   logic        result_ready_force = 1'b0;
+  logic        result_hold        = 1'b0;
   int          result_count       = 0;
   int          result_low_stretch = 0;
   int          marker_first_cycle = 0;
@@ -461,7 +462,7 @@ module ranohira_dsp_tb;
     if (!core_rst_n) core_reset_sampled = 1'b1;
     result_valid_seen = result_valid;
     result_data_seen  = result_data;
-    result_ready = result_next_ready() || result_ready_force;
+    result_ready = (result_next_ready() || result_ready_force) && !result_hold;
     result_ready_force = 1'b0;
   end
 
@@ -633,6 +634,52 @@ module ranohira_dsp_tb;
     settle_from = ring_cycle;
   endtask
 
+  // Two CONTROL writes on consecutive cycles.
+  task automatic ring_command_pair(input logic [15:0] first_code, input logic [15:0] second_code);
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    logic [7:0] header;
+    int         first;
+    logic       valid;
+    header = ring_header(NODE, 1'b0, 1'b1, REG_CONTROL);
+    bytes  = '{header, first_code[7:0], first_code[15:8], header, second_code[7:0],
+               second_code[15:8]};
+    ring_send(bytes, 6, first);
+    ring_response(first, 6, reply, valid);
+    settle_from = ring_cycle;
+  endtask
+
+  // A CONTROL write, then ring_rst_n low from offset cycles after the edge that takes its last
+  // byte, for length cycles.
+  task automatic ring_command_into_reset(input logic [15:0] code, input int offset,
+                                         input int length);
+    logic [7:0] bytes [3];
+    logic [7:0] header;
+    header = ring_header(NODE, 1'b0, 1'b1, REG_CONTROL);
+    bytes  = '{header, code[7:0], code[15:8]};
+    for (int i = 0; i < 3; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = bytes[i];
+    end
+    @(posedge ring_clk);
+    if (offset == 0) begin
+      #(RING_PERIOD_NS / 4.0);
+      ring_rst_n = 1'b0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = random_byte(RANDOM_RING);
+    if (offset > 0) begin
+      repeat (offset) @(posedge ring_clk);
+      #(RING_PERIOD_NS / 4.0);
+      ring_rst_n = 1'b0;
+    end
+    ring_cycles(length);
+    ring_reset_release();
+    settle_from = ring_cycle;
+  endtask
+
   task automatic ring_expect(input logic [2:0] register, input logic [15:0] expected,
                              input string what);
     logic [15:0] value;
@@ -762,6 +809,40 @@ module ranohira_dsp_tb;
     ring_command(CMD_LOAD);
     settle();
     send_host_words(0, host_total);
+  endtask
+
+  // Index of the last data word of host.hex, or -1.
+  function automatic int host_tail();
+    int tail;
+    int index;
+    int count;
+    tail  = -1;
+    index = 0;
+    while (index < host_total) begin
+      count = int'(host_words[index][18:8]);
+      if (count > 0) tail = index + count;
+      index += 1 + count;
+    end
+    if (index != host_total || tail < 0) begin
+      fail($sformatf("%s/host.hex headers do not match its word count", case_name));
+      return -1;
+    end
+    return tail;
+  endfunction
+
+  // Program and table transfers of host.hex, leaving the data banks as they are.
+  task automatic send_code_words();
+    int index;
+    int count;
+    index = 0;
+    while (index < host_total) begin
+      count = int'(host_words[index][18:8]);
+      if (host_words[index][31:29] <= 3'd2)
+        for (int i = index; i <= index + count && i < host_total; i++)
+          host_append(host_words[i][31:0]);
+      index += 1 + count;
+    end
+    host_flush();
   endtask
 
   task automatic write_run_registers();
@@ -1036,6 +1117,60 @@ module ranohira_dsp_tb;
     run_loop_break(16'h0000, case_break0, ST_STOP_BREAK1, stop_total, -1);
     run_loop_break(case_break0 & 16'h7fff, case_break1, ST_STOP_BREAK0, 0, -1);
     run_loop_break(case_break0, case_break1, ST_STOP_BREAK0, 1, 0);
+    break_in_ring_reset();
+  endtask
+
+  // The program waits on a held result port short of a stop, and the port is released during a
+  // ring reset, so that BREAK0 fires while the ring node is in reset.
+  task automatic break_in_ring_reset();
+    logic [15:0] status;
+    logic [15:0] stopped;
+    int          target;
+
+    // The result FIFO and the output register hold five words, so the stop must follow more
+    // than five results for the program to wait on the port ahead of it.
+    target = -1;
+    for (int i = stop_total - 1; i >= 0; i--)
+      if (stop_words[i][31:0] > 5) target = i;
+    if (target < 0) begin
+      fail("loop_break has no stop after more than five results");
+      return;
+    end
+    stopped = ST_HALTED | ST_STARTED | ST_STOP_BREAK0 | (case_status & ST_LOADER_OPEN);
+
+    ring_write(REG_START_ADDR, case_start_addr);
+    ring_write(REG_BREAK0, case_break0);
+    ring_write(REG_BREAK1, case_break1);
+    result_hold = 1'b1;
+    arm_results();
+    start_program();
+    for (int i = 0; i < target; i++) begin
+      poll_halted(status, $sformatf("breakpoint stop %0d with result_ready low", i));
+      core_cycles(200);
+      check_equal($sformatf("status at breakpoint stop %0d with result_ready low", i),
+                  32'(status), 32'(stopped));
+      ring_command(CMD_RESUME);
+    end
+    core_cycles(200);
+    check_equal("results taken while result_ready is low", result_count, 0);
+    expect_status(ST_STARTED | (case_status & ST_LOADER_OPEN),
+                  "program waiting on a full result FIFO short of a stop");
+
+    // release the result port inside the ring reset
+    ring_reset_assert();
+    ring_cycles(1);
+    result_hold = 1'b0;
+    ring_cycles(8);
+    if (host_ready !== 1'b1) fail("core not halted by BREAK0 before the ring reset ends");
+    check_equal("results before BREAK0 fired in the ring reset", result_count,
+                stop_words[target][31:0]);
+    ring_reset_release();
+    expect_status(stopped, "BREAK0 fired during a ring reset");
+
+    ring_write(REG_BREAK0, case_break0 & 16'h7fff);
+    stops_expected = 0;
+    ring_command(CMD_RESUME);
+    complete_program(int'(stop_words[target][31:0]));
   endtask
 
   task automatic test_core_reset();
@@ -1078,6 +1213,85 @@ module ranohira_dsp_tb;
     arm_results();
     start_program();
     complete_program(0);
+
+    status_in_core_reset();
+    status_in_both_resets();
+    core_reset_in_transfer();
+  endtask
+
+  // The ring's status copy holds its value while the core is in reset.
+  task automatic status_in_core_reset();
+    int reset_from;
+    int reads;
+    expect_status(case_status, "status before a long core reset");
+    core_reset_assert();
+    reset_from = ring_cycle;
+    reads = 0;
+    while (ring_cycle - reset_from < 24) begin
+      ring_expect(REG_STATUS, case_status,
+                  $sformatf("status copy, read %0d in a core reset", reads));
+      reads++;
+    end
+    core_reset_release();
+    expect_status(ST_HALTED, "status after a long core reset");
+  endtask
+
+  // A ring reset inside a core reset clears the status copy, and the core sends nothing until
+  // its own reset ends. The core reset falls at a different point of the status handshake in
+  // each try.
+  task automatic status_in_both_resets();
+    for (int i = 0; i < 16; i++) begin
+      core_cycles(3 * i + pick(RANDOM_MAIN, 0, 2));
+      core_reset_assert();
+      ring_cycles(2);
+      ring_reset_assert();
+      ring_cycles(4);
+      ring_reset_release();
+      ring_cycles(10);
+      ring_expect(REG_STATUS, 16'h0000,
+                  $sformatf("status copy after a ring reset inside core reset %0d", i));
+      ring_cycles(4);
+      ring_expect(REG_STATUS, 16'h0000, $sformatf("status copy, second read in core reset %0d", i));
+      core_reset_release();
+      expect_status(ST_HALTED, $sformatf("status after core reset %0d", i));
+    end
+  endtask
+
+  // Core reset in the data words of a program transfer. Every data word looks like a header of
+  // a bank transfer over the words that hostmem reads back, so that a word taken as a header
+  // after the reset shows in the results.
+  task automatic core_reset_in_transfer();
+    int cut;
+    int waited;
+    run_case("hostmem");
+
+    ring_command(CMD_LOAD);
+    settle();
+    host_append(host_header(0, 200, 64));
+    for (int i = 0; i < 64; i++) host_append(host_header(3 + i % 2, 462, 48));
+    host_limit = host_count;
+    cut = pick(RANDOM_MAIN, 12, 40);
+    waited = 0;
+    while (host_index < cut && waited < 10_000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    core_reset_assert();
+    ring_cycles(4 + pick(RANDOM_MAIN, 0, 3));
+    if (host_index >= host_limit) fail("program transfer ended before the core reset");
+    core_reset_release();
+    host_flush();
+    expect_status(ST_HALTED, "after a core reset inside a program transfer");
+
+    // program and tables again, over the banks of the first run
+    ring_command(CMD_LOAD);
+    settle();
+    send_code_words();
+    write_run_registers();
+    arm_samples();
+    arm_results();
+    start_program();
+    complete_program(0);
   endtask
 
   task automatic test_ring_reset();
@@ -1111,6 +1325,148 @@ module ranohira_dsp_tb;
     if (status !== (ST_STARTED | ST_LOADER_OPEN) && status !== case_status)
       fail($sformatf("status after the ring reset: expected %h or %h, seen %h",
                      ST_STARTED | ST_LOADER_OPEN, case_status, status));
+    complete_program(0);
+
+    ring_reset_over_start();
+  endtask
+
+  // Each try either loses the START with the ring's registers or runs the case from its own
+  // start address, which the reset has cleared in START_ADDR by then.
+  task automatic ring_reset_over_start();
+    logic [15:0] status;
+    int          started;
+    load_case("hostmem");
+    if (case_start_addr == 0) begin
+      fail("hostmem starts at address 0");
+      return;
+    end
+    started = 0;
+    for (int offset = 0; offset <= 12; offset++) begin
+      core_reset_pulse();
+      load_program();
+      write_run_registers();
+      arm_results();
+      start_cycle = core_cycle;
+      ring_command_into_reset(CMD_START, offset, 3 + offset % 3);
+      settle();
+      ring_read(REG_STATUS, status);
+      if (status[1] === 1'b1) begin
+        started++;
+        complete_program(0);
+      end else begin
+        check_equal($sformatf("status after a START cut %0d ring cycles after its last byte",
+                              offset), 32'(status), 32'(ST_HALTED | ST_LOADER_OPEN));
+        core_cycles(4 * case_cycles + 400);
+        check_equal($sformatf("results after a START cut at %0d", offset), result_count, 0);
+        expect_status(ST_HALTED | ST_LOADER_OPEN, $sformatf("status long after a START cut at %0d",
+                                                            offset));
+      end
+    end
+    $display("ring reset over START: %0d of 13 tries started", started);
+  endtask
+
+  task automatic test_restart();
+    logic [15:0] status;
+    logic [31:0] pushed [5];
+    int          held;
+    int          seen;
+    int          tail;
+
+    reset_both();
+
+    // START over a CW that waits on an empty sample FIFO
+    load_case("streams");
+    load_program();
+    write_run_registers();
+    arm_results();
+    start_program();
+    core_cycles(300);
+    check_equal("results of a program waiting for its first sample", result_count, 0);
+    expect_status(ST_STARTED | ST_LOADER_OPEN, "program waiting for its first sample");
+    ring_command(CMD_HALT);
+    expect_status(ST_HALTED | ST_STARTED | ST_STOP_RING | ST_LOADER_OPEN,
+                  "HALT while waiting for a sample");
+    run_case("units");
+
+    // START over a CW that waits on a full result FIFO
+    load_case("streams");
+    load_program();
+    write_run_registers();
+    result_hold = 1'b1;
+    arm_samples();
+    arm_results();
+    start_program();
+    core_cycles(300);
+    check_equal("results taken while result_ready is low", result_count, 0);
+    expect_status(ST_STARTED | ST_LOADER_OPEN, "program waiting on a full result FIFO");
+    ring_command(CMD_HALT);
+    expect_status(ST_HALTED | ST_STARTED | ST_STOP_RING | ST_LOADER_OPEN,
+                  "HALT while waiting on a full result FIFO");
+
+    // The words in the result FIFO and the output register were pushed, so they leave ahead of
+    // the new case. The output register holds one once result_valid is high.
+    held = (result_valid === 1'b1) ? 5 : 4;
+    $display("result port holds %0d words of the halted program", held);
+    for (int i = 0; i < held; i++) pushed[i] = result_words[i][31:0];
+    load_case("hostmem");
+    for (int i = result_total - 1; i >= 0; i--) result_words[i + held] = result_words[i];
+    for (int i = 0; i < held; i++) result_words[i] = {1'b0, pushed[i]};
+    result_total += held;
+    load_program();
+    write_run_registers();
+    arm_results();
+    start_program();
+    core_cycles(300);
+    check_equal("results taken while result_ready is low", result_count, 0);
+    expect_status(ST_STARTED | ST_LOADER_OPEN, "new program behind a full result FIFO");
+    result_hold = 1'b0;
+    complete_program(0);
+
+    // START and HALT on consecutive cycles: the HALT waits in the node
+    core_reset_pulse();
+    load_case("streams");
+    load_program();
+    write_run_registers();
+    arm_samples();
+    arm_results();
+    start_cycle = core_cycle;
+    ring_command_pair(CMD_START, CMD_HALT);
+    poll_halted(status, "HALT behind a START");
+    core_cycles(200);
+    check_equal("status after a HALT behind a START", 32'(status),
+                32'(ST_HALTED | ST_STARTED | ST_STOP_RING | ST_LOADER_OPEN));
+    seen = result_count;
+    $display("HALT behind START: %0d results before the stop", seen);
+    if (seen >= result_total) fail("case ran to its end through a HALT behind its START");
+    core_cycles(3000);
+    check_equal("results long after a HALT behind a START", result_count, seen);
+    expect_status(ST_HALTED | ST_STARTED | ST_STOP_RING | ST_LOADER_OPEN,
+                  "status long after a HALT behind a START");
+
+    // START refused by a busy loader, then HALT, then the last word
+    core_reset_pulse();
+    load_case("streams");
+    tail = host_tail();
+    if (tail < 0) return;
+    ring_command(CMD_LOAD);
+    settle();
+    send_host_words(0, tail);
+    expect_status(ST_HALTED | ST_LOADER_OPEN | ST_LOADER_BUSY, "loader waiting for its last word");
+    write_run_registers();
+    arm_samples();
+    arm_results();
+    ring_command(CMD_START);
+    expect_status(ST_HALTED | ST_REFUSED | ST_LOADER_OPEN | ST_LOADER_BUSY,
+                  "START while the loader is busy");
+    ring_command(CMD_HALT);
+    expect_status(ST_HALTED | ST_REFUSED | ST_LOADER_OPEN | ST_LOADER_BUSY,
+                  "HALT after a refused START");
+    send_host_words(tail, host_total);
+    core_cycles(2000);
+    check_equal("results after a refused START and the last host word", result_count, 0);
+    expect_status(ST_HALTED | ST_REFUSED | ST_LOADER_OPEN,
+                  "status after a refused START and the last host word");
+    start_program();
     complete_program(0);
   endtask
 
@@ -1176,6 +1532,7 @@ module ranohira_dsp_tb;
         test_ring_reset();
       end
       "workload":    test_workload();
+      "restart":     test_restart();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
