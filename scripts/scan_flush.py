@@ -125,17 +125,20 @@ def check_membership(chains, instances):
 
 
 # The shift path from one flop to the next may hold buffers and delay cells
-# that repair inserted, and nothing else.
+# that repair inserted, and inverters in pairs, and nothing else.
 def scan_source(net, drivers, aliases, instances):
+    inversions = 0
     for _ in range(64):
         net = aliases.get(net, net)
         if net not in drivers:
-            return net
+            return net if inversions % 2 == 0 else f"{net} inverted"
         name, pin = drivers[net]
         cell, pins = instances[name]
         if cell.startswith("sg13g2_sdf") and pin == "Q":
-            return name
-        if not re.match(r"sg13g2_(buf|dlygate)", cell):
+            return name if inversions % 2 == 0 else f"{name} inverted"
+        if re.match(r"sg13g2_inv_", cell):
+            inversions += 1
+        elif not re.match(r"sg13g2_(buf|dlygate)", cell):
             return f"{name} ({cell})"
         net = pins.get("A", "")
     return net
