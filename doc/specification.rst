@@ -41,14 +41,17 @@ bit-exact against the reference model.
 The ports, the host load format, the ring packets and the register map are
 given in the Ranohira-DSP interface specification.
 
-2 MAC count
-===========
+2 MAC count and RTL freeze
+==========================
 
 The MAC count sets the size of the core more than any other parameter. It was
 planned at four, with three to five acceptable after trial synthesis. The
 count is four (``MAC_COUNT`` in the RTL package). The cell counts that
 confirmed it are recorded with the runs. The CW layout, the link table and the
 throughput goal below are given for four MACs.
+
+The RTL is frozen at commit dddffe6. A later change of the RTL needs a reason
+from a report, a review or a failing test.
 
 3 Pipeline
 ==========
@@ -438,6 +441,15 @@ and then fixed.
    Die at 1.4 : 1, 25 um margin  about 1,645 x 1,175 um
    Core                          about 1,595 x 1,125 um
    ============================  ============================================
+
+At RTL freeze the outline was derived again from the frozen netlist, with
+every flip-flop counted at the scan flip-flop's area: 3,365 scan flip-flops
+(213,696 um2), 23,348 other cells (223,904 um2) and the macros (495,903 um2)
+give a core target of 1,761,328 um2. On the site and row grid this is a die
+of 1631.04 x 1164.24 um and a core of 1580.16 x 1111.32 um (1,756,063 um2,
+53.16 % utilization), with core margins of 25.44 um at the sides and 26.46 um
+at the top and bottom. These are the figures of the outline at RTL freeze,
+for the limits.
 
 The three 64-bit SRAMs are 784 um wide, so no two fit side by side. They are
 stacked as a front-end column at the north centre, about 610 um tall.

@@ -8,8 +8,9 @@ Ranohira-DSP runs
 Each row is one run of the flow from a clean build folder at the named commit.
 Setup and hold are at the slow and fast corners with 5 % OCV and the
 specification's uncertainty. Runs up to placement use ideal clocks and
-placement parasitics, so their hold column is empty. Area is the standard-cell
-area without fill.
+placement parasitics, so their hold column is empty. Later runs give the
+sign-off figures, from its own extraction. Area is the standard-cell area
+without fill.
 
 .. table:: Table 1. Runs
 
@@ -17,4 +18,5 @@ area without fill.
    Run   Commit   Stage      WNS (ns)   TNS     Hold      Overflow  DRC    Cell area um2  Record
    ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
    r01   ecab69a  placement  +0.533     0       (ideal)   0         (n/a)  465,277        trial placement (r01_trial_placement)
+   r02   9c21504  sign-off   +0.549     0       +0.113    0         0      478,918        first full pass (r02_first_full_pass)
    ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
