@@ -23,7 +23,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 comma       := ,
 
-.PHONY: all synth floorplan place cts route final eco equiv checks early bench signoff signoff-run own-checks clock-report ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final eco views equiv checks early bench signoff signoff-run own-checks clock-report ci ci-flow clean FORCE
 all: place
 
 # =============================================================================
@@ -68,7 +68,8 @@ $(SYNTH_OUT): build/stamps/synth
 # Each stage script reads the database of the stage before and writes its own
 # .odb and .def. A stage whose script is missing fails.
 LAYOUT_INPUTS = $(SYNTH_OUT) $(CONSTRAINTS) flow/config.tcl \
-                $(filter-out flow/%_floorplan.tcl flow/%_place.tcl flow/%_cts.tcl flow/%_route.tcl flow/%_final.tcl flow/%_eco.tcl, \
+                $(filter-out flow/%_floorplan.tcl flow/%_place.tcl flow/%_cts.tcl flow/%_route.tcl flow/%_final.tcl flow/%_eco.tcl \
+                    flow/views.tcl, \
                     $(wildcard flow/*.tcl)) \
                 $(filter-out flow/gds_merge.py,$(wildcard flow/*.py)) \
                 $(filter-out tools/synth.tcl,$(wildcard tools/*.tcl)) tools/tools.mk
@@ -105,6 +106,63 @@ $(eval $(call layout_stage,cts,3_cts,2_place,odb def))
 $(eval $(call layout_stage,route,4_route,3_cts,odb def))
 $(eval $(call layout_stage,final,5_final,4_route,odb def gds))
 $(eval $(call layout_stage,eco,6_eco,5_final,odb def gds))
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# Views of the ECO layout. Each corner's SPEF and timing model come from a run
+# of their own, and each mode's SDC from a run with both corners.
+VIEWS       := build/views/$(TOP)
+VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS).lef \
+               $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
+               $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
+VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl tools/tools.mk \
+               build/pnr/6_eco.odb build/pnr/6_eco.def build/pnr/6_eco.gds
+
+# Bits of a netlist's ports, a LEF's signal pins and the Liberty pins with an arc
+verilog_ports = awk '$$1 ~ /^(input|output|inout)$$/ { name = $$NF; sub(/;/, "", name); \
+    if (NF == 2) { print name; next } split(substr($$2, 2, length($$2) - 2), range, ":"); \
+    low = range[1] < range[2] ? range[1] : range[2]; high = range[1] + range[2] - low; \
+    for (bit = low; bit <= high; bit++) print name "[" bit "]" }' $(1) | sort
+lef_pins      = awk '$$1 == "PIN" { pin = $$2 } \
+    $$1 == "USE" && pin != "" { if ($$2 !~ /^(POWER|GROUND)/) print pin; pin = "" }' $(1) | sort
+liberty_arcs  = awk 'match($$0, /^[ \t]*pin\("[^"]+"\)/) { split($$0, part, "\""); pin = part[2] } \
+    /^[ \t]*bus\(/ { pin = "" } /^[ \t]*timing\(\)/ && pin != "" { print pin }' $(1) | sort -u
+
+views: $(VIEW_FILES)
+	@for view in $(VIEW_FILES); do test -s $$view || { echo "$$view is empty"; exit 1; }; done
+	@diff <($(call verilog_ports,$(VIEWS).v)) <($(call lef_pins,$(VIEWS).lef)) || \
+	    { echo "the pins of $(VIEWS).lef (>) differ from the ports of $(VIEWS).v (<)"; exit 1; }
+	@grep -q 'USE POWER' $(VIEWS).lef && grep -q 'USE GROUND' $(VIEWS).lef || \
+	    { echo "$(VIEWS).lef has no supply pins"; exit 1; }
+	@for corner in slow fast; do \
+	    diff <($(call verilog_ports,$(VIEWS).v)) <($(call liberty_arcs,$(VIEWS)_$$corner.lib)) || \
+	        { echo "ports of $(VIEWS).v (<) without a timing arc in $(VIEWS)_$$corner.lib, or pins (>) that it lacks"; exit 1; }; \
+	done
+	@echo "views passed: $$($(call verilog_ports,$(VIEWS).v) | wc -l) ports in the netlist, LEF and both timing models"
+	@ls -l $(VIEW_FILES)
+
+build/stamps/views: FORCE build/pnr/6_eco.odb build/pnr/6_eco.def build/pnr/6_eco.gds
+	$(call stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(THREADS))
+
+$(VIEWS).gds: build/stamps/views
+	@mkdir -p $(BUILD)/views
+	cp build/pnr/6_eco.gds $@
+
+# $(call view_run,PART,OUTPUTS)
+define view_run
+$(2) &: build/stamps/views
+	@mkdir -p $$(BUILD)/views
+	$$(call run_logged,IN_DB=build/pnr/6_eco.odb VIEW_DIR=build/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,build/logs/views_$(1).log)
+	@for out in $(2); do \
+	    test -s $$$$out || { echo "$$$$out was not written, see build/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
+endef
+
+$(eval $(call view_run,block,$(VIEWS).v $(VIEWS).lef))
+$(eval $(call view_run,slow,$(VIEWS)_slow.lib $(VIEWS)_slow.spef))
+$(eval $(call view_run,fast,$(VIEWS)_fast.lib $(VIEWS)_fast.spef))
+$(eval $(call view_run,func,$(VIEWS)_func.sdc))
+$(eval $(call view_run,shift,$(VIEWS)_shift.sdc))
 
 # =============================================================================
 # Checks
@@ -209,6 +267,6 @@ ci:
 	$(MAKE) ci-flow
 
 clean:
-	rm -rf build/synth build/pnr build/equiv build/stamps build/logs \
+	rm -rf build/synth build/pnr build/views build/equiv build/stamps build/logs \
 	       build/signoff_bench build/signoff/$(TOP) build/signoff/$(TOP).early
 include scripts/checks.mk

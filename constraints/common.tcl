@@ -1,8 +1,10 @@
 # =============================================================================
 # common.tcl : clocks, ports and crossings of every mode
 # =============================================================================
-# constraint_mode is func, shift or flow. The flow mode times like func but
-# leaves scan_en and scan_mode free, so that shift paths get hold repair.
+# constraint_mode is func, shift, flow or views. The flow mode times like func
+# but leaves scan_en and scan_mode free, so that shift paths get hold repair.
+# The views mode is the flow mode without drivers, for the timing models,
+# because write_timing_model counts a port's driving cell into every arc.
 
 set timing_mode [expr {$constraint_mode eq "shift" ? "shift" : "func"}]
 
@@ -58,8 +60,10 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $reset_ports $data_inputs]
+if {$constraint_mode ne "views"} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $reset_ports $data_inputs]
+}
 
 # Stream outputs drive 10 fF in the system, and every output a tester's 20 fF
 set_load [dict get {func 0.010 shift 0.020} $timing_mode] $stream_outputs
@@ -187,7 +191,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # -----------------------------------------------------------------------------
 # Test controls in the layout flow
 # -----------------------------------------------------------------------------
-if {$constraint_mode eq "flow"} {
+if {$constraint_mode in {flow views}} {
     # scan_en and scan_mode change only while the clocks are stopped, so only their trees are bounded
     set_max_delay $crossing_bound -ignore_clock_latency -from $test_controls
     # No hold check on scan_en and scan_mode, for the same reason

@@ -1,0 +1,98 @@
+# ============================================================================
+# views.tcl : hand-off views of the final layout
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+set in_db       [flow_env IN_DB]
+set view_dir    [flow_env VIEW_DIR]
+set view_prefix $view_dir/$design_name
+file mkdir $view_dir
+set_thread_count $thread_count
+
+# A run writes one part, named by VIEW: block (netlist and abstract), a
+# corner (slow or fast, with its SPEF and timing model) or a mode (func or
+# shift, with its SDC)
+set view [flow_env VIEW]
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+# With both corners loaded, a timing model takes the slow clock-to-output at
+# the fast corner too, so each corner's model is written in a run of its own
+set view_corners {block {} slow slow fast fast func {slow fast} shift {slow fast}}
+if {![dict exists $view_corners $view]} {
+  error "VIEW is $view, which names no part of the views"
+}
+set corners [dict get $view_corners $view]
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+if {[llength $corners] > 0} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  foreach lib [set libs_$corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $in_db
+
+# ----------------------------------------------------------------------------
+# Netlist and abstract
+# ----------------------------------------------------------------------------
+# The netlist leaves out fill and supply connections, because the cells'
+# timing and simulation models have no supply pins. VDD and VSS are in the
+# LEF and the GDS.
+if {$view eq "block"} {
+  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $view_prefix.v
+  write_abstract_lef -bloat_occupied_layers $view_prefix.lef
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The rules hold one nominal model, so both corners get the same extraction
+if {$view in {slow fast}} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef ${view_prefix}_$view.spef
+  read_spef ${view_prefix}_$view.spef
+} elseif {$view in {func shift}} {
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# The views mode leaves out the port drivers, which the model would otherwise
+# count into every arc
+if {$view in {slow fast}} {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  set constraint_mode views
+  read_sdc constraints/common.tcl
+  source $rc_script
+  write_timing_model -corner $view -library_name ${design_name}_$view ${view_prefix}_$view.lib
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Read after the tree and extraction, so that each port delay is written
+# with its reference pin
+if {$view in {func shift}} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$view.sdc
+  source $rc_script
+  write_sdc ${view_prefix}_$view.sdc
+
+  # The drivers are written with the slow library's name, which a session at
+  # the fast corner alone does not know, so the name is taken out
+  set sdc_channel [open ${view_prefix}_$view.sdc]
+  set sdc_text [read $sdc_channel]
+  close $sdc_channel
+  set sdc_channel [open ${view_prefix}_$view.sdc w]
+  puts -nonewline $sdc_channel [regsub -all -line {^(set_driving_cell.*) -library \S+} $sdc_text {\1}]
+  close $sdc_channel
+}
