@@ -192,6 +192,9 @@ def check_utilization(report, layout, masters, settings, placed):
             continue
         if component["status"] == "UNPLACED":
             unplaced += 1
+        # Fill cells are not logic, and the routed layout holds them
+        if re.match(r"sg13g2_(fill|decap)", component["master"]):
+            continue
         area += master["size"][0] * master["size"][1]
     if placed:
         report.check(unplaced == 0, f"{unplaced} instances are not placed")
@@ -318,22 +321,28 @@ def check_chains(report, layout, masters, settings):
         return None
 
     def through_buffers(net, wanted_pin, limit=32):
-        # follows a net forward through buffers to the pins named wanted_pin
+        # follows a net forward through buffers and inverter pairs to the
+        # pins named wanted_pin
         found = []
-        frontier = [net]
+        frontier = [(net, 0)]
         for _ in range(limit):
             following = []
-            for current in frontier:
+            for current, inversions in frontier:
                 for owner, pin in nets.get(current, []):
                     if owner == "PIN":
                         continue
                     master = components[owner]["master"]
                     if pin == wanted_pin and master in scan_masters:
-                        found.append(owner)
+                        if inversions % 2 == 0:
+                            found.append(owner)
                     elif re.search(r"_buf_|_dlygate", master) and pin == "A":
                         out = pin_net.get((owner, "X"))
                         if out:
-                            following.append(out)
+                            following.append((out, inversions))
+                    elif re.search(r"_inv_", master) and pin == "A":
+                        out = pin_net.get((owner, "Y"))
+                        if out:
+                            following.append((out, inversions + 1))
             if not following:
                 break
             frontier = following
@@ -360,17 +369,24 @@ def check_chains(report, layout, masters, settings):
         return None
 
     def reaches_port(net, port, limit=32):
-        frontier = [net]
+        frontier = [(net, 0)]
         for _ in range(limit):
             following = []
-            for current in frontier:
+            for current, inversions in frontier:
                 for owner, pin in nets.get(current, []):
-                    if owner == "PIN" and pin == port:
+                    if owner == "PIN" and pin == port and inversions % 2 == 0:
                         return True
-                    if owner != "PIN" and re.search(r"_buf_", components[owner]["master"]) and pin == "A":
+                    if owner == "PIN" or pin != "A":
+                        continue
+                    master = components[owner]["master"]
+                    if re.search(r"_buf_|_dlygate", master):
                         out = pin_net.get((owner, "X"))
                         if out:
-                            following.append(out)
+                            following.append((out, inversions))
+                    elif re.search(r"_inv_", master):
+                        out = pin_net.get((owner, "Y"))
+                        if out:
+                            following.append((out, inversions + 1))
             if not following:
                 return False
             frontier = following
