@@ -9,8 +9,8 @@ Each row is one run of the flow from a clean build folder at the named commit.
 Setup and hold are at the slow and fast corners with 5 % OCV and the
 specification's uncertainty. Runs up to placement use ideal clocks and
 placement parasitics, so their hold column is empty. Later runs give the
-sign-off figures, from its own extraction. Area is the standard-cell area
-without fill.
+sign-off figures, from its own extraction, and r04 gives the link slack
+report's minimum. Area is the standard-cell area without fill.
 
 .. table:: Table 1. Runs
 
@@ -19,4 +19,6 @@ without fill.
    ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
    r01   ecab69a  placement  +0.533     0       (ideal)   0         (n/a)  465,277        trial placement (r01_trial_placement)
    r02   9c21504  sign-off   +0.549     0       +0.113    0         0      478,918        first full pass (r02_first_full_pass)
+   r03   c46a522  sign-off   +0.549     0       +0.113    0         0      478,918        SIGNOFF PASS (r03_signoff_record)
+   r04   aabbb4a  own check  +0.579     0       (n/a)     0         0      478,918        own checks (r04_own_checks)
    ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

@@ -11,33 +11,56 @@ accumulators) and a load/store unit on two 512 x 32 data banks, joined by a
 fixed, sparse set of operand links. It is one flat IHP SG13G2 block,
 `ranohira_dsp`, at 120 MHz.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture shows the placement of run r01: the SRAM column at the north
-centre, the data banks on the south edge, pins on the west (samples), east
-(results) and south (host, ring, scan, clock) edges.
+The picture shows the routed block of runs r02 to r04: the SRAM column at the north
+centre, the data banks on the south edge, and pins on the west (samples),
+east (results) and south (host, ring, scan, clock) edges.
 
 ## Status
 
-Not signed off. The RTL is at full size and passes its testbench; the flow
-runs to placement in CI. Clock tree, routing and a whole sign-off run are
-open (see Open items).
+**Signed off.** A whole `signoff run` gave SIGNOFF PASS (run r03), and the
+project's own checks passed on the same layout (run r04). The closest
+margin is the core_clk skew over flip-flop and SRAM clock pins with sign-off's
+slow parasitics: 0.600 ns against the limit of 0.6 ns.
 
-Targets against measured results, from commit ecab69a, run r01 (placement,
-ideal clocks) and the bench at commit 64d80b9:
+The RTL is frozen at commit dddffe6. Table 1 gives the targets against the
+measured results. Sign-off figures are from run r03, a whole `signoff run`
+with `--record` on the layout that `make signoff` built from a clean
+checkout (r02, commit 9c21504; r03 at commit c46a522 with the same layout).
+The own checks are from run r04 at commit aabbb4a, whose rebuilt layout is
+the same, byte for byte. Later commits change documents only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 120 MHz at slow, 1.08 V, 125 C, 5 % OCV | WNS +0.533 ns after placement | r01 |
-| Placed cells | about 29,000 | 30,274 | r01 |
-| MAC count | 4 (3 to 5 after trial synthesis) | 4 | r01 |
-| Starting utilization | 53 % | 53.1 % (54.8 % after placement) | r01 |
-| Outline | 1.4 : 1 | die 1629.12 x 1164.24 um | r01 |
-| Link slack at slow | every link non-negative | minimum +0.673 ns (placement) | r01 |
+| core_clk setup, slow, 5 % OCV | 120 MHz (8.333 ns) | +0.549 ns slack | sign-off, r03 |
+| Hold, fast | met | +0.113 ns slack | sign-off, r03 |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.15 ns | sign-off, r03 |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.212 to 1.812 ns at slow, 0.518 to 0.874 ns at fast | clock report, r04 |
+| Clock skew | within 0.6 ns | 0.600 ns at slow, 0.357 ns at fast (registers only: 0.407 ns) | clock report, r04; sign-off, r03 |
+| Link forwarding slack, slow | every link non-negative | minimum +0.579 ns over 152 links | link slack report, r04 |
+| Static IR drop | 3 % per rail | 0.04 % | sign-off, r03 |
+| Placed cells | about 29,000 | 31,193 | sign-off, r03 |
+| MAC count | 4 (3 to 5) | 4 | run r01 |
+| Starting utilization | 53 % | 53.16 % (55.5 % final) | floorplan log, sign-off, r03 |
+| Outline | 1.4 : 1 | die 1631.04 x 1164.24 um | sign-off, r03 |
 | Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | bench, workload run |
-| Insertion delay, skew | at most 2.7 ns, within 0.6 ns | not measured yet | |
-| Static IR drop | 3 % per rail | not measured by sign-off yet | |
-| Hold at fast | met | not measured yet | |
+| DRC, LVS, antennas | clean | clean | sign-off, r03 |
+
+Sign-off report excerpt (r03):
+
+```
+PASS  slack        39 of 39 items passed
+PASS  clocks       16 of 16 items passed
+PASS  bench        15 of 15 items passed
+PASS  gatesim      22 of 22 items passed
+PASS  mutants      2 of 2 items passed
+PASS  ir           2 of 2 items passed
+PASS  lvs          12 of 12 items passed
+PASS  drc          3 of 3 items passed
+figures: setup_slack_ns=0.54949 hold_slack_ns=0.11266 clock_skew_ns=0.407 power_mw=13.352 ir_drop_pct=0.0395
+SIGNOFF PASS ranohira_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
 
 ## Using it
 
@@ -48,11 +71,11 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check |
-| `make synth`, `make floorplan`, `make place` | one flow stage each, redone only when its inputs' content changes |
-| `make link-slack`, `make utilization` | own reports on the placed layout |
-| `make scan-flush`, `make reset-xcheck` | scan shift through every chain, and the four-state reset check |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make ci` | the test command that CI runs: bench, coverage and mutants, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check |
+| `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
+| `make signoff` | the whole sign-off run on the ECO database, then the own checks |
+| `make own-checks` | floorplan check, utilization, clock report, link slack report, scan flush through every chain, four-state reset check |
+| `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF at slow and fast, SDC of each mode |
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from committed files.
@@ -65,19 +88,27 @@ rebuilt from committed files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tests/cases/` | reference model, program builder and the generated test cases |
 | `tb/` | self-checking top-level testbench |
-| `constraints/` | SDC by mode (func, shift) and for the flow |
-| `flow/` | floorplan, pins, power grid, scan and placement stages |
-| `scripts/` | own checks and reports |
+| `constraints/` | SDC by mode (func, shift), the flow's and the views' |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages |
+| `scripts/`, `tests/scan/`, `tests/xcheck/` | own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
 
 ## Open items
 
-Each open item stands in `signoff/pending` or below.
-
-- Clock tree, routing, GDS and a whole sign-off run.
-- The locked planned size (58,000 cells) is twice the specification's estimate
-  (`signoff/pending`).
-- Two mutants of the status crossing survive the bench (29 of 30 and 19 of 20
-  caught).
+- The locked planned size (58,000 cells) is twice the specification's
+  estimate of about 29,000; it stands in `signoff/pending`.
+- One mutant survives the bench (30 of 30 caught over all modules, 19 of 20
+  in control logic): the status receiver's acknowledge stuck at 0 in its
+  capture term. It changes nothing at the ports, because the status payload
+  never changes while the receiver sees the request high, so each extra
+  capture takes the same word.
+- The sign-off rtl check rests 142 of 11,299 compare points (multiplier
+  partial products) on random cycles rather than proof; the equiv check
+  proves the final netlist against the synthesized one in full.
+- The hand-off SPEF and Liberty views use the kit's nominal RC rules at both
+  corners, while sign-off scales capacitance by 1.12 and 0.88.
+- The placer does not follow the plan's unit placement (MACs in the wings,
+  register file under table B): fences on flat-synthesis registers shut out
+  their logic and cost timing (run r01).
