@@ -72,11 +72,11 @@ the plan and is settled in the specification.
          sampled a start request clears the start address before               while the request and the synchronized            start)
          the core captures it, so the core starts at a wrong                   acknowledge are both low.
          address.
-   S3    A halt sent while a start waits for a busy loader is lost   medium    Start and resume are refused at once while the    host, ring
+   S3    A halt sent while a start waits for a busy loader is lost   medium    Start and resume are refused at once while the    restart, host
          or overtaken, so the core runs after the last command was             loader is busy, with a status flag. The node
          halt.                                                                 keeps one waiting command and a newer one
                                                                                replaces it.
-   S4    A ring reset alone discards the core's status transfer      medium    The discard rule applies to commands only. The    ring_reset
+   S4    A ring reset alone discards the core's status transfer      medium    The discard rule applies to commands only. The    breakpoints, core_reset
          when the receiver arms, so a breakpoint stop during the               core repeats the status transfer continuously.
          reset is never shown.
    S5    After a core reset in mid-load, the next data word is       medium    After a core reset the loader is closed and       core_reset
