@@ -64,7 +64,7 @@ the plan and is settled in the specification.
    ====  ==========================================================  ========  ================================================  ===============================
    Item  Failing case                                                Severity  Fix                                               Covered by
    ====  ==========================================================  ========  ================================================  ===============================
-   S1    A start cannot clear a CW that waits on an empty sample     high      A start overrides the freeze, loads the PC,       host (start while frozen)
+   S1    A start cannot clear a CW that waits on an empty sample     high      A start overrides the freeze, loads the PC,       restart
          FIFO, because the freeze holds PC, IR and CW. The core                clears the valid bits and discards the CW in
          hangs, or the old CW runs first and takes the new                     EX with all its effects.
          program's sample.
