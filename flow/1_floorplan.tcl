@@ -14,16 +14,7 @@ set_thread_count $thread_count
 # ----------------------------------------------------------------------------
 # Libraries and netlist
 # ----------------------------------------------------------------------------
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $libs_slow {
-  read_liberty -corner slow $lib
-}
-foreach lib $libs_fast {
-  read_liberty -corner fast $lib
-}
+read_libraries
 read_verilog $netlist
 link_design $design_name
 source $rc_script

@@ -14,16 +14,7 @@ set_thread_count $thread_count
 # ----------------------------------------------------------------------------
 # Libraries and design
 # ----------------------------------------------------------------------------
-foreach lef $lef_files {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $libs_slow {
-  read_liberty -corner slow $lib
-}
-foreach lib $libs_fast {
-  read_liberty -corner fast $lib
-}
+read_libraries
 read_db $in_db
 read_sdc $sdc_file
 source $rc_script

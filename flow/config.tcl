@@ -16,6 +16,20 @@ proc flow_env {name} {
   return $::env($name)
 }
 
+# Technology, cells and SRAMs, with the slow and fast corners of each
+proc read_libraries {} {
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::libs_slow {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::libs_fast {
+    read_liberty -corner fast $lib
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
