@@ -29,7 +29,9 @@ measured results. Sign-off figures are from run r03, a whole `signoff run`
 with `--record` on the layout that `make signoff` built from a clean
 checkout (r02, commit 9c21504; r03 at commit c46a522 with the same layout).
 The own checks are from run r04 at commit aabbb4a, whose rebuilt layout is
-the same, byte for byte. Later commits change documents only.
+the same, byte for byte. Later commits change documents and gather the
+flow's library reading into one procedure; a rebuild at commit 46b9889 gave
+the same ECO database, byte for byte.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
