@@ -28,7 +28,11 @@ Table 1 lists the clock and reset inputs.
    ==========  ===========  ====================================================
 
 Insertion delay from the core_clk pin to every flip-flop and SRAM clock pin is
-at most 2.7 ns at the slow corner, with skew within 0.6 ns. The chip balances
+at most 2.7 ns at the slow corner, with skew within 0.6 ns. The signed-off
+layout measures 1.212 to 1.812 ns at slow and 0.518 to 0.874 ns at fast, with
+sign-off's parasitics, so its skew at slow is at the 0.6 ns limit. The
+program SRAM is the earliest sink, since it is clocked about 0.29 ns ahead of
+its IR on purpose. The chip balances
 this core against the host MCU and the decimator at that figure. Each reset
 must be held low for at least three ring_clk cycles. Either reset may be
 asserted alone. The interface specification gives what each does.
@@ -76,4 +80,8 @@ these straps comes on top.
 
 The hand-off views are the GDS, the final netlist, the block LEF, Liberty
 models at the slow and fast corners, the SPEF and the SDC of each mode. The
-Makefile builds them (``make views``).
+Makefile builds them (``make views``). The netlist has no supply pins. The
+Liberty models are written one corner a session, without port driving cells.
+The SPEF and the models use the kit's nominal RC rules at both corners, so
+they read slightly better than sign-off, which scales capacitance by 1.12 at
+slow and 0.88 at fast.
