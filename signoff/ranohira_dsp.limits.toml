@@ -1,10 +1,12 @@
 # ranohira_dsp: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# Synthesized cells: a ceiling at twice the estimate of about 29,000
 cells = 58000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -80,3 +82,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 3.6
+
+# Outline fixed at RTL freeze: 1631.04 x 1164.24 um, 1.4 : 1 at 53 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1898900
+max = 1898945

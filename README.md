@@ -99,8 +99,6 @@ rebuilt from committed files.
 
 ## Open items
 
-- The locked planned size (58,000 cells) is twice the specification's
-  estimate of about 29,000; it stands in `signoff/pending`.
 - One mutant survives the bench (30 of 30 caught over all modules, 19 of 20
   in control logic): the status receiver's acknowledge stuck at 0 in its
   capture term. It changes nothing at the ports, because the status payload
