@@ -36,9 +36,9 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# The SRAMs with planned skew are taken off the clock while the trees are
-# built, and hung back afterwards on the branch of their own capture
-# registers, ahead of them by the planned skew.
+# The SRAMs are taken off the clock while the trees are built, and hung
+# back afterwards on the branch of their own capture registers, within the
+# planned window ahead of them.
 set srams {}
 foreach name $planned_skew {
   set sram [$block findInst $name]
@@ -161,6 +161,14 @@ proc capture_gap {sram_name flop_pins} {
   return [list [lindex $gaps 0] [lindex $gaps end]]
 }
 
+# ----------------------------------------------------------------------------
+# Tree loads behind an SRAM
+# ----------------------------------------------------------------------------
+source $flow_dir/tree_detours.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM clock branches
+# ----------------------------------------------------------------------------
 lassign $planned_skew_window skew_low skew_high
 set sram_clock_buffers {}
 set sram_report [open $report_dir/3_cts_sram_clocks.txt w]

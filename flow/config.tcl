@@ -134,15 +134,29 @@ set cts_root_buffer    sg13g2_buf_16
 set insertion_max      2.7
 set skew_max           0.6
 
-# The capture registers of these SRAMs are clocked within the window after
-# the SRAM at slow, as planned useful skew. The other SRAMs are left to the
-# tree builder.
+# A tree load that only a wire round an SRAM's end reaches is moved to an
+# earlier net of its branch within the reach (um), at least a step (ns)
+# earlier, and buffers bring it within the tolerance (ns) of its planned
+# arrival. A wire that passes a macro's end within the margin (um) counts as
+# straight.
+set tree_detour_margin     30.0
+set tree_detour_reach      400.0
+set tree_detour_step       0.1
+set tree_detour_tolerance  0.02
+
+# Every SRAM hangs on the branch of its own capture registers, which are
+# clocked within the window after it at slow. Left to the tree builder, the
+# tables came out up to 0.38 ns ahead of their registers, and the plan's
+# 0.2 to 0.3 ns of useful skew at the program SRAM and the banks was not
+# needed, since those paths kept 1.18 ns of slack with it (r04).
 set planned_skew {
   u_program_ram.u_macro
+  u_table_a_ram.u_macro
+  u_table_b_ram.u_macro
   u_bank0_ram.u_macro
   u_bank1_ram.u_macro
 }
-set planned_skew_window    {0.2 0.3}
+set planned_skew_window    {0.0 0.1}
 set planned_skew_margin    0.015
 set planned_skew_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                             sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
