@@ -3,6 +3,6 @@
 # =============================================================================
 
 # Without a bound the tool's tree builder spends skew on setup, which gave
-# 0.54 ns of skew here. The bound leaves room for the planned skew of the
-# SRAM capture registers and for routing within the 0.6 ns limit.
+# 0.54 ns of skew here. The bound leaves room for the SRAM branches and for
+# routing within the 0.6 ns limit.
 set cts_tool_options {-max_skew 0.2}
