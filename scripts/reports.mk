@@ -1,5 +1,5 @@
 # =============================================================================
-# reports.mk : link slack and utilization reports
+# reports.mk : layout reports, unit map and hand-off tables
 # =============================================================================
 # make link-slack LINK_DB=build/pnr/3_cts.odb times another layout, and a
 # .def there is read with the LEF files instead.
@@ -28,3 +28,18 @@ link-slack: $(LINK_DB)
 utilization: $(REPORT_DEF)
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/utilization.py $(REPORT_DEF) | tee build/reports/utilization.txt
+
+# =============================================================================
+# Unit map
+# =============================================================================
+# Reads the layout as it stands, so that drawing it never starts the flow
+UNIT_MAP_DEF   ?= build/pnr/6_eco.def
+UNIT_MAP_IMAGE ?= doc/images/unit_map.png
+
+.PHONY: unit-map
+
+unit-map:
+	@test -f $(UNIT_MAP_DEF) || { echo "$(UNIT_MAP_DEF) is missing, so the unit map cannot be drawn"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	$(or $(PYTHON_EXE),python3) scripts/unit_map.py $(UNIT_MAP_DEF) --image $(UNIT_MAP_IMAGE) \
+	    | tee build/reports/unit_map.txt
