@@ -43,3 +43,20 @@ unit-map:
 	@mkdir -p $(BUILD)/reports
 	$(or $(PYTHON_EXE),python3) scripts/unit_map.py $(UNIT_MAP_DEF) --image $(UNIT_MAP_IMAGE) \
 	    | tee build/reports/unit_map.txt
+
+# =============================================================================
+# Hand-off tables
+# =============================================================================
+# make doc-tables RUN=r05 COMMIT=1234abc writes the link slack and clock
+# documents from build/reports of that run. The clock report does not name
+# its parasitics, so CLOCK_PARASITICS (signoff, extracted or estimated) does.
+RUN              ?=
+COMMIT           ?=
+CLOCK_PARASITICS ?= signoff
+
+.PHONY: doc-tables
+
+doc-tables:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
+	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) --clock-parasitics $(CLOCK_PARASITICS) \
+	    --link-report build/reports/link_slack.txt --clock-report build/reports/clock.txt --out doc
