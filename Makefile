@@ -236,6 +236,7 @@ own-checks: build/pnr/6_eco.def
 	$(MAKE) utilization REPORT_DEF=build/pnr/6_eco.def || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) link-slack LINK_DB=build/pnr/6_eco.odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
+	$(MAKE) worst-paths WORST_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) WORST_SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
 	$(MAKE) scan-flush SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	exit $$status

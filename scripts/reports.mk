@@ -30,6 +30,24 @@ utilization: $(REPORT_DEF)
 	python3 scripts/utilization.py $(REPORT_DEF) | tee build/reports/utilization.txt
 
 # =============================================================================
+# Worst paths
+# =============================================================================
+# Ten worst setup paths at slow and five worst hold paths at fast in func,
+# each with its path class, on sign-off's parasitics
+WORST_DB        ?= build/pnr/6_eco.odb
+WORST_SPEF_SLOW ?=
+WORST_SPEF_FAST ?=
+
+.PHONY: worst-paths
+
+worst-paths: $(WORST_DB)
+	@mkdir -p $(BUILD)/reports
+	@rm -f build/reports/worst_paths.txt
+	$(call run_logged,IN_DB=$(WORST_DB) SPEF_SLOW=$(WORST_SPEF_SLOW) SPEF_FAST=$(WORST_SPEF_FAST) \
+	    WORST_REPORT=build/reports/worst_paths.txt $(PNR_RUN) scripts/worst_paths.tcl,build/logs/worst_paths.log)
+	@cat build/reports/worst_paths.txt
+
+# =============================================================================
 # Unit map
 # =============================================================================
 # Reads the layout as it stands, so that drawing it never starts the flow
