@@ -104,6 +104,45 @@ set lines [list [format "%-6s %-5s %8s  %-22s %s" check corner slack class "star
 lappend lines {*}[path_lines max slow $setup_count]
 lappend lines {*}[path_lines min fast $hold_count]
 
+# -----------------------------------------------------------------------------
+# Rows of the timing budget
+# -----------------------------------------------------------------------------
+# Worst setup slack at slow of each row of the specification's budget table
+set budget_rows {
+  "Program SRAM to IR"                    {-from {u_program_ram.u_macro} -to {u_front_end.ir*}}
+  "Data bank to LS register"              {-from {u_bank*_ram.u_macro} -to {u_execute.u_load_store.g_bank*value*}}
+  "Table SRAM to CW register"             {-from {u_table_*_ram.u_macro} -to {u_front_end.cw_*}}
+  "ALU loop"                              {-from {u_execute.u_alu_*.result*} -to {u_execute.u_alu_*.result*}}
+  "CW to MAC operand register"            {-from {u_front_end.cw_* u_front_end.imm*} -to {u_execute.u_mac_*.operand_*}}
+  "Accumulator loop"                      {-from {u_execute.u_mac_*.accumulator*} -to {u_execute.u_mac_*.accumulator*}}
+  "Freeze to clock gates and SRAM enables" {-to_pins {*_gate.u_cell/GATE *.u_macro/A_MEN}}
+  "Host input"                            {-from_ports {host_*}}
+}
+
+lappend lines "" [format "%-40s %8s  %s" "budget row" slack "start -> end"]
+foreach {row query} $budget_rows {
+  set options {}
+  foreach {key patterns} $query {
+    switch -- $key {
+      -from       { set objects [get_cells -quiet $patterns] }
+      -to         { set objects [get_cells -quiet $patterns] }
+      -to_pins    { set objects [get_pins -quiet $patterns]; set key -to }
+      -from_ports { set objects [get_ports -quiet $patterns]; set key -from }
+    }
+    if {[llength $objects] == 0} {
+      fail "$row: $patterns matches nothing"
+    }
+    lappend options $key $objects
+  }
+  set paths [find_timing_paths -path_delay max -corner slow {*}$options -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "$row: no path"
+  }
+  set path [lindex $paths 0]
+  lappend lines [format "%-40s %8.3f  %s -> %s" $row [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 set report [open $::env(WORST_REPORT) w]
 puts $report [join $lines \n]
 close $report
