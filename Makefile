@@ -221,8 +221,12 @@ signoff: build/pnr/6_eco.def
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-run: build/pnr/6_eco.def
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS),build/logs/signoff.log)
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS),build/logs/signoff.log)
 	@tail -n 5 build/logs/signoff.log
 
 # Sign-off's slow and fast parasitics of the final layout, when it has run
