@@ -76,5 +76,6 @@ CLOCK_PARASITICS ?= signoff
 
 doc-tables:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
+	python3 scripts/pin_table.py build/pnr/6_eco.def --run $(RUN) --commit $(COMMIT) --out doc/pins.rst
 	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) --clock-parasitics $(CLOCK_PARASITICS) \
 	    --link-report build/reports/link_slack.txt --clock-report build/reports/clock.txt --out doc
