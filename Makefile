@@ -111,9 +111,9 @@ $(eval $(call layout_stage,eco,6_eco,5_final,odb def gds))
 # Hand-off views
 # =============================================================================
 # Views of the ECO layout. Each corner's SPEF and timing model come from a run
-# of their own, and each mode's SDC from a run with both corners.
+# of their own, and each mode's SDC from a run over both corners' SPEF.
 VIEWS       := build/views/$(TOP)
-VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS).lef \
+VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl tools/tools.mk \
@@ -149,20 +149,20 @@ $(VIEWS).gds: build/stamps/views
 	@mkdir -p $(BUILD)/views
 	cp build/pnr/6_eco.gds $@
 
-# $(call view_run,PART,OUTPUTS)
+# $(call view_run,PART,OUTPUTS,VIEWS READ)
 define view_run
-$(2) &: build/stamps/views
+$(2) &: build/stamps/views $(3)
 	@mkdir -p $$(BUILD)/views
 	$$(call run_logged,IN_DB=build/pnr/6_eco.odb VIEW_DIR=build/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,build/logs/views_$(1).log)
 	@for out in $(2); do \
 	    test -s $$$$out || { echo "$$$$out was not written, see build/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
 endef
 
-$(eval $(call view_run,block,$(VIEWS).v $(VIEWS).lef))
+$(eval $(call view_run,block,$(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef))
 $(eval $(call view_run,slow,$(VIEWS)_slow.lib $(VIEWS)_slow.spef))
 $(eval $(call view_run,fast,$(VIEWS)_fast.lib $(VIEWS)_fast.spef))
-$(eval $(call view_run,func,$(VIEWS)_func.sdc))
-$(eval $(call view_run,shift,$(VIEWS)_shift.sdc))
+$(eval $(call view_run,func,$(VIEWS)_func.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast.spef))
+$(eval $(call view_run,shift,$(VIEWS)_shift.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast.spef))
 
 # =============================================================================
 # Checks

@@ -10,7 +10,7 @@ set view_prefix $view_dir/$design_name
 file mkdir $view_dir
 set_thread_count $thread_count
 
-# A run writes one part, named by VIEW: block (netlist and abstract), a
+# A run writes one part, named by VIEW: block (netlists and abstract), a
 # corner (slow or fast, with its SPEF and timing model) or a mode (func or
 # shift, with its SDC)
 set view [flow_env VIEW]
@@ -40,26 +40,77 @@ foreach corner $corners {
 read_db $in_db
 
 # ----------------------------------------------------------------------------
-# Netlist and abstract
+# Netlists and abstract
 # ----------------------------------------------------------------------------
-# The netlist leaves out fill and supply connections, because the cells'
-# timing and simulation models have no supply pins. VDD and VSS are in the
-# LEF and the GDS.
+# The timing netlist leaves out fill and antenna cells, which have no timing
+# model. The netlist with supply pins keeps every cell of the layout.
 if {$view eq "block"} {
   write_verilog -remove_cells [concat $fill_cells $antenna_cell] $view_prefix.v
+  write_verilog -include_pwr_gnd ${view_prefix}_pg.v
   write_abstract_lef -bloat_occupied_layers $view_prefix.lef
 }
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The rules hold one nominal model, so both corners get the same extraction
+# Each corner is extracted as sign-off extracts it: the kit's rules, the cut
+# resistances of the kit's technology LEF, and the corner's capacitance scale
+set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The stages' RC script leaves a tenth of the kit's resistance on the vias in
+# the database. These are the RESISTANCE of each cut layer in the kit's
+# libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef, in ohms a cut.
+set cut_resistance {
+  Cont     22.0
+  Via1     20.0
+  Via2     20.0
+  Via3     20.0
+  Via4     20.0
+  TopVia1   4.0
+  TopVia2   2.2
+}
+
+# Sign-off's slow and fast SPEF carry the nominal extraction with these
+# capacitance units (pF), and nominal resistance
+set capacitance_scale {
+  slow  1.12
+  fast  0.88
+}
+
 if {$view in {slow fast}} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef ${view_prefix}_$view.spef
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $kit_rules
+  write_spef ${view_prefix}_$view.nominal.spef
+
+  # The extraction has no scale of its own, so the corner's scale goes into
+  # the SPEF's capacitance unit, which every SPEF reader applies
+  set nominal [open ${view_prefix}_$view.nominal.spef]
+  set scaled  [open ${view_prefix}_$view.spef w]
+  set unit_line ""
+  while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      set unit_line "*C_UNIT [dict get $capacitance_scale $view] PF"
+      puts $scaled $unit_line
+      break
+    }
+    puts $scaled $line
+  }
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+  file delete ${view_prefix}_$view.nominal.spef
+  if {$unit_line eq ""} {
+    file delete ${view_prefix}_$view.spef
+    error "the extracted SPEF has no *C_UNIT 1 PF line to scale"
+  }
   read_spef ${view_prefix}_$view.spef
 } elseif {$view in {func shift}} {
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  foreach corner $corners {
+    read_spef -corner $corner ${view_prefix}_$corner.spef
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -72,19 +123,17 @@ if {$view in {slow fast}} {
   set ::clock_tree_built 1
   set constraint_mode views
   read_sdc constraints/common.tcl
-  source $rc_script
   write_timing_model -corner $view -library_name ${design_name}_$view ${view_prefix}_$view.lib
 }
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Read after the tree and extraction, so that each port delay is written
-# with its reference pin
+# Read over both corners' parasitics, so that each port delay is written with
+# the reference pin nearest the mean clock arrival at both
 if {$view in {func shift}} {
   set ::clock_tree_built 1
   read_sdc constraints/$view.sdc
-  source $rc_script
   write_sdc ${view_prefix}_$view.sdc
 
   # The drivers are written with the slow library's name, which a session at
