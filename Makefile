@@ -23,7 +23,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 comma       := ,
 
-.PHONY: all synth floorplan place cts route final eco views equiv checks early bench signoff signoff-run own-checks clock-report ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final eco views views-check equiv checks early bench signoff signoff-run own-checks clock-report ci ci-flow clean FORCE
 all: place
 
 # =============================================================================
@@ -119,28 +119,9 @@ VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl tools/tools.mk \
                build/pnr/6_eco.odb build/pnr/6_eco.def build/pnr/6_eco.gds
 
-# Bits of a netlist's ports, a LEF's signal pins and the Liberty pins with an arc
-verilog_ports = awk '$$1 ~ /^(input|output|inout)$$/ { name = $$NF; sub(/;/, "", name); \
-    if (NF == 2) { print name; next } split(substr($$2, 2, length($$2) - 2), range, ":"); \
-    low = range[1] < range[2] ? range[1] : range[2]; high = range[1] + range[2] - low; \
-    for (bit = low; bit <= high; bit++) print name "[" bit "]" }' $(1) | sort
-lef_pins      = awk '$$1 == "PIN" { pin = $$2 } \
-    $$1 == "USE" && pin != "" { if ($$2 !~ /^(POWER|GROUND)/) print pin; pin = "" }' $(1) | sort
-liberty_arcs  = awk 'match($$0, /^[ \t]*pin\("[^"]+"\)/) { split($$0, part, "\""); pin = part[2] } \
-    /^[ \t]*bus\(/ { pin = "" } /^[ \t]*timing\(\)/ && pin != "" { print pin }' $(1) | sort -u
-
 views: $(VIEW_FILES)
-	@for view in $(VIEW_FILES); do test -s $$view || { echo "$$view is empty"; exit 1; }; done
-	@diff <($(call verilog_ports,$(VIEWS).v)) <($(call lef_pins,$(VIEWS).lef)) || \
-	    { echo "the pins of $(VIEWS).lef (>) differ from the ports of $(VIEWS).v (<)"; exit 1; }
-	@grep -q 'USE POWER' $(VIEWS).lef && grep -q 'USE GROUND' $(VIEWS).lef || \
-	    { echo "$(VIEWS).lef has no supply pins"; exit 1; }
-	@for corner in slow fast; do \
-	    diff <($(call verilog_ports,$(VIEWS).v)) <($(call liberty_arcs,$(VIEWS)_$$corner.lib)) || \
-	        { echo "ports of $(VIEWS).v (<) without a timing arc in $(VIEWS)_$$corner.lib, or pins (>) that it lacks"; exit 1; }; \
-	done
-	@echo "views passed: $$($(call verilog_ports,$(VIEWS).v) | wc -l) ports in the netlist, LEF and both timing models"
 	@ls -l $(VIEW_FILES)
+	@$(MAKE) --no-print-directory views-check
 
 build/stamps/views: FORCE build/pnr/6_eco.odb build/pnr/6_eco.def build/pnr/6_eco.gds
 	$(call stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(THREADS))
@@ -163,6 +144,35 @@ $(eval $(call view_run,slow,$(VIEWS)_slow.lib $(VIEWS)_slow.spef))
 $(eval $(call view_run,fast,$(VIEWS)_fast.lib $(VIEWS)_fast.spef))
 $(eval $(call view_run,func,$(VIEWS)_func.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast.spef))
 $(eval $(call view_run,shift,$(VIEWS)_shift.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast.spef))
+
+# -----------------------------------------------------------------------------
+# Views check
+# -----------------------------------------------------------------------------
+# At each corner, OpenSTA reads the netlist with each mode's SDC (and the SPEF
+# in the functional mode), then the layout tool reads the LEF and the timing
+# model as the only cell of a top. make views-check VIEW_CHECK_DIR=FOLDER
+# reads the views in another folder.
+STA            ?= sta
+VIEW_CHECK_DIR ?= build/views
+
+# $(call view_check,PART,CORNER,MODE,TOOL)
+view_check = $(call run_logged,VIEW_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)/check \
+    VIEW_CHECK=$(1) CORNER=$(2) MODE=$(3) $(4) scripts/check_views.tcl,build/logs/views_check_$(1)_$(2)$(if $(3),_$(3)).log)
+
+views-check:
+	@test -f scripts/check_views.tcl || { echo "scripts/check_views.tcl is missing, so the views check cannot run"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@rm -rf $(VIEW_CHECK_DIR)/check
+	$(call view_check,block,slow,func,$(STA) -no_splash -exit)
+	$(call view_check,block,slow,shift,$(STA) -no_splash -exit)
+	$(call view_check,macro,slow,,$(PNR_RUN))
+	$(call view_check,block,fast,func,$(STA) -no_splash -exit)
+	$(call view_check,block,fast,shift,$(STA) -no_splash -exit)
+	$(call view_check,macro,fast,,$(PNR_RUN))
+	@grep -h -E '^(parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' build/logs/views_check_*.log
+	@awk '/^model against the block/ { show = 1; print; next } show && /^  / { print; next } { show = 0 }' \
+	    build/logs/views_check_macro_slow.log build/logs/views_check_macro_fast.log
+	@grep -h '^views check' build/logs/views_check_*.log
 
 # =============================================================================
 # Checks
