@@ -86,7 +86,7 @@ if {$view in {slow fast}} {
   write_spef ${view_prefix}_$view.nominal.spef
 
   # The extraction has no scale of its own, so the corner's scale goes into
-  # the SPEF's capacitance unit, which every SPEF reader applies
+  # the SPEF's capacitance unit, as in sign-off's own SPEF files
   set nominal [open ${view_prefix}_$view.nominal.spef]
   set scaled  [open ${view_prefix}_$view.spef w]
   set unit_line ""
