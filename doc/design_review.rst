@@ -28,9 +28,11 @@ covers each. Test names are runs of the top-level testbench.
          start command was never seen, and a pop of an empty sample            FIFOs, flags, port registers, loader, crossing
          FIFO froze the FIFO's own write side forever.                         ends, run state and reset synchronizers run on
                                                                                the free clock.
-   R2    The 512-word SRAMs were budgeted at the table SRAM's 5.22   high      6.6 ns budget; capture registers within 100 um    runs r01, r02; clock report: IR
-         ns. Program SRAM to IR and bank to LS register had 0.1 to             of the pins, no logic between, same clock         0.29 ns, LS 0.24 ns late (r02)
-         0.3 ns, not 1.8 ns.                                                   branch, clocked 0.2 to 0.3 ns late.
+   R2    The 512-word SRAMs were budgeted at the table SRAM's 5.22   high      6.6 ns budget; capture registers within 100 um    runs r01, r02; r08: slack
+         ns. Program SRAM to IR and bank to LS register had 0.1 to             of the pins, no logic between, same clock         0.970 ns (IR) and 0.979 ns (LS)
+         0.3 ns, not 1.8 ns.                                                   branch. Clocked 0.2 to 0.3 ns late up to r04,     with 0.03 to 0.09 ns of skew
+                                                                               then 0 to 0.1 ns from r07, since r04 showed
+                                                                               1.18 ns of slack.
    R3    Commands crossed as toggles. A ring reset alone turned a    high      Four-phase request and acknowledge levels. A      core_reset, ring_reset
          toggle into a start from address 0, and a core reset alone            receiver arms two cycles after its reset and
          made a start come out of reset by itself.                             does not act on a request already high.
@@ -46,7 +48,7 @@ covers each. Test names are runs of the top-level testbench.
    R8    After a core reset the SRAM outputs still hold old words.   medium    Front-end valid bits cleared by reset; a          core_reset, ring; four-state
          A resume before any start executed them.                              resume with no program started is ignored and     reset simulation
                                                                                flagged.
-   R9    Skew measured over clock-gate pins read a 0.35 ns flop      medium    Insertion and skew balanced and measured on       clock report (r02: 0.46 ns at slow)
+   R9    Skew measured over clock-gate pins read a 0.35 ns flop      medium    Insertion and skew balanced and measured on       clock report (r08: 0.222 ns at slow)
          spread as 0.65 ns.                                                    flip-flop and SRAM clock pins only.
    R10   The clock root at the core centre lies inside table B.      low       Root in the centre band below table B.            r02: root at (922.6, 495.2) um
    R11   A start taken while the last host word is still in the      low       Start and resume are taken only while the         host

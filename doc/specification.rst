@@ -453,20 +453,56 @@ for the limits.
 
 The three 64-bit SRAMs are 784 um wide, so no two fit side by side. They are
 stacked as a front-end column at the north centre, about 610 um tall.
-Channel C1 (90 um, between the program SRAM and table A) holds the PC, the IR
-and the program write port. Channel C2 (90 um, between the tables) holds the
-table A half of the CW. The table B half sits along table B's pin edge. Only
-horizontal Metal5 crosses the SRAMs, so no signal crosses the column
-vertically, and both channels open to the wings at each end.
+Channel C1 (90 um, between the program SRAM and table A) holds the IR and
+channel C2 (90 um, between the tables) the table A half of the CW. The table B
+half sits along table B's pin edge, and the load/store registers along the
+data banks' pin edges. These capture registers are set under their SRAM's
+output pins before placement. Only horizontal Metal5 crosses the SRAMs, so no
+signal crosses the column vertically, and both channels open to the wings at
+each end. The data banks leave an 80 um gap at the south centre for core_clk
+and core_rst_n. Pins are placed by edge as the interface specification lists.
+The north edge abuts the power-management block and takes no pins.
 
-The wings either side of the column are about 400 um wide and hold two MACs
-each. The centre band below the column holds the register file under table
-B, the ALUs beside it, the load/store unit over the data banks' pin edges, the
-sample FIFO at the west edge and the result FIFO at the east edge. The host
-loader is in the south-west corner and the ring node in the south-east. The
-data banks leave an 80 um gap at the south centre for core_clk and
-core_rst_n. Pins are placed by edge as the interface specification lists. The
-north edge abuts the power-management block and takes no pins.
+All other standard cells are placed by timing-driven placement without
+fences. Figure 1 shows the routed block of run r08, and Table 12 gives each
+unit's cells and position. MAC0, MAC2 and MAC3 share the west wing, MAC1 fills channels C1 and
+C2, and the register file fills the east wing. The ALUs, the load/store unit
+and the front end sit in the centre band below table B, with the stream FIFOs
+either side of the ALUs. The host loader lies along the south edge and the
+ring node and run control in the south-east corner.
+
+.. figure:: images/unit_map.png
+   :width: 100 %
+
+   Figure 1. Standard cells of the routed block by unit
+
+.. table:: Table 12. Units as placed
+
+   ================  ======  =========  ==============  ===================
+   Unit              Cells   Flops      Area (um2)      Centroid (um)
+   ================  ======  =========  ==============  ===================
+   MAC0              3,070   317        46,788          (243, 282)
+   MAC1              2,905   317        45,284          (823, 814)
+   MAC2              2,893   317        45,159          (236, 560)
+   MAC3              2,943   317        45,839          (255, 792)
+   Register file     6,885   1,152      129,693         (1362, 580)
+   ALUs              2,938   64         32,017          (793, 331)
+   Load/store        605     66         9,585           (758, 339)
+   Front end and CW  556     243        18,527          (847, 561)
+   Streams           784     338        25,939          (826, 359)
+   Host loader       199     60         5,198           (678, 230)
+   Ring node         216     110        8,110           (1370, 121)
+   Run control       96      64         4,353           (1308, 203)
+   ================  ======  =========  ==============  ===================
+
+The plan placed two MACs in each wing and the register file under table B.
+After flat synthesis only flip-flops and clock gates keep their unit names, so
+region fences that held the MACs in the wings kept their registers but shut
+out their logic, and placement missed timing by 0.21 ns (run r01). The worst
+paths of the signed-off layout (Section 11) run from the sample FIFO through
+the freeze and breakpoint logic to the run control, and from the CW and
+immediate registers to the ALUs. None of them involves a MAC or the register
+file, so those units were left where the placer put them.
 
 Signals use Metal1 to Metal5. Standard cells get Metal1 rails. Metal5 straps
 run horizontally over the whole core and across the SRAMs' Metal4 supply
@@ -487,44 +523,72 @@ every flip-flop and SRAM clock pin, with the clock gates as tree cells.
 Insertion delay is at most 2.7 ns at every flip-flop and SRAM clock pin, with
 skew within 0.6 ns, both measured on those pins and not on clock-gate pins.
 The farthest sinks (wing corners, and the program SRAM, reached round the
-column) are about 1.9 mm from the pin, which gives an estimated 2.0 to 2.2 ns
-at slow.
+column) are about 1.9 mm from the pin, which gave an estimate of 2.0 to
+2.2 ns at slow. The signed-off layout measures 1.380 to 1.602 ns at slow and
+0.614 to 0.768 ns at fast, a skew of 0.222 ns and 0.154 ns, with sign-off's
+parasitics (run r08).
 
-The program SRAM and the data banks drive their capture registers (IR and the
-load/store output registers) with 0.1 to 0.3 ns to spare. Those registers are
-placed within 100 um of the SRAM's output pins, with no logic between, hang
-from the same clock branch as the SRAM, and are clocked 0.2 to 0.3 ns after
-the SRAM's A_CLK as planned useful skew. The paths that they launch (IR to the
-table addresses, load/store outputs to the links) have more than 4 ns to
-spare. The table SRAM outputs reach the CW register within 300 um.
+Every SRAM hangs on the clock branch of its own capture registers (IR, the
+two CW halves, the load/store registers), placed within 100 um of the SRAM's
+output pins for the 512-word SRAMs and 300 um for the tables, with no logic
+between. The registers are clocked 0 to 0.1 ns after the SRAM's A_CLK at
+slow. The plan clocked the IR and the load/store registers 0.2 to 0.3 ns after
+their SRAM as useful skew, because its budget left those paths 0.1 to 0.3 ns.
+The routed block gave them 1.18 ns of slack with that skew (run r04), so the
+skew was taken out. With it, the program SRAM had been the earliest sink and
+the skew stood at the 0.6 ns limit.
+
+A tree net whose driver and load lie either side of an SRAM is routed round
+the column's end, which the tree builder's estimate does not see. The clock
+tree stage moves such a load to an earlier net of its branch that reaches it
+directly, behind buffers that restore its planned arrival, and lists the
+loads for which no such net lies within 400 um. The paths that the capture
+registers launch (IR to the table addresses, load/store outputs to the links)
+have more than 4 ns to spare.
 
 11 Timing budget
 ================
 
-Table 12 gives the estimated critical paths at the slow corner, with 5 % OCV
-and 0.25 ns uncertainty, against the 8.333 ns period.
+Table 13 gives the critical paths at the slow corner, with 5 % OCV and
+0.25 ns uncertainty, against the 8.333 ns period. The estimate is the plan's.
+The measured slack is the worst of each row on the signed-off layout with
+sign-off's parasitics (run r08, ``make worst-paths``).
 
-.. table:: Table 12. Timing budget
+.. table:: Table 13. Timing budget
 
-   ====================================================  ==================================  =====
-   Path                                                  Estimate (ns)                       Slack
-   ====================================================  ==================================  =====
-   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75
-                                                         + 0.2 clock OCV, capture 0.25 late
-   The same without the planned skew                                                         0.5
-   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46
-   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9
+   ====================================================  ==================================  ========  ========
+   Path                                                  Estimate (ns)                       Slack     Measured
+   ====================================================  ==================================  ========  ========
+   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75      0.970
+                                                         + 0.2 clock OCV, capture 0.25 late            0.979
+   The same without the planned skew                                                         0.5       (above)
+   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46      2.274
+   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9       1.022
                                                          + 0.4 result mux + 0.2 scan + 0.15
-   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4
+   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4       2.827
                                                          + 0.7 select + 0.35
-   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8
-   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2
-   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3
-   ====================================================  ==================================  =====
+   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8       1.704
+   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2       1.580
+   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3       2.290
+   Freeze to the run control (not in the plan)                                                         0.648
+   CW and immediate to the ALU result (not in the plan)                                                0.744
+   ====================================================  ==================================  ========  ========
 
-The ALU loop and the accumulator loop are one cycle by architecture, because
-the compiler's schedule assumes that any ALU result reaches any linked unit on
-the next cycle. These loops, not the multipliers, set the clock.
+The SRAM rows are measured without useful skew, since the capture registers
+are now clocked 0 to 0.1 ns after the SRAM (Section 10). The ALU loop and the
+accumulator loop are one cycle by architecture, because the compiler's
+schedule assumes that any ALU result reaches any linked unit on the next
+cycle.
+
+Two paths that the plan did not list now set the clock. The worst runs from
+the sample FIFO's read pointer through the empty flag, the freeze, the next
+PC and the breakpoint compare to the run control's running flag (0.648 ns).
+The run control lies in the south-east corner, next to the ring node, while
+the PC is in the centre band, and two nets of about 0.6 ns each cross that
+distance. The next are the CW and immediate registers into the ALU result
+registers (0.744 ns), which the ALU loop's select and adder follow. The next
+step to move the clock is to place the run control's state registers beside
+the PC, which shortens the first path's long nets.
 
 12 Test
 =======
