@@ -1,16 +1,16 @@
 name,figure,value
 ranohira_dsp,bench_cycles,441
 ranohira_dsp,bench_macs_per_cycle,4
-ranohira_dsp,cell_area_um2,478918
+ranohira_dsp,cell_area_um2,479025
 ranohira_dsp,core_area_um2,1.75606e+06
 ranohira_dsp,die_area_um2,1.89892e+06
 ranohira_dsp,excepted_endpoints,6842
 ranohira_dsp,exceptions,16
-ranohira_dsp,hold_slack_ns,0.112658
+ranohira_dsp,hold_slack_ns,0.124064
 ranohira_dsp,max_delays_ns,48.333
 ranohira_dsp,period_ns,8.333
-ranohira_dsp,power_mw,13.3521
-ranohira_dsp,setup_slack_ns,0.54949
+ranohira_dsp,power_mw,13.2268
+ranohira_dsp,setup_slack_ns,0.648808
 ranohira_dsp,synth_cells,26713
 ranohira_dsp,timed_endpoints,21422
-ranohira_dsp,wire_length_um,2.2372e+06
+ranohira_dsp,wire_length_um,2.2346e+06
