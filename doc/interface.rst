@@ -215,13 +215,15 @@ A core reset alone clears the pipeline, the FIFOs, the loader and the core's
 crossing ends. The core comes out halted, with its loader closed. The ring
 keeps running and forwarding. A command in flight during the core reset is
 acknowledged without action when the core's receiver arms. The ring's status
-copy is refreshed by the next status transfer.
+copy is refreshed by the next status transfer. The SRAM contents are undefined
+after the reset (Ranohira-DSP core specification, Section 8), so the host
+reloads every memory that the next program uses before it sends START.
 
 A ring reset alone clears the ring node, its registers, its waiting command and
-its status copy, and drops its requests. The core keeps running. A command
-whose request the core had already sampled before the reset completes with its
-held payload, since that payload has no reset. No other command, status change
-or transfer appears in the core.
+its status copy, and drops its requests. The core keeps running, and the SRAMs
+keep their contents. A command whose request the core had already sampled
+before the reset completes with its held payload, since that payload has no
+reset. No other command, status change or transfer appears in the core.
 
 7 Contention
 ============

@@ -422,6 +422,13 @@ keeps the last word that the pipeline read. A host write to the program or
 tables while halted does not change words already fetched. Only a start
 refetches. Every SRAM output goes to one register and to nothing else.
 
+The contents of all five SRAMs are undefined after core_rst_n is asserted.
+The registers that drive each SRAM's address, chip enable and write enable
+are cleared asynchronously, so a reset during a host write, a store or a fetch
+can change them inside the SRAM's setup window and write a wrong word. The host
+must reload every memory that a program uses before the next start. A ring
+reset alone does not touch the SRAMs.
+
 9 Floorplan
 ===========
 
