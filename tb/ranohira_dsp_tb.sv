@@ -264,6 +264,7 @@ module ranohira_dsp_tb;
                         result_words[0][32]);
     ok &= complete_file("stops.hex", stop_total, stop_words[stop_total][32], stop_words[0][32]);
     if (!ok) $fatal(1, "case file incomplete");
+    map_host_words();
 
     run_limit = 20_000 + 60 * case_cycles + 40 * sample_total;
     stop_flag         = ST_STOP_BREAK0;
@@ -272,6 +273,72 @@ module ranohira_dsp_tb;
     $display("case %s: %0d host words, %0d samples, %0d results, %0d stops, %0d cycles",
              name, host_total, sample_total, result_total, stop_total, case_cycles);
   endtask
+
+  // --------------------------------------------------------------------------
+  // SRAM words loaded since the last core reset
+  // --------------------------------------------------------------------------
+  // A core reset leaves every SRAM undefined, so a program may start only on
+  // words that the host has written since.
+  localparam int MEMORY_SPAN = 1024;
+
+  int   word_target [0:WORD_MAX];
+  bit   loaded      [0:5*MEMORY_SPAN-1];
+
+  // SRAM word of each host word of the case, -1 for headers and dropped words
+  function automatic void map_host_words();
+    int memory;
+    int index;
+    int remaining;
+    remaining = 0;
+    for (int i = 0; i < host_total; i++) begin
+      word_target[i] = -1;
+      if (remaining == 0) begin
+        memory    = int'(host_words[i][31:29]);
+        index     = int'(host_words[i][28:19]);
+        remaining = int'(host_words[i][18:8]);
+      end else begin
+        if (memory == 0) word_target[i] = index;
+        else if (memory <= 4) word_target[i] = memory * MEMORY_SPAN + (index % 512);
+        index = (index + 1) % MEMORY_SPAN;
+        remaining--;
+      end
+    end
+  endfunction
+
+  function automatic string memory_name(input int memory);
+    case (memory)
+      0:       return "program";
+      1:       return "table A";
+      2:       return "table B";
+      3:       return "bank 0";
+      default: return "bank 1";
+    endcase
+  endfunction
+
+  function automatic void forget_memories();
+    foreach (loaded[i]) loaded[i] = 1'b0;
+  endfunction
+
+  function automatic void mark_loaded(input int first, input int last);
+    for (int i = first; i < last; i++)
+      if (word_target[i] >= 0) loaded[word_target[i]] = 1'b1;
+  endfunction
+
+  function automatic void check_loaded(input string what);
+    int missing;
+    int first;
+    missing = 0;
+    first   = 0;
+    for (int i = 0; i < host_total; i++)
+      if (word_target[i] >= 0 && !loaded[word_target[i]]) begin
+        if (missing == 0) first = word_target[i];
+        missing++;
+      end
+    if (missing > 0)
+      fail($sformatf("%s: %0d words of %s not loaded since the last core reset, first %s word %0d",
+                     what, missing, case_name, memory_name(first / MEMORY_SPAN),
+                     first % MEMORY_SPAN));
+  endfunction
 
   // --------------------------------------------------------------------------
   // Core clock cycle count
@@ -739,6 +806,7 @@ module ranohira_dsp_tb;
     result_disarm = 1'b1;
     sample_drop   = 1'b1;
     running_check = 1'b0;
+    forget_memories();
   endtask
 
   task automatic core_reset_release();
@@ -763,6 +831,7 @@ module ranohira_dsp_tb;
   // registers behind closed clock gates then see no reset edge until the second pulse.
   task automatic reset_both();
     running_check = 1'b0;
+    forget_memories();
     for (int pulse = 0; pulse < 2; pulse++) begin
       #1;
       core_rst_n = 1'b0;
@@ -803,6 +872,7 @@ module ranohira_dsp_tb;
   task automatic send_host_words(input int first, input int last);
     for (int i = first; i < last; i++) host_append(host_words[i][31:0]);
     host_flush();
+    mark_loaded(first, last);
   endtask
 
   task automatic load_program();
@@ -830,21 +900,6 @@ module ranohira_dsp_tb;
     return tail;
   endfunction
 
-  // Program and table transfers of host.hex, leaving the data banks as they are.
-  task automatic send_code_words();
-    int index;
-    int count;
-    index = 0;
-    while (index < host_total) begin
-      count = int'(host_words[index][18:8]);
-      if (host_words[index][31:29] <= 3'd2)
-        for (int i = index; i <= index + count && i < host_total; i++)
-          host_append(host_words[i][31:0]);
-      index += 1 + count;
-    end
-    host_flush();
-  endtask
-
   task automatic write_run_registers();
     ring_write(REG_START_ADDR, case_start_addr);
     ring_write(REG_BREAK0, case_break0);
@@ -857,6 +912,7 @@ module ranohira_dsp_tb;
   int start_cycle = 0;
 
   task automatic start_program();
+    check_loaded("START");
     ring_command(CMD_START);
     start_cycle = core_cycle;
   endtask
@@ -1217,6 +1273,7 @@ module ranohira_dsp_tb;
     status_in_core_reset();
     status_in_both_resets();
     core_reset_in_transfer();
+    core_reset_in_stores();
   endtask
 
   // The ring's status copy holds its value while the core is in reset.
@@ -1257,9 +1314,8 @@ module ranohira_dsp_tb;
     end
   endtask
 
-  // Core reset in the data words of a program transfer. Every data word looks like a header of
-  // a bank transfer over the words that hostmem reads back, so that a word taken as a header
-  // after the reset shows in the results.
+  // Core reset in the data words of a program transfer. Every data word looks like the header of
+  // a bank transfer, so that a word taken as a header after the reset leaves the loader busy.
   task automatic core_reset_in_transfer();
     int cut;
     int waited;
@@ -1283,15 +1339,27 @@ module ranohira_dsp_tb;
     host_flush();
     expect_status(ST_HALTED, "after a core reset inside a program transfer");
 
-    // program and tables again, over the banks of the first run
-    ring_command(CMD_LOAD);
-    settle();
-    send_code_words();
+    // every memory again, since the reset left them undefined
+    load_program();
     write_run_registers();
     arm_samples();
     arm_results();
     start_program();
     complete_program(0);
+  endtask
+
+  // Core reset in the random body of a case, which stores to a bank in about every other cycle.
+  task automatic core_reset_in_stores();
+    load_case("random_1");
+    load_program();
+    write_run_registers();
+    arm_samples();
+    arm_results();
+    start_program();
+    wait_results(result_total / 2, "results before a core reset in mid-program");
+    core_reset_pulse();
+    expect_status(ST_HALTED, "after a core reset in mid-program");
+    run_case("random_1");
   endtask
 
   task automatic test_ring_reset();
@@ -1347,6 +1415,7 @@ module ranohira_dsp_tb;
       write_run_registers();
       arm_results();
       start_cycle = core_cycle;
+      check_loaded($sformatf("START cut at %0d", offset));
       ring_command_into_reset(CMD_START, offset, 3 + offset % 3);
       settle();
       ring_read(REG_STATUS, status);
@@ -1430,6 +1499,7 @@ module ranohira_dsp_tb;
     arm_samples();
     arm_results();
     start_cycle = core_cycle;
+    check_loaded("START behind a HALT");
     ring_command_pair(CMD_START, CMD_HALT);
     poll_halted(status, "HALT behind a START");
     core_cycles(200);
