@@ -82,4 +82,9 @@ the plan and is settled in the specification.
    S5    After a core reset in mid-load, the next data word is       medium    After a core reset the loader is closed and       core_reset
          taken as a header and overwrites an arbitrary memory.                 discards host words until a LOAD command opens
                                                                                it.
+   S6    A core reset during a host write, a store or a fetch can    medium    Rule rather than fix: all five SRAMs are          core_reset (resets in a program
+         write a wrong SRAM word, because the registers that drive             undefined after core_rst_n is asserted, and the   transfer, in fetches and in
+         its address, enable and write enable are reset                        host reloads every memory that a program uses     stores, each followed by a full
+         asynchronously inside its setup window. A later start uses            before the next start. A ring reset alone does    reload and run)
+         the word.                                                             not touch the SRAMs.
    ====  ==========================================================  ========  ================================================  ===============================
