@@ -797,6 +797,43 @@ def hostmem():
 
 
 # ============================================================================
+# Case stores
+# ============================================================================
+
+def stores():
+    """Both banks stored in every cycle of a loop, then read back."""
+    start, loop, passes, base = 32, 4, 24, 0x5A3C0000
+    b = Block()
+    b.at(0, write0=("IMM", 1), imm=1)
+    b.at(1, alu1=("PASS", "IMM"), imm=passes)
+    b.at(2, alu0=("PASS", "IMM"), imm=base)
+    b.fill(2, 12, read1=1)
+
+    # six words a pass: counter, branch and its four delay slots
+    b.fill(loop, loop + 5, bank0=("STORE", "ALU0"), bank1=("STORE", "ALU0"), store="ALU0",
+           alu0=("ADD", "ALU0", "RF1"))
+    b.at(loop, alu1=("SUB", "ALU1", "RF1"))
+    b.at(loop + 1, pc=("BNEZ", "ALU1"), imm=start + loop)
+
+    read_back = (0, 1, 77, 6 * passes - 1)
+    for i, address in enumerate(read_back):
+        w = loop + 6 + 2 * i
+        b.at(w, bank0=("LOAD", "IMM"), bank1=("LOAD", "IMM"), imm=address)
+        b.at(w + 2, push="LS0", alu1=("PASS", "LS1"))
+        b.at(w + 3, push="ALU1")
+    halt = loop + 6 + 2 * len(read_back) + 2
+    b.at(halt, pc=("HALT",))
+    b.at(halt + 5)
+
+    image = Image()
+    image.place(start, b.words())
+    core, sizes = finish("stores", host_image(image), [], start)
+    if core.results != [base + a for a in read_back for _ in range(2)]:
+        raise ModelError("stores: read back differs from the stored words")
+    return sizes
+
+
+# ============================================================================
 # Case loop_break
 # ============================================================================
 
@@ -923,6 +960,7 @@ CASES = {
     "random_4": lambda: random_case("random_4", 404, 300, 150, 0.20),
     "streams": streams,
     "hostmem": hostmem,
+    "stores": stores,
     "loop_break": loop_break,
     "workload": workload,
 }
