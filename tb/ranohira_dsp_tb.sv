@@ -1323,10 +1323,10 @@ module ranohira_dsp_tb;
 
     ring_command(CMD_LOAD);
     settle();
+    cut = host_count + pick(RANDOM_MAIN, 12, 40);
     host_append(host_header(0, 200, 64));
     for (int i = 0; i < 64; i++) host_append(host_header(3 + i % 2, 462, 48));
     host_limit = host_count;
-    cut = pick(RANDOM_MAIN, 12, 40);
     waited = 0;
     while (host_index < cut && waited < 10_000) begin
       @(negedge core_clk);
@@ -1348,18 +1348,20 @@ module ranohira_dsp_tb;
     complete_program(0);
   endtask
 
-  // Core reset in the random body of a case, which stores to a bank in about every other cycle.
+  // Core reset in the loop of the stores case, which writes both banks in every cycle.
   task automatic core_reset_in_stores();
-    load_case("random_1");
+    load_case("stores");
     load_program();
     write_run_registers();
-    arm_samples();
     arm_results();
     start_program();
-    wait_results(result_total / 2, "results before a core reset in mid-program");
+    core_cycles(60);
+    if (host_ready !== 1'b0 || result_count != 0)
+      fail("the store loop was not running at the core reset");
     core_reset_pulse();
-    expect_status(ST_HALTED, "after a core reset in mid-program");
-    run_case("random_1");
+    expect_status(ST_HALTED, "after a core reset in the store loop");
+    check_equal("results of a program cut in its store loop", result_count, 0);
+    run_case("stores");
   endtask
 
   task automatic test_ring_reset();
