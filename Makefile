@@ -253,6 +253,7 @@ own-checks: build/pnr/6_eco.def
 	$(MAKE) worst-paths WORST_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) WORST_SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
 	$(MAKE) scan-flush SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
+	$(MAKE) capture-check || status=1; \
 	exit $$status
 
 clock-report: build/pnr/6_eco.odb
@@ -275,10 +276,11 @@ ci-flow:
 	$(MAKE) equiv NETLIST=build/pnr/2_place.odb
 	$(MAKE) early
 
-# The test command of the repository: bench and mutants, then the flow
-# through global placement with its checks
+# The test command of the repository: bench and mutants, the status capture
+# check, then the flow through global placement with its checks
 ci:
 	$(MAKE) bench
+	$(MAKE) capture-check
 	$(MAKE) ci-flow
 
 clean:

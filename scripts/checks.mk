@@ -36,3 +36,31 @@ reset-xcheck: $(XCHECK_NETLISTS)
 	$(call run_logged,SIM=$(SIM) python3 scripts/reset_xcheck.py \
 	    $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --work build/xcheck,build/logs/reset_xcheck.log)
 	@tail -n 5 build/logs/reset_xcheck.log
+
+# =============================================================================
+# Status capture check
+# =============================================================================
+# The bench's runs again in the team simulator, with a bound check that the
+# ring's status copy loads once per four-phase transfer. Sign-off's bench
+# stays at the ports, so the check is compiled only here.
+KIT_REF        = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+CAPTURE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') \
+                     RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+BENCH_RUNS     = $(shell python3 -c 'import json; \
+                     print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: capture-check
+
+capture-check:
+	@mkdir -p $(BUILD)/capture
+	@test -n "$(BENCH_RUNS)" || { echo "design.json lists no bench runs"; exit 1; }
+	@status=0; for run in $(BENCH_RUNS); do \
+	    log=build/capture/$$(echo $$run | tr -d +).log; \
+	    SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed \
+	        $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(RTL_FILES) \
+	        tb/ranohira_dsp_tb.sv tb/status_capture_check.sv $$(echo $$run | tr , ' ') +period_ns=8.333 \
+	        > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        && echo "$$run: pass" || { echo "$$run: FAIL, see $$log"; status=1; }; \
+	done; exit $$status
