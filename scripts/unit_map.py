@@ -6,21 +6,17 @@
 import argparse
 import re
 import struct
-import subprocess
 import sys
 import zlib
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from layout_files import LayoutFileError, lef_files, read_lef, read_text
+
 import klayout.db as kdb
 import klayout.lay as klay
 
 ROOT = Path(__file__).resolve().parent.parent
-
-SETTINGS_SCRIPT = r"""
-source [lindex $argv end]
-puts [join $lef_files \n]
-"""
 
 # Units by instance name prefix, first match first. The SRAMs take part in
 # the tracing below only, as loads of their port logic.
@@ -81,42 +77,13 @@ def fail(message):
     sys.exit(f"unit_map: {message}")
 
 
-def read_text(path, what):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {what} {path}: {error}")
 
 
-def lef_files(config):
-    result = subprocess.run(["tclsh", "-", str(config)], input=SETTINGS_SCRIPT,
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"cannot read {config}: {result.stderr.strip()}")
-    return [line for line in result.stdout.splitlines() if line]
 
 
 # ============================================================================
 # LEF and DEF
 # ============================================================================
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        text = read_text(path, "LEF")
-        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"^\s*CLASS\s+(\w+)(?:\s+(\w+))?", body, re.M)
-            if not size or not kind:
-                fail(f"{name} in {path} has no SIZE or CLASS")
-            outputs = {pin for pin, direction in
-                       re.findall(r"^\s*PIN\s+(\S+)\s+DIRECTION\s+(\w+)", body, re.M)
-                       if direction == "OUTPUT"}
-            masters[name] = {"size": (float(size.group(1)), float(size.group(2))),
-                             "class": kind.group(1), "subclass": kind.group(2) or "",
-                             "outputs": outputs}
-    if not masters:
-        fail("the LEF files hold no cells")
-    return masters
 
 
 def unescape(name):
@@ -444,7 +411,7 @@ def main():
 
     if not Path(args.config).is_file():
         fail(f"{args.config} is missing")
-    masters = read_lef(lef_files(args.config))
+    masters, _ = read_lef(lef_files(args.config))
     die, cells, connections = read_def(args.def_file)
     for name, cell in cells.items():
         if cell["master"] not in masters:
@@ -469,4 +436,7 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except LayoutFileError as error:
+        fail(str(error))

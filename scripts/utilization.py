@@ -5,16 +5,12 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from layout_files import LayoutFileError, lef_files, read_lef, read_text
 
-SETTINGS_SCRIPT = r"""
-source [lindex $argv end]
-puts [join $lef_files \n]
-"""
+ROOT = Path(__file__).resolve().parent.parent
 
 # Cell kinds by name, first match first. Fill, decap, tap and antenna cells
 # are found by their LEF class, and every other cell is logic.
@@ -34,40 +30,10 @@ def fail(message):
     sys.exit(f"utilization: {message}")
 
 
-def read_text(path, what):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {what} {path}: {error}")
 
 
-def lef_files(config):
-    result = subprocess.run(["tclsh", "-", str(config)], input=SETTINGS_SCRIPT,
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"cannot read {config}: {result.stderr.strip()}")
-    return [line for line in result.stdout.splitlines() if line]
 
 
-def read_lef(paths):
-    masters = {}
-    sites = {}
-    for path in paths:
-        text = read_text(path, "LEF")
-        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if size:
-                sites[name] = float(size.group(2))
-        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"^\s*CLASS\s+(\w+)(?:\s+(\w+))?", body, re.M)
-            if not size or not kind:
-                fail(f"{name} in {path} has no SIZE or CLASS")
-            masters[name] = {"area": float(size.group(1)) * float(size.group(2)),
-                             "class": kind.group(1), "subclass": kind.group(2) or ""}
-    if not masters:
-        fail("the LEF files hold no cells")
-    return masters, sites
 
 
 def classify(name, master):
@@ -156,4 +122,7 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except LayoutFileError as error:
+        fail(str(error))
