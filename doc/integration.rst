@@ -6,76 +6,204 @@ Ranohira-DSP integration notes
 =======
 
 Ranohira-DSP is delivered as one flat hard block, ``ranohira_dsp``, in IHP
-SG13G2. It holds five SRAM macros and about 29,000 standard cells. Signals use
-Metal1 to Metal5. The supply pins are TopMetal1 straps, and TopMetal2 is left
-to the chip. The north edge abuts the power-management block and has no pins.
+SG13G2. The die is 1631.04 x 1164.24 um. It holds five SRAM macros and
+31,129 standard cells without fill. Signals use Metal1 to Metal5. The
+supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The north
+edge abuts the power-management block and has no pins. The figures in these
+notes are from run r08 at commit 974f047, with sign-off's parasitics, unless
+a section names another source.
 
-2 Clocks and resets
-===================
+2 Pins
+======
 
-Table 1 lists the clock and reset inputs.
+The document "Ranohira-DSP block pins" lists every pin by edge with its
+direction, layer and position, generated from the routed layout. Table 1 sums
+it up. Signal pins are 0.2 x 0.72 um on Metal2 (south edge) and 0.72 x 0.2 um
+on Metal3 (west and east edges), at a pitch of 4.8 um and 4.2 um.
 
-.. table:: Table 1. Clocks and resets
+.. table:: Table 1. Pins by edge
 
-   ==========  ===========  ====================================================
-   Port        Frequency    Notes
-   ==========  ===========  ====================================================
-   core_clk    120 MHz      driven by a buffer of sg13g2_buf_8 strength; 25 MHz
-                            in scan shift
-   ring_clk    25 MHz       asynchronous to core_clk
-   core_rst_n  async        active low, released inside through a synchronizer
-   ring_rst_n  async        active low, released inside through a synchronizer
-   ==========  ===========  ====================================================
+   ======  =====================================================  =====
+   Edge    Interfaces                                             Pins
+   ======  =====================================================  =====
+   South   host load port (west part), core_clk and core_rst_n     74
+           (centre), scan, ring_clk, ring_rst_n and the ring
+           (east part)
+   West    sample stream in                                        34
+   East    result stream out                                       34
+   North   none                                                    0
+   ======  =====================================================  =====
 
-Insertion delay from the core_clk pin to every flip-flop and SRAM clock pin is
-at most 2.7 ns at the slow corner, with skew within 0.6 ns. The signed-off
-layout measures 1.212 to 1.812 ns at slow and 0.518 to 0.874 ns at fast, with
-sign-off's parasitics, so its skew at slow is at the 0.6 ns limit. The
-program SRAM is the earliest sink, since it is clocked about 0.29 ns ahead of
-its IR on purpose. The chip balances
-this core against the host MCU and the decimator at that figure. Each reset
-must be held low for at least three ring_clk cycles. Either reset may be
-asserted alone. The interface specification gives what each does.
+3 Clocks
+========
 
-3 Port budgets
+Table 2 lists the clock inputs. Each is driven by a buffer of sg13g2_buf_8
+strength, as constrained.
+
+.. table:: Table 2. Clocks
+
+   ========  ===========  ===========  ====================================
+   Port      func         shift        Notes
+   ========  ===========  ===========  ====================================
+   core_clk  120 MHz      25 MHz       every SRAM and 3,255 flip-flops
+   ring_clk  25 MHz       25 MHz       asynchronous to core_clk; ring node
+                                       and the ring-side crossing ends
+   ========  ===========  ===========  ====================================
+
+Table 3 gives the insertion delay from each clock pin to every flip-flop and
+SRAM clock pin, which the chip balances against the host MCU and the
+decimator. The specification's limit is 2.7 ns at most, with skew within
+0.6 ns. The document "Ranohira-DSP clock figures" gives the earliest and
+latest sink of each and the SRAM offsets.
+
+.. table:: Table 3. Insertion delay and skew
+
+   ========  ======  ==============  ==============  ========
+   Clock     Corner  Earliest (ns)   Latest (ns)     Skew
+   ========  ======  ==============  ==============  ========
+   core_clk  slow    1.380           1.602           0.222
+   core_clk  fast    0.614           0.768           0.154
+   ring_clk  slow    0.641           0.683           0.042
+   ring_clk  fast    0.279           0.298           0.019
+   ========  ======  ==============  ==============  ========
+
+Each SRAM's capture registers are clocked 0 to 0.1 ns after the SRAM's A_CLK.
+No sink is clocked early on purpose.
+
+4 Resets
+========
+
+Table 4 gives the reset inputs. The interface specification gives each
+reset's effect in full.
+
+.. table:: Table 4. Resets
+
+   ==========  ========  ===============================  ====================================================
+   Port        Domain    Assertion and release            Effect
+   ==========  ========  ===============================  ====================================================
+   core_rst_n  core_clk  low active; asserted at any      pipeline, FIFOs, loader and the core's crossing ends
+                         time, released through a two-    cleared; the core comes out halted with its loader
+                         flop synchronizer; at least      closed; host_ready, sample_ready and result_valid
+                         three ring_clk cycles low        low while in reset; SRAM contents undefined after
+                                                          it, so the host reloads what a program uses
+   ring_rst_n  ring_clk  as core_rst_n                    ring node, its registers, waiting command and status
+                                                          copy cleared; ring_out_valid low while in reset;
+                                                          the core keeps running
+   ==========  ========  ===============================  ====================================================
+
+Either reset may be asserted alone. Neither creates a command, a status change
+or a transfer in the other domain. In scan_mode both synchronizers are
+bypassed, so the reset ports act directly.
+
+5 Register ring
+===============
+
+The ring is a daisy chain on ring_clk, and this core is node 1. Table 5 gives
+its protocol. The interface specification gives the registers, the status
+word and the commands.
+
+.. table:: Table 5. Ring protocol
+
+   =================  ================================================================
+   Item               Rule
+   =================  ================================================================
+   Latency            every byte is forwarded from ring_in to ring_out one ring_clk
+                      cycle later
+   Packet             three bytes on consecutive cycles with ring_in_valid high:
+                      header, data 7:0, data 15:8; a gap ends a partial packet
+   Header             7:5 node, 4 done, 3 write, 2:0 register
+   Served packets     node field 1 and done 0; the header goes on with done set, and
+                      a read replaces both data bytes
+   Writes             take effect after the third byte
+   Commands           START, HALT, RESUME and LOAD, written to CONTROL; each crosses
+                      to core_clk as a four-phase request and acknowledge through
+                      two-flop synchronizers
+   Status             copied from the core continuously by the same handshake
+   =================  ================================================================
+
+6 Port budgets
 ==============
 
 Port delays count from the mean clock arrival at the block's port registers.
-Table 2 gives the budget that the chip may use outside the block.
+Table 6 gives the delay that the chip may use outside the block, as the
+block's constraints set it, with the driver and load they assume. Hold is
+constrained with a minimum delay of 0 on every port.
 
-.. table:: Table 2. Port budgets in the functional mode
+.. table:: Table 6. Port budgets in the functional mode
 
-   =====================  =========  =======  ===========  ======
-   Ports                  Clock      Budget   Load         Edge
-   =====================  =========  =======  ===========  ======
-   sample_*               core_clk   3.3 ns   10 fF        west
-   result_*               core_clk   3.3 ns   10 fF        east
-   host_*                 core_clk   4.2 ns   20 fF        south
-   ring_*                 ring_clk   18 ns    20 fF        south
-   scan_*, resets         core_clk   4.2 ns   20 fF        south
-   =====================  =========  =======  ===========  ======
+   =====================  =========  =======  ============  ===========  ======
+   Ports                  Clock      Budget   Driver        Load         Edge
+   =====================  =========  =======  ============  ===========  ======
+   sample_*               core_clk   3.3 ns   sg13g2_buf_4  10 fF        west
+   result_*               core_clk   3.3 ns   sg13g2_buf_4  10 fF        east
+   host_*                 core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
+   ring_*                 ring_clk   18 ns    sg13g2_buf_4  20 fF        south
+   scan_*, resets         core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
+   =====================  =========  =======  ============  ===========  ======
 
-In the scan shift mode every port has 16 ns in and out. result_ready reaches
-the result output register's enable and the result FIFO's pop without a
-boundary register.
+In the scan shift mode every port has 16 ns in and out, and the outputs drive
+20 fF. result_ready reaches the result output register's enable and the result
+FIFO's pop without a boundary register.
 
-4 Test
+7 Test
 ======
 
-scan_en and scan_mode are 0 in functional use. For scan, both are 1 during
-shift, and scan_mode bypasses the reset synchronizers. There are eight chains,
-scan_in[7:0] to scan_out[7:0]. Chain 7 is on ring_clk and the others on
-core_clk.
+scan_en and scan_mode are 0 in functional use. For shift, both are 1.
+scan_en selects the scan input of every flip-flop and opens every clock gate
+through its test enable. scan_mode bypasses the reset synchronizers. Table 7
+gives the chains.
 
-5 Supplies
-==========
+.. table:: Table 7. Scan chains
 
-VDD and VSS enter on TopMetal1 straps. The SRAMs' VDDARRAY is tied to VDD
-inside the block. Static IR drop inside the block is at most 3 % of the supply
-on each rail, measured from those straps. The chip's own drop from its pads to
-these straps comes on top.
+   ========  ===========  ============  ========  =========
+   Chain     Scan in      Scan out      Clock     Length
+   ========  ===========  ============  ========  =========
+   0 to 6    scan_in[n]   scan_out[n]   core_clk  465 each
+   7         scan_in[7]   scan_out[7]   ring_clk  110
+   ========  ===========  ============  ========  =========
 
-6 Views
+No chain mixes clocks, and none ends on a synchronizer's first stage. A flush
+of every chain through the final netlist passes (``make scan-flush``). The
+SRAMs' BIST inputs are tied inactive inside the block, so the SRAMs have no
+test access of their own. The chip tests them through the host load port and
+the data path, or not at all.
+
+8 Supplies and power
+====================
+
+VDD and VSS enter on TopMetal1 straps (Table 2 of "Ranohira-DSP block pins").
+The SRAMs' VDDARRAY is tied to VDD inside the block, so the block has one
+supply pair. Static IR drop inside the block is 0.50 mV (0.04 % of the
+supply) on the workload, fed from those straps. Of the specification's 3 % per
+rail, the block takes that share, and the rest is the chip's, from its pads to
+the straps.
+
+Table 8 gives the power on the sustained workload at 120 MHz.
+
+.. table:: Table 8. Power on the workload
+
+   ====================  ===========
+   Part                  Power (mW)
+   ====================  ===========
+   Internal              10.22
+   Switching             3.00
+   Leakage               0.007
+   Total, all on VDD     13.23
+   Of it, SRAMs          5.10
+   Of it, clock network  2.23
+   ====================  ===========
+
+The figure is sign-off's power check. It is computed at the typical corner
+(1.2 V, 25 C) with the typical Liberty of the cells and SRAMs and the
+extracted typical parasitics. The activity comes from the bench's sustained
+workload run, simulated on the final netlist, and covers at least 95 % of the
+pins, clock pins included. Glitches are not counted. The SRAMs' share rests on
+the internal power tables of the kit's SRAM Liberty models, which are not
+characterized against this design's access pattern, so it is an estimate.
+Leakage at the slow corner (125 C) was not computed and is several times the
+typical figure.
+
+9 Views
 =======
 
 The hand-off views are the GDS, the final netlist, the block LEF, Liberty
@@ -88,59 +216,78 @@ Each corner is extracted as sign-off extracts it, with the kit's RC rules and
 cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at fast.
 The SDC files are standalone and need only the Liberty and the netlist.
 
-7 Timing models against the block's own timing
-==============================================
+10 Timing models against the block's own timing
+===============================================
 
 The Liberty models were compared with the block's own timing on the
-signed-off layout, built at commit 39cc1c0. At each corner the block was
+signed-off layout of run r08, with the views that ``make views`` built from it
+with the views script of commit d7940b6. At each corner the block was
 timed flat from the final netlist, that corner's SPEF and the functional SDC.
 The model was timed as the only cell of a top with the block's clocks,
 drivers, loads and derates, propagated clocks and zero port delays. Setup and
 hold are the times that data at an input needs before and after the clock
 edge at the block's clock pin. The output times are the latest and earliest
 arrival at an output after that edge. ``make views-check`` repeats the
-comparison for every port. Table 3 gives representative ports, with the
+comparison for every port. Table 9 gives representative ports, with the
 model's figure less the block's as the difference.
 
-.. table:: Table 3. Timing models against the block (ns)
+.. table:: Table 9. Timing models against the block (ns)
 
    ==============  ========  ==========  ==========  ======  ==========  ==========  ======
    Port            Figure    Slow block  Slow model  Diff    Fast block  Fast model  Diff
    ==============  ========  ==========  ==========  ======  ==========  ==========  ======
-   host_valid      setup     0.261       0.238       -0.023  0.126       0.114       -0.013
-   host_valid      hold      0.491       0.515       +0.023  0.345       0.358       +0.013
-   host_ready      latest    3.484       3.504       +0.020  1.358       1.369       +0.011
-   host_ready      earliest  2.972       2.988       +0.016  1.168       1.178       +0.010
-   sample_valid    setup     -0.182      -0.205      -0.023  0.018       0.006       -0.012
-   sample_valid    hold      0.829       0.852       +0.023  0.419       0.432       +0.013
-   sample_ready    latest    2.386       2.407       +0.021  0.979       0.991       +0.011
-   sample_ready    earliest  2.110       2.126       +0.017  0.867       0.877       +0.010
-   result_ready    setup     1.109       1.086       -0.022  0.495       0.483       -0.012
-   result_ready    hold      0.588       0.612       +0.024  0.346       0.360       +0.013
-   result_valid    latest    2.291       2.312       +0.021  0.957       0.968       +0.011
-   result_valid    earliest  2.034       2.050       +0.017  0.854       0.863       +0.010
-   ring_in_valid   setup     2.272       2.260       -0.012  0.986       0.981       -0.005
-   ring_in_valid   hold      0.188       0.199       +0.011  0.133       0.137       +0.005
-   ring_out_valid  latest    1.281       1.287       +0.006  0.535       0.539       +0.004
-   ring_out_valid  earliest  1.145       1.149       +0.005  0.479       0.482       +0.003
+   host_valid      setup     0.366       0.345       -0.021  0.135       0.122       -0.012
+   host_valid      hold      0.397       0.418       +0.022  0.348       0.361       +0.013
+   host_ready      latest    3.390       3.408       +0.018  1.345       1.356       +0.011
+   host_ready      earliest  2.902       2.916       +0.014  1.163       1.172       +0.010
+   sample_valid    setup     -0.216      -0.236      -0.020  -0.015      -0.027      -0.012
+   sample_valid    hold      0.847       0.868       +0.021  0.450       0.462       +0.012
+   sample_ready    latest    2.381       2.400       +0.019  1.003       1.014       +0.011
+   sample_ready    earliest  2.108       2.123       +0.015  0.892       0.901       +0.010
+   result_ready    setup     1.118       1.097       -0.021  0.475       0.463       -0.012
+   result_ready    hold      0.586       0.607       +0.022  0.366       0.379       +0.013
+   result_valid    latest    2.296       2.314       +0.018  0.980       0.991       +0.011
+   result_valid    earliest  2.037       2.052       +0.015  0.874       0.883       +0.010
+   ring_in_valid   setup     2.317       2.308       -0.010  0.998       0.994       -0.004
+   ring_in_valid   hold      0.161       0.171       +0.011  0.124       0.129       +0.005
+   ring_out_valid  latest    1.249       1.255       +0.006  0.525       0.529       +0.003
+   ring_out_valid  earliest  1.118       1.123       +0.005  0.471       0.474       +0.003
    ==============  ========  ==========  ==========  ======  ==========  ==========  ======
 
-Over every port of the four interfaces, the model asks for up to 23 ps less
-setup than the block at slow and 13 ps less at fast, and gives earliest output
-times up to 17 ps and 10 ps late. Both are optimistic, and the chip should
+Over every port of the four interfaces, the model asks for up to 21 ps less
+setup than the block at slow and 12 ps less at fast, and gives earliest output
+times up to 15 ps and 10 ps late. Both are optimistic, and the chip should
 keep that much margin on these paths. The hold and latest output figures are
-pessimistic by at most 25 ps. Ring ports are timed against ring_clk.
+pessimistic by at most 22 ps. Ring ports are timed against ring_clk.
 
 The clock-to-output arcs of the models leave out the block's derates. The
 chip must therefore apply its 5 % cell derate to the block instance too.
 Without it the earliest output times came out up to 0.17 ns late at slow and
-0.07 ns at fast, which would hide hold misses at the chip.
+0.07 ns at fast on the r04 layout, which would hide hold misses at the chip.
 
-The views' extraction holds 1.2 % more capacitance than sign-off's at both
-corners (424.1 against 419.1 pF at slow) and the same resistance within
+On the r04 layout, the views' extraction held 1.2 % more capacitance than
+sign-off's at both corners (424.1 against 419.1 pF at slow) and the same resistance within
 0.5 %, since the layout tool's extractor differs from sign-off's. Single nets
 differ more, by a median of +5.6 % and by more than 30 % for one net in
 twenty. Timed with sign-off's SPEF instead, the block's port figures moved by
 at most 46 ps at slow and 13 ps at fast. Its worst setup slack at slow was
 0.549 ns with sign-off's SPEF and 0.469 ns with the views', and hold at fast
 was 0.113 ns with either.
+
+11 Not checked or estimated
+===========================
+
+- The SRAMs' power and the SRAM Liberty models' timing are the kit's; the
+  power share is an estimate (Section 8).
+- Leakage and power at the slow and fast corners were not computed.
+- The SRAMs have no BIST access, so no memory test was run.
+- Crosstalk delay and noise were not analysed.
+- The views read-back does not read the GDS, which is the ECO stage's merged
+  stream, copied.
+- The timing models are written without the block's crossing exceptions, so
+  they may hold paths between the two clocks that the block does not time.
+- The models' figures differ from the block's own timing by up to 22 ps
+  (Section 10), and the chip must apply its cell derate to the block.
+- The comparison of the views' extraction with sign-off's, and the figures
+  without the derate, were made once on the r04 layout and not repeated.
+- Electromigration of signal and supply wires was not checked.
