@@ -13,56 +13,56 @@ fixed, sparse set of operand links. It is one flat IHP SG13G2 block,
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed block of runs r02 to r04: the SRAM column at the north
+The picture shows the routed block of run r08: the SRAM column at the north
 centre, the data banks on the south edge, and pins on the west (samples),
-east (results) and south (host, ring, scan, clock) edges.
+east (results) and south (host, ring, scan, clock) edges. The unit map in
+the specification (Section 9) colours its cells by unit.
 
 ## Status
 
-**Signed off.** A whole `signoff run` gave SIGNOFF PASS (run r03), and the
-project's own checks passed on the same layout (run r04). The closest
-margin is the core_clk skew over flip-flop and SRAM clock pins with sign-off's
-slow parasitics: 0.600 ns against the limit of 0.6 ns.
-
-The RTL is frozen at commit dddffe6. Table 1 gives the targets against the
-measured results. Sign-off figures are from run r03, a whole `signoff run`
-with `--record` on the layout that `make signoff` built from a clean
-checkout (r02, commit 9c21504; r03 at commit c46a522 with the same layout).
-The own checks are from run r04 at commit aabbb4a, whose rebuilt layout is
-the same, byte for byte. Later commits change documents and gather the
-flow's library reading into one procedure; a rebuild at commit 46b9889 gave
-the same ECO database, byte for byte.
+**Signed off.** `make signoff` from a clean checkout of commit 974f047 gave
+SIGNOFF PASS with the limits that hold the frozen outline (run r08), and the
+project's own checks passed on the same layout. The RTL is frozen at commit
+dddffe6. Table 1 gives the targets against the measured results, all from
+run r08 at commit 974f047 unless the source says otherwise. Later commits
+add the reload rule for core resets and the status capture check to the
+bench, and the documents; they change no layout input.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow, 5 % OCV | 120 MHz (8.333 ns) | +0.549 ns slack | sign-off, r03 |
-| Hold, fast | met | +0.113 ns slack | sign-off, r03 |
-| Both modes (func, shift), slow and fast | met | met, shift setup +17.15 ns | sign-off, r03 |
-| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.212 to 1.812 ns at slow, 0.518 to 0.874 ns at fast | clock report, r04 |
-| Clock skew | within 0.6 ns | 0.600 ns at slow, 0.357 ns at fast (registers only: 0.407 ns) | clock report, r04; sign-off, r03 |
-| Link forwarding slack, slow | every link non-negative | minimum +0.579 ns over 152 links | link slack report, r04 |
-| Static IR drop | 3 % per rail | 0.04 % | sign-off, r03 |
-| Placed cells | about 29,000 | 31,193 | sign-off, r03 |
+| core_clk setup, slow, 5 % OCV | 120 MHz (8.333 ns) | +0.649 ns slack | sign-off, r08 |
+| Hold, fast | met | +0.124 ns slack | sign-off, r08 |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | sign-off, r08 |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns at slow, 0.614 to 0.768 ns at fast | clock report, r08 |
+| Clock skew | within 0.6 ns | 0.222 ns at slow, 0.154 ns at fast (registers only: 0.211 ns) | clock report, r08; sign-off, r08 |
+| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | link slack report, r08 |
+| Static IR drop | 3 % per rail | 0.04 % | sign-off, r08 |
+| Outline | frozen die 1631.04 x 1164.24 um | 1,898,922 um2, the frozen die | sign-off goal, r08 |
+| Placed cells | about 29,000 | 31,129 (26,713 synthesized) | sign-off, r08 |
 | MAC count | 4 (3 to 5) | 4 | run r01 |
-| Starting utilization | 53 % | 53.16 % (55.5 % final) | floorplan log, sign-off, r03 |
-| Outline | 1.4 : 1 | die 1631.04 x 1164.24 um | sign-off, r03 |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | bench, workload run |
-| DRC, LVS, antennas | clean | clean | sign-off, r03 |
+| Starting utilization | 53 % | 53.16 % (55.5 % final) | floorplan log, sign-off, r08 |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | bench, workload run, r08 |
+| Power on the workload | (reported) | 13.23 mW at the typical corner | sign-off, r08 |
+| DRC, LVS, antennas | clean | clean | sign-off, r08 |
 
-Sign-off report excerpt (r03):
+Sign-off report excerpt (r08):
 
 ```
-PASS  slack        39 of 39 items passed
-PASS  clocks       16 of 16 items passed
-PASS  bench        15 of 15 items passed
-PASS  gatesim      22 of 22 items passed
-PASS  mutants      2 of 2 items passed
-PASS  ir           2 of 2 items passed
-PASS  lvs          12 of 12 items passed
-PASS  drc          3 of 3 items passed
-figures: setup_slack_ns=0.54949 hold_slack_ns=0.11266 clock_skew_ns=0.407 power_mw=13.352 ir_drop_pct=0.0395
+PASS  goals        3 of 3 items passed, 0 s
+PASS  slack        39 of 39 items passed, 354 s
+PASS  clocks       16 of 16 items passed, 595 s
+PASS  gatesim      22 of 22 items passed, 832 s
+PASS  mutants      2 of 2 items passed, 1038 s
+PASS  ir           2 of 2 items passed, 1041 s
+PASS  lvs          12 of 12 items passed, 1380 s
+PASS  drc          3 of 3 items passed, 2894 s
+figures: ... power_mw=13.227 period_ns=8.333 setup_slack_ns=0.64881 hold_slack_ns=0.12406 ...
 SIGNOFF PASS ranohira_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
+
+The limiting paths, the clock figures and the link slack of every link are
+in the specification's timing budget (Section 11) and in the generated
+documents "Ranohira-DSP link slack" and "Ranohira-DSP clock figures".
 
 ## Using it
 
@@ -76,8 +76,10 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ci` | the test command that CI runs: bench, coverage and mutants, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the ECO database, then the own checks |
-| `make own-checks` | floorplan check, utilization, clock report, link slack report, scan flush through every chain, four-state reset check |
-| `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF at slow and fast, SDC of each mode |
+| `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, writing the run's figures to `runs/signoff.csv` (`--release` applies the release bars) |
+| `make views` | hand-off views: GDS, netlist with and without supply pins, LEF, Liberty and SPEF at slow and fast, SDC of each mode; then `make views-check` reads them back |
+| `make unit-map`, `make doc-tables RUN=... COMMIT=...` | the unit map picture, and the link slack, clock and pin documents from a run's reports |
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from committed files.
@@ -86,7 +88,7 @@ rebuilt from committed files.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review, integration notes |
+| `doc/` | specification, interface specification, design review, integration notes, and the generated pin, link slack and clock documents |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tests/cases/` | reference model, program builder and the generated test cases |
 | `tb/` | self-checking top-level testbench |
@@ -99,16 +101,21 @@ rebuilt from committed files.
 
 ## Open items
 
-- One mutant survives the bench (30 of 30 caught over all modules, 19 of 20
-  in control logic): the status receiver's acknowledge stuck at 0 in its
-  capture term. It changes nothing at the ports, because the status payload
-  never changes while the receiver sees the request high, so each extra
-  capture takes the same word.
+- One control mutant survives sign-off's bench (19 of 20 caught in control
+  logic, 30 of 30 over all modules): the status receiver's acknowledge stuck
+  at 0 in its capture term. It changes nothing at the ports, since the status
+  payload never changes while the receiver sees the request high, and
+  sign-off's bench may not reach inside the design. The bound check of the
+  status capture (`make capture-check`, in CI and the own checks) catches it
+  in every bench run.
 - The sign-off rtl check rests 142 of 11,299 compare points (multiplier
   partial products) on random cycles rather than proof; the equiv check
   proves the final netlist against the synthesized one in full.
-- The hand-off SPEF and Liberty views use the kit's nominal RC rules at both
-  corners, while sign-off scales capacitance by 1.12 and 0.88.
-- The placer does not follow the plan's unit placement (MACs in the wings,
-  register file under table B): fences on flat-synthesis registers shut out
-  their logic and cost timing (run r01).
+- The SRAM contents are undefined after a core reset (review case S6): the
+  specification makes the host reload what a program uses, and the bench
+  follows that rule; the hazard itself is not simulated.
+- The placement does not follow the plan's unit placement (MACs in the wings,
+  register file under table B); the specification describes the placement as
+  built and the reason (run r01).
+- The power figure is at the typical corner, and the SRAMs' share rests on the
+  kit's Liberty models, so it is an estimate.
