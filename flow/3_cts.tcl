@@ -161,6 +161,41 @@ proc capture_gap {sram_name flop_pins} {
   return [list [lindex $gaps 0] [lindex $gaps end]]
 }
 
+# A clock pin behind a chain of up to three buffers at the location. Each
+# length of chain is tried with every mix of cells, and the chain grows until
+# the best mix's score (higher is better, a script run in the caller's scope)
+# reaches the goal. Returns the buffers, the best mix and its score.
+proc buffer_chain {pin location prefix first_index goal score} {
+  set cell_count [llength $::planned_skew_cells]
+  set buffers {}
+  set best_score -1.0e9
+  set best_cells {}
+  while {$best_score < $goal && [llength $buffers] < 3} {
+    set index [expr {$first_index + [llength $buffers]}]
+    lappend buffers [insert_buffer -buffer_cell [lindex $::planned_skew_cells 0] \
+      -load_pins [get_pins $pin] -location $location \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+    estimate_parasitics -placement
+    set mixes [expr {int(pow($cell_count, [llength $buffers]))}]
+    for {set mix 0} {$mix < $mixes} {incr mix} {
+      set cells {}
+      set code $mix
+      foreach buffer $buffers {
+        set cell [lindex $::planned_skew_cells [expr {$code % $cell_count}]]
+        set code [expr {$code / $cell_count}]
+        replace_cell $buffer $cell
+        lappend cells $cell
+      }
+      set value [uplevel 1 $score]
+      if {$value > $best_score} {
+        set best_score $value
+        set best_cells $cells
+      }
+    }
+  }
+  return [list $buffers $best_cells $best_score]
+}
+
 # ----------------------------------------------------------------------------
 # Tree loads behind an SRAM
 # ----------------------------------------------------------------------------
@@ -201,14 +236,10 @@ foreach sram $srams {
   set clock_pin [$sram findITerm A_CLK]
 
   # The SRAM hangs on the clock net of the capture gate, or higher up, and
-  # a chain of up to three buffers placed by the capture registers delays
-  # it until every register lies within the planned window after it. Each
-  # length of chain is tried with every mix of cells, and the first length
-  # that keeps the registers the planned margin inside the window takes the
-  # mix with the most margin. Where no length fits, the anchor moves one
-  # level up.
+  # a chain of buffers placed by the capture registers delays it until every
+  # register lies within the planned window after it, by the planned margin.
+  # Where no chain fits, the anchor moves one level up.
   set anchor [[$gates findITerm CLK] getNet]
-  set buffers {}
   while {1} {
     while {$anchor ne "" && [net_fanout $anchor] >= $cts_cluster_size} {
       set anchor [parent_net $anchor]
@@ -219,32 +250,11 @@ foreach sram $srams {
     $clock_pin disconnect
     $clock_pin connect $anchor
 
-    set best_margin -1.0e9
-    set cell_count [llength $planned_skew_cells]
-    while {$best_margin < $planned_skew_margin && [llength $buffers] < 3} {
-      set index [expr {[llength $sram_clock_buffers] + [llength $buffers] + 1}]
-      lappend buffers [insert_buffer -buffer_cell [lindex $planned_skew_cells 0] \
-        -load_pins [get_pins $name/A_CLK] -location $location \
-        -buffer_name sram_clock_$index -net_name sram_clock_$index]
-      estimate_parasitics -placement
-      set mixes [expr {int(pow($cell_count, [llength $buffers]))}]
-      for {set mix 0} {$mix < $mixes} {incr mix} {
-        set cells {}
-        set code $mix
-        foreach buffer $buffers {
-          set cell [lindex $planned_skew_cells [expr {$code % $cell_count}]]
-          set code [expr {$code / $cell_count}]
-          replace_cell $buffer $cell
-          lappend cells $cell
-        }
-        set gap [capture_gap $name $flop_pins]
-        set margin [expr {min([lindex $gap 0] - $skew_low, $skew_high - [lindex $gap 1])}]
-        if {$margin > $best_margin} {
-          set best_margin $margin
-          set best_cells  $cells
-        }
-      }
-    }
+    lassign [buffer_chain $name/A_CLK $location sram_clock \
+      [expr {[llength $sram_clock_buffers] + 1}] $planned_skew_margin {
+        lassign [capture_gap $name $flop_pins] gap_low gap_high
+        expr {min($gap_low - $skew_low, $skew_high - $gap_high)}
+      }] buffers best_cells best_margin
     if {$best_margin >= 0.0} {
       break
     }

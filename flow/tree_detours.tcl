@@ -121,7 +121,6 @@ puts $detour_report [format "%-56s %-26s %-26s %8s %8s  %s" load from to planned
 set moved 0
 set kept  0
 set detour_buffers {}
-set cell_count [llength $planned_skew_cells]
 foreach name [dict keys $tree_nets] {
   set entry [dict get $tree_nets $name]
   set net   [dict get $entry net]
@@ -168,30 +167,12 @@ foreach name [dict keys $tree_nets] {
     dict set tree_nets $name fanout [expr {[dict get $tree_nets $name fanout] - 1}]
 
     set location [list [expr {double([lindex $place 0]) / $dbu}] [expr {double([lindex $place 1]) / $dbu}]]
-    set buffers {}
-    set best_error 1.0e9
-    while {$best_error > $detour_tolerance && [llength $buffers] < 3} {
-      set index [expr {[llength $detour_buffers] + [llength $buffers] + 1}]
-      lappend buffers [insert_buffer -buffer_cell [lindex $planned_skew_cells 0] \
-        -load_pins [get_pins $load_name] -location $location \
-        -buffer_name tree_detour_$index -net_name tree_detour_$index]
-      estimate_parasitics -placement
-      set mixes [expr {int(pow($cell_count, [llength $buffers]))}]
-      for {set mix 0} {$mix < $mixes} {incr mix} {
-        set cells {}
-        set code $mix
-        foreach buffer $buffers {
-          set cell [lindex $planned_skew_cells [expr {$code % $cell_count}]]
-          set code [expr {$code / $cell_count}]
-          replace_cell $buffer $cell
-          lappend cells $cell
-        }
-        set error [expr {abs([late_arrival $load_name slow] - $planned)}]
-        if {$error < $best_error} {
-          set best_error $error
-          set best_cells $cells
-        }
-      }
+    lassign [buffer_chain $load_name $location tree_detour [expr {[llength $detour_buffers] + 1}] \
+      [expr {-$detour_tolerance}] {expr {-abs([late_arrival $load_name slow] - $planned)}}] \
+      buffers best_cells
+    if {[llength $buffers] > [llength $best_cells]} {
+      remove_buffers [lrange $buffers [llength $best_cells] end]
+      set buffers [lrange $buffers 0 [llength $best_cells]-1]
     }
     foreach buffer $buffers cell $best_cells {
       replace_cell $buffer $cell
