@@ -26,7 +26,9 @@ project's own checks passed on the same layout. The RTL is frozen at commit
 dddffe6. Table 1 gives the targets against the measured results, all from
 run r08 at commit 974f047 unless the source says otherwise. Later commits
 add the reload rule for core resets and the status capture check to the
-bench, and the documents; they change no layout input.
+bench, the hand-off views and the documents, and gather the clock tree
+stage's buffer chains into one procedure; a rebuild after that gave the
+same ECO layout, byte for byte.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
