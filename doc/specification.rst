@@ -470,13 +470,13 @@ each end. The data banks leave an 80 um gap at the south centre for core_clk
 and core_rst_n. Pins are placed by edge as the interface specification lists.
 The north edge abuts the power-management block and takes no pins.
 
-All other standard cells are placed by timing-driven placement without
-fences. Figure 1 shows the routed block of run r08, and Table 12 gives each
-unit's cells and position. MAC0, MAC2 and MAC3 share the west wing, MAC1 fills channels C1 and
-C2, and the register file fills the east wing. The ALUs, the load/store unit
-and the front end sit in the centre band below table B, with the stream FIFOs
-either side of the ALUs. The host loader lies along the south edge and the
-ring node and run control in the south-east corner.
+All other standard cells are placed by timing-driven placement without fences.
+Figure 1 shows the routed block of run r08, and Table 12 gives each unit's
+cells and position. MAC0, MAC2 and MAC3 share the west wing, MAC1 fills
+channels C1 and C2, and the register file fills the east wing. The ALUs, the
+load/store unit and the front end sit in the centre band below table B, with
+the stream FIFOs either side of the ALUs. The host loader lies along the south
+edge and the ring node and run control in the south-east corner.
 
 .. figure:: images/unit_map.png
    :width: 100 %

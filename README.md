@@ -20,15 +20,15 @@ the specification (Section 9) colours its cells by unit.
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit 974f047 gave
-SIGNOFF PASS with the limits that hold the frozen outline (run r08), and the
-project's own checks passed on the same layout. The RTL is frozen at commit
-dddffe6. Table 1 gives the targets against the measured results, all from
-run r08 at commit 974f047 unless the source says otherwise. Later commits
-add the reload rule for core resets and the status capture check to the
-bench, the hand-off views and the documents, and gather the clock tree
-stage's buffer chains into one procedure; a rebuild after that gave the
-same ECO layout, byte for byte.
+**Signed off and released as 1.0.** `make signoff` from a clean checkout of
+commit 974f047 gave SIGNOFF PASS with the limits that hold the frozen outline
+(run r08), and the project's own checks passed on the same layout. The
+release run r09 at commit c517ed0 (tag `v1.0`) repeated it from a clean
+checkout, passed `signoff run --release` with nothing open, and built and
+read back the hand-off views; its layout and figures are r08's. The RTL is
+frozen at commit dddffe6. The table below gives the targets against the
+measured results, from run r08 at commit 974f047 unless the source says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -47,24 +47,37 @@ same ECO layout, byte for byte.
 | Power on the workload | (reported) | 13.23 mW at the typical corner | sign-off, r08 |
 | DRC, LVS, antennas | clean | clean | sign-off, r08 |
 
-Sign-off report excerpt (r08):
+Release run excerpt (r09, `signoff run --release` at c517ed0):
 
 ```
+PASS  bench        15 of 15 items passed, 410 s
+PASS  slack        39 of 39 items passed, 444 s
+PASS  clocks       16 of 16 items passed, 551 s
+PASS  gatesim      22 of 22 items passed, 584 s
+PASS  mutants      2 of 2 items passed, 894 s
+PASS  lvs          12 of 12 items passed, 1034 s
+PASS  drc          3 of 3 items passed, 1062 s
 PASS  goals        3 of 3 items passed, 0 s
-PASS  slack        39 of 39 items passed, 354 s
-PASS  clocks       16 of 16 items passed, 595 s
-PASS  gatesim      22 of 22 items passed, 832 s
-PASS  mutants      2 of 2 items passed, 1038 s
-PASS  ir           2 of 2 items passed, 1041 s
-PASS  lvs          12 of 12 items passed, 1380 s
-PASS  drc          3 of 3 items passed, 2894 s
-figures: ... power_mw=13.227 period_ns=8.333 setup_slack_ns=0.64881 hold_slack_ns=0.12406 ...
-SIGNOFF PASS ranohira_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+PASS  record       17 of 17 items passed, 0 s
+figures: ... power_mw=13.227 period_ns=8.333 setup_slack_ns=0.6488 ...
+SIGNOFF PASS ranohira_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
 The limiting paths, the clock figures and the link slack of every link are
 in the specification's timing budget (Section 11) and in the generated
 documents "Ranohira-DSP link slack" and "Ranohira-DSP clock figures".
+
+## Release 1.0
+
+Release 1.0 is commit c517ed0, tagged `v1.0`. It holds the frozen RTL and its
+testbench, the constraints of both modes, the flow from synthesis to the ECO
+stage, the sign-off configuration with the locked limits, and the documents:
+specification, interface specification, design review, integration notes and
+the generated pin, link slack and clock documents. The hand-off views (GDS,
+netlists, LEF, Liberty and SPEF at slow and fast, SDC of func and shift) are
+built from it with `make signoff` and `make views`, and are not committed.
+Run r09 (runs/r09_release.rst) is its release run. Nothing was open at the
+release; the items below are limits of what was checked, not failures.
 
 ## Using it
 
@@ -110,7 +123,7 @@ rebuilt from committed files.
   sign-off's bench may not reach inside the design. The bound check of the
   status capture (`make capture-check`, in CI and the own checks) catches it
   in every bench run.
-- The sign-off rtl check rests 142 of 11,299 compare points (multiplier
+- The sign-off rtl check rests 141 of 11,299 compare points (multiplier
   partial products) on random cycles rather than proof; the equiv check
   proves the final netlist against the synthesized one in full.
 - The SRAM contents are undefined after a core reset (review case S6): the
