@@ -72,7 +72,12 @@ puts "clock gates kept: [llength $clock_gates]"
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# FUNC_SDC names a speed grade's functional constraints
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set func_sdc $::env(FUNC_SDC)
+}
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # A late derate 5 % above sign-off's leaves room for what placement and
 # repair lose. The reports go back to the SDC's own.
