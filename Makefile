@@ -10,16 +10,44 @@ SHELL       := /bin/bash
 THREADS ?= 4
 export THREADS
 
+# =============================================================================
+# Configuration
+# =============================================================================
+# Empty GRADE builds release 1.0 at 120 MHz in build/. GRADE=135 builds the
+# 135 MHz speed grade in build/g135, from design_135.json, the constraints
+# *_135.sdc, the flow settings flow/grade_135.tcl on top of flow/config.tcl
+# and the sign-off configuration signoff/ranohira_dsp_135.toml.
+GRADE ?=
+export GRADE
+
+TOP := ranohira_dsp
+
+ifeq ($(GRADE),)
+CONFIG      := $(TOP)
+DESIGN_JSON := design.json
+B           := build
+SDC_SUFFIX  :=
+else
+CONFIG      := $(TOP)_$(GRADE)
+DESIGN_JSON := design_$(GRADE).json
+B           := build/g$(GRADE)
+SDC_SUFFIX  := _$(GRADE)
+endif
+
+SIGNOFF  := signoff/$(CONFIG).toml
+FLOW_SDC := constraints/flow$(SDC_SUFFIX).sdc
+FUNC_SDC := constraints/func$(SDC_SUFFIX).sdc
+export FUNC_SDC
+
+# build is a link that CI gives with an empty target
+BUILD := $(shell readlink -m build)$(if $(GRADE),/g$(GRADE))
+
 include tools/tools.mk
 include scripts/reports.mk
 
-TOP     := ranohira_dsp
-SIGNOFF := signoff/$(TOP).toml
-
-# build is a link that CI gives with an empty target
-BUILD := $(shell readlink -m build)
-
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CORE_PERIOD := $(shell python3 -c 'import json; \
+                   print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 comma       := ,
 
@@ -48,19 +76,19 @@ endef
 # =============================================================================
 # Synthesis
 # =============================================================================
-SYNTH_OUT    := build/synth/$(TOP).v
-SYNTH_INPUTS := design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+SYNTH_OUT    := $(B)/synth/$(TOP).v
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 
 synth: $(SYNTH_OUT)
 
-build/stamps/synth: $(SYNTH_INPUTS) FORCE
+$(B)/stamps/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
 
-$(SYNTH_OUT): build/stamps/synth
+$(SYNTH_OUT): $(B)/stamps/synth
 	@mkdir -p $(BUILD)/synth
-	$(call run_logged,$(SYNTH_RUN) build/synth $(RTL_FILES),build/logs/synth.log)
-	@$(call SYNTH_LOG_CHECK,build/logs/synth.log)
-	@cat build/synth/report/summary.txt
+	$(call run_logged,$(SYNTH_RUN) $(B)/synth $(RTL_FILES),$(B)/logs/synth.log)
+	@$(call SYNTH_LOG_CHECK,$(B)/logs/synth.log)
+	@cat $(B)/synth/report/summary.txt
 
 # =============================================================================
 # Layout
@@ -82,22 +110,22 @@ stage_extra = $(if $(filter final eco,$(1)),flow/gds_merge.py)
 ECO_SPEF_DIR ?=
 
 # Files of a stage, passed in the environment: $(call layout_env,NAME,PREVIOUS)
-layout_env = NETLIST=$(SYNTH_OUT) SDC=constraints/flow.sdc IN_DB=$(if $(2),build/pnr/$(2).odb) OUT_PREFIX=build/pnr/$(1) REPORT_DIR=build/pnr/report/$(1) SPEF_DIR=$(ECO_SPEF_DIR)
+layout_env = NETLIST=$(SYNTH_OUT) SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) IN_DB=$(if $(2),$(B)/pnr/$(2).odb) OUT_PREFIX=$(B)/pnr/$(1) REPORT_DIR=$(B)/pnr/report/$(1) SPEF_DIR=$(ECO_SPEF_DIR)
 
 # $(call layout_stage,TARGET,NAME,PREVIOUS,OUTPUTS)
 define layout_stage
-$(1): build/pnr/$(2).def
+$(1): $(B)/pnr/$(2).def
 
-build/stamps/$(1): FORCE $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def) $(SYNTH_OUT)
+$(B)/stamps/$(1): FORCE $(if $(3),$(B)/pnr/$(3).odb $(B)/pnr/$(3).def) $(SYNTH_OUT)
 	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is missing, so the $(1) stage cannot run"; exit 1; }
 	@test -f flow/config.tcl || { echo "flow/config.tcl is missing, so the $(1) stage cannot run"; exit 1; }
-	$$(call stamp,$$(LAYOUT_INPUTS) $$(call stage_extra,$(1)) flow/$(2).tcl $(if $(3),build/pnr/$(3).odb build/pnr/$(3).def),$$(TOOL_VERSIONS) $$(THREADS) $$(ECO_SPEF_DIR))
+	$$(call stamp,$$(LAYOUT_INPUTS) $$(call stage_extra,$(1)) flow/$(2).tcl $(if $(3),$(B)/pnr/$(3).odb $(B)/pnr/$(3).def),$$(TOOL_VERSIONS) $$(THREADS) $$(ECO_SPEF_DIR))
 
-$(foreach suffix,$(4),build/pnr/$(2).$(suffix)) &: build/stamps/$(1)
+$(foreach suffix,$(4),$(B)/pnr/$(2).$(suffix)) &: $(B)/stamps/$(1)
 	@mkdir -p $$(BUILD)/pnr/report/$(2)
-	$$(call run_logged,$$(call layout_env,$(2),$(3)) $$(PNR_RUN) flow/$(2).tcl,build/logs/$(1).log)
-	@for out in $(foreach suffix,$(4),build/pnr/$(2).$(suffix)); do \
-	    test -s $$$$out || { echo "$$$$out was not written, see build/logs/$(1).log"; exit 1; }; touch $$$$out; done
+	$$(call run_logged,$$(call layout_env,$(2),$(3)) $$(PNR_RUN) flow/$(2).tcl,$(B)/logs/$(1).log)
+	@for out in $(foreach suffix,$(4),$(B)/pnr/$(2).$(suffix)); do \
+	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/$(1).log"; exit 1; }; touch $$$$out; done
 endef
 
 $(eval $(call layout_stage,floorplan,1_floorplan,,odb def))
@@ -112,31 +140,31 @@ $(eval $(call layout_stage,eco,6_eco,5_final,odb def gds))
 # =============================================================================
 # Views of the ECO layout. Each corner's SPEF and timing model come from a run
 # of their own, and each mode's SDC from a run over both corners' SPEF.
-VIEWS       := build/views/$(TOP)
+VIEWS       := $(B)/views/$(TOP)
 VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl tools/tools.mk \
-               build/pnr/6_eco.odb build/pnr/6_eco.def build/pnr/6_eco.gds
+               $(B)/pnr/6_eco.odb $(B)/pnr/6_eco.def $(B)/pnr/6_eco.gds
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 	@$(MAKE) --no-print-directory views-check
 
-build/stamps/views: FORCE build/pnr/6_eco.odb build/pnr/6_eco.def build/pnr/6_eco.gds
+$(B)/stamps/views: FORCE $(B)/pnr/6_eco.odb $(B)/pnr/6_eco.def $(B)/pnr/6_eco.gds
 	$(call stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(THREADS))
 
-$(VIEWS).gds: build/stamps/views
+$(VIEWS).gds: $(B)/stamps/views
 	@mkdir -p $(BUILD)/views
-	cp build/pnr/6_eco.gds $@
+	cp $(B)/pnr/6_eco.gds $@
 
 # $(call view_run,PART,OUTPUTS,VIEWS READ)
 define view_run
-$(2) &: build/stamps/views $(3)
+$(2) &: $(B)/stamps/views $(3)
 	@mkdir -p $$(BUILD)/views
-	$$(call run_logged,IN_DB=build/pnr/6_eco.odb VIEW_DIR=build/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,build/logs/views_$(1).log)
+	$$(call run_logged,IN_DB=$(B)/pnr/6_eco.odb VIEW_DIR=$(B)/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
 	@for out in $(2); do \
-	    test -s $$$$out || { echo "$$$$out was not written, see build/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
+	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
 endef
 
 $(eval $(call view_run,block,$(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef))
@@ -153,11 +181,11 @@ $(eval $(call view_run,shift,$(VIEWS)_shift.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast
 # model as the only cell of a top. make views-check VIEW_CHECK_DIR=FOLDER
 # reads the views in another folder.
 STA            ?= sta
-VIEW_CHECK_DIR ?= build/views
+VIEW_CHECK_DIR ?= $(B)/views
 
 # $(call view_check,PART,CORNER,MODE,TOOL)
 view_check = $(call run_logged,VIEW_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)/check \
-    VIEW_CHECK=$(1) CORNER=$(2) MODE=$(3) $(4) scripts/check_views.tcl,build/logs/views_check_$(1)_$(2)$(if $(3),_$(3)).log)
+    VIEW_CHECK=$(1) CORNER=$(2) MODE=$(3) $(4) scripts/check_views.tcl,$(B)/logs/views_check_$(1)_$(2)$(if $(3),_$(3)).log)
 
 views-check:
 	@test -f scripts/check_views.tcl || { echo "scripts/check_views.tcl is missing, so the views check cannot run"; exit 1; }
@@ -169,62 +197,62 @@ views-check:
 	$(call view_check,block,fast,func,$(STA) -no_splash -exit)
 	$(call view_check,block,fast,shift,$(STA) -no_splash -exit)
 	$(call view_check,macro,fast,,$(PNR_RUN))
-	@grep -h -E '^(parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' build/logs/views_check_*.log
+	@grep -h -E '^(parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' $(B)/logs/views_check_*.log
 	@awk '/^model against the block/ { show = 1; print; next } show && /^  / { print; next } { show = 0 }' \
-	    build/logs/views_check_macro_slow.log build/logs/views_check_macro_fast.log
-	@grep -h '^views check' build/logs/views_check_*.log
+	    $(B)/logs/views_check_macro_slow.log $(B)/logs/views_check_macro_fast.log
+	@grep -h '^views check' $(B)/logs/views_check_*.log
 
 # =============================================================================
 # Checks
 # =============================================================================
-checks: $(SYNTH_OUT) build/pnr/2_place.def
-	@! grep -q '^self-check *open' build/synth/report/summary.txt || \
+checks: $(SYNTH_OUT) $(B)/pnr/2_place.def
+	@! grep -q '^self-check *open' $(B)/synth/report/summary.txt || \
 	    { echo "synthesis left steps of its self-check open"; exit 1; }
 	@! grep -qE '^\s*sg13g2_(dl[hl]|sdf)' $(SYNTH_OUT) || \
 	    { echo "the synthesized netlist holds a latch or a scan flip-flop"; exit 1; }
 	@grep -qE '^\s*sg13g2_slgcp_1 ' $(SYNTH_OUT) || { echo "the clock gates are missing"; exit 1; }
 	@awk '/^COMPONENTS/ { count = $$2 } /\+ (PLACED|FIXED|COVER)/ { placed++ } \
 	    END { if (placed < count) { print count - placed " cells of 2_place.def are not placed"; exit 1 } }' \
-	    build/pnr/2_place.def
-	@grep -qE '^\s*- .* sg13g2_sdf' build/pnr/2_place.def || { echo "2_place.def has no scan flip-flops"; exit 1; }
+	    $(B)/pnr/2_place.def
+	@grep -qE '^\s*- .* sg13g2_sdf' $(B)/pnr/2_place.def || { echo "2_place.def has no scan flip-flops"; exit 1; }
 	@echo "checks passed: $$(grep -cE '^\s*sg13g2_slgcp_1 ' $(SYNTH_OUT)) clock gates," \
-	    "$$(grep -cE '^\s*- .* sg13g2_sdf' build/pnr/2_place.def) scan flip-flops placed"
+	    "$$(grep -cE '^\s*- .* sg13g2_sdf' $(B)/pnr/2_place.def) scan flip-flops placed"
 
 # =============================================================================
 # Equivalence
 # =============================================================================
-# make equiv NETLIST=build/pnr/2_place.odb proves the netlist of a layout
+# make equiv NETLIST=$(B)/pnr/2_place.odb proves the netlist of a layout
 NETLIST ?= $(SYNTH_OUT)
 EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
-EQUIV_INPUTS := $(NETLIST) design.json $(RTL_FILES) $(EQUIV_FILES) tools/tools.mk
+EQUIV_INPUTS := $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_FILES) tools/tools.mk
 
-equiv: build/equiv/$(EQUIV_NAME).pass
+equiv: $(B)/equiv/$(EQUIV_NAME).pass
 
-build/stamps/equiv_$(EQUIV_NAME): $(EQUIV_INPUTS) FORCE
+$(B)/stamps/equiv_$(EQUIV_NAME): $(EQUIV_INPUTS) FORCE
 	$(call stamp,$(EQUIV_INPUTS),$(TOOL_VERSIONS))
 
-build/equiv/$(EQUIV_NAME).pass: build/stamps/equiv_$(EQUIV_NAME)
+$(B)/equiv/$(EQUIV_NAME).pass: $(B)/stamps/equiv_$(EQUIV_NAME)
 	@mkdir -p $(BUILD)/equiv
 	@rm -f $@
-	$(call run_logged,$(EQUIV_RUN) $(NETLIST) build/equiv/$(EQUIV_NAME) --hints build/synth/stages,build/logs/equiv_$(EQUIV_NAME).log)
-	@tail -n 2 build/logs/equiv_$(EQUIV_NAME).log | tee $@
+	$(call run_logged,$(EQUIV_RUN) $(NETLIST) $(B)/equiv/$(EQUIV_NAME) --hints $(B)/synth/stages,$(B)/logs/equiv_$(EQUIV_NAME).log)
+	@tail -n 2 $(B)/logs/equiv_$(EQUIV_NAME).log | tee $@
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-early: build/pnr/2_place.def
+early: $(B)/pnr/2_place.def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the early check cannot run"; exit 1; }
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --early build/pnr/2_place.def,build/logs/early.log)
-	@tail -n 5 build/logs/early.log
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --early $(B)/pnr/2_place.def,$(B)/logs/early.log)
+	@tail -n 5 $(B)/logs/early.log
 
 bench:
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the bench cannot run"; exit 1; }
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff_bench,build/logs/bench.log)
-	@tail -n 5 build/logs/bench.log
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(B)/signoff_bench,$(B)/logs/bench.log)
+	@tail -n 5 $(B)/logs/bench.log
 
 # The whole sign-off run, then the project's own checks on the same layout.
 # Both always run; the target fails if either fails.
-signoff: build/pnr/6_eco.def
+signoff: $(B)/pnr/6_eco.def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so sign-off cannot run"; exit 1; }
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -235,33 +263,33 @@ signoff: build/pnr/6_eco.def
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff-run: build/pnr/6_eco.def
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS),build/logs/signoff.log)
-	@tail -n 5 build/logs/signoff.log
+signoff-run: $(B)/pnr/6_eco.def
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
+	@tail -n 5 $(B)/logs/signoff.log
 
 # Sign-off's slow and fast parasitics of the final layout, when it has run
-SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(TOP)/parasitics/slow*.spef))
-SIGNOFF_SPEF_FAST = $(firstword $(wildcard build/signoff/$(TOP)/parasitics/fast*.spef))
+SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/slow*.spef))
+SIGNOFF_SPEF_FAST = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/fast*.spef))
 
-own-checks: build/pnr/6_eco.def
+own-checks: $(B)/pnr/6_eco.def
 	@mkdir -p $(BUILD)/reports
 	@status=0; \
-	python3 scripts/check_floorplan.py build/pnr/6_eco.def || status=1; \
-	$(MAKE) utilization REPORT_DEF=build/pnr/6_eco.def || status=1; \
+	python3 scripts/check_floorplan.py $(B)/pnr/6_eco.def || status=1; \
+	$(MAKE) utilization REPORT_DEF=$(B)/pnr/6_eco.def || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) link-slack LINK_DB=build/pnr/6_eco.odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
+	$(MAKE) link-slack LINK_DB=$(B)/pnr/6_eco.odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
 	$(MAKE) worst-paths WORST_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) WORST_SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
 	$(MAKE) scan-flush SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) capture-check || status=1; \
 	exit $$status
 
-clock-report: build/pnr/6_eco.odb
+clock-report: $(B)/pnr/6_eco.odb
 	@mkdir -p $(BUILD)/reports
-	$(call run_logged,IN_DB=build/pnr/6_eco.odb REPORT_DIR=build/reports \
+	$(call run_logged,IN_DB=$(B)/pnr/6_eco.odb REPORT_DIR=$(B)/reports SDC=$(FUNC_SDC) \
 	    $(if $(SIGNOFF_SPEF_FAST),SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST)) \
-	    $(PNR_RUN) scripts/clock_report.tcl,build/logs/clock_report.log)
-	@cat build/reports/clock.txt
+	    $(PNR_RUN) scripts/clock_report.tcl,$(B)/logs/clock_report.log)
+	@cat $(B)/reports/clock.txt
 
 # =============================================================================
 # Continuous integration
@@ -271,9 +299,9 @@ ci-flow:
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) checks
-	python3 scripts/check_floorplan.py build/pnr/2_place.def
+	python3 scripts/check_floorplan.py $(B)/pnr/2_place.def
 	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
-	$(MAKE) equiv NETLIST=build/pnr/2_place.odb
+	$(MAKE) equiv NETLIST=$(B)/pnr/2_place.odb
 	$(MAKE) early
 
 # The test command of the repository: bench and mutants, the status capture
@@ -284,6 +312,6 @@ ci:
 	$(MAKE) ci-flow
 
 clean:
-	rm -rf build/synth build/pnr build/views build/equiv build/stamps build/logs \
-	       build/signoff_bench build/signoff/$(TOP) build/signoff/$(TOP).early
+	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \
+	       $(B)/signoff_bench build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
 include scripts/checks.mk

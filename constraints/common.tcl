@@ -11,7 +11,12 @@ set timing_mode [expr {$constraint_mode eq "shift" ? "shift" : "func"}]
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-set core_period [dict get {func 8.333 shift 40.0} $timing_mode]
+# The mode file or the caller sets core_func_period: 8.333 ns for release
+# 1.0 at 120 MHz, 7.407 ns for the 135 MHz grade
+if {![info exists core_func_period]} {
+    error "core_func_period is not set, so the core_clk period is unknown"
+}
+set core_period [dict get [list func $core_func_period shift 40.0] $timing_mode]
 set ring_period 40.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

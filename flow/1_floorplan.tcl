@@ -30,6 +30,7 @@ puts [exec python3 $flow_dir/floorplan.py --netlist $netlist \
   --channel $channel_width --bank-gap $bank_gap \
   --keepout $macro_keepout --pin-keepout $macro_pin_keepout \
   --site-name $site_name \
+  {*}[expr {[llength $frozen_outline] == 2 ? [list --outline {*}$frozen_outline] : {}}] \
   --tcl $plan_tcl --json $plan_json --report $report_dir/floorplan.txt]
 source $plan_tcl
 

@@ -30,6 +30,15 @@ proc read_libraries {} {
   }
 }
 
+# Constraints of release 1.0: constraints/func.sdc, shift.sdc and flow.sdc,
+# at a core_clk period of 8.333 ns. A speed grade's settings file, named by
+# GRADE and read at the end, changes these and what else it needs.
+set constraint_suffix  ""
+set core_func_period   8.333
+# Die width and height (um) to keep, or empty to size the die from the
+# netlist at the starting utilization, as release 1.0 does
+set frozen_outline     {}
+
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
@@ -204,3 +213,14 @@ foreach macro $macros {
 }
 # The SRAM layouts ship these bit-cell placeholders empty
 set gds_allow_empty    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_file $flow_dir/grade_$::env(GRADE).tcl
+  if {![file readable $grade_file]} {
+    error "GRADE is $::env(GRADE), but $grade_file is missing"
+  }
+  source $grade_file
+}

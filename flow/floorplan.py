@@ -92,6 +92,17 @@ def derive(args):
     margin_y = round(snap_up(margin, row_h), 3)
     core_w = round(snap_down(die_w - 2 * margin, site_w), 3)
     core_h = round(snap_down(die_h - 2 * margin, row_h), 3)
+
+    # A kept outline replaces the sized one: the die as given, and the core
+    # inside it by the same margins, which must fall on the site and row grid
+    if args.outline:
+        die_w, die_h = args.outline
+        core_w = round(die_w - 2 * margin_x, 3)
+        core_h = round(die_h - 2 * margin_y, 3)
+        for size, grid, what in ((core_w, site_w, "width"), (core_h, row_h, "height")):
+            if abs(size / grid - round(size / grid)) > 1e-6:
+                sys.exit(f"floorplan.py: the kept outline leaves a core {what} of {size} um, "
+                         f"off the {grid} um grid")
     core = [margin_x, margin_y, round(margin_x + core_w, 3), round(margin_y + core_h, 3)]
     die = [0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3)]
 
@@ -165,7 +176,8 @@ def report(plan, args, out):
         f"  {'macros':34s} {'':12s} {figures['macro_area']:12,.0f} um2",
         f"  {f'core at {100 * args.utilization:.0f} % utilization':34s} {'':12s} "
         f"{figures['core_area_target']:12,.0f} um2",
-        f"  {f'die at {args.aspect:g} : 1, {args.margin:g} um margin':34s} {exact_w:9.2f} x {exact_h:7.2f} um",
+        f"  {'die kept' if args.outline else f'die at {args.aspect:g} : 1, {args.margin:g} um margin':34s}"
+        f" {exact_w:9.2f} x {exact_h:7.2f} um",
         f"  {'die on the site and row grid':34s} {die[2]:9.2f} x {die[3]:7.2f} um",
         f"  {'core':34s} {core[2] - core[0]:9.2f} x {core[3] - core[1]:7.2f} um at ({core[0]:g}, {core[1]:g})",
         f"  {'core area':34s} {'':12s} {figures['core_area']:12,.0f} um2",
@@ -208,6 +220,8 @@ def main():
     parser.add_argument("--scan-map", nargs="+", default=[])
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.4)
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die to keep, in place of the one sized from the netlist")
     parser.add_argument("--margin", type=float, default=25.0)
     parser.add_argument("--channel", type=float, default=90.0)
     parser.add_argument("--bank-gap", type=float, default=80.0)

@@ -133,7 +133,7 @@ if {$view in {slow fast}} {
 # the reference pin nearest the mean clock arrival at both
 if {$view in {func shift}} {
   set ::clock_tree_built 1
-  read_sdc constraints/$view.sdc
+  read_sdc constraints/$view$constraint_suffix.sdc
   write_sdc ${view_prefix}_$view.sdc
 
   # The drivers are written with the slow library's name, which a session at

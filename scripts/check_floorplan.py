@@ -26,7 +26,7 @@ foreach name {lef_files macros utilization_band macro_keepout macro_pin_keepout
               min_signal_layer max_signal_layer pin_layer_vertical pin_layer_horizontal
               scan_flop_map scan_chains_core scan_chains_ring core_clock_port
               ring_clock_port scan_in_port scan_out_port scan_enable_port
-              sync_first_stage_patterns} {
+              sync_first_stage_patterns frozen_outline} {
   puts "$name\t[list {*}[set $name]]"
 }
 """
@@ -205,6 +205,20 @@ def check_utilization(report, layout, masters, settings, placed):
     report.note(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
                 f"utilization {100 * utilization:.1f} %")
     return core
+
+
+def check_outline(report, layout, settings):
+    """The die of a configuration that keeps a frozen outline"""
+    kept = [float(v) for v in settings["frozen_outline"]]
+    if not kept:
+        return
+    die = layout["die"]
+    size = (die[2] - die[0], die[3] - die[1])
+    report.check(len(kept) == 2 and die[:2] == [0.0, 0.0]
+                 and all(abs(a - b) < 1e-3 for a, b in zip(size, kept)),
+                 f"die {size[0]:.2f} x {size[1]:.2f} um is not the kept outline "
+                 f"{' x '.join(f'{v:.2f}' for v in kept)} um")
+    report.note(f"die {size[0]:.2f} x {size[1]:.2f} um, the kept outline")
 
 
 def check_macros(report, layout, masters, settings, core):
@@ -468,6 +482,7 @@ def main():
     report = Report()
 
     check_layers(report, settings)
+    check_outline(report, layout, settings)
     core = check_utilization(report, layout, masters, settings, placed=not args.floorplan)
     boxes = check_macros(report, layout, masters, settings, core)
     check_pins(report, layout, boxes)

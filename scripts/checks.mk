@@ -15,15 +15,15 @@
 SCAN_STAGE  ?= 2_place
 SCAN_MODELS ?= kit
 
-build/scan/%.v: build/pnr/%.odb tests/scan/write_netlist.tcl
+$(B)/scan/%.v: $(B)/pnr/%.odb tests/scan/write_netlist.tcl
 	@mkdir -p $(BUILD)/scan
-	$(call run_logged,IN_DB=$< OUT_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl,build/logs/netlist_$*.log)
+	$(call run_logged,IN_DB=$< OUT_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl,$(B)/logs/netlist_$*.log)
 
-scan-flush: build/scan/$(SCAN_STAGE).v
+scan-flush: $(B)/scan/$(SCAN_STAGE).v
 	$(call run_logged,SIM=$(SIM) python3 scripts/scan_flush.py --netlist $< \
-	    --chains build/pnr/scan_chains.txt --models $(SCAN_MODELS) \
-	    --work build/scan/flush_$(SCAN_STAGE),build/logs/scan_flush_$(SCAN_STAGE).log)
-	@tail -n 20 build/logs/scan_flush_$(SCAN_STAGE).log
+	    --chains $(B)/pnr/scan_chains.txt --models $(SCAN_MODELS) \
+	    --work $(B)/scan/flush_$(SCAN_STAGE),$(B)/logs/scan_flush_$(SCAN_STAGE).log)
+	@tail -n 20 $(B)/logs/scan_flush_$(SCAN_STAGE).log
 
 # =============================================================================
 # Reset X check
@@ -34,8 +34,8 @@ XCHECK_NETLISTS ?= $(SYNTH_OUT)
 
 reset-xcheck: $(XCHECK_NETLISTS)
 	$(call run_logged,SIM=$(SIM) python3 scripts/reset_xcheck.py \
-	    $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --work build/xcheck,build/logs/reset_xcheck.log)
-	@tail -n 5 build/logs/reset_xcheck.log
+	    $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --work $(B)/xcheck,$(B)/logs/reset_xcheck.log)
+	@tail -n 5 $(B)/logs/reset_xcheck.log
 
 # =============================================================================
 # Status capture check
@@ -46,21 +46,21 @@ reset-xcheck: $(XCHECK_NETLISTS)
 KIT_REF        = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 CAPTURE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                 $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') \
+                 $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))') \
                      RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 BENCH_RUNS     = $(shell python3 -c 'import json; \
-                     print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+                     print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 .PHONY: capture-check
 
 capture-check:
 	@mkdir -p $(BUILD)/capture
-	@test -n "$(BENCH_RUNS)" || { echo "design.json lists no bench runs"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@status=0; for run in $(BENCH_RUNS); do \
-	    log=build/capture/$$(echo $$run | tr -d +).log; \
+	    log=$(B)/capture/$$(echo $$run | tr -d +).log; \
 	    SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed \
 	        $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(RTL_FILES) \
-	        tb/ranohira_dsp_tb.sv tb/status_capture_check.sv $$(echo $$run | tr , ' ') +period_ns=8.333 \
+	        tb/ranohira_dsp_tb.sv tb/status_capture_check.sv $$(echo $$run | tr , ' ') +period_ns=$(CORE_PERIOD) \
 	        > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
 	        && echo "$$run: pass" || { echo "$$run: FAIL, see $$log"; status=1; }; \
 	done; exit $$status

@@ -1,12 +1,12 @@
 # =============================================================================
 # reports.mk : layout reports, unit map and hand-off tables
 # =============================================================================
-# make link-slack LINK_DB=build/pnr/3_cts.odb times another layout, and a
+# make link-slack LINK_DB=$(B)/pnr/3_cts.odb times another layout, and a
 # .def there is read with the LEF files instead.
 
-LINK_DB     ?= build/pnr/2_place.odb
+LINK_DB     ?= $(B)/pnr/2_place.odb
 LINK_SPEF   ?=
-REPORT_DEF  ?= build/pnr/2_place.def
+REPORT_DEF  ?= $(B)/pnr/2_place.def
 
 .PHONY: link-slack utilization
 
@@ -17,24 +17,24 @@ link_layout = $(if $(filter %.def,$(LINK_DB)),DEF,IN_DB)=$(LINK_DB)
 
 link-slack: $(LINK_DB)
 	@mkdir -p $(BUILD)/reports
-	@rm -f build/reports/link_slack.txt
-	$(call run_logged,$(link_layout) SPEF=$(LINK_SPEF) LINK_REPORT=build/reports/link_slack.txt $(PNR_RUN) scripts/link_slack.tcl,build/logs/link_slack.log)
-	@sed -n '/^Destination/,/^Run time/p' build/reports/link_slack.txt
-	@tail -n 1 build/logs/link_slack.log
+	@rm -f $(B)/reports/link_slack.txt
+	$(call run_logged,$(link_layout) SPEF=$(LINK_SPEF) LINK_REPORT=$(B)/reports/link_slack.txt $(PNR_RUN) scripts/link_slack.tcl,$(B)/logs/link_slack.log)
+	@sed -n '/^Destination/,/^Run time/p' $(B)/reports/link_slack.txt
+	@tail -n 1 $(B)/logs/link_slack.log
 
 # =============================================================================
 # Utilization
 # =============================================================================
 utilization: $(REPORT_DEF)
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/utilization.py $(REPORT_DEF) | tee build/reports/utilization.txt
+	python3 scripts/utilization.py $(REPORT_DEF) | tee $(B)/reports/utilization.txt
 
 # =============================================================================
 # Worst paths
 # =============================================================================
 # Ten worst setup paths at slow and five worst hold paths at fast in func,
 # each with its path class, on sign-off's parasitics
-WORST_DB        ?= build/pnr/6_eco.odb
+WORST_DB        ?= $(B)/pnr/6_eco.odb
 WORST_SPEF_SLOW ?=
 WORST_SPEF_FAST ?=
 
@@ -42,16 +42,16 @@ WORST_SPEF_FAST ?=
 
 worst-paths: $(WORST_DB)
 	@mkdir -p $(BUILD)/reports
-	@rm -f build/reports/worst_paths.txt
+	@rm -f $(B)/reports/worst_paths.txt
 	$(call run_logged,IN_DB=$(WORST_DB) SPEF_SLOW=$(WORST_SPEF_SLOW) SPEF_FAST=$(WORST_SPEF_FAST) \
-	    WORST_REPORT=build/reports/worst_paths.txt $(PNR_RUN) scripts/worst_paths.tcl,build/logs/worst_paths.log)
-	@cat build/reports/worst_paths.txt
+	    WORST_REPORT=$(B)/reports/worst_paths.txt $(PNR_RUN) scripts/worst_paths.tcl,$(B)/logs/worst_paths.log)
+	@cat $(B)/reports/worst_paths.txt
 
 # =============================================================================
 # Unit map
 # =============================================================================
 # Reads the layout as it stands, so that drawing it never starts the flow
-UNIT_MAP_DEF   ?= build/pnr/6_eco.def
+UNIT_MAP_DEF   ?= $(B)/pnr/6_eco.def
 UNIT_MAP_IMAGE ?= doc/images/unit_map.png
 
 .PHONY: unit-map
@@ -60,13 +60,13 @@ unit-map:
 	@test -f $(UNIT_MAP_DEF) || { echo "$(UNIT_MAP_DEF) is missing, so the unit map cannot be drawn"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	$(or $(PYTHON_EXE),python3) scripts/unit_map.py $(UNIT_MAP_DEF) --image $(UNIT_MAP_IMAGE) \
-	    | tee build/reports/unit_map.txt
+	    | tee $(B)/reports/unit_map.txt
 
 # =============================================================================
 # Hand-off tables
 # =============================================================================
 # make doc-tables RUN=r05 COMMIT=1234abc writes the link slack and clock
-# documents from build/reports of that run. The clock report does not name
+# documents from $(B)/reports of that run. The clock report does not name
 # its parasitics, so CLOCK_PARASITICS (signoff, extracted or estimated) does.
 RUN              ?=
 COMMIT           ?=
@@ -76,6 +76,6 @@ CLOCK_PARASITICS ?= signoff
 
 doc-tables:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
-	python3 scripts/pin_table.py build/pnr/6_eco.def --run $(RUN) --commit $(COMMIT) --out doc/pins.rst
+	python3 scripts/pin_table.py $(B)/pnr/6_eco.def --run $(RUN) --commit $(COMMIT) --out doc/pins.rst
 	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) --clock-parasitics $(CLOCK_PARASITICS) \
-	    --link-report build/reports/link_slack.txt --clock-report build/reports/clock.txt --out doc
+	    --link-report $(B)/reports/link_slack.txt --clock-report $(B)/reports/clock.txt --out doc

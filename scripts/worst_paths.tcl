@@ -31,7 +31,7 @@ set hold_count  [expr {[info exists ::env(HOLD_COUNT)] ? $::env(HOLD_COUNT) : 5}
 read_libraries
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
