@@ -10,7 +10,7 @@ commands ran one after the other at THREADS=8: ``make signoff`` (synthesis,
 every layout stage, the whole ``signoff run`` and the own checks), then
 ``signoff run signoff/ranohira_dsp.toml -j 8 --release`` into a folder of its
 own, then ``make views``. The layout came out the same as r08's, byte for
-byte (6_eco.def sha256 37fd4399...). The commit is tagged v1.0.
+byte (6_eco.def sha256 37fd4399...). Release 1.0 is this commit, c517ed0.
 
 2 Sign-off
 ==========

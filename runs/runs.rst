@@ -26,5 +26,5 @@ stopped at the clock tree stage, with estimated parasitics. Area is the standard
    r06   33e9f38  CTS        +0.870     0       +0.100    (n/a)     (n/a)  (n/a)          skew attempt 2 (r05_skew_closure)
    r07   33e9f38  sign-off   +0.649     0       +0.124    0         (n/a)  479,025        skew attempt 3 (r05_skew_closure)
    r08   974f047  sign-off   +0.649     0       +0.124    0         0      479,025        SIGNOFF PASS (r08_closure_signoff)
-   r09   c517ed0  release    +0.649     0       +0.124    0         0      479,025        release 1.0, v1.0 (r09_release)
+   r09   c517ed0  release    +0.649     0       +0.124    0         0      479,025        release 1.0 (r09_release)
    ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

@@ -22,13 +22,12 @@ the specification (Section 9) colours its cells by unit.
 
 **Signed off and released as 1.0.** `make signoff` from a clean checkout of
 commit 974f047 gave SIGNOFF PASS with the limits that hold the frozen outline
-(run r08), and the project's own checks passed on the same layout. The
-release run r09 at commit c517ed0 (tag `v1.0`) repeated it from a clean
-checkout, passed `signoff run --release` with nothing open, and built and
-read back the hand-off views; its layout and figures are r08's. The RTL is
-frozen at commit dddffe6. The table below gives the targets against the
-measured results, from run r08 at commit 974f047 unless the source says
-otherwise.
+(run r08), and the project's own checks passed on the same layout. The release
+run r09 at commit c517ed0, the commit of release 1.0, repeated it from a clean
+checkout, passed `signoff run --release` with nothing open, and built and read
+back the hand-off views; its layout and figures are r08's. The RTL is frozen
+at commit dddffe6. The table below gives the targets against the measured
+results, from run r08 at commit 974f047 unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -69,15 +68,16 @@ documents "Ranohira-DSP link slack" and "Ranohira-DSP clock figures".
 
 ## Release 1.0
 
-Release 1.0 is commit c517ed0, tagged `v1.0`. It holds the frozen RTL and its
-testbench, the constraints of both modes, the flow from synthesis to the ECO
-stage, the sign-off configuration with the locked limits, and the documents:
-specification, interface specification, design review, integration notes and
-the generated pin, link slack and clock documents. The hand-off views (GDS,
-netlists, LEF, Liberty and SPEF at slow and fast, SDC of func and shift) are
-built from it with `make signoff` and `make views`, and are not committed.
-Run r09 (runs/r09_release.rst) is its release run. Nothing was open at the
-release; the items below are limits of what was checked, not failures.
+Release 1.0 is commit c517ed0, and a release is known by its commit alone. It
+holds the frozen RTL and its testbench, the constraints of both modes, the
+flow from synthesis to the ECO stage, the sign-off configuration with the
+locked limits, and the documents: specification, interface specification,
+design review, integration notes and the generated pin, link slack and clock
+documents. The hand-off views (GDS, netlists, LEF, Liberty and SPEF at slow
+and fast, SDC of func and shift) are built from it with `make signoff` and
+`make views`, and are not committed. Run r09 (runs/r09_release.rst) is its
+release run. Nothing was open at the release; the items below are limits of
+what was checked, not failures.
 
 ## Using it
 
