@@ -274,7 +274,41 @@ at most 46 ps at slow and 13 ps at fast. Its worst setup slack at slow was
 0.549 ns with sign-off's SPEF and 0.469 ns with the views', and hold at fast
 was 0.113 ns with either.
 
-11 Not checked or estimated
+11 Density and fill
+===================
+
+The block holds no fill shapes. The routing and ECO stages place filler cells
+(sg13g2_fill_1 to sg13g2_fill_8) in the empty row sites, and no stage inserts
+fill shapes on any layer, so the block's densities are those of its cells,
+SRAMs, wires and supply straps. Sign-off's DRC ran the kit's KLayout deck on
+the block (862 rules, run r09 at commit c517ed0) without the density rules, so
+the block's densities were not checked. The chip's fill must cover the block's
+area too and bring it within the limits of Table 10 on every layer listed. An
+800 um window can lie wholly inside the block, and such a window can be met
+only by fill inside its outline. TopMetal2 is empty in the block (Section 1).
+
+Table 10 gives the kit's density limits, from the IHP SG13G2 design rules,
+Sections 5.6 to 5.25, as the kit's KLayout density deck applies them. Global
+density is taken over the whole chip, and window density over any 800 x 800 um
+area of it. Drawn and filler shapes count together, less any metal slits.
+
+.. table:: Table 10. Density limits by layer
+
+   ================  ==========  ==========  ==========  ==========  =================================
+   Layer             Global min  Global max  Window min  Window max  Rules
+   ================  ==========  ==========  ==========  ==========  =================================
+   Activ             35 %        55 %        25 %        65 %        AFil.g, AFil.g1, AFil.g2, AFil.g3
+   GatPoly           15 %        none        none        none        GFil.g
+   Metal1            35 %        60 %        25 %        75 %        M1.j, M1.k, MFil.h, MFil.k
+   Metal2 to Metal5  35 %        60 %        25 %        75 %        Mn.j, Mn.k, MFil.h, MFil.k
+   TopMetal1         25 %        70 %        none        none        TM1.c, TM1.d
+   TopMetal2         25 %        70 %        none        none        TM2.c, TM2.d
+   ================  ==========  ==========  ==========  ==========  =================================
+
+Fill only raises a density. A window inside the block above its maximum would
+need a change to the block itself.
+
+12 Not checked or estimated
 ===========================
 
 - The SRAMs' power and the SRAM Liberty models' timing are the kit's; the
@@ -291,3 +325,6 @@ was 0.113 ns with either.
 - The comparison of the views' extraction with sign-off's, and the figures
   without the derate, were made once on the r04 layout and not repeated.
 - Electromigration of signal and supply wires was not checked.
+- The layer density rules were not checked on the block, so the chip's fill
+  must bring the block's area within the kit's density windows on Activ,
+  GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 (Section 11).
