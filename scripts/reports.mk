@@ -65,17 +65,29 @@ unit-map:
 # =============================================================================
 # Hand-off tables
 # =============================================================================
-# make doc-tables RUN=r05 COMMIT=1234abc writes the link slack and clock
-# documents from $(B)/reports of that run. The clock report does not name
-# its parasitics, so CLOCK_PARASITICS (signoff, extracted or estimated) does.
+# make doc-tables RUN=r05 COMMIT=1234abc writes the pin, link slack and clock
+# documents from $(B)/reports of that run, into DOC_DIR. A speed grade's
+# documents carry its name, such as doc/pins_135.rst. The clock report does
+# not name its parasitics, so CLOCK_PARASITICS (signoff, extracted or
+# estimated) does.
 RUN              ?=
 COMMIT           ?=
 CLOCK_PARASITICS ?= signoff
+DOC_DIR          ?= doc
+
+DOC_INPUTS := $(B)/pnr/6_eco.def $(B)/reports/link_slack.txt $(B)/reports/clock.txt
+grade_flag  = $(if $(GRADE),--grade $(GRADE))
 
 .PHONY: doc-tables
 
+# Every input is looked for first, so that a missing one leaves all three
+# documents as they were rather than one of them from another run
 doc-tables:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
-	python3 scripts/pin_table.py $(B)/pnr/6_eco.def --run $(RUN) --commit $(COMMIT) --out doc/pins.rst
-	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) --clock-parasitics $(CLOCK_PARASITICS) \
-	    --link-report $(B)/reports/link_slack.txt --clock-report $(B)/reports/clock.txt --out doc
+	@for input in $(DOC_INPUTS); do \
+	    test -f $$input || { echo "$$input is missing, so the documents cannot be written"; exit 1; }; done
+	python3 scripts/pin_table.py $(B)/pnr/6_eco.def --run $(RUN) --commit $(COMMIT) $(grade_flag) \
+	    --out $(DOC_DIR)/pins$(if $(GRADE),_$(GRADE)).rst
+	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) $(grade_flag) --design $(DESIGN_JSON) \
+	    --clock-parasitics $(CLOCK_PARASITICS) --clock-layout $(B)/pnr/6_eco.odb \
+	    --link-report $(B)/reports/link_slack.txt --clock-report $(B)/reports/clock.txt --out $(DOC_DIR)
