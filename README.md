@@ -95,9 +95,12 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing the run's figures to `runs/signoff.csv` (`--release` applies the release bars) |
 | `make views` | hand-off views: GDS, netlist with and without supply pins, LEF, Liberty and SPEF at slow and fast, SDC of each mode; then `make views-check` reads them back |
 | `make unit-map`, `make doc-tables RUN=... COMMIT=...` | the unit map picture, and the link slack, clock and pin documents from a run's reports |
+| `make GRADE=135 synth` ... `eco`, `checks`, `signoff`, `views` | the same targets for the 135 MHz speed grade, built in `build/g135` from `design_135.json`, the `*_135.sdc` constraints and `flow/grade_135.tcl`, and signed off with `signoff/ranohira_dsp_135.toml` |
+| `make GRADE=135 doc-tables RUN=... COMMIT=...` | the grade's pin, link slack and clock documents, whose file names end in `_135` |
 
-`build/` may be a link to a folder outside the checkout; every result is
-rebuilt from committed files.
+With `GRADE` empty, the default, every command builds release 1.0 in
+`build/`. `build/` may be a link to a folder outside the checkout; every
+result is rebuilt from committed files.
 
 ## Layout of the repository
 
