@@ -73,14 +73,15 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Clock gate or port at the head of a tree net's branch, and the cells on
-# the way up to it
+# Clock gate or clock port at the head of a tree net's branch, and the cells
+# on the way up to it. Both clock ports head a branch, so the port's name
+# keeps a load on its own clock.
 proc branch_of {net} {
   set cells {}
   while {1} {
     set driver [net_driver $net]
     if {$driver eq ""} {
-      return [list port $cells]
+      return [list "port [lsort [lmap bterm [$net getBTerms] {$bterm getName}]]" $cells]
     }
     set inst [$driver getInst]
     if {[string match {*gcp*} [[$inst getMaster] getName]]} {
