@@ -204,12 +204,16 @@ source $flow_dir/tree_detours.tcl
 # ----------------------------------------------------------------------------
 # SRAM clock branches
 # ----------------------------------------------------------------------------
-lassign $planned_skew_window skew_low skew_high
 set sram_clock_buffers {}
 set sram_report [open $report_dir/3_cts_sram_clocks.txt w]
 puts $sram_report [format "%-24s %-36s %-44s %7s %7s" sram anchor cells "gap min" "max"]
 foreach sram $srams {
   set name   [$sram getName]
+  set window $planned_skew_window
+  if {[dict exists $planned_skew_windows $name]} {
+    set window [dict get $planned_skew_windows $name]
+  }
+  lassign $window skew_low skew_high
   set flops  [capture_registers $sram]
   if {[llength $flops] == 0} {
     error "$name drives no capture register"

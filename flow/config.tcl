@@ -166,6 +166,8 @@ set planned_skew {
   u_bank1_ram.u_macro
 }
 set planned_skew_window    {0.0 0.1}
+# Window of an SRAM that differs from the one above
+set planned_skew_windows   {}
 set planned_skew_margin    0.015
 set planned_skew_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                             sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}

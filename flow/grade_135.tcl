@@ -17,3 +17,22 @@ set core_func_period   7.407
 # The outline frozen at release 1.0, so that the die, core, SRAM places and
 # pins stay the same whatever the grade's netlist
 set frozen_outline     {1631.04 1164.24}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The SRAM access takes 6.8 ns of the 7.4 at slow, so the program SRAM and
+# the banks are clocked ahead of their capture registers again. The paths
+# into those SRAMs kept over 1 ns of slack at the placement stage.
+set planned_skew_windows {
+  u_program_ram.u_macro  {0.25 0.35}
+  u_bank0_ram.u_macro    {0.25 0.35}
+  u_bank1_ram.u_macro    {0.25 0.35}
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Paths that the placement estimate passes by a few tenths of a nanosecond
+# lost up to 0.2 ns by sign-off in release 1.0, so repair aims above zero
+set setup_margin       0.3
