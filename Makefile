@@ -97,13 +97,13 @@ $(SYNTH_OUT): $(B)/stamps/synth
 # .odb and .def. A stage whose script is missing fails.
 LAYOUT_INPUTS = $(SYNTH_OUT) $(CONSTRAINTS) flow/config.tcl \
                 $(filter-out flow/%_floorplan.tcl flow/%_place.tcl flow/%_cts.tcl flow/%_route.tcl flow/%_final.tcl flow/%_eco.tcl \
-                    flow/views.tcl, \
+                    flow/views.tcl flow/parasitics.tcl, \
                     $(wildcard flow/*.tcl)) \
                 $(filter-out flow/gds_merge.py,$(wildcard flow/*.py)) \
                 $(filter-out tools/synth.tcl,$(wildcard tools/*.tcl)) tools/tools.mk
 
 # The GDS is streamed by the last two stages only
-stage_extra = $(if $(filter final eco,$(1)),flow/gds_merge.py)
+stage_extra = $(if $(filter final eco,$(1)),flow/gds_merge.py)$(if $(filter eco,$(1)), flow/parasitics.tcl)
 
 # The ECO reads sign-off's parasitics only when ECO_SPEF_DIR names them, and
 # otherwise extracts its own, so that a clean build repeats exactly
@@ -144,7 +144,7 @@ VIEWS       := $(B)/views/$(TOP)
 VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
-VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl tools/tools.mk \
+VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl flow/parasitics.tcl tools/tools.mk \
                $(B)/pnr/6_eco.odb $(B)/pnr/6_eco.def $(B)/pnr/6_eco.gds
 
 views: $(VIEW_FILES)

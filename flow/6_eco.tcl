@@ -29,6 +29,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]
 set stage_start [clock seconds]
+source $flow_dir/parasitics.tcl
 
 # Sign-off names its files by corner, as slow_1p08V_125C.spef
 proc read_parasitics {spef_dir out_file} {
@@ -39,11 +40,24 @@ proc read_parasitics {spef_dir out_file} {
     read_spef -corner slow $slow_spef
     read_spef -corner fast $fast_spef
   } else {
+    own_parasitics [file rootname $out_file]
+  }
+}
+
+# With eco_parasitics kit, each corner as sign-off extracts it, and otherwise
+# the stages' nominal extraction at both
+proc own_parasitics {prefix} {
+  if {$::eco_parasitics eq "kit"} {
+    puts "parasitics: own extraction with the kit's rules"
+    extract_corners $prefix {slow fast}
+    read_spef -corner slow ${prefix}_slow.spef
+    read_spef -corner fast ${prefix}_fast.spef
+  } else {
     puts "parasitics: own extraction"
     extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $out_file
-    read_spef -corner slow $out_file
-    read_spef -corner fast $out_file
+    write_spef $prefix.spef
+    read_spef -corner slow $prefix.spef
+    read_spef -corner fast $prefix.spef
   }
 }
 
@@ -177,10 +191,7 @@ puts [exec $python $flow_dir/gds_merge.py --def $out_prefix.def --lef {*}$lef_fi
 # ----------------------------------------------------------------------------
 # Timing after, on an own extraction
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_prefix.spef
-read_spef -corner slow $out_prefix.spef
-read_spef -corner fast $out_prefix.spef
+own_parasitics $out_prefix
 timing_summary after
 report_checks -path_delay max -corner slow -group_path_count 5 -format end \
   > $report_dir/6_eco_after_setup.txt

@@ -207,6 +207,10 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The rules hold one nominal model, which serves both corners.
 set rcx_rules          $platform_dir/rcx_patterns.rules
 
+# The ECO stage extracts with those rules (flow), or at each corner as
+# sign-off does (kit), when it is given no sign-off parasitics
+set eco_parasitics     flow
+
 set gds_layer_map      $platform_dir/sg13g2.map
 set cell_gds           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set gds_files          [list $cell_gds]

@@ -36,3 +36,8 @@ set planned_skew_windows {
 # Paths that the placement estimate passes by a few tenths of a nanosecond
 # lost up to 0.2 ns by sign-off in release 1.0, so repair aims above zero
 set setup_margin       0.3
+
+# The ECO repairs on parasitics extracted as sign-off extracts them, since
+# the stages' nominal extraction read 0.24 ns more setup slack than sign-off
+# on release 1.0's layout
+set eco_parasitics     kit

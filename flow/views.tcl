@@ -53,59 +53,10 @@ if {$view eq "block"} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Each corner is extracted as sign-off extracts it: the kit's rules, the cut
-# resistances of the kit's technology LEF, and the corner's capacitance scale
-set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# The stages' RC script leaves a tenth of the kit's resistance on the vias in
-# the database. These are the RESISTANCE of each cut layer in the kit's
-# libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef, in ohms a cut.
-set cut_resistance {
-  Cont     22.0
-  Via1     20.0
-  Via2     20.0
-  Via3     20.0
-  Via4     20.0
-  TopVia1   4.0
-  TopVia2   2.2
-}
-
-# Sign-off's slow and fast SPEF carry the nominal extraction with these
-# capacitance units (pF), and nominal resistance
-set capacitance_scale {
-  slow  1.12
-  fast  0.88
-}
-
+# Each corner is extracted as sign-off extracts it
+source $flow_dir/parasitics.tcl
 if {$view in {slow fast}} {
-  set tech [ord::get_db_tech]
-  dict for {layer ohms} $cut_resistance {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $kit_rules
-  write_spef ${view_prefix}_$view.nominal.spef
-
-  # The extraction has no scale of its own, so the corner's scale goes into
-  # the SPEF's capacitance unit, as in sign-off's own SPEF files
-  set nominal [open ${view_prefix}_$view.nominal.spef]
-  set scaled  [open ${view_prefix}_$view.spef w]
-  set unit_line ""
-  while {[gets $nominal line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-      set unit_line "*C_UNIT [dict get $capacitance_scale $view] PF"
-      puts $scaled $unit_line
-      break
-    }
-    puts $scaled $line
-  }
-  fcopy $nominal $scaled
-  close $nominal
-  close $scaled
-  file delete ${view_prefix}_$view.nominal.spef
-  if {$unit_line eq ""} {
-    file delete ${view_prefix}_$view.spef
-    error "the extracted SPEF has no *C_UNIT 1 PF line to scale"
-  }
+  extract_corners $view_prefix $view
   read_spef ${view_prefix}_$view.spef
 } elseif {$view in {func shift}} {
   foreach corner $corners {
