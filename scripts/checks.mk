@@ -21,7 +21,7 @@ $(B)/scan/%.v: $(B)/pnr/%.odb tests/scan/write_netlist.tcl
 
 scan-flush: $(B)/scan/$(SCAN_STAGE).v
 	$(call run_logged,SIM=$(SIM) python3 scripts/scan_flush.py --netlist $< \
-	    --chains $(B)/pnr/scan_chains.txt --models $(SCAN_MODELS) \
+	    --chains $(B)/pnr/scan_chains.txt --models $(SCAN_MODELS) --design $(DESIGN_JSON) \
 	    --work $(B)/scan/flush_$(SCAN_STAGE),$(B)/logs/scan_flush_$(SCAN_STAGE).log)
 	@tail -n 20 $(B)/logs/scan_flush_$(SCAN_STAGE).log
 
@@ -34,7 +34,7 @@ XCHECK_NETLISTS ?= $(SYNTH_OUT)
 
 reset-xcheck: $(XCHECK_NETLISTS)
 	$(call run_logged,SIM=$(SIM) python3 scripts/reset_xcheck.py \
-	    $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --work $(B)/xcheck,$(B)/logs/reset_xcheck.log)
+	    $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist)) --design $(DESIGN_JSON) --work $(B)/xcheck,$(B)/logs/reset_xcheck.log)
 	@tail -n 5 $(B)/logs/reset_xcheck.log
 
 # =============================================================================
