@@ -305,11 +305,13 @@ ci-flow:
 	$(MAKE) early
 
 # The test command of the repository: bench and mutants, the status capture
-# check, then the flow through global placement with its checks
+# check, then the flow through global placement with its checks, for release
+# 1.0 and for the 135 MHz grade
 ci:
 	$(MAKE) bench
 	$(MAKE) capture-check
 	$(MAKE) ci-flow
+	$(MAKE) GRADE=135 ci-flow
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \
