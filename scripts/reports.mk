@@ -52,7 +52,7 @@ worst-paths: $(WORST_DB)
 # =============================================================================
 # Reads the layout as it stands, so that drawing it never starts the flow
 UNIT_MAP_DEF   ?= $(B)/pnr/6_eco.def
-UNIT_MAP_IMAGE ?= doc/images/unit_map.png
+UNIT_MAP_IMAGE ?= doc/images/unit_map$(if $(GRADE),_$(GRADE)).png
 
 .PHONY: unit-map
 
@@ -61,6 +61,21 @@ unit-map:
 	@mkdir -p $(BUILD)/reports
 	$(or $(PYTHON_EXE),python3) scripts/unit_map.py $(UNIT_MAP_DEF) --image $(UNIT_MAP_IMAGE) \
 	    | tee $(B)/reports/unit_map.txt
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+# The routed block drawn from the ECO layout, then shrunk to 640 pixels wide
+LAYOUT_IMAGE ?= doc/images/layout$(if $(GRADE),_$(GRADE)).png
+
+.PHONY: layout-picture
+
+layout-picture:
+	@test -f $(B)/pnr/6_eco.def || { echo "$(B)/pnr/6_eco.def is missing, so the layout cannot be drawn"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(B)/pnr/6_eco.def IMAGE=$(B)/reports/layout_full.png \
+	    openroad -no_init -no_splash -exit flow/picture.tcl,$(B)/logs/layout_picture.log)
+	python3 scripts/png_scale.py $(B)/reports/layout_full.png $(LAYOUT_IMAGE) --width 640
 
 # =============================================================================
 # Hand-off tables
