@@ -14,3 +14,18 @@ ranohira_dsp,setup_slack_ns,0.648808
 ranohira_dsp,synth_cells,26713
 ranohira_dsp,timed_endpoints,21422
 ranohira_dsp,wire_length_um,2.2346e+06
+ranohira_dsp_135,bench_cycles,440
+ranohira_dsp_135,bench_macs_per_cycle,4
+ranohira_dsp_135,cell_area_um2,490786
+ranohira_dsp_135,core_area_um2,1.75606e+06
+ranohira_dsp_135,die_area_um2,1.89892e+06
+ranohira_dsp_135,excepted_endpoints,6842
+ranohira_dsp_135,exceptions,16
+ranohira_dsp_135,hold_slack_ns,0.138586
+ranohira_dsp_135,max_delays_ns,47.407
+ranohira_dsp_135,period_ns,7.407
+ranohira_dsp_135,power_mw,14.589
+ranohira_dsp_135,setup_slack_ns,0.318977
+ranohira_dsp_135,synth_cells,26601
+ranohira_dsp_135,timed_endpoints,21422
+ranohira_dsp_135,wire_length_um,2.27079e+06
