@@ -559,43 +559,50 @@ have more than 4 ns to spare.
 Table 13 gives the critical paths at the slow corner, with 5 % OCV and
 0.25 ns uncertainty, against the 8.333 ns period. The estimate is the plan's.
 The measured slack is the worst of each row on the signed-off layout with
-sign-off's parasitics (run r08, ``make worst-paths``).
+sign-off's parasitics (run r08, ``make worst-paths``). The last column gives
+the same for the 135 MHz grade against its 7.407 ns period (run r13).
 
 .. table:: Table 13. Timing budget
 
-   ====================================================  ==================================  ========  ========
-   Path                                                  Estimate (ns)                       Slack     Measured
-   ====================================================  ==================================  ========  ========
-   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75      0.970
-                                                         + 0.2 clock OCV, capture 0.25 late            0.979
+   ====================================================  ==================================  ========  ========  ========
+   Path                                                  Estimate (ns)                       Slack     Measured  135 MHz
+   ====================================================  ==================================  ========  ========  ========
+   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75      0.970     0.319
+                                                         + 0.2 clock OCV, capture 0.25 late            0.979     0.354
    The same without the planned skew                                                         0.5       (above)
-   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46      2.274
-   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9       1.022
+   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46      2.274     1.347
+   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9       1.022     0.714
                                                          + 0.4 result mux + 0.2 scan + 0.15
-   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4       2.827
+   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4       2.827     1.665
                                                          + 0.7 select + 0.35
-   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8       1.704
-   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2       1.580
-   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3       2.290
-   Freeze to the run control (not in the plan)                                                         0.648
-   CW and immediate to the ALU result (not in the plan)                                                0.744
-   ====================================================  ==================================  ========  ========
+   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8       1.704     0.953
+   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2       1.580     0.966
+   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3       2.290     1.404
+   Freeze to the run control (not in the plan)                                                         0.648     0.47
+   CW and immediate to the ALU result (not in the plan)                                                0.744     0.53
+   ====================================================  ==================================  ========  ========  ========
 
-The SRAM rows are measured without useful skew, since the capture registers
-are now clocked 0 to 0.1 ns after the SRAM (Section 10). The ALU loop and the
-accumulator loop are one cycle by architecture, because the compiler's
+In release 1.0 the SRAM rows are measured without useful skew, since the
+capture registers are clocked 0 to 0.1 ns after the SRAM (Section 10). In the
+135 MHz grade the program SRAM and both banks are clocked about 0.32 ns ahead
+of their capture registers, and the tables 0.05 to 0.14 ns. The ALU loop and
+the accumulator loop are one cycle by architecture, because the compiler's
 schedule assumes that any ALU result reaches any linked unit on the next
 cycle.
 
-Two paths that the plan did not list now set the clock. The worst runs from
-the sample FIFO's read pointer through the empty flag, the freeze, the next
-PC and the breakpoint compare to the run control's running flag (0.648 ns).
-The run control lies in the south-east corner, next to the ring node, while
-the PC is in the centre band, and two nets of about 0.6 ns each cross that
-distance. The next are the CW and immediate registers into the ALU result
-registers (0.744 ns), which the ALU loop's select and adder follow. The next
-step to move the clock is to place the run control's state registers beside
-the PC, which shortens the first path's long nets.
+At 120 MHz two paths that the plan did not list set the clock. The worst runs
+from the sample FIFO's read pointer through the empty flag, the freeze, the
+next PC and the breakpoint compare to the run control's running flag (0.648
+ns). The next are the CW and immediate registers into the ALU result
+registers (0.744 ns), which the ALU loop's select and adder follow.
+
+The 135 MHz grade is synthesized at its own period, and its layout repairs to
+a 0.3 ns setup margin on parasitics extracted as sign-off extracts them. Its
+freeze row is the worst path into the running flag (0.47 ns), and its CW and
+immediate row is the immediate's link into ALU 1 from the link slack report
+(0.53 ns). Both are from run r12's layout, which r13 rebuilt byte for byte,
+with sign-off's parasitics. The SRAM read rows set the grade's clock, at
+0.319 ns.
 
 12 Test
 =======
