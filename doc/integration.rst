@@ -13,6 +13,13 @@ edge abuts the power-management block and has no pins. The figures in these
 notes are from run r08 at commit 974f047, with sign-off's parasitics, unless
 a section names another source.
 
+The block comes in two configurations. Release 1.0 runs core_clk at 120 MHz.
+The 135 MHz grade is built from the same RTL in the same outline, with the
+same pins, SRAM places, supplies and port budgets, so both have the same
+abstract. Inside, the grade has its own netlist and layout (32,531 standard
+cells without fill). Its figures are from run r13 at commit fbd3810, and
+where they differ from release 1.0's, the tables give both.
+
 2 Pins
 ======
 
@@ -45,7 +52,9 @@ strength, as constrained.
    ========  ===========  ===========  ====================================
    Port      func         shift        Notes
    ========  ===========  ===========  ====================================
-   core_clk  120 MHz      25 MHz       every SRAM and 3,255 flip-flops
+   core_clk  120 MHz,     25 MHz       every SRAM and 3,255 flip-flops
+             135 MHz in
+             the grade
    ring_clk  25 MHz       25 MHz       asynchronous to core_clk; ring node
                                        and the ring-side crossing ends
    ========  ===========  ===========  ====================================
@@ -54,21 +63,30 @@ Table 3 gives the insertion delay from each clock pin to every flip-flop and
 SRAM clock pin, which the chip balances against the host MCU and the
 decimator. The specification's limit is 2.7 ns at most, with skew within
 0.6 ns. The document "Ranohira-DSP clock figures" gives the earliest and
-latest sink of each and the SRAM offsets.
+latest sink of each and the SRAM offsets, and its edition for the 135 MHz
+grade gives the grade's.
 
 .. table:: Table 3. Insertion delay and skew
 
-   ========  ======  ==============  ==============  ========
-   Clock     Corner  Earliest (ns)   Latest (ns)     Skew
-   ========  ======  ==============  ==============  ========
-   core_clk  slow    1.380           1.602           0.222
-   core_clk  fast    0.614           0.768           0.154
-   ring_clk  slow    0.641           0.683           0.042
-   ring_clk  fast    0.279           0.298           0.019
-   ========  ======  ==============  ==============  ========
+   ===========  ========  ======  ==============  ==============  ========
+   Release      Clock     Corner  Earliest (ns)   Latest (ns)     Skew
+   ===========  ========  ======  ==============  ==============  ========
+   1.0          core_clk  slow    1.380           1.602           0.222
+   1.0          core_clk  fast    0.614           0.768           0.154
+   1.0          ring_clk  slow    0.641           0.683           0.042
+   1.0          ring_clk  fast    0.279           0.298           0.019
+   135 MHz      core_clk  slow    1.130           1.615           0.485
+   135 MHz      core_clk  fast    0.486           0.699           0.213
+   135 MHz      ring_clk  slow    0.853           0.917           0.065
+   135 MHz      ring_clk  fast    0.390           0.406           0.016
+   ===========  ========  ======  ==============  ==============  ========
 
-Each SRAM's capture registers are clocked 0 to 0.1 ns after the SRAM's A_CLK.
-No sink is clocked early on purpose.
+In release 1.0 each SRAM's capture registers are clocked 0 to 0.1 ns after
+the SRAM's A_CLK, and no sink is clocked early on purpose. In the 135 MHz
+grade the program SRAM and both data banks are clocked about 0.32 ns ahead of
+their capture registers at slow, to give the SRAM read paths time. They are
+the grade's earliest core_clk sinks, and its skew over the flip-flops alone
+is 0.225 ns.
 
 4 Resets
 ========
@@ -178,20 +196,29 @@ supply) on the workload, fed from those straps. Of the specification's 3 % per
 rail, the block takes that share, and the rest is the chip's, from its pads to
 the straps.
 
-Table 8 gives the power on the sustained workload at 120 MHz.
+The 135 MHz grade takes 0.57 mV (0.05 %) on the same workload (run r13).
+Table 8 gives the power on the sustained workload, at 120 MHz in release 1.0
+(run r08) and at 135 MHz in the grade (run r13).
 
 .. table:: Table 8. Power on the workload
 
-   ====================  ===========
-   Part                  Power (mW)
-   ====================  ===========
-   Internal              10.22
-   Switching             3.00
-   Leakage               0.007
-   Total, all on VDD     13.23
-   Of it, SRAMs          5.10
-   Of it, clock network  2.23
-   ====================  ===========
+   ====================  ==============  ==============
+   Part                  1.0, 120 MHz    Grade, 135 MHz
+   ====================  ==============  ==============
+   Internal              10.22 mW        11.20 mW
+   Switching             3.00 mW         3.38 mW
+   Leakage               0.007 mW        0.008 mW
+   Total, all on VDD     13.23 mW        14.59 mW
+   Of it, SRAMs          5.10 mW         5.55 mW
+   Of it, clock network  2.23 mW         2.52 mW
+   Workload run time     18.61 us        17.09 us
+   Energy of the run     246.2 nJ        249.4 nJ
+   ====================  ==============  ==============
+
+The grade runs the same workload in 8 % less time for 1 % more energy. The
+workload run also loads the program over the host port and sets up and
+starts the run over the ring, whose clock stays at 25 MHz, so its run time
+does not scale with core_clk alone.
 
 The figure is sign-off's power check. It is computed at the typical corner
 (1.2 V, 25 C) with the typical Liberty of the cells and SRAMs and the
@@ -215,6 +242,14 @@ Liberty models are written one corner a session, without port driving cells.
 Each corner is extracted as sign-off extracts it, with the kit's RC rules and
 cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at fast.
 The SDC files are standalone and need only the Liberty and the netlist.
+
+Each configuration builds its own views. ``make views`` writes release 1.0's
+to build/views, and ``make GRADE=135 views`` the 135 MHz grade's to
+build/g135/views. Both sets carry the same cell name (``ranohira_dsp``), the
+same library names and the same file names, and their LEF files describe the
+same outline and pins. They are told apart only by the folder, so a chip must
+take every view of one configuration from one folder. The grade's SDC files
+set core_clk to 7.407 ns.
 
 10 Timing models against the block's own timing
 ===============================================
@@ -325,6 +360,8 @@ need a change to the block itself.
 - The comparison of the views' extraction with sign-off's, and the figures
   without the derate, were made once on the r04 layout and not repeated.
 - Electromigration of signal and supply wires was not checked.
+- The four-state reset check runs its bench clock at 8.333 ns for both
+  configurations, without cell delays, so the period does not enter it.
 - The layer density rules were not checked on the block, so the chip's fill
   must bring the block's area within the kit's density windows on Activ,
   GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 (Section 11).
