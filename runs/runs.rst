@@ -12,19 +12,28 @@ placement parasitics, so their hold column is empty. Later runs give the
 sign-off figures, from its own extraction, and r04 gives the link slack
 report's minimum. r05 and r07 ran sign-off's timing checks alone, and r06
 stopped at the clock tree stage, with estimated parasitics. Area is the standard-cell area without fill.
+From r10 on, the configuration column tells release 1.0 (120 MHz) from the
+135 MHz grade. r10 stopped at the clock tree stage, with placement
+parasitics. r11 gives the routed layout extracted as sign-off extracts it,
+and r12 sign-off's timing checks alone.
 
 .. table:: Table 1. Runs
 
-   ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
-   Run   Commit   Stage      WNS (ns)   TNS     Hold      Overflow  DRC    Cell area um2  Record
-   ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
-   r01   ecab69a  placement  +0.533     0       (ideal)   0         (n/a)  465,277        trial placement (r01_trial_placement)
-   r02   9c21504  sign-off   +0.549     0       +0.113    0         0      478,918        first full pass (r02_first_full_pass)
-   r03   c46a522  sign-off   +0.549     0       +0.113    0         0      478,918        SIGNOFF PASS (r03_signoff_record)
-   r04   aabbb4a  own check  +0.579     0       (n/a)     0         0      478,918        own checks (r04_own_checks)
-   r05   33e9f38  sign-off   +0.623     0       +0.126    0         (n/a)  (n/a)          skew attempt 1 (r05_skew_closure)
-   r06   33e9f38  CTS        +0.870     0       +0.100    (n/a)     (n/a)  (n/a)          skew attempt 2 (r05_skew_closure)
-   r07   33e9f38  sign-off   +0.649     0       +0.124    0         (n/a)  479,025        skew attempt 3 (r05_skew_closure)
-   r08   974f047  sign-off   +0.649     0       +0.124    0         0      479,025        SIGNOFF PASS (r08_closure_signoff)
-   r09   c517ed0  release    +0.649     0       +0.124    0         0      479,025        release 1.0 (r09_release)
-   ====  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
+   ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
+   Run   Commit   Config   Stage      WNS (ns)   TNS     Hold      Overflow  DRC    Cell area um2  Record
+   ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
+   r01   ecab69a  1.0      placement  +0.533     0       (ideal)   0         (n/a)  465,277        trial placement (r01_trial_placement)
+   r02   9c21504  1.0      sign-off   +0.549     0       +0.113    0         0      478,918        first full pass (r02_first_full_pass)
+   r03   c46a522  1.0      sign-off   +0.549     0       +0.113    0         0      478,918        SIGNOFF PASS (r03_signoff_record)
+   r04   aabbb4a  1.0      own check  +0.579     0       (n/a)     0         0      478,918        own checks (r04_own_checks)
+   r05   33e9f38  1.0      sign-off   +0.623     0       +0.126    0         (n/a)  (n/a)          skew attempt 1 (r05_skew_closure)
+   r06   33e9f38  1.0      CTS        +0.870     0       +0.100    (n/a)     (n/a)  (n/a)          skew attempt 2 (r05_skew_closure)
+   r07   33e9f38  1.0      sign-off   +0.649     0       +0.124    0         (n/a)  479,025        skew attempt 3 (r05_skew_closure)
+   r08   974f047  1.0      sign-off   +0.649     0       +0.124    0         0      479,025        SIGNOFF PASS (r08_closure_signoff)
+   r09   c517ed0  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.0 (r09_release)
+   r10   2eb5ac7  135 MHz  CTS        +0.02      0       +0.100    (n/a)     (n/a)  (n/a)          grade baseline (r10_grade_closure)
+   r11   8e5cc5e  135 MHz  route      +0.107     0       +0.083    0         0      (n/a)          SRAM offsets, margin (r10_grade_closure)
+   r12   37a4e9c  135 MHz  sign-off   +0.319     0       +0.139    0         (n/a)  490,786        ECO on kit extraction (r10_grade_closure)
+   r13   fbd3810  135 MHz  sign-off   +0.319     0       +0.139    0         0      490,786        SIGNOFF PASS, recorded (r13_grade_signoff)
+   r13   fbd3810  1.0      sign-off   +0.649     0       +0.124    0         0      479,025        SIGNOFF PASS, release bars (r13_grade_signoff)
+   ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
