@@ -36,4 +36,6 @@ and r12 sign-off's timing checks alone.
    r12   37a4e9c  135 MHz  sign-off   +0.319     0       +0.139    0         (n/a)  490,786        ECO on kit extraction (r10_grade_closure)
    r13   fbd3810  135 MHz  sign-off   +0.319     0       +0.139    0         0      490,786        SIGNOFF PASS, recorded (r13_grade_signoff)
    r13   fbd3810  1.0      sign-off   +0.649     0       +0.124    0         0      479,025        SIGNOFF PASS, release bars (r13_grade_signoff)
+   r14   9e9f54d  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.1 (r14_release_1_1)
+   r14   9e9f54d  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.1 (r14_release_1_1)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
