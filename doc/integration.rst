@@ -295,6 +295,12 @@ times up to 15 ps and 10 ps late. Both are optimistic, and the chip should
 keep that much margin on these paths. The hold and latest output figures are
 pessimistic by at most 22 ps. Ring ports are timed against ring_clk.
 
+The 135 MHz grade's models, from run r14, differ from the grade's own timing
+by at most 23 ps at slow and 13 ps at fast on the host, sample and result
+ports, in the same directions. On the ring ports they differ by up to 38 ps
+at slow and 19 ps at fast, which is small against the ring ports' 18 ns
+budgets.
+
 The clock-to-output arcs of the models leave out the block's derates. The
 chip must therefore apply its 5 % cell derate to the block instance too.
 Without it the earliest output times came out up to 0.17 ns late at slow and
@@ -355,8 +361,9 @@ need a change to the block itself.
   stream, copied.
 - The timing models are written without the block's crossing exceptions, so
   they may hold paths between the two clocks that the block does not time.
-- The models' figures differ from the block's own timing by up to 22 ps
-  (Section 10), and the chip must apply its cell derate to the block.
+- The models' figures differ from the block's own timing by up to 22 ps in
+  release 1.0 and 38 ps in the 135 MHz grade (Section 10), and the chip must
+  apply its cell derate to the block.
 - The comparison of the views' extraction with sign-off's, and the figures
   without the derate, were made once on the r04 layout and not repeated.
 - Electromigration of signal and supply wires was not checked.
