@@ -9,75 +9,101 @@ two write ports, two 32-bit ALUs, four twin-precision multiply-accumulate
 units (one 16 x 16 or two 8 x 8 products a cycle each, into 40-bit
 accumulators) and a load/store unit on two 512 x 32 data banks, joined by a
 fixed, sparse set of operand links. It is one flat IHP SG13G2 block,
-`ranohira_dsp`, at 120 MHz.
+`ranohira_dsp`, at 120 MHz (release 1.0) and, from the same RTL in the same
+outline, pins, SRAMs and supplies, at 135 MHz (the speed grade of release
+1.1).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed block of run r08: the SRAM column at the north
-centre, the data banks on the south edge, and pins on the west (samples),
-east (results) and south (host, ring, scan, clock) edges. The unit map in
-the specification (Section 9) colours its cells by unit.
+The picture shows the routed block of release 1.0 (run r08): the SRAM column
+at the north centre, the data banks on the south edge, and pins on the west
+(samples), east (results) and south (host, ring, scan, clock) edges. The
+135 MHz grade's layout (doc/images/layout_135.png, run r13) has the same
+outline and SRAM places. The unit map in the specification (Section 9)
+colours the cells by unit.
 
 ## Status
 
-**Signed off and released as 1.0.** `make signoff` from a clean checkout of
-commit 974f047 gave SIGNOFF PASS with the limits that hold the frozen outline
-(run r08), and the project's own checks passed on the same layout. The release
-run r09 at commit c517ed0, the commit of release 1.0, repeated it from a clean
-checkout, passed `signoff run --release` with nothing open, and built and read
-back the hand-off views; its layout and figures are r08's. The RTL is frozen
-at commit dddffe6. The table below gives the targets against the measured
-results, from run r08 at commit 974f047 unless the source says otherwise.
+**Release 1.0 and the 135 MHz grade are signed off.** At commit fbd3810,
+from clean checkouts and empty build folders, the grade's whole sign-off
+gave SIGNOFF PASS with `--record`, and the project's own checks passed on its
+layout (run r13). At the same commit `make signoff` of release 1.0 rebuilt
+r09's layout byte for byte (6_eco.def sha256 37fd4399...) and gave SIGNOFF
+PASS under the release bars, with every own check passing. The
+release run r14 at commit 9e9f54d, the commit of release 1.1, repeated both
+from clean checkouts under the release bars with nothing open, rebuilt both
+layouts byte for byte, and built and read back the grade's hand-off views.
+The RTL is frozen at commit dddffe6, and the testbench is release 1.0's.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core_clk setup, slow, 5 % OCV | 120 MHz (8.333 ns) | +0.649 ns slack | sign-off, r08 |
-| Hold, fast | met | +0.124 ns slack | sign-off, r08 |
-| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | sign-off, r08 |
-| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns at slow, 0.614 to 0.768 ns at fast | clock report, r08 |
-| Clock skew | within 0.6 ns | 0.222 ns at slow, 0.154 ns at fast (registers only: 0.211 ns) | clock report, r08; sign-off, r08 |
-| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | link slack report, r08 |
-| Static IR drop | 3 % per rail | 0.04 % | sign-off, r08 |
-| Outline | frozen die 1631.04 x 1164.24 um | 1,898,922 um2, the frozen die | sign-off goal, r08 |
-| Placed cells | about 29,000 | 31,129 (26,713 synthesized) | sign-off, r08 |
-| MAC count | 4 (3 to 5) | 4 | run r01 |
-| Starting utilization | 53 % | 53.16 % (55.5 % final) | floorplan log, sign-off, r08 |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | bench, workload run, r08 |
-| Power on the workload | (reported) | 13.23 mW at the typical corner | sign-off, r08 |
-| DRC, LVS, antennas | clean | clean | sign-off, r08 |
+Table 1 gives the targets against the measured results. Release 1.0's
+figures are from run r08 at commit 974f047, which r09 and r13 repeated
+exactly. The grade's are from run r13 at commit fbd3810. The grade keeps
+every limit of release 1.0 but the core_clk period.
 
-Release run excerpt (r09, `signoff run --release` at c517ed0):
+| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | Source |
+|---|---|---|---|---|
+| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | sign-off |
+| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | sign-off |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | sign-off |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | clock report |
+| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | clock report, sign-off |
+| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | link slack report |
+| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | sign-off |
+| Outline | frozen die 1631.04 x 1164.24 um | 1,898,922 um2 | 1,898,922 um2, the same die | sign-off goal |
+| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | sign-off |
+| MAC count | 4 (3 to 5) | 4 | 4 | run r01 |
+| Starting utilization | 53 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | floorplan log, sign-off |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | bench, workload run |
+| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+
+Release run excerpt (r14, `make GRADE=135 signoff SIGNOFF_FLAGS=--release` at 9e9f54d):
 
 ```
-PASS  bench        15 of 15 items passed, 410 s
-PASS  slack        39 of 39 items passed, 444 s
-PASS  clocks       16 of 16 items passed, 551 s
-PASS  gatesim      22 of 22 items passed, 584 s
-PASS  mutants      2 of 2 items passed, 894 s
-PASS  lvs          12 of 12 items passed, 1034 s
-PASS  drc          3 of 3 items passed, 1062 s
+PASS  slack        39 of 39 items passed, 322 s
+PASS  clocks       16 of 16 items passed, 627 s
+PASS  gatesim      22 of 22 items passed, 876 s
+PASS  mutants      2 of 2 items passed, 1111 s
+PASS  lvs          12 of 12 items passed, 1376 s
+PASS  drc          3 of 3 items passed, 1412 s
 PASS  goals        3 of 3 items passed, 0 s
 PASS  record       17 of 17 items passed, 0 s
-figures: ... power_mw=13.227 period_ns=8.333 setup_slack_ns=0.6488 ...
-SIGNOFF PASS ranohira_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS ranohira_dsp_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-The limiting paths, the clock figures and the link slack of every link are
-in the specification's timing budget (Section 11) and in the generated
-documents "Ranohira-DSP link slack" and "Ranohira-DSP clock figures".
+The same run of release 1.0 (`make signoff SIGNOFF_FLAGS=--release`) ended
+`SIGNOFF PASS ranohira_dsp: 30 passed`, with setup +0.649 ns and power
+13.227 mW as in r08.
 
-## Release 1.0
+The limiting paths are in the specification's timing budget (Section 11).
+The clock figures and the link slack of every link are in the generated
+documents "Ranohira-DSP clock figures" and "Ranohira-DSP link slack", and in
+their editions for the 135 MHz grade.
 
-Release 1.0 is commit c517ed0, and a release is known by its commit alone. It
-holds the frozen RTL and its testbench, the constraints of both modes, the
-flow from synthesis to the ECO stage, the sign-off configuration with the
-locked limits, and the documents: specification, interface specification,
-design review, integration notes and the generated pin, link slack and clock
-documents. The hand-off views (GDS, netlists, LEF, Liberty and SPEF at slow
-and fast, SDC of func and shift) are built from it with `make signoff` and
-`make views`, and are not committed. Run r09 (runs/r09_release.rst) is its
-release run. Nothing was open at the release; the items below are limits of
-what was checked, not failures.
+## Releases
+
+A release is known by its commit alone. Each holds the frozen RTL and its
+testbench, the constraints of both modes, the flow from synthesis to the ECO
+stage, the sign-off configuration with the locked limits, and the documents:
+specification, interface specification, design review, integration notes and
+the generated pin, link slack and clock documents. The hand-off views (GDS,
+netlists, LEF, Liberty and SPEF at slow and fast, SDC of func and shift) are
+built from it with `make signoff` and `make views`, and are not committed.
+
+| Release | Commit | Contents | Release run |
+|---|---|---|---|
+| 1.0 | c517ed0 | the block at 120 MHz | r09 |
+| 1.1 | 9e9f54d | release 1.0 unchanged, and the 135 MHz grade with its configuration, layout settings and record | r14 |
+
+Release 1.1 adds `make GRADE=135`, which builds the grade in `build/g135` and
+signs it off with its own configuration, and it still builds release 1.0's
+layout byte for byte with `make`. The grade's generated documents, its
+figures in the specification and the integration notes, the run records r10
+to r14 and the figures in this README were committed after 9e9f54d, from
+those runs. The flow reads none of these files.
+Nothing was open at either release; the items below are limits of what was
+checked, not failures. The run records in `runs/` (Table 1 of "Ranohira-DSP
+runs") give every run from r01 to r14.
 
 ## Using it
 
@@ -88,13 +114,13 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check |
+| `make ci` | the test command that CI runs: bench, coverage and mutants, the status capture check, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0 and of the 135 MHz grade |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the ECO database, then the own checks |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing the run's figures to `runs/signoff.csv` (`--release` applies the release bars) |
 | `make views` | hand-off views: GDS, netlist with and without supply pins, LEF, Liberty and SPEF at slow and fast, SDC of each mode; then `make views-check` reads them back |
-| `make unit-map`, `make doc-tables RUN=... COMMIT=...` | the unit map picture, and the link slack, clock and pin documents from a run's reports |
+| `make unit-map`, `make layout-picture`, `make doc-tables RUN=... COMMIT=...` | the unit map and layout pictures, and the link slack, clock and pin documents from a run's reports |
 | `make GRADE=135 synth` ... `eco`, `checks`, `signoff`, `views` | the same targets for the 135 MHz speed grade, built in `build/g135` from `design_135.json`, the `*_135.sdc` constraints and `flow/grade_135.tcl`, and signed off with `signoff/ranohira_dsp_135.toml` |
 | `make GRADE=135 doc-tables RUN=... COMMIT=...` | the grade's pin, link slack and clock documents, whose file names end in `_135` |
 
@@ -135,5 +161,22 @@ result is rebuilt from committed files.
 - The placement does not follow the plan's unit placement (MACs in the wings,
   register file under table B); the specification describes the placement as
   built and the reason (run r01).
-- The power figure is at the typical corner, and the SRAMs' share rests on the
-  kit's Liberty models, so it is an estimate.
+- The power figures are at the typical corner, and the SRAMs' share rests on
+  the kit's Liberty models, so it is an estimate.
+- The mutant, rtl check and S6 items hold for both configurations, which share
+  the RTL and the testbench.
+- The 135 MHz grade's core_clk skew over every sink is 0.485 ns at slow, 0.115
+  ns inside the limit, because the program SRAM and the banks are clocked
+  0.32 ns ahead of their capture registers on purpose (registers alone: 0.225
+  ns). A chip that balances its own clocks against the block must use the
+  grade's insertion figures, not release 1.0's.
+- The four-state reset check runs its bench clock at 8.333 ns for both
+  configurations. It is a zero-delay simulation, so the period does not enter
+  it. The status capture check runs the bench at each configuration's period.
+- The views of both configurations carry the same cell, library and file
+  names, and are told apart only by their build folder (integration notes,
+  Section 9).
+- Layer density was not checked on either layout; the chip's fill must cover
+  the block (integration notes, Section 11).
+- The comparison of the views' extraction with sign-off's, and the timing
+  without the block's derates, were made on release 1.0's r04 layout only.
