@@ -17,22 +17,44 @@ export THREADS
 # 135 MHz speed grade in build/g135, from design_135.json, the constraints
 # *_135.sdc, the flow settings flow/grade_135.tcl on top of flow/config.tcl
 # and the sign-off configuration signoff/ranohira_dsp_135.toml.
+#
+# ECO=eco1 builds functional ECO 1 in build/eco1: eco/eco1_*.patch applied to
+# a copy of rtl/, model/ and tb/ in build/eco1/src, the copy synthesized with
+# release 1.0's settings, and eco/eco1_layout.tcl run on release 1.0's routed
+# database build/pnr/6_eco.odb. Its sign-off configuration is
+# signoff/ranohira_dsp_eco1.toml.
 GRADE ?=
-export GRADE
+ECO   ?=
+export GRADE ECO
 
 TOP := ranohira_dsp
 
-ifeq ($(GRADE),)
-CONFIG      := $(TOP)
-DESIGN_JSON := design.json
-B           := build
-SDC_SUFFIX  :=
-else
+ifneq ($(GRADE),)
+ifneq ($(ECO),)
+$(error GRADE and ECO cannot be combined: ECO 1 applies to release 1.0 only)
+endif
+endif
+
+ifneq ($(GRADE),)
 CONFIG      := $(TOP)_$(GRADE)
 DESIGN_JSON := design_$(GRADE).json
 B           := build/g$(GRADE)
 SDC_SUFFIX  := _$(GRADE)
+FINAL       := $(B)/pnr/6_eco
+else ifneq ($(ECO),)
+CONFIG      := $(TOP)_$(ECO)
+DESIGN_JSON := design_$(ECO).json
+B           := build/$(ECO)
+SDC_SUFFIX  :=
+FINAL       := $(B)/pnr/7_$(ECO)
+else
+CONFIG      := $(TOP)
+DESIGN_JSON := design.json
+B           := build
+SDC_SUFFIX  :=
+FINAL       := $(B)/pnr/6_eco
 endif
+FINAL_STAGE := $(notdir $(FINAL))
 
 SIGNOFF  := signoff/$(CONFIG).toml
 FLOW_SDC := constraints/flow$(SDC_SUFFIX).sdc
@@ -40,7 +62,7 @@ FUNC_SDC := constraints/func$(SDC_SUFFIX).sdc
 export FUNC_SDC
 
 # build is a link that CI gives with an empty target
-BUILD := $(shell readlink -m build)$(if $(GRADE),/g$(GRADE))
+BUILD := $(shell readlink -m build)$(if $(GRADE),/g$(GRADE))$(if $(ECO),/$(ECO))
 
 include tools/tools.mk
 include scripts/reports.mk
@@ -72,6 +94,35 @@ define run_logged
 	@echo "$(1) > $(2)"
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
 endef
+
+# =============================================================================
+# ECO sources
+# =============================================================================
+# The ECO's RTL, model and bench are the released files with eco/ECO_*.patch
+# applied, in a copy that is made again whenever the content of either changes.
+ifneq ($(ECO),)
+ECO_SRC        := $(B)/src
+ECO_PATCHES    := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_SRC_INPUTS := $(sort $(wildcard rtl/* model/*.py tb/*.sv)) $(ECO_PATCHES)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.copied
+
+$(B)/stamps/src: $(ECO_SRC_INPUTS) FORCE
+	$(call stamp,$(ECO_SRC_INPUTS),)
+
+$(ECO_SRC)/.copied: $(B)/stamps/src
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no $(ECO)_*.patch"; exit 1; }
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@rm -rf $(ECO_SRC)/model/__pycache__
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch -p1 < $$patch"; \
+	    patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+$(ECO_SRC)/%: $(ECO_SRC)/.copied ;
+endif
 
 # =============================================================================
 # Synthesis
@@ -128,12 +179,43 @@ $(foreach suffix,$(4),$(B)/pnr/$(2).$(suffix)) &: $(B)/stamps/$(1)
 	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/$(1).log"; exit 1; }; touch $$$$out; done
 endef
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,1_floorplan,,odb def))
 $(eval $(call layout_stage,place,2_place,1_floorplan,odb def))
 $(eval $(call layout_stage,cts,3_cts,2_place,odb def))
 $(eval $(call layout_stage,route,4_route,3_cts,odb def))
 $(eval $(call layout_stage,final,5_final,4_route,odb def gds))
 $(eval $(call layout_stage,eco,6_eco,5_final,odb def gds))
+else
+
+# -----------------------------------------------------------------------------
+# Functional ECO on release 1.0's routed database
+# -----------------------------------------------------------------------------
+# make ECO=eco1 eco builds release 1.0's layout in build/pnr when it is not
+# up to date, then runs eco/eco1_layout.tcl on a copy of it. The scan chain
+# file of the ECO layout lists the new flops where they were stitched.
+ECO_BASE          := build/pnr/6_eco
+ECO_LAYOUT        := eco/$(ECO)_layout.tcl
+ECO_LAYOUT_INPUTS := $(SYNTH_OUT) $(ECO_BASE).odb $(ECO_BASE).def build/pnr/scan_chains.txt \
+                     $(ECO_LAYOUT) $(CONSTRAINTS) flow/config.tcl flow/parasitics.tcl flow/gds_merge.py tools/tools.mk
+
+$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt &: FORCE
+	$(MAKE) ECO= eco
+
+eco: $(FINAL).def
+
+$(B)/stamps/eco_layout: $(ECO_LAYOUT_INPUTS) FORCE
+	@test -f $(ECO_LAYOUT) || { echo "$(ECO_LAYOUT) is missing, so the ECO stage cannot run"; exit 1; }
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(THREADS))
+
+$(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/eco_layout
+	@mkdir -p $(BUILD)/pnr/report/$(FINAL_STAGE)
+	$(call run_logged,NETLIST=$(SYNTH_OUT) SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) IN_DB=$(ECO_BASE).odb \
+	    IN_CHAINS=build/pnr/scan_chains.txt OUT_CHAINS=$(B)/pnr/scan_chains.txt OUT_PREFIX=$(FINAL) \
+	    REPORT_DIR=$(B)/pnr/report/$(FINAL_STAGE) $(PNR_RUN) $(ECO_LAYOUT),$(B)/logs/eco.log)
+	@for out in $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt; do \
+	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
+endif
 
 # =============================================================================
 # Hand-off views
@@ -145,24 +227,24 @@ VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl flow/parasitics.tcl tools/tools.mk \
-               $(B)/pnr/6_eco.odb $(B)/pnr/6_eco.def $(B)/pnr/6_eco.gds
+               $(FINAL).odb $(FINAL).def $(FINAL).gds
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 	@$(MAKE) --no-print-directory views-check
 
-$(B)/stamps/views: FORCE $(B)/pnr/6_eco.odb $(B)/pnr/6_eco.def $(B)/pnr/6_eco.gds
+$(B)/stamps/views: FORCE $(FINAL).odb $(FINAL).def $(FINAL).gds
 	$(call stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(THREADS))
 
 $(VIEWS).gds: $(B)/stamps/views
 	@mkdir -p $(BUILD)/views
-	cp $(B)/pnr/6_eco.gds $@
+	cp $(FINAL).gds $@
 
 # $(call view_run,PART,OUTPUTS,VIEWS READ)
 define view_run
 $(2) &: $(B)/stamps/views $(3)
 	@mkdir -p $$(BUILD)/views
-	$$(call run_logged,IN_DB=$(B)/pnr/6_eco.odb VIEW_DIR=$(B)/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_DIR=$(B)/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
 	@for out in $(2); do \
 	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
 endef
@@ -245,25 +327,32 @@ early: $(B)/pnr/2_place.def
 	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --early $(B)/pnr/2_place.def,$(B)/logs/early.log)
 	@tail -n 5 $(B)/logs/early.log
 
-bench:
+# The ECO's bench and model are the patched copies
+ECO_SRC_READY := $(if $(ECO),$(ECO_SRC)/.copied)
+
+bench: $(ECO_SRC_READY)
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the bench cannot run"; exit 1; }
 	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(B)/signoff_bench,$(B)/logs/bench.log)
 	@tail -n 5 $(B)/logs/bench.log
 
 # The whole sign-off run, then the project's own checks on the same layout.
-# Both always run; the target fails if either fails.
-signoff: $(B)/pnr/6_eco.def
+# Both always run; the target fails if either fails. Release 1.0's make
+# signoff goes on to ECO 1, which is built on its layout.
+SIGNOFF_NEXT := $(if $(GRADE)$(ECO),,eco1)
+
+signoff: $(FINAL).def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so sign-off cannot run"; exit 1; }
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(if $(SIGNOFF_NEXT),$(MAKE) ECO=$(SIGNOFF_NEXT) signoff || status=1;) \
 	exit $$status
 
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(B)/pnr/6_eco.def
+signoff-run: $(FINAL).def $(ECO_SRC_READY)
 	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
 	@tail -n 5 $(B)/logs/signoff.log
 
@@ -271,22 +360,22 @@ signoff-run: $(B)/pnr/6_eco.def
 SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/slow*.spef))
 SIGNOFF_SPEF_FAST = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/fast*.spef))
 
-own-checks: $(B)/pnr/6_eco.def
+own-checks: $(FINAL).def
 	@mkdir -p $(BUILD)/reports
 	@status=0; \
-	python3 scripts/check_floorplan.py $(B)/pnr/6_eco.def || status=1; \
-	$(MAKE) utilization REPORT_DEF=$(B)/pnr/6_eco.def || status=1; \
+	python3 scripts/check_floorplan.py $(FINAL).def || status=1; \
+	$(MAKE) utilization REPORT_DEF=$(FINAL).def || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) link-slack LINK_DB=$(B)/pnr/6_eco.odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
+	$(MAKE) link-slack LINK_DB=$(FINAL).odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
 	$(MAKE) worst-paths WORST_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) WORST_SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
-	$(MAKE) scan-flush SCAN_STAGE=6_eco || status=1; \
+	$(MAKE) scan-flush SCAN_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) capture-check || status=1; \
 	exit $$status
 
-clock-report: $(B)/pnr/6_eco.odb
+clock-report: $(FINAL).odb
 	@mkdir -p $(BUILD)/reports
-	$(call run_logged,IN_DB=$(B)/pnr/6_eco.odb REPORT_DIR=$(B)/reports SDC=$(FUNC_SDC) \
+	$(call run_logged,IN_DB=$(FINAL).odb REPORT_DIR=$(B)/reports SDC=$(FUNC_SDC) \
 	    $(if $(SIGNOFF_SPEF_FAST),SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST)) \
 	    $(PNR_RUN) scripts/clock_report.tcl,$(B)/logs/clock_report.log)
 	@cat $(B)/reports/clock.txt
@@ -315,5 +404,5 @@ ci:
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \
-	       $(B)/signoff_bench build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
+	       $(B)/signoff_bench $(if $(ECO),$(B)/src) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
 include scripts/checks.mk

@@ -153,13 +153,36 @@ The status word is copied continuously from the core. Table 5 gives its bits.
                            loader was busy
    8       loader_open     the loader has been opened by LOAD
    9       loader_busy     the loader is busy
-   15:10                   0
+   13:10   saturated       ECO 1 only: bit 10 + N, MAC N's output register loaded a
+                           saturated readout since the last start
+   15:14                   0
    ======  ==============  ================================================================
 
 Bits 2 to 7 are cleared only by the next start or resume that is taken. A
 resume with no program started sets bit 6 whether or not the loader is busy. A
 HALT command to a halted core changes nothing. A core reset clears all status
 bits except halted, which it sets.
+
+Bits 13:10 are added by functional ECO 1. Release 1.0 and the 135 MHz grade
+read them as 0. Saturation flag N is set at the edge at which MAC N's output
+register loads a readout whose rounded value lies outside -2^31 to 2^31 - 1
+(Ranohira-DSP core specification, Section 5.3). A readout whose rounded value
+is in range sets nothing, even at 0x7FFFFFFF or 0x80000000. Both accumulators
+and both product modes count. The flags are sticky. A start that is taken and
+a core reset clear them. RESUME, HALT (command or opcode), breakpoints, LOAD,
+and refused or ignored commands leave them. A ring reset clears the ring's
+status copy only, which the next status transfer refreshes.
+
+The flags count every output register load after the cycle in which a start
+is taken, whichever program issued the readout. The MAC pipeline holds in the
+start cycle, so no load falls in it, and a readout issued before the start
+that is still in the pipeline loads in one of the five cycles after it (at the
+end of cycle S + 1 to S + 5 for a start taken in cycle S, or later while the
+new program's first CW is frozen). A saturated readout of that kind therefore
+sets its flag in the new program. A halted core holds its MAC pipeline too, so
+a readout issued just before a HALT opcode or command loads only after the
+next resume or start. Firmware that reads the flags after a kernel lets the
+kernel run at least five cycles past its last readout before it halts.
 
 5 Commands and crossings
 ========================
@@ -253,4 +276,9 @@ resource.
    Pop and port push on the sample FIFO in one cycle  both take place
    Push and port pop on the result FIFO in one cycle  both take place
    Push while the full flag is set                    freeze, even if the port takes a word that cycle
+   Saturated readout loads in a taken start's cycle   cannot meet: the MAC pipeline holds, and the load sets its
+                                                      flag after the start (ECO 1)
+   Saturated readout loads as a HALT is taken         the flag and halted are set at the same edge (ECO 1)
+   Saturated readout loads during a core reset        cannot meet: the reset holds the flags clear (ECO 1)
+   Status transfer as a saturation flag is set        the flag is in the next transfer (ECO 1)
    =================================================  ===========================================================

@@ -271,6 +271,12 @@ This is a right shift that rounds half up. The sum A + h is exact, with no
 wrap at 40 bits. saturate32 clamps to the range -2^31 to 2^31 - 1. For s of 40
 or more the result is 0.
 
+With functional ECO 1, a readout whose rounded value lies outside that range
+sets MAC N's saturation flag, status bit 10 + N, at the edge at which the
+output register loads. The flags are sticky until the next start that is
+taken or a core reset (Ranohira-DSP interface specification, Section 4).
+Release 1.0 and the 135 MHz grade have no flags and read those bits as 0.
+
 5.4 Load/store
 --------------
 
@@ -361,7 +367,8 @@ A resume therefore moves past it, and the next pass through a loop stops
 again. A breakpoint cannot fire during a freeze, since the PC is not loaded.
 
 The stop cause flags of the status word are cleared by the next start or
-resume that is taken.
+resume that is taken. With functional ECO 1, the saturation flags are cleared
+by a start that is taken, and not by a resume.
 
 7 Link table
 ============

@@ -53,14 +53,16 @@ BENCH_RUNS     = $(shell python3 -c 'import json; \
 
 .PHONY: capture-check
 
-capture-check:
+BENCH_DIR = $(if $(ECO),$(ECO_SRC)/tb,tb)
+
+capture-check: $(ECO_SRC_READY)
 	@mkdir -p $(BUILD)/capture
 	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@status=0; for run in $(BENCH_RUNS); do \
 	    log=$(B)/capture/$$(echo $$run | tr -d +).log; \
 	    SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed \
 	        $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(RTL_FILES) \
-	        tb/ranohira_dsp_tb.sv tb/status_capture_check.sv $$(echo $$run | tr , ' ') +period_ns=$(CORE_PERIOD) \
+	        $(BENCH_DIR)/ranohira_dsp_tb.sv $(BENCH_DIR)/status_capture_check.sv $$(echo $$run | tr , ' ') +period_ns=$(CORE_PERIOD) \
 	        > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
 	        && echo "$$run: pass" || { echo "$$run: FAIL, see $$log"; status=1; }; \
 	done; exit $$status

@@ -34,7 +34,7 @@ utilization: $(REPORT_DEF)
 # =============================================================================
 # Ten worst setup paths at slow and five worst hold paths at fast in func,
 # each with its path class, on sign-off's parasitics
-WORST_DB        ?= $(B)/pnr/6_eco.odb
+WORST_DB        ?= $(FINAL).odb
 WORST_SPEF_SLOW ?=
 WORST_SPEF_FAST ?=
 
@@ -51,7 +51,7 @@ worst-paths: $(WORST_DB)
 # Unit map
 # =============================================================================
 # Reads the layout as it stands, so that drawing it never starts the flow
-UNIT_MAP_DEF   ?= $(B)/pnr/6_eco.def
+UNIT_MAP_DEF   ?= $(FINAL).def
 UNIT_MAP_IMAGE ?= doc/images/unit_map$(if $(GRADE),_$(GRADE)).png
 
 .PHONY: unit-map
@@ -71,9 +71,9 @@ LAYOUT_IMAGE ?= doc/images/layout$(if $(GRADE),_$(GRADE)).png
 .PHONY: layout-picture
 
 layout-picture:
-	@test -f $(B)/pnr/6_eco.def || { echo "$(B)/pnr/6_eco.def is missing, so the layout cannot be drawn"; exit 1; }
+	@test -f $(FINAL).def || { echo "$(FINAL).def is missing, so the layout cannot be drawn"; exit 1; }
 	@mkdir -p $(BUILD)/reports
-	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(B)/pnr/6_eco.def IMAGE=$(B)/reports/layout_full.png \
+	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(B)/reports/layout_full.png \
 	    openroad -no_init -no_splash -exit flow/picture.tcl,$(B)/logs/layout_picture.log)
 	python3 scripts/png_scale.py $(B)/reports/layout_full.png $(LAYOUT_IMAGE) --width 640
 
@@ -90,7 +90,7 @@ COMMIT           ?=
 CLOCK_PARASITICS ?= signoff
 DOC_DIR          ?= doc
 
-DOC_INPUTS := $(B)/pnr/6_eco.def $(B)/reports/link_slack.txt $(B)/reports/clock.txt
+DOC_INPUTS := $(FINAL).def $(B)/reports/link_slack.txt $(B)/reports/clock.txt
 grade_flag  = $(if $(GRADE),--grade $(GRADE))
 
 .PHONY: doc-tables
@@ -101,8 +101,8 @@ doc-tables:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
 	@for input in $(DOC_INPUTS); do \
 	    test -f $$input || { echo "$$input is missing, so the documents cannot be written"; exit 1; }; done
-	python3 scripts/pin_table.py $(B)/pnr/6_eco.def --run $(RUN) --commit $(COMMIT) $(grade_flag) \
+	python3 scripts/pin_table.py $(FINAL).def --run $(RUN) --commit $(COMMIT) $(grade_flag) \
 	    --out $(DOC_DIR)/pins$(if $(GRADE),_$(GRADE)).rst
 	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) $(grade_flag) --design $(DESIGN_JSON) \
-	    --clock-parasitics $(CLOCK_PARASITICS) --clock-layout $(B)/pnr/6_eco.odb \
+	    --clock-parasitics $(CLOCK_PARASITICS) --clock-layout $(FINAL).odb \
 	    --link-report $(B)/reports/link_slack.txt --clock-report $(B)/reports/clock.txt --out $(DOC_DIR)

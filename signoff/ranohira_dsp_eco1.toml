@@ -1,0 +1,84 @@
+# =============================================================================
+# ranohira_dsp_eco1.toml : sign-off configuration of functional ECO 1
+# =============================================================================
+
+include = "signoff/ranohira_dsp_eco1.limits.toml"
+design = "design_eco1.json"
+patience = 3
+
+# The patched RTL's netlist, so that equivalence proves the ECO's logic
+[files]
+synth = "build/eco1/synth/ranohira_dsp.v"
+def = "build/eco1/pnr/7_eco1.def"
+gds = "build/eco1/pnr/7_eco1.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+# Fill cells give way to the new cells and are placed again around them.
+[frozen]
+start = "build/pnr/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells are removed where the ECO's cells go and are filled in again after routing"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each reset port clears its domain directly while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_command_sender.request", "u_command_receiver.acknowledge", "u_status_sender.request", "u_ring_node.u_status_receiver.acknowledge"]
+reason = "four-phase request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_command_sender.payload", "u_status_sender.payload"]
+reason = "payloads hold from before the request rises until the acknowledge, and the capture enable follows the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, and the RTL ties scan_out low"
