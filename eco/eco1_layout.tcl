@@ -1,0 +1,578 @@
+# ============================================================================
+# eco1_layout.tcl : saturation flags on release 1.0's routed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+source $flow_dir/parasitics.tcl
+
+set in_db      [flow_env IN_DB]
+set sdc_file   [flow_env SDC]
+set out_prefix [flow_env OUT_PREFIX]
+set report_dir [flow_env REPORT_DIR]
+set in_chains  [flow_env IN_CHAINS]
+set out_chains [flow_env OUT_CHAINS]
+file mkdir [file dirname $out_prefix] $report_dir
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+read_libraries
+read_db $in_db
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# Cells of the start layout, which the repair may not touch
+set start_cells  [dict create]
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: no instance $name in the start layout"
+  }
+  return $inst
+}
+
+proc pin_net {inst_name pin} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco1: $inst_name/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc register_q {name} {
+  return [pin_net "$name\$_DFF_PP0_" Q]
+}
+
+proc centre_of {inst_names} {
+  set sum_x 0
+  set sum_y 0
+  foreach name $inst_names {
+    lassign [[find_inst $name] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $inst_names]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc net_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Sinks of a net, its driver left out
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# The net among CANDIDATES, with room for one more sink under the kit's fanout
+# limit of 8, whose sinks lie nearest to X Y
+proc nearest_net {candidates x y} {
+  set best ""
+  set best_distance 0
+  foreach net [lsort -unique $candidates] {
+    if {[load_count $net] >= 8} {
+      continue
+    }
+    lassign [net_centre $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no net among [llength $candidates] candidates has room for another sink"
+  }
+  return $best
+}
+
+proc pin_nets {pattern pin} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {$nets eq {}} {
+    error "eco1: no $pin pin of an instance $pattern is connected"
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+set touched_nets [dict create]
+set new_cells    {}
+
+proc touch {net} {
+  dict set ::touched_nets [$net getName] 1
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "eco1: net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  touch $net
+  return $net
+}
+
+# add_cell NAME MASTER {PIN NET ...}: a net given by name is made
+proc add_cell {name master connections} {
+  set cell_master [$::db findMaster $master]
+  if {$cell_master eq "NULL"} {
+    error "eco1: no cell $master"
+  }
+  if {[$::block findInst $name] ne "NULL"} {
+    error "eco1: instance $name exists already"
+  }
+  set inst [odb::dbInst_create $::block $cell_master $name]
+  foreach {pin net} $connections {
+    if {![string match "*_p_odb__dbNet" $net]} {
+      set existing [$::block findNet $net]
+      set net [expr {$existing eq "NULL" ? [new_net $net] : $existing}]
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco1: $master has no pin $pin"
+    }
+    $iterm connect $net
+    touch $net
+  }
+  lappend ::new_cells $inst
+  return $inst
+}
+
+proc place_near {inst xy} {
+  lassign $xy x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Wires are routed again for every net that changes from here on
+remove_fillers
+global_route -start_incremental
+
+# Start of a program: a START command while the loader is idle
+set start_inputs {
+  u_command_receiver.command_valid u_command_receiver.command_code[0]
+  u_command_receiver.command_code[1] u_command_receiver.command_code[2]
+  u_host_loader.word_valid
+}
+set start_regs [concat [lmap name $start_inputs {string cat $name {$_DFF_PP0_}}] {u_host_loader.receiving$_DFFE_PP0P_}]
+set start_xy [centre_of $start_regs]
+set receiving [pin_net {u_host_loader.receiving$_DFFE_PP0P_} Q]
+
+foreach {name master connections} [list \
+  eco1_start_code sg13g2_nor2_1 [list A [register_q {u_command_receiver.command_code[1]}] \
+                                      B [register_q {u_command_receiver.command_code[2]}] Y eco1_code_high_zero] \
+  eco1_start_idle sg13g2_nor2_1 [list A [register_q u_host_loader.word_valid] B $receiving Y eco1_loader_idle] \
+  eco1_start_n    sg13g2_nand4_1 [list A [register_q u_command_receiver.command_valid] \
+                                       B [register_q {u_command_receiver.command_code[0]}] \
+                                       C eco1_code_high_zero D eco1_loader_idle Y eco1_start_n] \
+] {
+  place_near [add_cell $name $master $connections] $start_xy
+}
+
+# Each flag sits on the free-running core_clk leaf of registers nearest to its
+# MAC's result clock gate, beside that leaf's sinks, so that the leaf's wire
+# barely grows. A leaf that drives clock gates alone is balanced to their
+# early pins, so it is not taken.
+set free_leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_core_clk [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend free_leaves $net
+      break
+    }
+  }
+}
+# Registers with a reset to 0 are named *_PP0_ or *_PN0_ (with an enable,
+# *_PP0P_), and those without one have their reset pin tied high
+# Saturation flag of each MAC. The rounded value is shifted[40:1] plus
+# shifted[0], so its carry into bit 31 is the AND of shifted[31:0], and it
+# lies in range exactly when shifted[40:33] are all ones with shifted[32] or
+# that carry, or all zeros with neither.
+set flag_nets {}
+set flag_leaves {}
+for {set mac 0} {$mac < 4} {incr mac} {
+  set readout u_execute.u_mac_$mac.u_readout
+  set shifted {}
+  set shifted_regs {}
+  for {set bit 0} {$bit <= 40} {incr bit} {
+    lappend shifted [register_q "$readout.shifted\[$bit\]"]
+    lappend shifted_regs "$readout.shifted\[$bit\]\$_DFF_PP0_"
+  }
+  set load [pin_net $readout.u_result_gate.u_cell GATE]
+  set xy [centre_of $shifted_regs]
+  set leaf [nearest_net $free_leaves {*}[centre_of [list $readout.u_result_gate.u_cell]]]
+  set flag_xy [net_centre $leaf]
+  lappend flag_leaves $leaf
+  set prefix eco1_mac${mac}
+
+  set cells {}
+  for {set group 0} {$group < 8} {incr group} {
+    set bits [lrange $shifted [expr {4 * $group}] [expr {4 * $group + 3}]]
+    lappend cells ${prefix}_carry_nand$group sg13g2_nand4_1 \
+      [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] D [lindex $bits 3] Y ${prefix}_carry_n$group]
+  }
+  set high_low  [lrange $shifted 33 36]
+  set high_high [lrange $shifted 37 40]
+  lappend cells \
+    ${prefix}_carry_low  sg13g2_nor4_1 [list A ${prefix}_carry_n0 B ${prefix}_carry_n1 C ${prefix}_carry_n2 D ${prefix}_carry_n3 Y ${prefix}_carry_low] \
+    ${prefix}_carry_high sg13g2_nor4_1 [list A ${prefix}_carry_n4 B ${prefix}_carry_n5 C ${prefix}_carry_n6 D ${prefix}_carry_n7 Y ${prefix}_carry_high] \
+    ${prefix}_bit31      sg13g2_a21o_1 [list A1 ${prefix}_carry_low A2 ${prefix}_carry_high B1 [lindex $shifted 32] X ${prefix}_bit31] \
+    ${prefix}_ones0      sg13g2_nand4_1 [list A [lindex $high_low 0] B [lindex $high_low 1] C [lindex $high_low 2] D [lindex $high_low 3] Y ${prefix}_ones_n0] \
+    ${prefix}_ones1      sg13g2_nand4_1 [list A [lindex $high_high 0] B [lindex $high_high 1] C [lindex $high_high 2] D [lindex $high_high 3] Y ${prefix}_ones_n1] \
+    ${prefix}_not_ones   sg13g2_or2_1 [list A ${prefix}_ones_n0 B ${prefix}_ones_n1 X ${prefix}_not_ones] \
+    ${prefix}_zeros0     sg13g2_nor4_1 [list A [lindex $high_low 0] B [lindex $high_low 1] C [lindex $high_low 2] D [lindex $high_low 3] Y ${prefix}_zeros0] \
+    ${prefix}_zeros1     sg13g2_nor4_1 [list A [lindex $high_high 0] B [lindex $high_high 1] C [lindex $high_high 2] D [lindex $high_high 3] Y ${prefix}_zeros1] \
+    ${prefix}_not_zeros  sg13g2_nand2_1 [list A ${prefix}_zeros0 B ${prefix}_zeros1 Y ${prefix}_not_zeros] \
+    ${prefix}_range      sg13g2_mux2_1 [list A0 ${prefix}_not_zeros A1 ${prefix}_not_ones S ${prefix}_bit31 X ${prefix}_out_of_range]
+  foreach {name master connections} $cells {
+    place_near [add_cell $name $master $connections] $xy
+  }
+  foreach {name master connections} [list \
+    ${prefix}_next_n     sg13g2_a22oi_1 [list A1 $load A2 ${prefix}_out_of_range B1 "u_run_control.saturated\[$mac\]" B2 eco1_start_n Y ${prefix}_next_n] \
+    ${prefix}_next       sg13g2_inv_1 [list A ${prefix}_next_n Y ${prefix}_next] \
+  ] {
+    place_near [add_cell $name $master $connections] $flag_xy
+  }
+
+  set flag_name "u_run_control.saturated\[$mac\]\$_DFF_PP0_"
+  set flag [add_cell $flag_name sg13g2_sdfrbpq_1 [list D ${prefix}_next Q "u_run_control.saturated\[$mac\]"]]
+  place_near $flag $flag_xy
+  lappend flag_nets [$block findNet "u_run_control.saturated\[$mac\]"]
+}
+
+# Status crossing: four more payload and status copy bits
+set payload_xy [centre_of [lmap bit {0 1 2 3 4 5 6 7 8 9} {string cat "u_status_sender.payload\[$bit\]" {$_DFF_P_}}]]
+set copy_xy    [centre_of [lmap bit {0 1 2 3 4 5 6 7 8 9} {string cat "u_ring_node.u_status_receiver.status\[$bit\]" {$_DFF_PP0_}}]]
+for {set mac 0} {$mac < 4} {incr mac} {
+  set bit [expr {10 + $mac}]
+  set payload [add_cell "u_status_sender.payload\[$bit\]\$_DFF_P_" sg13g2_sdfrbpq_1 \
+    [list D [lindex $flag_nets $mac] Q "u_status_sender.payload\[$bit\]"]]
+  place_near $payload $payload_xy
+  set copy [add_cell "u_ring_node.u_status_receiver.status\[$bit\]\$_DFF_PP0_" sg13g2_sdfrbpq_1 \
+    [list D "u_status_sender.payload\[$bit\]" Q "u_ring_node.u_status_receiver.status\[$bit\]"]]
+  place_near $copy $copy_xy
+}
+
+# Ring read of STATUS: bits 13:10 reach the held byte's bits 5:2, whose
+# inputs read 0 for every register address before the ECO
+set read_xy [centre_of [lmap bit {2 3 4 5} {string cat "u_ring_node.held_byte\[$bit\]" {$_DFF_PP0_}}]]
+foreach {name master connections} [list \
+  eco1_read_address_n sg13g2_inv_1 [list A [register_q {u_ring_node.register_address[0]}] Y eco1_read_address_n] \
+  eco1_read_status    sg13g2_nor4_1 [list A [register_q u_ring_node.writing] \
+                                          B [register_q {u_ring_node.register_address[1]}] \
+                                          C [register_q {u_ring_node.register_address[2]}] \
+                                          D eco1_read_address_n Y eco1_read_status] \
+] {
+  place_near [add_cell $name $master $connections] $read_xy
+}
+foreach bit {2 3 4 5} {
+  set held [find_inst "u_ring_node.held_byte\[$bit\]\$_DFF_PP0_"]
+  set held_d [$held findITerm D]
+  set old_d [$held_d getNet]
+  touch $old_d
+  $held_d disconnect
+  set status_bit [expr {$bit + 8}]
+  set merge [add_cell eco1_read_bit$bit sg13g2_a21o_1 \
+    [list A1 eco1_read_status A2 "u_ring_node.u_status_receiver.status\[$status_bit\]" B1 $old_d X eco1_held_next$bit]]
+  $held_d connect [$block findNet eco1_held_next$bit]
+  place_near $merge $read_xy
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Every start cell is held, so only the new cells move into free sites.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Clocks, resets and scan of the new flops
+# ----------------------------------------------------------------------------
+set core_resets  [concat [pin_nets {u_run_control.*$_DFF*_P[PN]0*} RESET_B] \
+                   [pin_nets {u_execute.*$_DFF*_P[PN]0*} RESET_B]]
+set payload_ties [pin_nets {u_status_sender.payload*$_DFF_P_} RESET_B]
+set ring_resets  [pin_nets {u_ring_node.*$_DFF*_P[PN]0*} RESET_B]
+set scan_enables [pin_nets {*$_DFF_*} SCE]
+
+set flops {}
+for {set mac 0} {$mac < 4} {incr mac} {
+  lappend flops "u_run_control.saturated\[$mac\]\$_DFF_PP0_" [list [lindex $flag_leaves $mac]] $core_resets core_clk
+}
+for {set bit 10} {$bit < 14} {incr bit} {
+  lappend flops "u_status_sender.payload\[$bit\]\$_DFF_P_" \
+    [pin_nets {u_status_sender.payload*} CLK] $payload_ties core_clk
+  lappend flops "u_ring_node.u_status_receiver.status\[$bit\]\$_DFF_PP0_" \
+    [pin_nets {u_ring_node.u_status_receiver.status*} CLK] $ring_resets ring_clk
+}
+
+# Chain file: chain position clock instance
+set chains [dict create]
+set chain_of [dict create]
+set chain_clock [dict create]
+set chain_file [open $in_chains]
+while {[gets $chain_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line chain position clock name
+  dict lappend chains $chain $name
+  dict set chain_of $name $chain
+  dict set chain_clock $chain $clock
+}
+close $chain_file
+
+foreach {name leaves resets clock} $flops {
+  set flop [find_inst $name]
+  lassign [$flop getLocation] x y
+  foreach pin {CLK RESET_B SCE} nets [list $leaves $resets $scan_enables] {
+    set net [nearest_net $nets $x $y]
+    [$flop findITerm $pin] connect $net
+    touch $net
+  }
+
+  # Stitched in ahead of the nearest chained flop of its clock, away from the
+  # synchronizers, whose stages may feed nothing but the next stage
+  set next ""
+  set next_distance 0
+  dict for {chained chain} $chain_of {
+    if {[dict get $chain_clock $chain] ne $clock || ![dict exists $start_cells $chained]} {
+      continue
+    }
+    set members [dict get $chains $chain]
+    set index [lsearch -exact $members $chained]
+    set before [expr {$index > 0 ? [lindex $members [expr {$index - 1}]] : ""}]
+    if {[string match *synchronizer* $chained] || [string match *synchronizer* $before]} {
+      continue
+    }
+    lassign [[find_inst $chained] getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$next eq "" || $distance < $next_distance} {
+      set next $chained
+      set next_distance $distance
+    }
+  }
+  set next_scan [[find_inst $next] findITerm SCD]
+  set scan_net [$next_scan getNet]
+  $next_scan disconnect
+  [$flop findITerm SCD] connect $scan_net
+  $next_scan connect [[$flop findITerm Q] getNet]
+  touch $scan_net
+  touch [[$flop findITerm Q] getNet]
+
+  set chain [dict get $chain_of $next]
+  set members [dict get $chains $chain]
+  set index [lsearch -exact $members $next]
+  dict set chains $chain [linsert $members $index $name]
+  dict set chain_of $name $chain
+  puts "eco1: $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, scan chain $chain ahead of $next"
+}
+
+set chain_file [open $out_chains w]
+puts $chain_file "# chain position clock instance (as named in the netlist)"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    puts $chain_file "$chain $position [dict get $chain_clock $chain] $name"
+    incr position
+  }
+}
+close $chain_file
+global_connect
+
+# The constraints name the status crossing's registers by pattern, so they
+# are read once the new registers stand
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+proc route_touched {} {
+  foreach name [dict keys $::touched_nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco1: [dict size $::touched_nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/eco1_drc.rpt -verbose 1
+  check_antennas -report_file $::report_dir/eco1_antennas.txt
+  if {[ant::antenna_violation_count] > 0} {
+    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+    check_placement
+    detailed_route -output_drc $::report_dir/eco1_drc.rpt -verbose 1
+    check_antennas -report_file $::report_dir/eco1_antennas.txt
+  }
+}
+
+puts "eco1: [llength $new_cells] cells added"
+route_touched
+set edit_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Extraction and repair
+# ----------------------------------------------------------------------------
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "%-8s %-5s setup %7.3f %9.3f   hold %7.3f %9.3f" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  puts "$label limit violations: slew [sta::max_slew_violation_count],\
+    capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
+}
+
+proc read_corners {prefix} {
+  extract_corners $prefix {slow fast}
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}
+
+read_corners $report_dir/eco1_routed
+timing_summary routed
+report_checks -path_delay max -corner slow -through [get_pins eco1_*/*] -group_path_count 5 -format end \
+  > $report_dir/eco1_routed_setup.txt
+report_checks -path_delay min -corner fast -through [get_pins eco1_*/*] -group_path_count 5 -format end \
+  > $report_dir/eco1_routed_hold.txt
+
+# The repair buffers and sizes the ECO's own cells only, and only for what
+# fails. The start layout holds some hold paths between 0 and the flow's
+# margin, which it must keep as they are.
+set setup_fails  [expr {[worst_slack -max -corner slow] < 0}]
+set hold_fails   [expr {[worst_slack -min -corner fast] < 0}]
+set limits_fail  [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+                        || [sta::max_fanout_violation_count] > 0}]
+if {$setup_fails || $hold_fails || $limits_fail} {
+  set_dont_touch [get_cells *]
+  unset_dont_touch [lmap inst $new_cells {get_cells [$inst getName]}]
+  set touched_nets [dict create]
+  lassign [list [dict create] [dict create]] pins_before places_before
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  global_route -start_incremental
+  if {$limits_fail} {
+    repair_design
+  }
+  if {$setup_fails} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold_fails} {
+    repair_timing -hold -hold_margin 0
+  }
+  detailed_placement
+  check_placement
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && ![dict exists $start_cells [$inst getName]]} {
+      lappend new_cells $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
+      touch $net
+    }
+  }
+  global_connect
+  route_touched
+  read_corners $report_dir/eco1_repaired
+  timing_summary repaired
+}
+set repair_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------------
+set violations [detailed_route_num_drvs]
+set antenna_violations [ant::antenna_violation_count]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db  $out_prefix.odb
+write_def $out_prefix.def
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python $flow_dir/gds_merge.py --def $out_prefix.def --lef {*}$lef_files \
+  --gds {*}$gds_files --map $gds_layer_map --top $design_name \
+  --allow-empty $gds_allow_empty --out $out_prefix.gds 2>@1]
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/eco1_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/eco1_hold.txt
+report_checks -path_delay max -corner slow -through [get_pins eco1_*/*] -format full_clock_expanded \
+  > $report_dir/eco1_flag_setup.txt
+timing_summary final
+source [file join $flow_dir .. scripts clock_report.tcl]
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco1: [llength $new_cells] cells added, $moved start cells moved"
+puts "detailed route: $violations violations, $antenna_violations antenna violations"
+puts [format "run time: edit and route %d s, repair %d s" \
+  [expr {$edit_done - $stage_start}] [expr {$repair_done - $edit_done}]]
+if {$violations > 0 || $antenna_violations > 0 || $moved > 0} {
+  error "the ECO layout has $violations route violations, $antenna_violations antenna violations and $moved moved cells"
+}
