@@ -199,8 +199,18 @@ ECO_LAYOUT        := eco/$(ECO)_layout.tcl
 ECO_LAYOUT_INPUTS := $(SYNTH_OUT) $(ECO_BASE).odb $(ECO_BASE).def build/pnr/scan_chains.txt \
                      $(ECO_LAYOUT) $(CONSTRAINTS) flow/config.tcl flow/parasitics.tcl flow/gds_merge.py tools/tools.mk
 
-$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt &: FORCE
+$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt build/synth/$(TOP).v &: FORCE
 	$(MAKE) ECO= eco
+
+# The synthesized difference: cells of each netlist that serve only the ECO's
+# registers and the registers whose input it changes
+ECO_REGISTERS := 'u_run_control\.saturated.*' 'u_status_sender\.payload\[1[0-3]\].*' \
+                 'u_ring_node\.u_status_receiver\.status\[1[0-3]\].*' 'u_ring_node\.held_byte\[[2-5]\].*'
+
+.PHONY: eco-difference
+eco-difference: $(SYNTH_OUT) build/synth/$(TOP).v
+	python3 scripts/eco_difference.py $(SYNTH_OUT) --base build/synth/$(TOP).v \
+	    $(foreach pattern,$(ECO_REGISTERS),--register $(pattern))
 
 eco: $(FINAL).def
 

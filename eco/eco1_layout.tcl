@@ -142,11 +142,19 @@ proc touch {net} {
   dict set ::touched_nets [$net getName] 1
 }
 
+# The database keeps the brackets of a register's name escaped, as Verilog
+# and DEF need them, and finds a name either way
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# A net and a cell may not share a name, since netlist readers take both as
+# one signal
 proc new_net {name} {
-  if {[$::block findNet $name] ne "NULL"} {
-    error "eco1: net $name exists already"
+  if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+    error "eco1: the name $name is taken"
   }
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block [escaped $name]]
   touch $net
   return $net
 }
@@ -157,10 +165,10 @@ proc add_cell {name master connections} {
   if {$cell_master eq "NULL"} {
     error "eco1: no cell $master"
   }
-  if {[$::block findInst $name] ne "NULL"} {
-    error "eco1: instance $name exists already"
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+    error "eco1: the name $name is taken"
   }
-  set inst [odb::dbInst_create $::block $cell_master $name]
+  set inst [odb::dbInst_create $::block $cell_master [escaped $name]]
   foreach {pin net} $connections {
     if {![string match "*_p_odb__dbNet" $net]} {
       set existing [$::block findNet $net]
@@ -201,7 +209,7 @@ foreach {name master connections} [list \
   eco1_start_code sg13g2_nor2_1 [list A [register_q {u_command_receiver.command_code[1]}] \
                                       B [register_q {u_command_receiver.command_code[2]}] Y eco1_code_high_zero] \
   eco1_start_idle sg13g2_nor2_1 [list A [register_q u_host_loader.word_valid] B $receiving Y eco1_loader_idle] \
-  eco1_start_n    sg13g2_nand4_1 [list A [register_q u_command_receiver.command_valid] \
+  eco1_start_nand sg13g2_nand4_1 [list A [register_q u_command_receiver.command_valid] \
                                        B [register_q {u_command_receiver.command_code[0]}] \
                                        C eco1_code_high_zero D eco1_loader_idle Y eco1_start_n] \
 ] {
@@ -226,58 +234,205 @@ foreach net [$block getNets] {
 }
 # Registers with a reset to 0 are named *_PP0_ or *_PN0_ (with an enable,
 # *_PP0P_), and those without one have their reset pin tied high
-# Saturation flag of each MAC. The rounded value is shifted[40:1] plus
-# shifted[0], so its carry into bit 31 is the AND of shifted[31:0], and it
-# lies in range exactly when shifted[40:33] are all ones with shifted[32] or
-# that carry, or all zeros with neither.
+# ----------------------------------------------------------------------------
+# Out-of-range term of each readout
+# ----------------------------------------------------------------------------
+# Synthesis gave the readout's in-range term no name. It is found among the
+# nets that feed the result register's inputs, as the one whose function of
+# the shift register alone equals the term on a fixed set of values: the
+# rounded value shifted[40:1] + shifted[0] lies in range when its bits 39:31
+# are all zeros or all ones.
+proc cell_function {master pin} {
+  set key $master/$pin
+  if {![info exists ::cell_functions($key)]} {
+    set function [get_property [lindex [get_lib_pins */$key] 0] function]
+    if {$function eq ""} {
+      error "eco1: $key has no function"
+    }
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$in(&)} function
+    set ::cell_functions($key) [string map {* && + ||} $function]
+  }
+  return $::cell_functions($key)
+}
+
+# Driver of NET as {FUNCTION {PIN NET ...}}, or an error where the net does
+# not come from combinational cells
+proc net_driver {net} {
+  set name [$net getName]
+  if {![info exists ::drivers($name)]} {
+    set ::drivers($name) [list error "$name has no driver"]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_*df* $master] || [string match *gcp* $master] || [string match RM_* $master]} {
+        set ::drivers($name) [list error "$name depends on [$inst getName]"]
+        break
+      }
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [[$input getMTerm] getName] [$input getNet]
+        }
+      }
+      set ::drivers($name) [list [cell_function $master [[$iterm getMTerm] getName]] $inputs]
+    }
+  }
+  return $::drivers($name)
+}
+
+# Value of NET from the values in ::value, which the shift register's outputs
+# start with
+proc net_value {net} {
+  set name [$net getName]
+  if {[info exists ::value($name)]} {
+    return $::value($name)
+  }
+  lassign [net_driver $net] function inputs
+  if {$function eq "error"} {
+    error $inputs
+  }
+  array set in {}
+  foreach {pin input} $inputs {
+    set in($pin) [net_value $input]
+  }
+  set ::value($name) [expr $function]
+  return $::value($name)
+}
+
+proc in_range {shifted} {
+  set rounded [expr {(($shifted >> 1) + ($shifted & 1)) & ((1 << 40) - 1)}]
+  set high [expr {$rounded >> 31}]
+  return [expr {$high == 0 || $high == 511}]
+}
+
+# Values of the shift register: both ends of the range and the carry into
+# bit 31 from rounding, and pseudo-random values besides
+set test_values {}
+set seed 20261221
+foreach high {0 1 255 256 510 511 170 341} {
+  foreach low {0 0xffffffff 0xfffffffe 0x7fffffff 0x80000000 0x12345679} {
+    lappend test_values [expr {($high << 32) | $low}]
+  }
+}
+for {set count 0} {$count < 64} {incr count} {
+  set word 0
+  for {set part 0} {$part < 3} {incr part} {
+    set seed [expr {($seed * 1103515245 + 12345) % 2147483648}]
+    set word [expr {($word << 16) | ($seed >> 15)}]
+  }
+  lappend test_values [expr {$word & ((1 << 41) - 1)}]
+}
+
+# Returns {NET SENSE}, SENSE in_range or out_of_range
+proc find_range_term {readout} {
+  set shifted_nets {}
+  for {set bit 0} {$bit <= 40} {incr bit} {
+    lappend shifted_nets [[register_q "$readout.shifted\[$bit\]"] getName]
+  }
+
+  # Nets within ten cells of the result register's inputs
+  set candidates [dict create]
+  set frontier {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend frontier [pin_net "$readout.result\[$bit\]\$_DFF_PP0_" D]
+  }
+  for {set depth 0} {$depth < 10 && $frontier ne {}} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $candidates [$net getName]]} {
+        continue
+      }
+      dict set candidates [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set matches [dict create]
+  foreach name [lsort [dict keys $candidates]] {
+    dict set matches $name {in_range out_of_range}
+  }
+  foreach test $::test_values {
+    array unset ::value
+    for {set bit 0} {$bit <= 40} {incr bit} {
+      set ::value([lindex $shifted_nets $bit]) [expr {($test >> $bit) & 1}]
+    }
+    set expected [in_range $test]
+    dict for {name senses} $matches {
+      if {[catch {net_value [dict get $candidates $name]} got]} {
+        dict unset matches $name
+        continue
+      }
+      set kept {}
+      if {"in_range" in $senses && $got == $expected} {
+        lappend kept in_range
+      }
+      if {"out_of_range" in $senses && $got != $expected} {
+        lappend kept out_of_range
+      }
+      if {$kept eq {}} {
+        dict unset matches $name
+      } else {
+        dict set matches $name $kept
+      }
+    }
+  }
+  if {[dict size $matches] == 0} {
+    error "eco1: no net of $readout's result inputs gives the in-range term on [llength $::test_values] values"
+  }
+  set name [lindex [dict keys $matches] 0]
+  puts "eco1: $readout range term [lindex [dict get $matches $name] 0] on net $name\
+    ([dict size $matches] of [dict size $candidates] nets near the result inputs match)"
+  return [list [dict get $candidates $name] [lindex [dict get $matches $name] 0]]
+}
+
+# ----------------------------------------------------------------------------
+# Saturation flags
+# ----------------------------------------------------------------------------
 set flag_nets {}
 set flag_leaves {}
 for {set mac 0} {$mac < 4} {incr mac} {
   set readout u_execute.u_mac_$mac.u_readout
-  set shifted {}
-  set shifted_regs {}
-  for {set bit 0} {$bit <= 40} {incr bit} {
-    lappend shifted [register_q "$readout.shifted\[$bit\]"]
-    lappend shifted_regs "$readout.shifted\[$bit\]\$_DFF_PP0_"
-  }
+  lassign [find_range_term $readout] range_net sense
   set load [pin_net $readout.u_result_gate.u_cell GATE]
-  set xy [centre_of $shifted_regs]
   set leaf [nearest_net $free_leaves {*}[centre_of [list $readout.u_result_gate.u_cell]]]
   set flag_xy [net_centre $leaf]
   lappend flag_leaves $leaf
   set prefix eco1_mac${mac}
 
-  set cells {}
-  for {set group 0} {$group < 8} {incr group} {
-    set bits [lrange $shifted [expr {4 * $group}] [expr {4 * $group + 3}]]
-    lappend cells ${prefix}_carry_nand$group sg13g2_nand4_1 \
-      [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] D [lindex $bits 3] Y ${prefix}_carry_n$group]
+  # Load of a saturated value: the result gate's enable and the range term
+  if {$sense eq "in_range"} {
+    set saturated [add_cell ${prefix}_load_gate sg13g2_nor2b_1 [list A $range_net B_N $load Y ${prefix}_saturated]]
+  } else {
+    set saturated [add_cell ${prefix}_load_gate sg13g2_and2_1 [list A $range_net B $load X ${prefix}_saturated]]
   }
-  set high_low  [lrange $shifted 33 36]
-  set high_high [lrange $shifted 37 40]
-  lappend cells \
-    ${prefix}_carry_low  sg13g2_nor4_1 [list A ${prefix}_carry_n0 B ${prefix}_carry_n1 C ${prefix}_carry_n2 D ${prefix}_carry_n3 Y ${prefix}_carry_low] \
-    ${prefix}_carry_high sg13g2_nor4_1 [list A ${prefix}_carry_n4 B ${prefix}_carry_n5 C ${prefix}_carry_n6 D ${prefix}_carry_n7 Y ${prefix}_carry_high] \
-    ${prefix}_bit31      sg13g2_a21o_1 [list A1 ${prefix}_carry_low A2 ${prefix}_carry_high B1 [lindex $shifted 32] X ${prefix}_bit31] \
-    ${prefix}_ones0      sg13g2_nand4_1 [list A [lindex $high_low 0] B [lindex $high_low 1] C [lindex $high_low 2] D [lindex $high_low 3] Y ${prefix}_ones_n0] \
-    ${prefix}_ones1      sg13g2_nand4_1 [list A [lindex $high_high 0] B [lindex $high_high 1] C [lindex $high_high 2] D [lindex $high_high 3] Y ${prefix}_ones_n1] \
-    ${prefix}_not_ones   sg13g2_or2_1 [list A ${prefix}_ones_n0 B ${prefix}_ones_n1 X ${prefix}_not_ones] \
-    ${prefix}_zeros0     sg13g2_nor4_1 [list A [lindex $high_low 0] B [lindex $high_low 1] C [lindex $high_low 2] D [lindex $high_low 3] Y ${prefix}_zeros0] \
-    ${prefix}_zeros1     sg13g2_nor4_1 [list A [lindex $high_high 0] B [lindex $high_high 1] C [lindex $high_high 2] D [lindex $high_high 3] Y ${prefix}_zeros1] \
-    ${prefix}_not_zeros  sg13g2_nand2_1 [list A ${prefix}_zeros0 B ${prefix}_zeros1 Y ${prefix}_not_zeros] \
-    ${prefix}_range      sg13g2_mux2_1 [list A0 ${prefix}_not_zeros A1 ${prefix}_not_ones S ${prefix}_bit31 X ${prefix}_out_of_range]
-  foreach {name master connections} $cells {
-    place_near [add_cell $name $master $connections] $xy
-  }
-  foreach {name master connections} [list \
-    ${prefix}_next_n     sg13g2_a22oi_1 [list A1 $load A2 ${prefix}_out_of_range B1 "u_run_control.saturated\[$mac\]" B2 eco1_start_n Y ${prefix}_next_n] \
-    ${prefix}_next       sg13g2_inv_1 [list A ${prefix}_next_n Y ${prefix}_next] \
-  ] {
-    place_near [add_cell $name $master $connections] $flag_xy
+  foreach iterm [$range_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      place_near $saturated [[$iterm getInst] getLocation]
+    }
   }
 
-  set flag_name "u_run_control.saturated\[$mac\]\$_DFF_PP0_"
-  set flag [add_cell $flag_name sg13g2_sdfrbpq_1 [list D ${prefix}_next Q "u_run_control.saturated\[$mac\]"]]
+  set next [add_cell ${prefix}_hold_or sg13g2_a21o_1 \
+    [list A1 "u_run_control.saturated\[$mac\]" A2 eco1_start_n B1 ${prefix}_saturated X ${prefix}_next]]
+  place_near $next $flag_xy
+  set flag [add_cell "u_run_control.saturated\[$mac\]\$_DFF_PP0_" sg13g2_sdfrbpq_1 \
+    [list D ${prefix}_next Q "u_run_control.saturated\[$mac\]"]]
   place_near $flag $flag_xy
   lappend flag_nets [$block findNet "u_run_control.saturated\[$mac\]"]
 }
@@ -299,8 +454,8 @@ for {set mac 0} {$mac < 4} {incr mac} {
 # inputs read 0 for every register address before the ECO
 set read_xy [centre_of [lmap bit {2 3 4 5} {string cat "u_ring_node.held_byte\[$bit\]" {$_DFF_PP0_}}]]
 foreach {name master connections} [list \
-  eco1_read_address_n sg13g2_inv_1 [list A [register_q {u_ring_node.register_address[0]}] Y eco1_read_address_n] \
-  eco1_read_status    sg13g2_nor4_1 [list A [register_q u_ring_node.writing] \
+  eco1_read_address_inv sg13g2_inv_1 [list A [register_q {u_ring_node.register_address[0]}] Y eco1_read_address_n] \
+  eco1_read_decode      sg13g2_nor4_1 [list A [register_q u_ring_node.writing] \
                                           B [register_q {u_ring_node.register_address[1]}] \
                                           C [register_q {u_ring_node.register_address[2]}] \
                                           D eco1_read_address_n Y eco1_read_status] \
@@ -314,7 +469,7 @@ foreach bit {2 3 4 5} {
   touch $old_d
   $held_d disconnect
   set status_bit [expr {$bit + 8}]
-  set merge [add_cell eco1_read_bit$bit sg13g2_a21o_1 \
+  set merge [add_cell eco1_read_merge$bit sg13g2_a21o_1 \
     [list A1 eco1_read_status A2 "u_ring_node.u_status_receiver.status\[$status_bit\]" B1 $old_d X eco1_held_next$bit]]
   $held_d connect [$block findNet eco1_held_next$bit]
   place_near $merge $read_xy

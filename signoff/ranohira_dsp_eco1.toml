@@ -15,12 +15,9 @@ gds = "build/eco1/pnr/7_eco1.gds"
 # -----------------------------------------------------------------------------
 # Frozen layout
 # -----------------------------------------------------------------------------
-# Fill cells give way to the new cells and are placed again around them.
 [frozen]
 start = "build/pnr/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed where the ECO's cells go and are filled in again after routing"
 
 [[goal]]
 figure = "cells_moved"
