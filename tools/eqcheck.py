@@ -2,9 +2,9 @@
 # =============================================================================
 # eqcheck.py : fill and run the eqcheck job for one netlist
 # =============================================================================
-"""Prove a netlist equal to the RTL of design.json with eqcheck.
+"""Prove a netlist equal to the RTL of a design file (design.json) with eqcheck.
 
-Usage: tools/eqcheck.py NETLIST WORK_DIR [--hints DIR]
+Usage: tools/eqcheck.py NETLIST WORK_DIR [--design FILE] [--hints DIR]
 
 NETLIST is a Verilog netlist, or a layout database (.odb) or DEF, from which
 the layout tool writes one. A netlist with scan flip-flops is compared with
@@ -87,11 +87,12 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("work", type=Path)
     parser.add_argument("--hints", type=Path, help="stages of the synthesis run")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design file naming the RTL")
     parser.add_argument("--budget", type=int, default=int(os.environ.get("EQUIV_BUDGET", "1800")))
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     args = parser.parse_args()
 
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(args.design.read_text())
     top = design["top"]
     rtl = [Path(name).resolve() for name in design["files"]]
     netlist_in = args.netlist.resolve()
