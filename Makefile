@@ -326,7 +326,7 @@ $(B)/stamps/equiv_$(EQUIV_NAME): $(EQUIV_INPUTS) FORCE
 $(B)/equiv/$(EQUIV_NAME).pass: $(B)/stamps/equiv_$(EQUIV_NAME)
 	@mkdir -p $(BUILD)/equiv
 	@rm -f $@
-	$(call run_logged,$(EQUIV_RUN) $(NETLIST) $(B)/equiv/$(EQUIV_NAME) --hints $(B)/synth/stages,$(B)/logs/equiv_$(EQUIV_NAME).log)
+	$(call run_logged,$(EQUIV_RUN) $(NETLIST) $(B)/equiv/$(EQUIV_NAME) --design $(DESIGN_JSON) --hints $(B)/synth/stages,$(B)/logs/equiv_$(EQUIV_NAME).log)
 	@tail -n 2 $(B)/logs/equiv_$(EQUIV_NAME).log | tee $@
 
 # =============================================================================
@@ -340,9 +340,12 @@ early: $(B)/pnr/2_place.def
 # The ECO's bench and model are the patched copies
 ECO_SRC_READY := $(if $(ECO),$(ECO_SRC)/.copied)
 
+# make bench BENCH_CHECKS=lock,design,bench leaves out coverage and mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench: $(ECO_SRC_READY)
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the bench cannot run"; exit 1; }
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(B)/signoff_bench,$(B)/logs/bench.log)
+	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only $(BENCH_CHECKS) --out $(B)/signoff_bench,$(B)/logs/bench.log)
 	@tail -n 5 $(B)/logs/bench.log
 
 # The whole sign-off run, then the project's own checks on the same layout.
@@ -403,14 +406,20 @@ ci-flow:
 	$(MAKE) equiv NETLIST=$(B)/pnr/2_place.odb
 	$(MAKE) early
 
-# The test command of the repository: bench and mutants, the status capture
-# check, then the flow through global placement with its checks, for release
-# 1.0 and for the 135 MHz grade
+# The test command of the repository: release 1.0's bench, whose RTL and
+# bench are locked, without mutants; ECO 1's bench with coverage and mutants;
+# the status capture check of both; the flow through global placement with
+# its checks for release 1.0 and the 135 MHz grade; and ECO 1's synthesis,
+# proved equal to its patched RTL
 ci:
-	$(MAKE) bench
+	$(MAKE) bench BENCH_CHECKS=lock,design,bench
+	$(MAKE) ECO=eco1 bench
 	$(MAKE) capture-check
+	$(MAKE) ECO=eco1 capture-check
 	$(MAKE) ci-flow
 	$(MAKE) GRADE=135 ci-flow
+	$(MAKE) ECO=eco1 synth
+	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/synth/$(TOP).v
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \

@@ -19,9 +19,16 @@ gds = "build/eco1/pnr/7_eco1.gds"
 start = "build/pnr/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# The synthesized difference is 25 cells (12 registers, 13 logic cells; make
+# ECO=eco1 eco-difference). The layout's ceiling is twice that, for the
+# repair's buffers and for gates that the flat netlist shares differently.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 50
 
 # -----------------------------------------------------------------------------
 # Memories
