@@ -7,7 +7,9 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 4
+# The released layouts were built with 8 threads, and a layout repeats
+# exactly only at the thread count that built it
+THREADS ?= 8
 export THREADS
 
 # =============================================================================
