@@ -199,10 +199,29 @@ else
 ECO_BASE          := build/pnr/6_eco
 ECO_LAYOUT        := eco/$(ECO)_layout.tcl
 ECO_LAYOUT_INPUTS := $(SYNTH_OUT) $(ECO_BASE).odb $(ECO_BASE).def build/pnr/scan_chains.txt \
-                     $(ECO_LAYOUT) $(CONSTRAINTS) flow/config.tcl flow/parasitics.tcl flow/gds_merge.py tools/tools.mk
+                     $(ECO_LAYOUT) eco/$(ECO)_logic.tcl $(CONSTRAINTS) flow/config.tcl flow/parasitics.tcl \
+                     flow/gds_merge.py tools/tools.mk
 
 $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt build/synth/$(TOP).v &: FORCE
 	$(MAKE) ECO= eco
+
+# The ECO's netlist: the same logic edits on the netlist that release 1.0's
+# layout was built from, which sign-off's equivalence check compares with the
+# ECO layout. The fresh synthesis of the patched RTL differs from it in the
+# form of untouched logic, such as the multipliers.
+ECO_NETLIST        := $(B)/netlist/$(TOP).v
+ECO_NETLIST_INPUTS := build/synth/$(TOP).v eco/$(ECO)_netlist.tcl eco/$(ECO)_logic.tcl flow/config.tcl tools/tools.mk
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_NETLIST)
+
+$(B)/stamps/eco_netlist: $(ECO_NETLIST_INPUTS) FORCE
+	$(call stamp,$(ECO_NETLIST_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_NETLIST): $(B)/stamps/eco_netlist
+	@mkdir -p $(BUILD)/netlist
+	$(call run_logged,IN_NETLIST=build/synth/$(TOP).v OUT_NETLIST=$@ $(PNR_RUN) eco/$(ECO)_netlist.tcl,$(B)/logs/eco_netlist.log)
+	@test -s $@ || { echo "$@ was not written, see $(B)/logs/eco_netlist.log"; exit 1; }
 
 # The synthesized difference: cells of each netlist that serve only the ECO's
 # registers and the registers whose input it changes
@@ -367,7 +386,7 @@ signoff: $(FINAL).def
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(FINAL).def $(ECO_SRC_READY)
+signoff-run: $(FINAL).def $(ECO_SRC_READY) $(if $(ECO),$(ECO_NETLIST))
 	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
 	@tail -n 5 $(B)/logs/signoff.log
 
@@ -422,8 +441,10 @@ ci:
 	$(MAKE) GRADE=135 ci-flow
 	$(MAKE) ECO=eco1 synth
 	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/synth/$(TOP).v
+	$(MAKE) ECO=eco1 eco-netlist
+	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/netlist/$(TOP).v
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \
-	       $(B)/signoff_bench $(if $(ECO),$(B)/src) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
+	       $(B)/signoff_bench $(if $(ECO),$(B)/src $(B)/netlist) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
 include scripts/checks.mk

@@ -28,9 +28,9 @@ scan-flush: $(B)/scan/$(SCAN_STAGE).v
 # =============================================================================
 # Reset X check
 # =============================================================================
-# The RTL runs always. make reset-xcheck XCHECK_NETLISTS= leaves out the
-# synthesized netlist.
-XCHECK_NETLISTS ?= $(SYNTH_OUT)
+# The RTL runs always, then the synthesized netlist and, for an ECO, the
+# netlist of its layout. make reset-xcheck XCHECK_NETLISTS= leaves them out.
+XCHECK_NETLISTS ?= $(SYNTH_OUT)$(if $(ECO), $(B)/scan/$(FINAL_STAGE).v)
 
 reset-xcheck: $(XCHECK_NETLISTS)
 	$(call run_logged,SIM=$(SIM) python3 scripts/reset_xcheck.py \

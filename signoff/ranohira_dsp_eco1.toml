@@ -6,9 +6,12 @@ include = "signoff/ranohira_dsp_eco1.limits.toml"
 design = "design_eco1.json"
 patience = 3
 
-# The patched RTL's netlist, so that equivalence proves the ECO's logic
+# The ECO's netlist: release 1.0's synthesized netlist with the ECO's logic
+# edits, proved equal to the patched RTL by make ECO=eco1 equiv. A fresh
+# synthesis of the patched RTL maps the multipliers differently, and
+# equivalence left three of their registers undecided against it (run r15).
 [files]
-synth = "build/eco1/synth/ranohira_dsp.v"
+synth = "build/eco1/netlist/ranohira_dsp.v"
 def = "build/eco1/pnr/7_eco1.def"
 gds = "build/eco1/pnr/7_eco1.gds"
 
