@@ -12,6 +12,9 @@ SHELL       := /bin/bash
 THREADS ?= 8
 export THREADS
 
+# Parallel checks of a sign-off run, which do not change its results
+SIGNOFF_JOBS ?= $(THREADS)
+
 # =============================================================================
 # Configuration
 # =============================================================================
@@ -355,7 +358,7 @@ $(B)/equiv/$(EQUIV_NAME).pass: $(B)/stamps/equiv_$(EQUIV_NAME)
 # =============================================================================
 early: $(B)/pnr/2_place.def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the early check cannot run"; exit 1; }
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --early $(B)/pnr/2_place.def,$(B)/logs/early.log)
+	$(call run_logged,signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(B)/pnr/2_place.def,$(B)/logs/early.log)
 	@tail -n 5 $(B)/logs/early.log
 
 # The ECO's bench and model are the patched copies
@@ -366,7 +369,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: $(ECO_SRC_READY)
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so the bench cannot run"; exit 1; }
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) --only $(BENCH_CHECKS) --out $(B)/signoff_bench,$(B)/logs/bench.log)
+	$(call run_logged,signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(B)/signoff_bench,$(B)/logs/bench.log)
 	@tail -n 5 $(B)/logs/bench.log
 
 # The whole sign-off run, then the project's own checks on the same layout.
@@ -387,7 +390,7 @@ signoff: $(FINAL).def
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL).def $(ECO_SRC_READY) $(if $(ECO),$(ECO_NETLIST))
-	$(call run_logged,signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
+	$(call run_logged,signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
 	@tail -n 5 $(B)/logs/signoff.log
 
 # Sign-off's slow and fast parasitics of the final layout, when it has run
