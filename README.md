@@ -11,7 +11,9 @@ accumulators) and a load/store unit on two 512 x 32 data banks, joined by a
 fixed, sparse set of operand links. It is one flat IHP SG13G2 block,
 `ranohira_dsp`, at 120 MHz (release 1.0) and, from the same RTL in the same
 outline, pins, SRAMs and supplies, at 135 MHz (the speed grade of release
-1.1).
+1.1). Functional ECO 1 adds per-MAC saturation flags to the status word on
+release 1.0's routed layout (release 1.2). Only the ECO's layout holds the
+flags; release 1.0 and the grade read those status bits as 0.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -114,19 +116,28 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants, the status capture check, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0 and of the 135 MHz grade |
+| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0 and of the 135 MHz grade, and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off run on the ECO database, then the own checks |
+| `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing the run's figures to `runs/signoff.csv` (`--release` applies the release bars) |
 | `make views` | hand-off views: GDS, netlist with and without supply pins, LEF, Liberty and SPEF at slow and fast, SDC of each mode; then `make views-check` reads them back |
 | `make unit-map`, `make layout-picture`, `make doc-tables RUN=... COMMIT=...` | the unit map and layout pictures, and the link slack, clock and pin documents from a run's reports |
 | `make GRADE=135 synth` ... `eco`, `checks`, `signoff`, `views` | the same targets for the 135 MHz speed grade, built in `build/g135` from `design_135.json`, the `*_135.sdc` constraints and `flow/grade_135.tcl`, and signed off with `signoff/ranohira_dsp_135.toml` |
 | `make GRADE=135 doc-tables RUN=... COMMIT=...` | the grade's pin, link slack and clock documents, whose file names end in `_135` |
+| `make ECO=eco1 eco` | functional ECO 1: builds release 1.0's layout in `build/` if it is not up to date, then runs `eco/eco1_layout.tcl` on a copy of it into `build/eco1/pnr/7_eco1` |
+| `make ECO=eco1 signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv` | the same targets for the ECO, signed off with `signoff/ranohira_dsp_eco1.toml`; `make signoff` of release 1.0 goes on to the ECO |
+| `make ECO=eco1 eco-src`, `synth`, `eco-netlist`, `eco-difference` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco1/src`, its synthesis, the ECO's netlist (release 1.0's synthesized netlist with the ECO's logic) and the synthesized difference |
+| `make ECO=eco1 eco-cases` | the ECO's test cases (`tests/cases/eco1_*`) from the patched model |
 
-With `GRADE` empty, the default, every command builds release 1.0 in
-`build/`. `build/` may be a link to a folder outside the checkout; every
-result is rebuilt from committed files.
+With `GRADE` and `ECO` empty, the default, every command builds release 1.0
+in `build/`. `build/` may be a link to a folder outside the checkout; every
+result is rebuilt from committed files. Layouts repeat byte for byte at a
+fixed thread count, and the released ones were built with the default,
+`THREADS=8`; `SIGNOFF_JOBS` sets a sign-off run's parallel checks alone.
+The ECO's RTL, model and bench changes are the patches `eco/eco1_*.patch`,
+which make applies to a copy; `rtl/`, `tb/`, `model/`, the released test
+cases and `flow/` are release 1.0's.
 
 ## Layout of the repository
 
@@ -134,6 +145,7 @@ result is rebuilt from committed files.
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, and the generated pin, link slack and clock documents |
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | functional ECO 1: patches of the RTL, model and bench, its logic edits, layout stage and netlist script |
 | `model/`, `tests/cases/` | reference model, program builder and the generated test cases |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (func, shift), the flow's and the views' |
