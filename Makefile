@@ -122,6 +122,16 @@ $(ECO_SRC)/.copied: $(B)/stamps/src
 	@touch $@
 
 $(ECO_SRC)/%: $(ECO_SRC)/.copied ;
+
+# The ECO's case folders, tests/cases/$(ECO)_*, are written by its own
+# generator from the patched model. They are committed, and only the patched
+# bench reads them.
+ECO_GENERATOR := tests/cases/generate_$(ECO).py
+
+.PHONY: eco-cases
+eco-cases: $(ECO_SRC)/.copied
+	@test -f $(ECO_GENERATOR) || { echo "$(ECO_GENERATOR) is missing, so the ECO's cases cannot be made"; exit 1; }
+	python3 $(ECO_GENERATOR) --model $(ECO_SRC)/model
 endif
 
 # =============================================================================

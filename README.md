@@ -123,6 +123,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make unit-map`, `make layout-picture`, `make doc-tables RUN=... COMMIT=...` | the unit map and layout pictures, and the link slack, clock and pin documents from a run's reports |
 | `make GRADE=135 synth` ... `eco`, `checks`, `signoff`, `views` | the same targets for the 135 MHz speed grade, built in `build/g135` from `design_135.json`, the `*_135.sdc` constraints and `flow/grade_135.tcl`, and signed off with `signoff/ranohira_dsp_135.toml` |
 | `make GRADE=135 doc-tables RUN=... COMMIT=...` | the grade's pin, link slack and clock documents, whose file names end in `_135` |
+| `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 
 With `GRADE` empty, the default, every command builds release 1.0 in
 `build/`. `build/` may be a link to a folder outside the checkout; every
