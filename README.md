@@ -128,7 +128,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ECO=eco1 eco` | functional ECO 1: builds release 1.0's layout in `build/` if it is not up to date, then runs `eco/eco1_layout.tcl` on a copy of it into `build/eco1/pnr/7_eco1` |
 | `make ECO=eco1 signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv` | the same targets for the ECO, signed off with `signoff/ranohira_dsp_eco1.toml`; `make signoff` of release 1.0 goes on to the ECO |
 | `make ECO=eco1 eco-src`, `synth`, `eco-netlist`, `eco-difference` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco1/src`, its synthesis, the ECO's netlist (release 1.0's synthesized netlist with the ECO's logic) and the synthesized difference |
-| `make ECO=eco1 eco-cases` | the ECO's test cases (`tests/cases/eco1_*`) from the patched model |
+| `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 
 With `GRADE` and `ECO` empty, the default, every command builds release 1.0
 in `build/`. `build/` may be a link to a folder outside the checkout; every
