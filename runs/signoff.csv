@@ -29,3 +29,18 @@ ranohira_dsp_135,setup_slack_ns,0.318977
 ranohira_dsp_135,synth_cells,26601
 ranohira_dsp_135,timed_endpoints,21422
 ranohira_dsp_135,wire_length_um,2.27079e+06
+ranohira_dsp_eco1,bench_cycles,441
+ranohira_dsp_eco1,bench_macs_per_cycle,4
+ranohira_dsp_eco1,cell_area_um2,479974
+ranohira_dsp_eco1,core_area_um2,1.75606e+06
+ranohira_dsp_eco1,die_area_um2,1.89892e+06
+ranohira_dsp_eco1,excepted_endpoints,6874
+ranohira_dsp_eco1,exceptions,16
+ranohira_dsp_eco1,hold_slack_ns,0.124832
+ranohira_dsp_eco1,max_delays_ns,48.333
+ranohira_dsp_eco1,period_ns,8.333
+ranohira_dsp_eco1,power_mw,13.254
+ranohira_dsp_eco1,setup_slack_ns,0.627868
+ranohira_dsp_eco1,synth_cells,26742
+ranohira_dsp_eco1,timed_endpoints,21486
+ranohira_dsp_eco1,wire_length_um,2.24304e+06
