@@ -39,7 +39,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
      for (int i = 0; i < 16; i++) case_words[i] = MISSING;
      for (int i = 0; i <= WORD_MAX; i++) begin
        host_words[i]   = MISSING;
-@@ -1566,6 +1572,425 @@
+@@ -1566,6 +1572,429 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -195,12 +195,13 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +    check_status("HALT opcode, flags by hand", status,
 +                 ST_HALTED | ST_STARTED | ST_STOP_HALT_OP | ST_LOADER_OPEN | held | saturated(0));
 +
-+    // a START clears the flags (B clips nothing), and C sets two
++    // a START clears the flags (B clips nothing), and C sets two ahead of a core reset
 +    run_segment(1, "program B after a START");
 +    check_status("program B, flags by hand", segment_words[5][15:0],
 +                 ST_HALTED | ST_STARTED | ST_STOP_HALT_OP | ST_LOADER_OPEN);
-+    run_segment(2, "program C");
-+    check_status("program C, flags by hand", segment_words[8][15:0],
++    run_segment(2, "program D, JUMPR to its operand");
++    run_segment(3, "program C");
++    check_status("program C, flags by hand", segment_words[11][15:0],
 +                 ST_HALTED | ST_STARTED | ST_STOP_HALT_OP | ST_LOADER_OPEN | saturated(1) |
 +                 saturated(3));
 +    check_equal("sticky result words", result_count, result_total);
@@ -446,7 +447,10 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +      status_after_reset(running, ST_HALTED, 0, $sformatf("core reset %0d", attempt), old_reads);
 +      expect_flags(ST_HALTED, $sformatf("status long after core reset %0d", attempt));
 +    end
++
++    // every result source and accumulator reads 0 in the first program after the reset
 +    traffic = TRAFFIC_STEADY;
++    run_case("reset_values");
 +  endtask
 +
 +  task automatic test_saturation();
@@ -465,7 +469,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    // Main sequence
    // --------------------------------------------------------------------------
    initial begin
-@@ -1605,6 +2030,7 @@
+@@ -1605,6 +2034,7 @@
        end
        "workload":    test_workload();
        "restart":     test_restart();

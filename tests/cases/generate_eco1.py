@@ -90,15 +90,15 @@ def check(what, got, expected):
 # Case files
 # ============================================================================
 
-def write_hex(path, values):
+def write_hex(path, values, header=HEADER):
     with open(path, "w") as out:
-        out.write(HEADER + "\n")
+        out.write(header + "\n")
         for value in values:
             out.write(f"{value & MASK32:08x}\n")
 
 
 def write_case(name, host, samples, results, stops, start, status, cycles,
-               break0=0, break1=0, markers=(0, 0, 0), tables=None):
+               break0=0, break1=0, markers=(0, 0, 0), tables=None, header=HEADER):
     sizes = {"host": len(host), "samples": len(samples), "results": len(results),
              "stops": len(stops)}
     for key, size in sizes.items():
@@ -106,16 +106,16 @@ def write_case(name, host, samples, results, stops, start, status, cycles,
             raise ModelError(f"{name}: {size} {key} words")
     folder = os.path.join(HERE, PREFIX + name)
     os.makedirs(folder, exist_ok=True)
-    write_hex(os.path.join(folder, "host.hex"), host)
-    write_hex(os.path.join(folder, "samples.hex"), samples)
-    write_hex(os.path.join(folder, "results.hex"), results)
-    write_hex(os.path.join(folder, "stops.hex"), stops)
+    write_hex(os.path.join(folder, "host.hex"), host, header)
+    write_hex(os.path.join(folder, "samples.hex"), samples, header)
+    write_hex(os.path.join(folder, "results.hex"), results, header)
+    write_hex(os.path.join(folder, "stops.hex"), stops, header)
     macs, first, second = markers
     write_hex(os.path.join(folder, "case.hex"), [
         start, len(host), len(samples), len(results), break0, break1,
-        len(stops), status, macs, first, second, cycles])
+        len(stops), status, macs, first, second, cycles], header)
     for file, values in (tables or {}).items():
-        write_hex(os.path.join(folder, file), values)
+        write_hex(os.path.join(folder, file), values, header)
     sizes["cycles"] = cycles
     return sizes
 
@@ -341,7 +341,9 @@ def flags_case(k):
 # ============================================================================
 # Program A saturates MAC2 in its prologue, then pops and pushes one sample a
 # cycle past BREAK0, and saturates MAC0 in its tail. Program B reads every
-# MAC at its limits, and program C saturates MAC1 and MAC3.
+# MAC at its limits, and program C saturates MAC1 and MAC3. Program D, run
+# between B and C, jumps through JUMPR to an operand that differs from the
+# immediate, which the released cases never do.
 
 STICKY_SAMPLES = 40
 STICKY_BREAK = 12
@@ -385,15 +387,36 @@ def sticky_c():
     return piece
 
 
+STICKY_JUMP = (0x0D0D_0001, 0x0BAD_0BAD, 0x0D0D_0002)
+
+
+def sticky_d(start):
+    """JUMPR to word 14, with word 10 in the immediate."""
+    right, wrong, last = STICKY_JUMP
+    block = Block()
+    block.at(0, alu0=("PASS", "IMM"), imm=start + 14)
+    block.at(1, alu1=("PASS", "IMM"), imm=right)
+    block.at(2, pc=("JUMPR", "ALU0"), imm=start + 10)
+    block.at(3, push="ALU1")
+    block.at(10, alu1=("PASS", "IMM"), imm=wrong)
+    block.at(11, push="ALU1")
+    block.at(14, alu1=("PASS", "IMM"), imm=last)
+    block.at(15, push="ALU1")
+    block.at(16, pc=("HALT",))
+    block.at(21)
+    return block
+
+
 def sticky():
     rng = random.Random(17)
     image = Image()
     samples = [rng.getrandbits(32) for _ in range(STICKY_SAMPLES)]
     a, first = sticky_a(samples)
     b, c = sticky_b(), sticky_c()
-    starts = [64, 192, 256]
+    starts = [64, 192, 256, 320]
     for start, piece in zip(starts, (a, b, c)):
         image.place(start, piece.words())
+    image.place(starts[3], sticky_d(starts[3]).words())
     host = host_image(image)
     break0 = 0x8000 | (starts[0] + first + STICKY_BREAK)
 
@@ -443,12 +466,14 @@ def sticky():
         check(f"sticky: status {number}", got, want)
     rows = [starts[0], len(core.results), core.status()]
 
-    # B does not clip, and C saturates MAC1 and MAC3
-    for start, piece, flags in ((starts[1], b, 0), (starts[2], c, flag(1, 3))):
+    # B does not clip, D jumps, and C saturates MAC1 and MAC3 ahead of the core reset
+    programs = ((starts[1], b.pushed(), 0), (starts[3], [STICKY_JUMP[0], STICKY_JUMP[2]], 0),
+                (starts[2], c.pushed(), flag(1, 3)))
+    for start, pushed, flags in programs:
         before = len(core.results)
         core.command_start(start)
         core.run(2000)
-        check(f"sticky: results from {start}", core.results[before:], piece.pushed())
+        check(f"sticky: results from {start}", core.results[before:], pushed)
         check(f"sticky: status from {start}", core.status(), FINAL_STATUS | flags)
         rows += [start, len(core.results), core.status()]
     return write_case("sticky", host, samples, core.results, stops, starts[0], statuses[-1],
@@ -613,6 +638,38 @@ def traffic():
 
 
 # ============================================================================
+# Case reset_values
+# ============================================================================
+# The first program after a core reset pushes every result source and reads
+# every accumulator before anything writes them. The specification clears
+# every register at reset, while the model leaves their contents open, so the
+# expected words are the specification's zeros and the model does not run.
+
+RESET_VALUES_HEADER = ("// generated by tests/cases/generate_eco1.py from the reset values of "
+                       "the core specification; do not edit")
+
+
+def reset_values():
+    block = Block()
+    sources = ("MAC0", "MAC1", "MAC2", "MAC3", "ALU0", "ALU1", "LS0", "SMP")
+    for offset, source in enumerate(sources):
+        block.at(offset, push=source)
+    block.at(2, imm=0, **{f"mac{k}": ("READ0",) for k in range(4)})
+    block.at(7, imm=0, **{f"mac{k}": ("READ1",) for k in range(4)})
+    for k in range(4):
+        block.at(8 + k, push=f"MAC{k}")
+        block.at(13 + k, push=f"MAC{k}")
+    block.at(17, pc=("HALT",))
+    block.at(22)
+    image = Image()
+    image.place(0, block.words())
+    host = host_image(image)
+    results = [0] * (len(sources) + 8)
+    return write_case("reset_values", host, [], results, [], 0, FINAL_STATUS,
+                      len(block.words()), header=RESET_VALUES_HEADER)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -624,6 +681,7 @@ OWN_CASES = {
     "sticky": sticky,
     "sweep": sweep,
     "traffic": traffic,
+    "reset_values": reset_values,
 }
 
 
@@ -636,10 +694,10 @@ def main():
     if unknown:
         sys.exit(f"generate_eco1.py: unknown cases {unknown}")
 
-    print(f"{'case':14} {'host':>6} {'samples':>8} {'results':>8} {'stops':>6} {'cycles':>7}")
+    print(f"{'case':18} {'host':>6} {'samples':>8} {'results':>8} {'stops':>6} {'cycles':>7}")
     for name in names:
         sizes = cases[name]()
-        line = (f"{PREFIX + name:14} {sizes['host']:6} {sizes['samples']:8} "
+        line = (f"{PREFIX + name:18} {sizes['host']:6} {sizes['samples']:8} "
                 f"{sizes['results']:8} {sizes['stops']:6} {sizes['cycles']:7}")
         if sizes.get("flags"):
             line += f"   flags {sizes['flags'] >> 10:04b}"
