@@ -477,3 +477,54 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
        default:       fail($sformatf("unknown test '%s'", test_name));
      endcase
  
+diff -ru a/tb/status_capture_check.sv b/tb/status_capture_check.sv
+--- a/tb/status_capture_check.sv
++++ b/tb/status_capture_check.sv
+@@ -1,5 +1,5 @@
+ // ============================================================================
+-// status_capture_check.sv : status copy captured once per transfer
++// status_capture_check.sv : status copy captured once, payload held per transfer
+ // ============================================================================
+ 
+ // Compiled beside ranohira_dsp_tb, but not in sign-off's bench, which may not
+@@ -36,6 +36,40 @@
+ 
+ endmodule
+ 
++// Status payload held through a transfer
++module status_payload_check (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        request,
++  input logic        acknowledge_sync,
++  input logic [15:0] payload
++);
++
++  logic [15:0] last    = '0;
++  logic        quiet   = 1'b0;
++  logic        judging = 1'b0;
++
++  // The payload may load only at an edge that sees the request and the
++  // synchronized acknowledge both low, so a change is judged by the levels
++  // of the edge before.
++  always @(posedge clk) begin
++    if (judging && rst_n && payload !== last && !quiet)
++      ranohira_dsp_tb.fail("status payload changed while a transfer was in flight");
++    last    = payload;
++    quiet   = !request && !acknowledge_sync;
++    judging = rst_n;
++  end
++
++endmodule
++
++bind status_sender status_payload_check u_payload_check (
++  .clk              (clk),
++  .rst_n            (rst_n),
++  .request          (request),
++  .acknowledge_sync (acknowledge_sync),
++  .payload          (16'(payload))
++);
++
+ // The enable of the capture clock gate, against the synchronized request
+ bind status_receiver status_capture_check u_capture_check (
+   .clk          (clk),
