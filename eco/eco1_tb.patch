@@ -39,7 +39,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
      for (int i = 0; i < 16; i++) case_words[i] = MISSING;
      for (int i = 0; i <= WORD_MAX; i++) begin
        host_words[i]   = MISSING;
-@@ -1566,6 +1572,425 @@
+@@ -1566,6 +1572,429 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -195,12 +195,13 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +    check_status("HALT opcode, flags by hand", status,
 +                 ST_HALTED | ST_STARTED | ST_STOP_HALT_OP | ST_LOADER_OPEN | held | saturated(0));
 +
-+    // a START clears the flags (B clips nothing), and C sets two
++    // a START clears the flags (B clips nothing), and C sets two ahead of a core reset
 +    run_segment(1, "program B after a START");
 +    check_status("program B, flags by hand", segment_words[5][15:0],
 +                 ST_HALTED | ST_STARTED | ST_STOP_HALT_OP | ST_LOADER_OPEN);
-+    run_segment(2, "program C");
-+    check_status("program C, flags by hand", segment_words[8][15:0],
++    run_segment(2, "program D, JUMPR to its operand");
++    run_segment(3, "program C");
++    check_status("program C, flags by hand", segment_words[11][15:0],
 +                 ST_HALTED | ST_STARTED | ST_STOP_HALT_OP | ST_LOADER_OPEN | saturated(1) |
 +                 saturated(3));
 +    check_equal("sticky result words", result_count, result_total);
@@ -446,7 +447,10 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +      status_after_reset(running, ST_HALTED, 0, $sformatf("core reset %0d", attempt), old_reads);
 +      expect_flags(ST_HALTED, $sformatf("status long after core reset %0d", attempt));
 +    end
++
++    // every result source and accumulator reads 0 in the first program after the reset
 +    traffic = TRAFFIC_STEADY;
++    run_case("reset_values");
 +  endtask
 +
 +  task automatic test_saturation();
@@ -465,7 +469,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    // Main sequence
    // --------------------------------------------------------------------------
    initial begin
-@@ -1605,6 +2030,7 @@
+@@ -1605,6 +2034,7 @@
        end
        "workload":    test_workload();
        "restart":     test_restart();
@@ -473,3 +477,54 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
        default:       fail($sformatf("unknown test '%s'", test_name));
      endcase
  
+diff -ru a/tb/status_capture_check.sv b/tb/status_capture_check.sv
+--- a/tb/status_capture_check.sv
++++ b/tb/status_capture_check.sv
+@@ -1,5 +1,5 @@
+ // ============================================================================
+-// status_capture_check.sv : status copy captured once per transfer
++// status_capture_check.sv : status copy captured once, payload held per transfer
+ // ============================================================================
+ 
+ // Compiled beside ranohira_dsp_tb, but not in sign-off's bench, which may not
+@@ -36,6 +36,40 @@
+ 
+ endmodule
+ 
++// Status payload held through a transfer
++module status_payload_check (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        request,
++  input logic        acknowledge_sync,
++  input logic [15:0] payload
++);
++
++  logic [15:0] last    = '0;
++  logic        quiet   = 1'b0;
++  logic        judging = 1'b0;
++
++  // The payload may load only at an edge that sees the request and the
++  // synchronized acknowledge both low, so a change is judged by the levels
++  // of the edge before.
++  always @(posedge clk) begin
++    if (judging && rst_n && payload !== last && !quiet)
++      ranohira_dsp_tb.fail("status payload changed while a transfer was in flight");
++    last    = payload;
++    quiet   = !request && !acknowledge_sync;
++    judging = rst_n;
++  end
++
++endmodule
++
++bind status_sender status_payload_check u_payload_check (
++  .clk              (clk),
++  .rst_n            (rst_n),
++  .request          (request),
++  .acknowledge_sync (acknowledge_sync),
++  .payload          (16'(payload))
++);
++
+ // The enable of the capture clock gate, against the synchronized request
+ bind status_receiver status_capture_check u_capture_check (
+   .clk          (clk),
