@@ -52,7 +52,7 @@ worst-paths: $(WORST_DB)
 # =============================================================================
 # Reads the layout as it stands, so that drawing it never starts the flow
 UNIT_MAP_DEF   ?= $(FINAL).def
-UNIT_MAP_IMAGE ?= doc/images/unit_map$(if $(GRADE),_$(GRADE)).png
+UNIT_MAP_IMAGE ?= doc/images/unit_map$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).png
 
 .PHONY: unit-map
 
@@ -66,7 +66,7 @@ unit-map:
 # Layout picture
 # =============================================================================
 # The routed block drawn from the ECO layout, then shrunk to 640 pixels wide
-LAYOUT_IMAGE ?= doc/images/layout$(if $(GRADE),_$(GRADE)).png
+LAYOUT_IMAGE ?= doc/images/layout$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).png
 
 .PHONY: layout-picture
 
@@ -98,6 +98,7 @@ grade_flag  = $(if $(GRADE),--grade $(GRADE))
 # Every input is looked for first, so that a missing one leaves all three
 # documents as they were rather than one of them from another run
 doc-tables:
+	@test -z "$(ECO)" || { echo "doc-tables writes release 1.0's and the grade's documents; an ECO's figures go in its run record"; exit 1; }
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
 	@for input in $(DOC_INPUTS); do \
 	    test -f $$input || { echo "$$input is missing, so the documents cannot be written"; exit 1; }; done
