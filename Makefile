@@ -241,6 +241,13 @@ $(ECO_NETLIST): $(B)/stamps/eco_netlist
 ECO_REGISTERS := 'u_run_control\.saturated.*' 'u_status_sender\.payload\[1[0-3]\].*' \
                  'u_ring_node\.u_status_receiver\.status\[1[0-3]\].*' 'u_ring_node\.held_byte\[[2-5]\].*'
 
+# The ECO's cells in red on release 1.0's layout
+ECO_MAP_IMAGE ?= doc/images/$(ECO)_cells.png
+
+.PHONY: eco-map
+eco-map: $(FINAL).def $(ECO_BASE).def
+	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE)
+
 .PHONY: eco-difference
 eco-difference: $(SYNTH_OUT) build/synth/$(TOP).v
 	python3 scripts/eco_difference.py $(SYNTH_OUT) --base build/synth/$(TOP).v \
