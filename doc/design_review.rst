@@ -10,7 +10,7 @@ any design work. Each finding below is a case that fails on the plan as it was
 first written, worked through step by step. The plan was then fixed, and the
 specification carries each fix. Table 1 gives the first review, and Table 2 a
 second one of the fixed plan. A later change of the architecture gets the same
-review.
+review, and Table 3 gives that of functional ECO 1.
 
 2 First review
 ==============
@@ -89,4 +89,38 @@ the plan and is settled in the specification.
          its address, enable and write enable are reset                        host reloads every memory that a program uses     stores, each followed by a full
          asynchronously inside its setup window. A later start uses            before the next start. A ring reset alone does    reload and run)
          the word.                                                             not touch the SRAMs.
+   ====  ==========================================================  ========  ================================================  ===============================
+
+4 Review of functional ECO 1
+============================
+
+Functional ECO 1 adds per-MAC saturation flags to the status word on release
+1.0's routed layout. A review of the change before its RTL found the cases in
+Table 3. Each is settled in the patched RTL, the ECO's bench or its flow.
+
+.. table:: Table 3. Review of functional ECO 1
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   E1    The cycle of a taken start has advance low, and every       high      The flags run on the free-running clock, as the   saturation (flags held and
+         readout clock gate is enabled by advance, so a flag or                run state does. They are set from the readout's   cleared: saturate, halt, start
+         pulse register behind such a gate never sees the start's              load condition and its out-of-range term, and     a program that clips nothing,
+         clear and shows a clip in the next program.                           cleared by the taken start.                       read STATUS)
+   E2    The model and test cases serve release 1.0, the grade and   high      The flags exist only in the model as patched for  release 1.0's and the grade's
+         the ECO, and the locked bench compares all 16 status bits.            the ECO. The ECO's cases are its own              bench in CI, from a clean
+         Three readouts of the units case saturate, so a model                 (tests/cases/eco1_*, generated with their         checkout
+         with the flags in place makes release 1.0 and the grade               generator) and only the patched bench reads
+         fail.                                                                 them. The released cases are unchanged.
+   E3    A pulse register between the readout and the flag lets a    medium    The flag is set at the edge at which the output   saturation (HALT command and
+         HALT taken in the cycle in which a saturated readout                  register loads, with no register between.         START swept over the cycles
+         loads show halted one cycle before the flag, so a status                                                                around a saturated readout's
+         transfer launched then reports halted without the clip.                                                                 load)
+   E4    The status capture check binds to the status receiver       low       The check runs on the patched RTL. The ECO's      ECO 1's capture check; the
+         module, which a flat netlist lacks, so on the ECO's                   netlist is covered by the bench's STATUS reads    gate-level runs of sign-off
+         netlist it would find no instance.                                    in sign-off's gate-level simulation.
+   E5    A second bench with mutants adds 17 to 21 minutes to CI.    low       CI runs the ECO's bench with coverage and         CI (run time in run r16)
+                                                                               mutants and release 1.0's bench without
+                                                                               mutants, since its RTL and bench are locked.
+                                                                               Release 1.0's mutants stay in make signoff.
    ====  ==========================================================  ========  ================================================  ===============================

@@ -13,12 +13,15 @@ edge abuts the power-management block and has no pins. The figures in these
 notes are from run r08 at commit 974f047, with sign-off's parasitics, unless
 a section names another source.
 
-The block comes in two configurations. Release 1.0 runs core_clk at 120 MHz.
+The block comes in two configurations, and release 1.0 has a functional ECO.
+Release 1.0 runs core_clk at 120 MHz.
 The 135 MHz grade is built from the same RTL in the same outline, with the
 same pins, SRAM places, supplies and port budgets, so both have the same
 abstract. Inside, the grade has its own netlist and layout (32,531 standard
 cells without fill). Its figures are from run r13 at commit fbd3810, and
-where they differ from release 1.0's, the tables give both.
+where they differ from release 1.0's, the tables give both. Functional ECO 1
+adds saturation flags to release 1.0's routed layout, and Section 13 gives
+what it changes for the chip.
 
 2 Pins
 ======
@@ -372,3 +375,53 @@ need a change to the block itself.
 - The layer density rules were not checked on the block, so the chip's fill
   must bring the block's area within the kit's density windows on Activ,
   GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 (Section 11).
+
+13 Functional ECO 1
+===================
+
+Functional ECO 1 adds four sticky saturation flags to the status word (bits
+13:10, interface specification, Section 4). It is built on release 1.0's
+routed layout, which keeps every cell in place, and only its layout holds the
+flags. Release 1.0 and the 135 MHz grade read those bits as 0. The ECO is
+signed off with its own configuration, ``ranohira_dsp_eco1``, under release
+1.0's limits. Its figures are from run r16 at commit d59f3d7.
+
+The ECO adds 30 cells to release 1.0's 31,129 (twelve registers, 17 gates and
+one fanout buffer), moves, removes or resizes none, and routes 94 nets again.
+The die, pins, SRAM places, supplies and port budgets are release 1.0's.
+Table 11 gives what changes in each view. ``make ECO=eco1 views`` writes the
+views to build/eco1/views, under the same cell, library and file names as
+release 1.0's, so a chip takes every view of the ECO from that folder.
+
+.. table:: Table 11. ECO 1 views against release 1.0's
+
+   ===============  ==========================================================
+   View             Change
+   ===============  ==========================================================
+   LEF              none, byte for byte
+   GDS              the new cells and their wires; fill around them
+   Netlists         twelve registers and 18 cells more, the held byte's bits
+                    5:2 fed through one gate each
+   Liberty, slow    ring_in_data[4] and [5] hold constraints 0.11 to 0.14 ns
+                    lower, ring input setup constraints up to 0.013 ns higher,
+                    sample_ready clock to output 0.009 ns later, core_clk
+                    minimum period 0.021 ns longer, every other arc within
+                    0.008 ns
+   Liberty, fast    ring_in_data[4] and [5] hold constraints 0.04 to 0.05 ns
+                    lower, every other arc within 0.011 ns
+   SPEF, SDC        the new cells' nets; the SDC is the same
+   ===============  ==========================================================
+
+The flags are clocked from free-running core_clk leaves that clock registers,
+so the insertion delay and skew stay within release 1.0's figures (Table 3).
+The status copy bits are clocked by the status receiver's capture gate, as the
+other copy bits are, and the ring read of STATUS passes through one more gate
+before the held byte. On the workload the ECO takes 13.25 mW, against 13.23
+mW for release 1.0, and its IR drop is the same 0.50 mV.
+
+Firmware that reads the flags should note two timings of the status copy. A
+core reset alone clears the flags in the core, but the ring's copy keeps them
+until the first status transfer after the reset, as for every other status
+bit. A readout that is still in the MAC pipeline when a start is taken, or
+when the core halts, loads after the next start or resume and sets its flag
+then (interface specification, Section 4).

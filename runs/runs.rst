@@ -15,7 +15,9 @@ stopped at the clock tree stage, with estimated parasitics. Area is the standard
 From r10 on, the configuration column tells release 1.0 (120 MHz) from the
 135 MHz grade. r10 stopped at the clock tree stage, with placement
 parasitics. r11 gives the routed layout extracted as sign-off extracts it,
-and r12 sign-off's timing checks alone.
+and r12 sign-off's timing checks alone. ECO 1 is functional ECO 1 on release
+1.0's layout, and r15 gives a partial sign-off run (every check but the
+bench's) on its last attempt.
 
 .. table:: Table 1. Runs
 
@@ -38,4 +40,6 @@ and r12 sign-off's timing checks alone.
    r13   fbd3810  1.0      sign-off   +0.649     0       +0.124    0         0      479,025        SIGNOFF PASS, release bars (r13_grade_signoff)
    r14   9e9f54d  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.1 (r14_release_1_1)
    r14   9e9f54d  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.1 (r14_release_1_1)
+   r15   3aa4ee1  ECO 1    sign-off   +0.628     0       +0.125    0         0      479,974        ECO 1 layout attempts (r15_eco1_layout)
+   r16   d59f3d7  ECO 1    sign-off   +0.628     0       +0.125    0         0      479,974        SIGNOFF PASS, recorded (r16_eco1_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
