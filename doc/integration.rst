@@ -399,18 +399,30 @@ release 1.0's, so a chip takes every view of the ECO from that folder.
    View             Change
    ===============  ==========================================================
    LEF              none, byte for byte
-   GDS              the new cells and their wires; fill around them
-   Netlists         twelve registers and 18 cells more, the held byte's bits
-                    5:2 fed through one gate each
+   GDS              the new cells and their wires, and fill around them
+   Netlists         twelve registers and 18 cells more, and the held byte's
+                    bits 5:2 fed through one gate each
    Liberty, slow    ring_in_data[4] and [5] hold constraints 0.11 to 0.14 ns
-                    lower, ring input setup constraints up to 0.013 ns higher,
-                    sample_ready clock to output 0.009 ns later, core_clk
-                    minimum period 0.021 ns longer, every other arc within
+                    lower; core_clk minimum period 0.021 ns longer; setup
+                    constraints of ring_in_valid, ring_rst_n and scan_mode
+                    against ring_clk up to 0.013 ns higher; sample_ready
+                    clock to output 0.009 ns later; every other arc within
                     0.008 ns
    Liberty, fast    ring_in_data[4] and [5] hold constraints 0.04 to 0.05 ns
-                    lower, every other arc within 0.011 ns
-   SPEF, SDC        the new cells' nets; the SDC is the same
+                    lower; ring_in_data[3] setup constraint 0.010 ns higher;
+                    every other arc within 0.006 ns
+   SPEF             the new cells' nets and the nets routed again
+   SDC              the four new status copy registers in the status
+                    crossing's bound, and another register as the reference
+                    pin of the port budgets; every value is the same
    ===============  ==========================================================
+
+The Liberty rows compare the views that ``make views`` and
+``make ECO=eco1 views`` built in run r17, each arc at the largest entry of
+its table (scripts/liberty_compare.py). The hold constraints of ring_in_data[4]
+and [5] fall because the held byte's bits 5:2 now pass one more gate. The
+views check read the ECO's views back at both corners, and its models stay
+within 0.022 ns of the block's own timing, as release 1.0's do.
 
 The flags are clocked from free-running core_clk leaves that clock registers,
 so the insertion delay and skew stay within release 1.0's figures (Table 3).

@@ -42,4 +42,7 @@ bench's) on its last attempt.
    r14   9e9f54d  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.1 (r14_release_1_1)
    r15   3aa4ee1  ECO 1    sign-off   +0.628     0       +0.125    0         0      479,974        ECO 1 layout attempts (r15_eco1_layout)
    r16   d59f3d7  ECO 1    sign-off   +0.628     0       +0.125    0         0      479,974        SIGNOFF PASS, recorded (r16_eco1_signoff)
+   r17   2d5f944  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.2 (r17_release_1_2)
+   r17   2d5f944  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.2 (r17_release_1_2)
+   r17   2d5f944  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.2 (r17_release_1_2)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

@@ -24,63 +24,89 @@ at the north centre, the data banks on the south edge, and pins on the west
 outline and SRAM places. The unit map in the specification (Section 9)
 colours the cells by unit.
 
+![ECO 1 cells](doc/images/eco1_cells.png)
+
+Functional ECO 1 (run r16) adds 30 cells, drawn in red on release 1.0's cells
+in grey and the SRAMs in dark grey: the flag logic beside each MAC's readout
+and the free-running clock leaves near it, the start condition beside the
+command and loader registers, and the status crossing and ring read bits
+beside their registers at the south-east. No cell of release 1.0 moved.
+
 ## Status
 
-**Release 1.0 and the 135 MHz grade are signed off.** At commit fbd3810,
-from clean checkouts and empty build folders, the grade's whole sign-off
-gave SIGNOFF PASS with `--record`, and the project's own checks passed on its
-layout (run r13). At the same commit `make signoff` of release 1.0 rebuilt
-r09's layout byte for byte (6_eco.def sha256 37fd4399...) and gave SIGNOFF
-PASS under the release bars, with every own check passing. The
-release run r14 at commit 9e9f54d, the commit of release 1.1, repeated both
-from clean checkouts under the release bars with nothing open, rebuilt both
-layouts byte for byte, and built and read back the grade's hand-off views.
-The RTL is frozen at commit dddffe6, and the testbench is release 1.0's.
+**Release 1.0, the 135 MHz grade and functional ECO 1 are signed off.**
+ECO 1 was signed off with `--record` from a clean checkout and an empty build
+folder at commit d59f3d7 (run r16): SIGNOFF PASS under
+`signoff/ranohira_dsp_eco1.toml`, every own check passing, 30 cells added to
+release 1.0's routed layout and none moved. The release run r17 at commit
+2d5f944, the commit of release 1.2, signed off all three configurations from
+clean checkouts under the release bars with nothing open, rebuilt release
+1.0's and the grade's layouts byte for byte (6_eco.def sha256 37fd4399... and
+81b4297f...) and the ECO's as r16's (7_eco1.def sha256 7de18628...), and
+built and read back the ECO's hand-off views. The RTL is frozen at commit
+dddffe6, and ECO 1's changes are patches in `eco/` that make applies to a
+copy.
 
 Table 1 gives the targets against the measured results. Release 1.0's
-figures are from run r08 at commit 974f047, which r09 and r13 repeated
-exactly. The grade's are from run r13 at commit fbd3810. The grade keeps
-every limit of release 1.0 but the core_clk period.
+figures are from run r08 at commit 974f047, which r09, r13 and r17 repeated
+exactly (r16 rebuilt its layout byte for byte). The grade's are from run r13 at commit fbd3810, and ECO 1's
+from run r16 at commit d59f3d7. The grade keeps every limit of release 1.0 but
+the core_clk period, and ECO 1 keeps release 1.0's limits.
 
-| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | Source |
-|---|---|---|---|---|
-| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | sign-off |
-| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | sign-off |
-| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | sign-off |
-| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | clock report |
-| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | clock report, sign-off |
-| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | link slack report |
-| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | sign-off |
-| Outline | frozen die 1631.04 x 1164.24 um | 1,898,922 um2 | 1,898,922 um2, the same die | sign-off goal |
-| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | sign-off |
-| MAC count | 4 (3 to 5) | 4 | 4 | run r01 |
-| Starting utilization | 53 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | floorplan log, sign-off |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | bench, workload run |
-| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Source |
+|---|---|---|---|---|---|
+| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | sign-off |
+| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | sign-off |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | sign-off |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | clock report |
+| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | clock report, sign-off |
+| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | link slack report |
+| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | sign-off |
+| Outline | frozen die 1631.04 x 1164.24 um | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | sign-off goal |
+| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | sign-off |
+| ECO cells | none moved; at most 50 added (twice the synthesized difference of 25) | | | 30 added, 0 moved, removed or resized; 94 nets routed again | sign-off goals, frozen |
+| MAC count | 4 (3 to 5) | 4 | 4 | 4 | run r01 |
+| Starting utilization | 53 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | floorplan log, sign-off |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
+| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
 
-Release run excerpt (r14, `make GRADE=135 signoff SIGNOFF_FLAGS=--release` at 9e9f54d):
+ECO 1's sign-off run (r16, `make ECO=eco1 signoff SIGNOFF_FLAGS=--record` at d59f3d7):
 
 ```
-PASS  slack        39 of 39 items passed, 322 s
-PASS  clocks       16 of 16 items passed, 627 s
-PASS  gatesim      22 of 22 items passed, 876 s
-PASS  mutants      2 of 2 items passed, 1111 s
-PASS  lvs          12 of 12 items passed, 1376 s
-PASS  drc          3 of 3 items passed, 1412 s
-PASS  goals        3 of 3 items passed, 0 s
+PASS  equiv        6 of 6 items passed, 122 s
+PASS  bench        16 of 16 items passed, 150 s
+PASS  frozen       5 of 5 items passed, 192 s
+PASS  slack        39 of 39 items passed, 216 s
+PASS  gatesim      24 of 24 items passed, 511 s
+PASS  mutants      2 of 2 items passed, 656 s
+PASS  drc          3 of 3 items passed, 1641 s
+PASS  goals        5 of 5 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+```
+
+Release run excerpt (r17, `make ECO=eco1 signoff SIGNOFF_FLAGS=--release` at 2d5f944):
+
+```
+PASS  bench        16 of 16 items passed, 534 s
+PASS  slack        39 of 39 items passed, 544 s
+PASS  gatesim      24 of 24 items passed, 946 s
+PASS  drc          3 of 3 items passed, 962 s
+PASS  mutants      2 of 2 items passed, 1017 s
+PASS  goals        5 of 5 items passed, 0 s
 PASS  record       17 of 17 items passed, 0 s
-SIGNOFF PASS ranohira_dsp_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS ranohira_dsp_eco1: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-The same run of release 1.0 (`make signoff SIGNOFF_FLAGS=--release`) ended
-`SIGNOFF PASS ranohira_dsp: 30 passed`, with setup +0.649 ns and power
-13.227 mW as in r08.
+In the same run release 1.0 and the grade ended `SIGNOFF PASS ranohira_dsp:
+30 passed` and `SIGNOFF PASS ranohira_dsp_135: 30 passed`, with the figures
+of Table 1.
 
 The limiting paths are in the specification's timing budget (Section 11).
 The clock figures and the link slack of every link are in the generated
 documents "Ranohira-DSP clock figures" and "Ranohira-DSP link slack", and in
-their editions for the 135 MHz grade.
+their editions for the 135 MHz grade. The integration notes (Section 13) give
+what ECO 1 changes in each view.
 
 ## Releases
 
@@ -96,16 +122,23 @@ built from it with `make signoff` and `make views`, and are not committed.
 |---|---|---|---|
 | 1.0 | c517ed0 | the block at 120 MHz | r09 |
 | 1.1 | 9e9f54d | release 1.0 unchanged, and the 135 MHz grade with its configuration, layout settings and record | r14 |
+| 1.2 | 2d5f944 | release 1.1 unchanged, and functional ECO 1 (saturation flags) on release 1.0's layout, with its patches, layout stage, configuration and record | r17 |
 
 Release 1.1 adds `make GRADE=135`, which builds the grade in `build/g135` and
 signs it off with its own configuration, and it still builds release 1.0's
-layout byte for byte with `make`. The grade's generated documents, its
+layout byte for byte with `make`. Release 1.2 adds `make ECO=eco1`, which
+patches a copy of the sources, edits release 1.0's routed database into the
+ECO's layout in `build/eco1` and signs it off with its own configuration; the
+flags are in that layout only. `make signoff` of release 1.0 goes on to
+ECO 1. The grade's generated documents, its
 figures in the specification and the integration notes, the run records r10
 to r14 and the figures in this README were committed after 9e9f54d, from
-those runs. The flow reads none of these files.
-Nothing was open at either release; the items below are limits of what was
+those runs. ECO 1's figures, review rows, view comparison and run records r15
+to r17 were committed after 2d5f944, with its cell picture and the script and
+make target that draw it, and the picture names of `make ECO=eco1`. The flow reads none of these files.
+Nothing was open at any release; the items below are limits of what was
 checked, not failures. The run records in `runs/` (Table 1 of "Ranohira-DSP
-runs") give every run from r01 to r14.
+runs") give every run from r01 to r17.
 
 ## Using it
 
@@ -165,8 +198,9 @@ cases and `flow/` are release 1.0's.
   status capture (`make capture-check`, in CI and the own checks) catches it
   in every bench run.
 - The sign-off rtl check rests 141 of 11,299 compare points (multiplier
-  partial products) on random cycles rather than proof; the equiv check
-  proves the final netlist against the synthesized one in full.
+  partial products) on random cycles rather than proof, and 139 of 11,335 for
+  ECO 1 (run r16); the equiv check proves the final netlist against the
+  synthesized one in full.
 - The SRAM contents are undefined after a core reset (review case S6): the
   specification makes the host reload what a program uses, and the bench
   follows that rule; the hazard itself is not simulated.
@@ -175,8 +209,8 @@ cases and `flow/` are release 1.0's.
   built and the reason (run r01).
 - The power figures are at the typical corner, and the SRAMs' share rests on
   the kit's Liberty models, so it is an estimate.
-- The mutant, rtl check and S6 items hold for both configurations, which share
-  the RTL and the testbench.
+- The mutant, rtl check and S6 items hold for release 1.0 and the grade,
+  which share the RTL and the testbench, and for ECO 1's patched copy.
 - The 135 MHz grade's core_clk skew over every sink is 0.485 ns at slow, 0.115
   ns inside the limit, because the program SRAM and the banks are clocked
   0.32 ns ahead of their capture registers on purpose (registers alone: 0.225
@@ -188,7 +222,42 @@ cases and `flow/` are release 1.0's.
 - The views of both configurations carry the same cell, library and file
   names, and are told apart only by their build folder (integration notes,
   Section 9).
-- Layer density was not checked on either layout; the chip's fill must cover
+- Layer density was not checked on any layout; the chip's fill must cover
   the block (integration notes, Section 11).
+- ECO 1's netlist for sign-off's equivalence check is release 1.0's
+  synthesized netlist with the ECO's edits (`make ECO=eco1 eco-netlist`), not
+  a fresh synthesis of the patched RTL. Against the fresh synthesis the check
+  left three multiplier registers undecided, since that synthesis maps the
+  unchanged multipliers in another form (run r15). Both netlists, and the ECO
+  layout's own, are proved equal to the patched RTL by the equivalence tool,
+  and sign-off's rtl check compares the layout with the patched RTL.
+- ECO 1's bench keeps release 1.0's control mutant survivor (the status
+  receiver's acknowledge), caught by the status capture check, which runs on
+  the patched RTL only: a flat netlist has no status receiver to bind to
+  (review item E4). The ECO's netlist is covered by the bench's STATUS reads
+  in sign-off's gate-level runs.
+- ECO 1 takes the readout's in-range term from the routed netlist by
+  evaluating candidate nets on 112 values of the shift register; the choice
+  is then proved by the equivalence checks, not by the search itself.
+- The views of ECO 1 carry release 1.0's cell, library and file names, as
+  the grade's do, and are told apart by their folder (`build/eco1/views`).
+- The released reference model advances the execute pipelines in the cycle of
+  a taken start, where the specification (Section 6) holds them. No released
+  case starts anywhere but from reset, so none shows it, and the released
+  model stays as it is; ECO 1's model patch corrects it, and ECO 1's bench
+  shows that the RTL holds the pipelines as specified.
+- ECO 1's committed cases (`tests/cases/eco1_*`) were checked by hand to
+  equal a fresh `make ECO=eco1 eco-cases`; CI does not regenerate them.
+- A STATUS read that starts in the first or second ring cycle after a ring
+  reset ends is not answered, so the bench shows the cleared copy only from
+  reads started two or three cycles after it. After a core reset alone the
+  ring's copy keeps the flags until the first status transfer, as the
+  interface specification states.
+- A second draw of sign-off's mutants on ECO 1 (`--seed 2`, not the
+  configured draw) caught 27 of 30 over all modules and 20 of 20 in control
+  logic. Its survivors are the sample FIFO's word register without a reset
+  (not proved invisible at the ports), the status sender launching with its
+  request high (caught by the capture check's payload check) and a fault of
+  the core reset synchronizer that acts in scan mode only.
 - The comparison of the views' extraction with sign-off's, and the timing
   without the block's derates, were made on release 1.0's r04 layout only.
