@@ -18,6 +18,8 @@ gds = "build/eco1/pnr/7_eco1.gds"
 # -----------------------------------------------------------------------------
 # Frozen layout
 # -----------------------------------------------------------------------------
+# Fill cells are placed again around the new cells. The placement item does
+# not count fill, so no exception names them.
 [frozen]
 start = "build/pnr/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
