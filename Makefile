@@ -28,17 +28,26 @@ SIGNOFF_JOBS ?= $(THREADS)
 # release 1.0's settings, and eco/eco1_layout.tcl run on release 1.0's routed
 # database build/pnr/6_eco.odb. Its sign-off configuration is
 # signoff/ranohira_dsp_eco1.toml.
-GRADE ?=
-ECO   ?=
-export GRADE ECO
+#
+# DERIVATIVE=compact builds the compact derivative in build/compact: release
+# 1.2's function (the RTL with ECO 1's patches, in build/compact/src)
+# synthesized with release 1.0's settings and laid out from scratch in a
+# smaller outline, with the settings flow/derivative_compact.tcl on top of
+# flow/config.tcl and the sign-off configuration
+# signoff/ranohira_dsp_compact.toml.
+GRADE      ?=
+ECO        ?=
+DERIVATIVE ?=
+export GRADE ECO DERIVATIVE
 
 TOP := ranohira_dsp
 
-ifneq ($(GRADE),)
-ifneq ($(ECO),)
-$(error GRADE and ECO cannot be combined: ECO 1 applies to release 1.0 only)
+ifneq ($(words $(GRADE) $(ECO) $(DERIVATIVE)),$(words $(firstword $(GRADE) $(ECO) $(DERIVATIVE))))
+$(error GRADE, ECO and DERIVATIVE cannot be combined: each builds its own configuration)
 endif
-endif
+
+# ECO patches that give each derivative its function
+DERIVATIVE_PATCHES_compact := eco1
 
 ifneq ($(GRADE),)
 CONFIG      := $(TOP)_$(GRADE)
@@ -52,6 +61,12 @@ DESIGN_JSON := design_$(ECO).json
 B           := build/$(ECO)
 SDC_SUFFIX  :=
 FINAL       := $(B)/pnr/7_$(ECO)
+else ifneq ($(DERIVATIVE),)
+CONFIG      := $(TOP)_$(DERIVATIVE)
+DESIGN_JSON := design_$(DERIVATIVE).json
+B           := build/$(DERIVATIVE)
+SDC_SUFFIX  :=
+FINAL       := $(B)/pnr/6_eco
 else
 CONFIG      := $(TOP)
 DESIGN_JSON := design.json
@@ -67,7 +82,10 @@ FUNC_SDC := constraints/func$(SDC_SUFFIX).sdc
 export FUNC_SDC
 
 # build is a link that CI gives with an empty target
-BUILD := $(shell readlink -m build)$(if $(GRADE),/g$(GRADE))$(if $(ECO),/$(ECO))
+BUILD := $(shell readlink -m build)$(if $(GRADE),/g$(GRADE))$(if $(ECO),/$(ECO))$(if $(DERIVATIVE),/$(DERIVATIVE))
+
+# Suffix of a configuration's generated documents and pictures
+NAME_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE))
 
 include tools/tools.mk
 include scripts/reports.mk
@@ -103,11 +121,19 @@ endef
 # =============================================================================
 # ECO sources
 # =============================================================================
-# The ECO's RTL, model and bench are the released files with eco/ECO_*.patch
-# applied, in a copy that is made again whenever the content of either changes.
-ifneq ($(ECO),)
+# The RTL, model and bench of an ECO or a derivative are the released files
+# with eco/NAME_*.patch applied, in a copy that is made again whenever the
+# content of either changes.
+PATCH_SET := $(if $(ECO),$(ECO),$(if $(DERIVATIVE),$(DERIVATIVE_PATCHES_$(DERIVATIVE))))
+ifneq ($(DERIVATIVE),)
+ifeq ($(PATCH_SET),)
+$(error DERIVATIVE is $(DERIVATIVE), for which the Makefile names no patches)
+endif
+endif
+
+ifneq ($(PATCH_SET),)
 ECO_SRC        := $(B)/src
-ECO_PATCHES    := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_PATCHES    := $(sort $(wildcard eco/$(PATCH_SET)_*.patch))
 ECO_SRC_INPUTS := $(sort $(wildcard rtl/* model/*.py tb/*.sv)) $(ECO_PATCHES)
 
 .PHONY: eco-src
@@ -117,7 +143,7 @@ $(B)/stamps/src: $(ECO_SRC_INPUTS) FORCE
 	$(call stamp,$(ECO_SRC_INPUTS),)
 
 $(ECO_SRC)/.copied: $(B)/stamps/src
-	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no $(ECO)_*.patch"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no $(PATCH_SET)_*.patch"; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl model tb $(ECO_SRC)/
 	@rm -rf $(ECO_SRC)/model/__pycache__
@@ -131,7 +157,7 @@ $(ECO_SRC)/%: $(ECO_SRC)/.copied ;
 # The ECO's case folders, tests/cases/$(ECO)_*, are written by its own
 # generator from the patched model. They are committed, and only the patched
 # bench reads them.
-ECO_GENERATOR := tests/cases/generate_$(ECO).py
+ECO_GENERATOR := tests/cases/generate_$(PATCH_SET).py
 
 .PHONY: eco-cases
 eco-cases: $(ECO_SRC)/.copied
@@ -378,8 +404,8 @@ early: $(B)/pnr/2_place.def
 	$(call run_logged,signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(B)/pnr/2_place.def,$(B)/logs/early.log)
 	@tail -n 5 $(B)/logs/early.log
 
-# The ECO's bench and model are the patched copies
-ECO_SRC_READY := $(if $(ECO),$(ECO_SRC)/.copied)
+# The bench and model of an ECO or a derivative are the patched copies
+ECO_SRC_READY := $(if $(PATCH_SET),$(ECO_SRC)/.copied)
 
 # make bench BENCH_CHECKS=lock,design,bench leaves out coverage and mutants
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -392,7 +418,7 @@ bench: $(ECO_SRC_READY)
 # The whole sign-off run, then the project's own checks on the same layout.
 # Both always run; the target fails if either fails. Release 1.0's make
 # signoff goes on to ECO 1, which is built on its layout.
-SIGNOFF_NEXT := $(if $(GRADE)$(ECO),,eco1)
+SIGNOFF_NEXT := $(if $(GRADE)$(ECO)$(DERIVATIVE),,eco1)
 
 signoff: $(FINAL).def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so sign-off cannot run"; exit 1; }
@@ -466,5 +492,5 @@ ci:
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \
-	       $(B)/signoff_bench $(if $(ECO),$(B)/src $(B)/netlist) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
+	       $(B)/signoff_bench $(if $(PATCH_SET),$(B)/src) $(if $(ECO),$(B)/netlist) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
 include scripts/checks.mk

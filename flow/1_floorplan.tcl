@@ -27,8 +27,9 @@ set plan_json $out_prefix.plan.json
 puts [exec python3 $flow_dir/floorplan.py --netlist $netlist \
   --lef $cell_lef {*}$macro_lefs --scan-map {*}$scan_flop_map \
   --utilization $utilization --aspect $aspect_ratio --margin $core_margin \
-  --channel $channel_width --bank-gap $bank_gap \
+  --channel {*}$channel_width --bank-gap $bank_gap \
   --keepout $macro_keepout --pin-keepout $macro_pin_keepout \
+  --channel-blockage $channel_blockage --capture-depth $channel_capture_depth \
   --site-name $site_name \
   {*}[expr {[llength $frozen_outline] == 2 ? [list --outline {*}$frozen_outline] : {}}] \
   --tcl $plan_tcl --json $plan_json --report $report_dir/floorplan.txt]

@@ -6,6 +6,8 @@
 # Design and run
 # ----------------------------------------------------------------------------
 set design_name  ranohira_dsp
+# Name of the hand-off views, which a derivative's settings change
+set view_name    $design_name
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set flow_dir     [file dirname [file normalize [info script]]]
 
@@ -79,10 +81,16 @@ set utilization        0.53
 set utilization_band   {0.50 0.62}
 set aspect_ratio       1.4
 set core_margin        25.0
+# Width of channels C1 and C2, or of each where a second value is given
 set channel_width      90.0
 set bank_gap           80.0
 set macro_keepout      5.0
 set macro_pin_keepout  10.0
+# Channels C1 and C2 left open to placement (none) or held for routes by a
+# soft blockage below their capture rows (soft), which reach the depth (um)
+# under the upper SRAM's pin edge
+set channel_blockage       none
+set channel_capture_depth  20.0
 
 # Tracks on the cells' grid, 0.48 um in x and 0.42 um in y
 set track_pitch_x      0.48
@@ -229,4 +237,15 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     error "GRADE is $::env(GRADE), but $grade_file is missing"
   }
   source $grade_file
+}
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  set derivative_file $flow_dir/derivative_$::env(DERIVATIVE).tcl
+  if {![file readable $derivative_file]} {
+    error "DERIVATIVE is $::env(DERIVATIVE), but $derivative_file is missing"
+  }
+  source $derivative_file
 }

@@ -125,9 +125,10 @@ def derive(args):
     width, height = sizes[masters["program"]]
     x = round(snap_down(centre - width / 2.0, site_w), 3)
     place["program"] = (x, row_floor(ury - height))
+    channels = {"table_a": args.channel[0], "table_b": args.channel[-1]}
     for role, above in (("table_a", "program"), ("table_b", "table_a")):
         width, height = sizes[masters[role]]
-        place[role] = (x, row_floor(place[above][1] - args.channel - height))
+        place[role] = (x, row_floor(place[above][1] - channels[role] - height))
     width, height = sizes[masters["bank0"]]
     place["bank0"] = (round(snap_down(centre - args.bank_gap / 2.0 - width, site_w), 3), lly)
     place["bank1"] = (round(snap_up(centre + args.bank_gap / 2.0, site_w), 3), lly)
@@ -162,6 +163,20 @@ def keepouts(plan, side, pin_side):
                min(core[2], x2 + side), min(core[3], y2 + above)]
         boxes.append((macro["name"], [round(v, 3) for v in box]))
     return boxes
+
+
+def channel_blockages(plan, args):
+    """Channels C1 and C2 below the capture rows under the upper SRAM's pins"""
+    if args.channel_blockage == "none":
+        return []
+    boxes = {m["role"]: m["box"] for m in plan["macros"]}
+    result = []
+    for upper, lower in (("program", "table_a"), ("table_a", "table_b")):
+        top = boxes[upper][1] - args.capture_depth
+        bottom = boxes[lower][3] + args.keepout
+        if top > bottom:
+            result.append([boxes[upper][0], round(bottom, 3), boxes[upper][2], round(top, 3)])
+    return result
 
 
 def report(plan, args, out):
@@ -210,6 +225,8 @@ def write_tcl(plan, args, path):
     lines.append("")
     for name, box in keepouts(plan, args.keepout, args.pin_keepout):
         lines.append(f"create_blockage -region {{{' '.join(f'{v:g}' for v in box)}}} -inst {{{name}}}")
+    for box in channel_blockages(plan, args):
+        lines.append(f"create_blockage -region {{{' '.join(f'{v:g}' for v in box)}}} -soft")
     open(path, "w").write("\n".join(lines) + "\n")
 
 
@@ -223,10 +240,15 @@ def main():
     parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="die to keep, in place of the one sized from the netlist")
     parser.add_argument("--margin", type=float, default=25.0)
-    parser.add_argument("--channel", type=float, default=90.0)
+    parser.add_argument("--channel", type=float, nargs="+", default=[90.0],
+                        help="width of channel C1, and of C2 where it differs")
     parser.add_argument("--bank-gap", type=float, default=80.0)
     parser.add_argument("--keepout", type=float, default=5.0)
     parser.add_argument("--pin-keepout", type=float, default=10.0)
+    parser.add_argument("--channel-blockage", choices=["none", "soft"], default="none",
+                        help="soft placement blockage over each channel below its capture rows")
+    parser.add_argument("--capture-depth", type=float, default=20.0,
+                        help="depth under an SRAM's pin edge left to its capture registers")
     parser.add_argument("--site", type=float, nargs=2, default=[0.48, 3.78])
     parser.add_argument("--site-name", default="CoreSite")
     parser.add_argument("--tcl", required=True)

@@ -53,7 +53,7 @@ BENCH_RUNS     = $(shell python3 -c 'import json; \
 
 .PHONY: capture-check
 
-BENCH_DIR = $(if $(ECO),$(ECO_SRC)/tb,tb)
+BENCH_DIR = $(if $(PATCH_SET),$(ECO_SRC)/tb,tb)
 
 capture-check: $(ECO_SRC_READY)
 	@mkdir -p $(BUILD)/capture

@@ -52,7 +52,7 @@ worst-paths: $(WORST_DB)
 # =============================================================================
 # Reads the layout as it stands, so that drawing it never starts the flow
 UNIT_MAP_DEF   ?= $(FINAL).def
-UNIT_MAP_IMAGE ?= doc/images/unit_map$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).png
+UNIT_MAP_IMAGE ?= doc/images/unit_map$(NAME_SUFFIX).png
 
 .PHONY: unit-map
 
@@ -66,7 +66,7 @@ unit-map:
 # Layout picture
 # =============================================================================
 # The routed block drawn from the ECO layout, then shrunk to 640 pixels wide
-LAYOUT_IMAGE ?= doc/images/layout$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).png
+LAYOUT_IMAGE ?= doc/images/layout$(NAME_SUFFIX).png
 
 .PHONY: layout-picture
 
