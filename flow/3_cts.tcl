@@ -302,6 +302,10 @@ set tree_done [clock seconds]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+source $flow_dir/port_buffers.tcl
+if {[restore_port_buffers] > 0} {
+  detailed_placement
+}
 check_placement
 set repair_done [clock seconds]
 

@@ -49,6 +49,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source $flow_dir/port_buffers.tcl
+restore_port_buffers
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -111,6 +111,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source $flow_dir/port_buffers.tcl
+restore_port_buffers
 
 # Cells that the repair left alone are held while the others are legalized
 set held {}

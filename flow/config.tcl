@@ -111,6 +111,9 @@ set pin_layer_horizontal Metal3
 # ----------------------------------------------------------------------------
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
+# Buffer put back at an input port whose buffer repair removed
+set port_buffer_cell   sg13g2_buf_2
+
 set scan_flop_map {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
