@@ -14,16 +14,23 @@ set view_name          ranohira_dsp_compact
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is sized at 70 % starting utilization. Channel C1 narrows to
-# 50 um, which gives the centre band under table B 40 um back. Channel C2
-# keeps 90 um, since at 60 um its mouths ran 591 tracks over at global route.
+# The outline is sized at 70 % starting utilization, and the final layout
+# stands near 73 %
 set utilization        0.70
 set utilization_band   {0.68 0.80}
-set channel_width      {50.0 90.0}
+
+# Channels C1 and C2 narrow to 45 and 60 um, which gives the centre band
+# under table B 75 um back. Logic that the placer put into the channels
+# loaded their mouths with local wires, and C2 ran 591 tracks over at global
+# route at 60 um and 1,209 at 90 um. With soft blockages below the capture
+# rows they carry only routes and repair buffers (run r18).
+set channel_width      {45.0 60.0}
+set channel_blockage   soft
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The cells take about 0.55 of the free core at the start, so the target
-# density lies above it
-set place_density      0.65
+# The cells take 56 % of the free core at the start, so the target density
+# lies above it. At 0.62 the global route ran 10 tracks over against 34 to
+# 45 at 0.60, 0.65 and 0.70 (run r18).
+set place_density      0.62
