@@ -241,8 +241,12 @@ ECO_LAYOUT_INPUTS := $(SYNTH_OUT) $(ECO_BASE).odb $(ECO_BASE).def build/pnr/scan
                      $(ECO_LAYOUT) eco/$(ECO)_logic.tcl $(CONSTRAINTS) flow/config.tcl flow/parasitics.tcl \
                      flow/gds_merge.py tools/tools.mk
 
-$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt build/synth/$(TOP).v &: FORCE
+$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt &: FORCE
 	$(MAKE) ECO= eco
+
+# The ECO's netlist needs release 1.0's synthesis alone
+build/synth/$(TOP).v: FORCE
+	$(MAKE) ECO= synth
 
 # The ECO's netlist: the same logic edits on the netlist that release 1.0's
 # layout was built from, which sign-off's equivalence check compares with the
@@ -476,8 +480,9 @@ ci-flow:
 # The test command of the repository: release 1.0's bench, whose RTL and
 # bench are locked, without mutants; ECO 1's bench with coverage and mutants;
 # the status capture check of both; the flow through global placement with
-# its checks for release 1.0 and the 135 MHz grade; and ECO 1's synthesis,
-# proved equal to its patched RTL
+# its checks for release 1.0, the 135 MHz grade and the compact derivative,
+# whose netlists are proved equal to the patched RTL; and ECO 1's synthesis
+# and netlist, proved equal to its patched RTL
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench
 	$(MAKE) ECO=eco1 bench
@@ -485,6 +490,7 @@ ci:
 	$(MAKE) ECO=eco1 capture-check
 	$(MAKE) ci-flow
 	$(MAKE) GRADE=135 ci-flow
+	$(MAKE) DERIVATIVE=compact ci-flow
 	$(MAKE) ECO=eco1 synth
 	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/synth/$(TOP).v
 	$(MAKE) ECO=eco1 eco-netlist
