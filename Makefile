@@ -440,6 +440,10 @@ signoff-run: $(FINAL).def $(ECO_SRC_READY) $(if $(ECO),$(ECO_NETLIST))
 	$(call run_logged,signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
 	@tail -n 5 $(B)/logs/signoff.log
 
+# The netlist from which the floorplan stage derived the outline, which an
+# ECO keeps from release 1.0
+FLOORPLAN_NETLIST := $(if $(ECO),build/synth/$(TOP).v,$(SYNTH_OUT))
+
 # Sign-off's slow and fast parasitics of the final layout, when it has run
 SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/slow*.spef))
 SIGNOFF_SPEF_FAST = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/fast*.spef))
@@ -447,7 +451,7 @@ SIGNOFF_SPEF_FAST = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/fa
 own-checks: $(FINAL).def
 	@mkdir -p $(BUILD)/reports
 	@status=0; \
-	python3 scripts/check_floorplan.py $(FINAL).def || status=1; \
+	python3 scripts/check_floorplan.py $(FINAL).def --netlist $(FLOORPLAN_NETLIST) || status=1; \
 	$(MAKE) utilization REPORT_DEF=$(FINAL).def || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) link-slack LINK_DB=$(FINAL).odb LINK_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
@@ -472,7 +476,7 @@ ci-flow:
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) checks
-	python3 scripts/check_floorplan.py $(B)/pnr/2_place.def
+	python3 scripts/check_floorplan.py $(B)/pnr/2_place.def --netlist $(FLOORPLAN_NETLIST)
 	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
 	$(MAKE) equiv NETLIST=$(B)/pnr/2_place.odb
 	$(MAKE) early

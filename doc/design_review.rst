@@ -10,7 +10,8 @@ any design work. Each finding below is a case that fails on the plan as it was
 first written, worked through step by step. The plan was then fixed, and the
 specification carries each fix. Table 1 gives the first review, and Table 2 a
 second one of the fixed plan. A later change of the architecture gets the same
-review, and Table 3 gives that of functional ECO 1.
+review. Table 3 gives that of functional ECO 1, and Table 4 that of the compact
+derivative.
 
 2 First review
 ==============
@@ -123,4 +124,42 @@ Table 3. Each is settled in the patched RTL, the ECO's bench or its flow.
                                                                                mutants and release 1.0's bench without
                                                                                mutants, since its RTL and bench are locked.
                                                                                Release 1.0's mutants stay in make signoff.
+   ====  ==========================================================  ========  ================================================  ===============================
+
+5 Review of the compact derivative
+==================================
+
+The compact derivative lays release 1.2's function out from scratch in an
+outline sized at 70 % starting utilization, 23 % under release 1.0's die.
+A review of the change before its layout found the cases in Table 4. Each is
+settled in the derivative's configuration, its floorplan or its views.
+
+.. table:: Table 4. Review of the compact derivative
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   D1    Locking ECO 1's bench patch along with its RTL patch would  medium    Only ECO 1's RTL patch is locked. The bench       the lock check with the new
+         forbid the ring reset and sample FIFO tests that the                  patch gains the new tests and loses no check.     tests in (run r20)
+         derivative's release adds to ECO 1's bench.
+   D2    The first area budget of the outline left out channels C1   high      Channels C1 and C2 narrow to 45 and 60 um on the  placement and global route of
+         and C2. With both at 90 um the centre band under table B              site and row grid (47.54 and 62.66 um), soft      each floorplan (run r18), and
+         is about 160 um tall (140 um inside the pin keep-outs),               blockages keep logic out of them below their      the derivative's sign-off
+         which holds about 66,000 um2 of cells at the outline's                capture rows, and the band is 235.8 um tall.      (run r19)
+         average density, against the 72,739 um2 of ALUs,                      Specification, Section 14.
+         load/store unit, streams and loader that release 1.0
+         placed there.
+   D3    With the RTL's top name, the derivative's LEF would be      high      The derivative's views are renamed at the views   make DERIVATIVE=compact
+         ranohira_dsp at another size and with other pin positions,            stage to ranohira_dsp_compact: LEF macro,         views-check (run r19)
+         beside release 1.0's, so a chip library could pair one                Liberty cell and libraries, GDS top cell,
+         abstract with the other GDS.                                          netlist modules, SPEF design and file names.
+   D4    The grade's variable builds in build/g<name> without        medium    One variable, DERIVATIVE=compact, builds in       the three released layouts
+         patching, ECO=... runs an ECO on release 1.0's database,              build/compact from its own patched copy of the    rebuilt byte for byte after the
+         and a new variable with neither would chain ECO 1's                   sources, does not chain to ECO 1, and names its   change (run r20)
+         sign-off and write over release 1.0's pictures.                       documents and pictures with a _compact suffix.
+   D5    Release 1.0's utilization (0.53), floorplan check band      medium    The derivative sets its own utilization (0.70),   the derivative's floorplan
+         ({0.50 0.62}) and placement density (0.50) fail at 70 %:              band ({0.68 0.80}) and placement density (0.62,   check and early check in CI
+         the core comes out at release 1.0's size, the check fails             above the 56 % start density) in its settings     (run r19 for the routed
+         the placed design, and global placement refuses a density             file.                                             layout)
+         below the cells' share of the free core.
    ====  ==========================================================  ========  ================================================  ===============================

@@ -26,7 +26,8 @@ foreach name {lef_files macros utilization_band macro_keepout macro_pin_keepout
               min_signal_layer max_signal_layer pin_layer_vertical pin_layer_horizontal
               scan_flop_map scan_chains_core scan_chains_ring core_clock_port
               ring_clock_port scan_in_port scan_out_port scan_enable_port
-              sync_first_stage_patterns frozen_outline} {
+              sync_first_stage_patterns frozen_outline utilization aspect_ratio
+              core_margin channel_width bank_gap channel_blockage channel_capture_depth} {
   puts "$name\t[list {*}[set $name]]"
 }
 """
@@ -123,13 +124,17 @@ def read_def(path):
         }
 
     blockages = []
+    soft_blockages = []
     for entry in section(text, "BLOCKAGES").split(";"):
         if "PLACEMENT" not in entry:
             continue
         owner = re.search(r"\+\s+COMPONENT\s+(\S+)", entry)
         for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
-            blockages.append((unescape(owner.group(1)) if owner else None,
-                              [float(v) / units for v in rect]))
+            box = [float(v) / units for v in rect]
+            if "+ SOFT" in entry:
+                soft_blockages.append(box)
+            else:
+                blockages.append((unescape(owner.group(1)) if owner else None, box))
 
     nets = {}
     for entry in section(text, "NETS").split(";"):
@@ -140,7 +145,7 @@ def read_def(path):
         pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[unescape(name.group(1))] = [(unescape(a), b) for a, b in pairs]
     return {"units": units, "die": die, "rows": rows, "components": components,
-            "ports": ports, "blockages": blockages, "nets": nets}
+            "ports": ports, "blockages": blockages, "soft_blockages": soft_blockages, "nets": nets}
 
 
 def macro_box(component, size):
@@ -219,6 +224,47 @@ def check_outline(report, layout, settings):
                  f"die {size[0]:.2f} x {size[1]:.2f} um is not the kept outline "
                  f"{' x '.join(f'{v:.2f}' for v in kept)} um")
     report.note(f"die {size[0]:.2f} x {size[1]:.2f} um, the kept outline")
+
+
+def derive_plan(settings, netlist):
+    """The floorplan that the floorplan stage derives from the netlist and settings"""
+    lefs = [path for path in settings["lef_files"] if not path.endswith("_tech.lef")]
+    arguments = argparse.Namespace(
+        netlist=netlist, lef=lefs, scan_map=settings["scan_flop_map"],
+        utilization=float(settings["utilization"][0]), aspect=float(settings["aspect_ratio"][0]),
+        margin=float(settings["core_margin"][0]), channel=[float(v) for v in settings["channel_width"]],
+        bank_gap=float(settings["bank_gap"][0]), keepout=float(settings["macro_keepout"][0]),
+        pin_keepout=float(settings["macro_pin_keepout"][0]), site=[0.48, 3.78],
+        outline=[float(v) for v in settings["frozen_outline"]] or None,
+        channel_blockage=settings["channel_blockage"][0],
+        capture_depth=float(settings["channel_capture_depth"][0]))
+    plan = floorplan.derive(arguments)
+    plan["channel_blockages"] = floorplan.channel_blockages(plan, arguments)
+    return plan
+
+
+def check_plan(report, layout, plan):
+    """Die, macro places and channel blockages as the floorplan derives them"""
+    die = layout["die"]
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, plan["die"])),
+                 f"die {die} is not the planned {plan['die']}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.note(f"die {width:.2f} x {height:.2f} um, {width * height:,.0f} um2, as planned")
+    for macro in plan["macros"]:
+        component = layout["components"].get(macro["name"])
+        if component is None or component["origin"] is None:
+            report.check(False, f"{macro['name']} is not placed")
+            continue
+        report.check(all(abs(a - b) < 1e-3 for a, b in zip(component["origin"], macro["box"][:2])),
+                     f"{macro['name']} is at {component['origin']}, planned {macro['box'][:2]}")
+    found = layout["soft_blockages"]
+    for box in plan["channel_blockages"]:
+        report.check(any(all(abs(a - b) < 1e-3 for a, b in zip(box, rect)) for rect in found),
+                     f"no soft blockage over the channel at {box}")
+    report.check(len(found) == len(plan["channel_blockages"]),
+                 f"{len(found)} soft blockages, planned {len(plan['channel_blockages'])}")
+    if plan["channel_blockages"]:
+        report.note(f"{len(found)} channels under soft blockages")
 
 
 def check_macros(report, layout, masters, settings, core):
@@ -309,6 +355,28 @@ def check_pins(report, layout, boxes):
         elif actual == "south" and part == "centre" and gap:
             report.check(gap[0] < x < gap[1], f"port {name} is not in the gap between the data banks")
     report.note(f"{counted} signal ports on their planned edges")
+
+
+def check_pin_order(report, layout, netlist, top):
+    """Ports along each edge in the order of the netlist's port list"""
+    die = layout["die"]
+    expected = defaultdict(list)
+    for name, direction, pin in pins.read_ports(netlist, top):
+        edge, _ = pins.edge_of(name)
+        expected[edge].append(pin)
+    for edge, wanted in expected.items():
+        axis = 0 if edge in ("south", "north") else 1
+        placed = [(port["place"][axis], name) for name, port in layout["ports"].items()
+                  if not port["special"] and port["place"] is not None
+                  and edge_of_point(die, *port["place"]) == edge]
+        actual = [name for _, name in sorted(placed)]
+        if edge == "south":
+            # Scan ports come ahead of the ring port in the south-east segment
+            rank = {"host": 0, "core": 1, "scan": 2, "ring": 3}
+            wanted = sorted(wanted, key=lambda pin: rank[pin.split("_")[0]])
+        report.check(actual == wanted, f"the {edge} edge holds its ports out of order, "
+                     f"first difference at {next((a for a, b in zip(actual, wanted) if a != b), 'the count')}")
+    report.note(f"ports in netlist order along {len(expected)} edges")
 
 
 def check_chains(report, layout, masters, settings):
@@ -470,11 +538,15 @@ def main():
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.tcl"))
     parser.add_argument("--floorplan", action="store_true",
                         help="for the floorplan DEF, whose cells are not placed and chains not stitched")
+    parser.add_argument("--netlist", required=True,
+                        help="synthesized netlist from which the floorplan stage derived the outline")
+    parser.add_argument("--top", default="ranohira_dsp")
     args = parser.parse_args()
 
-    if not Path(args.def_file).is_file():
-        print(f"FAIL  no placed DEF at {args.def_file}")
-        return 1
+    for path in (args.def_file, args.netlist):
+        if not Path(path).is_file():
+            print(f"FAIL  no file at {path}")
+            return 1
 
     settings = read_settings(args.config)
     masters = read_lef(settings["lef_files"])
@@ -486,6 +558,8 @@ def main():
     core = check_utilization(report, layout, masters, settings, placed=not args.floorplan)
     boxes = check_macros(report, layout, masters, settings, core)
     check_pins(report, layout, boxes)
+    check_plan(report, layout, derive_plan(settings, args.netlist))
+    check_pin_order(report, layout, args.netlist, args.top)
     if not args.floorplan:
         check_chains(report, layout, masters, settings)
 
