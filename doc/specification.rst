@@ -627,3 +627,97 @@ directly.
 The sustained workload prints ``FIGURE macs_per_cycle X``, the number of
 16 x 16 multiply-accumulates completed per core_clk cycle over its steady
 window. The goal is 90 % of the peak, 0.9 N, which is 3.6 for four MACs.
+
+14 Compact derivative
+=====================
+
+The compact derivative is the block for a chip floorplan with less room. It
+has release 1.2's function (the frozen RTL with ECO 1's RTL patch, so the
+saturation flags are in it), synthesized with release 1.0's settings and laid
+out from scratch at 120 MHz in a smaller outline. The clocks, modes, port
+budgets, pin edges and order, SRAMs, supplies, layers, insertion and skew
+limits and every limit of sign-off are release 1.0's. The die area is at most
+1,460,000 um2. The views are named ``ranohira_dsp_compact``.
+
+14.1 Outline
+------------
+
+The outline is derived as in Section 9, at 70 % starting utilization, from
+the patched RTL's synthesized netlist with every flip-flop counted at the scan
+flip-flop's area. Table 14 gives the figures.
+
+.. table:: Table 14. Outline of the compact derivative
+
+   ==================================  ==========================================
+   Item                                Value
+   ==================================  ==========================================
+   Scan flip-flops                     3,377 (214,460 um2)
+   Other cells                         23,172 (221,734 um2)
+   Macros                              495,903 um2
+   Core at 70 %                        1,331,568 um2
+   Die at 1.4 : 1, 25 um margin        1425.39 x 1018.14 um
+   Die on the site and row grid        1426.08 x 1020.60 um (1,455,457 um2)
+   Core                                1375.20 x 967.68 um at (25.44, 26.46)
+   Starting utilization                70.04 %
+   ==================================  ==========================================
+
+The die is 23.4 % smaller than release 1.0's 1,898,922 um2. The core keeps
+release 1.0's margins of 25.44 um at the sides and 26.46 um at the top and
+bottom.
+
+14.2 Floorplan
+--------------
+
+The SRAMs keep release 1.0's arrangement and orientations. The kit's SRAM
+has its supply pins upright on Metal4, and the grid picks them up with
+horizontal Metal5 straps, so a quarter turn would leave the straps parallel
+to the pins. The front-end column stands at the north centre and the data
+banks on the south edge, with the 80 um gap between them. Table 15 gives the
+column's height budget against release 1.0's, from the south edge of the core
+upward.
+
+.. table:: Table 15. Height budget of the core (um)
+
+   =================================  ===========  ==========================
+   Item                               Release 1.0  Compact derivative
+   =================================  ===========  ==========================
+   Data banks                         191.34       191.34
+   Centre band under table B          303.84       235.80
+   Table B                            118.78       118.78
+   Channel C2                         92.90        62.66
+   Table A                            118.78       118.78
+   Channel C1                         92.90        47.54
+   Program SRAM                       191.34       191.34
+   Above the program SRAM             1.44         1.44
+   Core height                        1111.32      967.68
+   =================================  ===========  ==========================
+
+Channel C1 holds the IR's capture registers in the rows under the program
+SRAM's output pins, and carries the IR to the table addresses and the
+immediate's loads, and the program SRAM's address and write data, all of
+which leave at the column's ends. Channel C2 holds the table A half of the CW
+under table A's output pins and carries its bits out to the wings and the
+band. Each channel is covered by a soft placement blockage below the rows
+within 20 um of its SRAM's pin edge (22.5 um of C1 and 37.7 um of C2), so
+the placer keeps logic out and only the repair's buffers may stand there.
+When the placer was free to fill them, the local wires of MAC and register
+file logic met the CW bits at C2's mouths, and the global route ran 591
+tracks over at 60 um and 1,209 at 90 um (run r18).
+
+The centre band is 235.8 um tall, and 215.8 um inside the pin keep-outs of
+table B and the banks, about 169,000 um2 across the column's width, which
+holds about 101,000 um2 of cells at the outline's average density of about
+0.6. Each wing is 290 um wide outside the keep-outs, against 392 um in
+release 1.0. Placement runs at a target density of 0.62, above the start
+density of 56.2 % of the free core, and the floorplan check's utilization
+band is 68 to 80 %.
+
+core_clk enters at the south edge in the gap between the data banks, as in
+release 1.0, and the tree's root buffer stands in the centre band below
+table B. The supply grid keeps release 1.0's straps and pitches: TopMetal1
+straps 2.2 um wide at a 50.4 um pitch, which are the block's supply pins,
+Metal5 straps 1.4 um wide at 60.48 um over the core and 1.8 um wide at
+30.24 um over the SRAMs. The drop grows with the square of the strap pitch
+and with the power density, and the placement stage's estimate was 3.1 mV
+(0.29 %) at 6.8 mW.
+
