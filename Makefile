@@ -299,11 +299,17 @@ endif
 # =============================================================================
 # Views of the ECO layout. Each corner's SPEF and timing model come from a run
 # of their own, and each mode's SDC from a run over both corners' SPEF.
-VIEWS       := $(B)/views/$(TOP)
+#
+# A derivative's views carry its own name, which its settings file gives as
+# view_name, and views.tcl stops if that differs from VIEW_NAME. The grade and
+# the ECO keep the RTL's top name.
+VIEW_NAME   := $(TOP)$(if $(DERIVATIVE),_$(DERIVATIVE))
+VIEWS       := $(B)/views/$(VIEW_NAME)
 VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl flow/parasitics.tcl tools/tools.mk \
+               $(if $(DERIVATIVE),flow/derivative_$(DERIVATIVE).tcl scripts/gds_rename.py) \
                $(FINAL).odb $(FINAL).def $(FINAL).gds
 
 views: $(VIEW_FILES)
@@ -313,15 +319,21 @@ views: $(VIEW_FILES)
 $(B)/stamps/views: FORCE $(FINAL).odb $(FINAL).def $(FINAL).gds
 	$(call stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(THREADS))
 
+# The layout's GDS with its top cell renamed where the views take another
+# name, every other byte kept
 $(VIEWS).gds: $(B)/stamps/views
 	@mkdir -p $(BUILD)/views
+ifeq ($(VIEW_NAME),$(TOP))
 	cp $(FINAL).gds $@
+else
+	python3 scripts/gds_rename.py $(FINAL).gds $@ --old $(TOP) --new $(VIEW_NAME)
+endif
 
 # $(call view_run,PART,OUTPUTS,VIEWS READ)
 define view_run
 $(2) &: $(B)/stamps/views $(3)
 	@mkdir -p $$(BUILD)/views
-	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_DIR=$(B)/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_DIR=$(B)/views VIEW_NAME=$(VIEW_NAME) VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
 	@for out in $(2); do \
 	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
 endef
