@@ -349,26 +349,29 @@ $(eval $(call view_run,shift,$(VIEWS)_shift.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast
 # -----------------------------------------------------------------------------
 # At each corner, OpenSTA reads the netlist with each mode's SDC (and the SPEF
 # in the functional mode), then the layout tool reads the LEF and the timing
-# model as the only cell of a top. make views-check VIEW_CHECK_DIR=FOLDER
-# reads the views in another folder.
+# model as the only cell of a top. KLayout reads the GDS. Every view is read
+# under VIEW_NAME. make views-check VIEW_CHECK_DIR=FOLDER reads the views in
+# another folder.
 STA            ?= sta
 VIEW_CHECK_DIR ?= $(B)/views
 
 # $(call view_check,PART,CORNER,MODE,TOOL)
-view_check = $(call run_logged,VIEW_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)/check \
+view_check = $(call run_logged,VIEW_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)/check VIEW_NAME=$(VIEW_NAME) \
     VIEW_CHECK=$(1) CORNER=$(2) MODE=$(3) $(4) scripts/check_views.tcl,$(B)/logs/views_check_$(1)_$(2)$(if $(3),_$(3)).log)
 
 views-check:
 	@test -f scripts/check_views.tcl || { echo "scripts/check_views.tcl is missing, so the views check cannot run"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@rm -rf $(VIEW_CHECK_DIR)/check
+	$(call run_logged,$(or $(PYTHON_EXE),python3) scripts/check_view_gds.py $(VIEW_CHECK_DIR)/$(VIEW_NAME).gds \
+	    --lef $(VIEW_CHECK_DIR)/$(VIEW_NAME).lef --top $(VIEW_NAME) --old $(TOP),$(B)/logs/views_check_gds.log)
 	$(call view_check,block,slow,func,$(STA) -no_splash -exit)
 	$(call view_check,block,slow,shift,$(STA) -no_splash -exit)
 	$(call view_check,macro,slow,,$(PNR_RUN))
 	$(call view_check,block,fast,func,$(STA) -no_splash -exit)
 	$(call view_check,block,fast,shift,$(STA) -no_splash -exit)
 	$(call view_check,macro,fast,,$(PNR_RUN))
-	@grep -h -E '^(parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' $(B)/logs/views_check_*.log
+	@grep -h -E '^(gds|netlists|parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' $(B)/logs/views_check_*.log
 	@awk '/^model against the block/ { show = 1; print; next } show && /^  / { print; next } { show = 0 }' \
 	    $(B)/logs/views_check_macro_slow.log $(B)/logs/views_check_macro_fast.log
 	@grep -h '^views check' $(B)/logs/views_check_*.log

@@ -10,7 +10,10 @@ set view_dir    [flow_env VIEW_DIR]
 set check_dir   [flow_env CHECK_DIR]
 set part        [flow_env VIEW_CHECK]
 set corner      [flow_env CORNER]
-set view_prefix $view_dir/$design_name
+set view_prefix $view_dir/$view_name
+if {[flow_env VIEW_NAME] ne $view_name} {
+  error "VIEW_NAME is $::env(VIEW_NAME), but the settings name the views $view_name"
+}
 
 # A session reads one corner, either as the block in a one-instance top
 # (macro: LEF and timing model) or as the final netlist (block: SDC of one
@@ -110,6 +113,14 @@ proc port_bits {declarations} {
     }
   }
   return $bits
+}
+
+# Names of the modules that a netlist defines
+proc netlist_modules {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return [lmap {match name} [regexp -all -inline -line {^\s*module\s+([^\s(]+)} $text] { set name }]
 }
 
 set declarations [netlist_declarations $view_prefix.v]
@@ -219,7 +230,7 @@ if {$part eq "block"} {
     read_liberty $lib
   }
   read_verilog $view_prefix.v
-  link_design $design_name
+  link_design $view_name
 
   # -----------------------------------------------------------------------------
   # Constraints
@@ -228,6 +239,9 @@ if {$part eq "block"} {
     set command [lindex [split $line] 0]
     if {$command ni $sdc_commands} {
       problem "${view_prefix}_$mode.sdc runs $command, which is no SDC command: $line"
+    }
+    if {$command eq "current_design" && [lindex $line 1] ne $view_name} {
+      problem "${view_prefix}_$mode.sdc sets the design [lindex $line 1], not $view_name"
     }
   }
   read_sdc ${view_prefix}_$mode.sdc
@@ -243,6 +257,17 @@ if {$part eq "block"} {
   # -----------------------------------------------------------------------------
   # A driver that reaches no load has no wire, so only loaded nets count
   if {$mode eq "func"} {
+    set channel [open ${view_prefix}_$corner.spef]
+    set spef_design ""
+    while {[gets $channel line] >= 0 && ![regexp {^\*DESIGN\s+"([^"]*)"} $line -> spef_design]} {
+      if {[string match {\*NAME_MAP*} $line]} {
+        break
+      }
+    }
+    close $channel
+    if {$spef_design ne $view_name} {
+      problem "${view_prefix}_$corner.spef names the design '$spef_design', not $view_name"
+    }
     read_spef ${view_prefix}_$corner.spef
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set unannotated 0
@@ -269,7 +294,7 @@ if {$part eq "block"} {
     if {![regexp {Found 0 partially unannotated} $annotation]} {
       problem "some drivers have parasitics only in part: $annotation"
     }
-    puts "parasitics: [llength [get_nets *]] nets, $unannotated loaded nets without parasitics"
+    puts "parasitics: design $spef_design, [llength [get_nets *]] nets, $unannotated loaded nets without parasitics"
 
     # -----------------------------------------------------------------------------
     # Port figures
@@ -291,6 +316,15 @@ if {$part eq "block"} {
 # -----------------------------------------------------------------------------
 # Netlist with supply pins
 # -----------------------------------------------------------------------------
+set modules {}
+foreach netlist [list $view_prefix.v ${view_prefix}_pg.v] {
+  lappend modules "[file tail $netlist] [join [netlist_modules $netlist] {, }]"
+  if {[netlist_modules $netlist] ne [list $view_name]} {
+    problem "$netlist defines the modules {[netlist_modules $netlist]}, not $view_name alone"
+  }
+}
+puts "netlists: [join $modules {; }]"
+
 set supply_ports [port_bits [netlist_declarations ${view_prefix}_pg.v]]
 foreach {port direction} $ports {
   if {![dict exists $supply_ports $port] || [dict get $supply_ports $port] ne $direction} {
@@ -318,7 +352,7 @@ foreach declaration $declarations {
   lassign $declaration direction msb lsb name
   puts $channel [expr {$msb eq "" ? "  $direction $name;" : "  $direction \[$msb:$lsb\] $name;"}]
 }
-puts $channel "  $design_name u_block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
+puts $channel "  $view_name u_block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
 puts $channel "endmodule"
 close $channel
 
@@ -334,9 +368,9 @@ link_design views_top
 # -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
-set master [[ord::get_db] findMaster $design_name]
+set master [[ord::get_db] findMaster $view_name]
 if {$master eq "NULL"} {
-  problem "$view_prefix.lef has no macro $design_name"
+  problem "$view_prefix.lef has no macro $view_name"
   finish
 }
 set width  [$master getWidth]
@@ -431,13 +465,13 @@ if {"TopMetal2" in $obstructed} {
 # -----------------------------------------------------------------------------
 # Timing model
 # -----------------------------------------------------------------------------
-set library ${design_name}_$corner
-if {[llength [get_lib_cells -quiet $library/$design_name]] != 1} {
-  problem "${view_prefix}_$corner.lib has no cell $library/$design_name"
+set library ${view_name}_$corner
+if {[llength [get_lib_cells -quiet $library/$view_name]] != 1} {
+  problem "${view_prefix}_$corner.lib has no cell $library/$view_name"
   finish
 }
 set model_pins [dict create]
-foreach pin [get_lib_pins -quiet $library/$design_name/*] {
+foreach pin [get_lib_pins -quiet $library/$view_name/*] {
   dict set model_pins [get_property $pin name] [get_property $pin direction]
 }
 foreach {port direction} $ports {
