@@ -81,29 +81,29 @@ layout-picture:
 # Hand-off tables
 # =============================================================================
 # make doc-tables RUN=r05 COMMIT=1234abc writes the pin, link slack and clock
-# documents from $(B)/reports of that run, into DOC_DIR. A speed grade's
-# documents carry its name, such as doc/pins_135.rst. The clock report does
-# not name its parasitics, so CLOCK_PARASITICS (signoff, extracted or
-# estimated) does.
+# documents from $(B)/reports of that run, into DOC_DIR. The documents of a
+# speed grade or a derivative carry its name, such as doc/pins_135.rst or
+# doc/pins_compact.rst. The clock report does not name its parasitics, so
+# CLOCK_PARASITICS (signoff, extracted or estimated) does.
 RUN              ?=
 COMMIT           ?=
 CLOCK_PARASITICS ?= signoff
 DOC_DIR          ?= doc
 
 DOC_INPUTS := $(FINAL).def $(B)/reports/link_slack.txt $(B)/reports/clock.txt
-grade_flag  = $(if $(GRADE),--grade $(GRADE))
+config_flag = $(if $(GRADE),--grade $(GRADE))$(if $(DERIVATIVE),--derivative $(DERIVATIVE))
 
 .PHONY: doc-tables
 
 # Every input is looked for first, so that a missing one leaves all three
 # documents as they were rather than one of them from another run
 doc-tables:
-	@test -z "$(ECO)" || { echo "doc-tables writes release 1.0's and the grade's documents; an ECO's figures go in its run record"; exit 1; }
+	@test -z "$(ECO)" || { echo "doc-tables writes the documents of release 1.0, the grade and the derivatives; an ECO's figures go in its run record"; exit 1; }
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "doc-tables needs RUN and COMMIT, such as RUN=r04 COMMIT=aabbb4a"; exit 1; }
 	@for input in $(DOC_INPUTS); do \
 	    test -f $$input || { echo "$$input is missing, so the documents cannot be written"; exit 1; }; done
-	python3 scripts/pin_table.py $(FINAL).def --run $(RUN) --commit $(COMMIT) $(grade_flag) \
-	    --out $(DOC_DIR)/pins$(if $(GRADE),_$(GRADE)).rst
-	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) $(grade_flag) --design $(DESIGN_JSON) \
+	python3 scripts/pin_table.py $(FINAL).def --run $(RUN) --commit $(COMMIT) $(config_flag) \
+	    --out $(DOC_DIR)/pins$(NAME_SUFFIX).rst
+	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) $(config_flag) --design $(DESIGN_JSON) \
 	    --clock-parasitics $(CLOCK_PARASITICS) --clock-layout $(FINAL).odb \
 	    --link-report $(B)/reports/link_slack.txt --clock-report $(B)/reports/clock.txt --out $(DOC_DIR)
