@@ -247,12 +247,25 @@ cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at fast.
 The SDC files are standalone and need only the Liberty and the netlist.
 
 Each configuration builds its own views. ``make views`` writes release 1.0's
-to build/views, and ``make GRADE=135 views`` the 135 MHz grade's to
-build/g135/views. Both sets carry the same cell name (``ranohira_dsp``), the
-same library names and the same file names, and their LEF files describe the
-same outline and pins. They are told apart only by the folder, so a chip must
-take every view of one configuration from one folder. The grade's SDC files
-set core_clk to 7.407 ns.
+to build/views, ``make GRADE=135 views`` the 135 MHz grade's to
+build/g135/views and ``make ECO=eco1 views`` ECO 1's to build/eco1/views.
+These three sets carry the same cell name (``ranohira_dsp``), the same library
+names and the same file names, and their LEF files describe the same outline
+and pins. They are told apart only by the folder, so a chip must take every
+view of one configuration from one folder. The grade's SDC files set core_clk
+to 7.407 ns.
+
+The compact derivative's views (``make DERIVATIVE=compact views``, in
+build/compact/views) are named ``ranohira_dsp_compact``. The name is used for
+the LEF macro, the Liberty cell and its libraries
+(``ranohira_dsp_compact_slow`` and ``ranohira_dsp_compact_fast``), the module
+of both netlists, the SPEF design, the SDC's design, the GDS top cell and
+every file name. The RTL's top stays ``ranohira_dsp``, so the views are renamed
+as they are written, and the cells inside the GDS (the kit's cells, the SRAMs
+and the vias) keep their names. The derivative is laid out in another, smaller
+outline, so its LEF gives another size and other pin positions, and its clock
+insertion delays and Liberty timing are its own. A chip that places the
+derivative must take them from its views, not from release 1.0's.
 
 10 Timing models against the block's own timing
 ===============================================
