@@ -303,11 +303,17 @@ endif
 # =============================================================================
 # Views of the ECO layout. Each corner's SPEF and timing model come from a run
 # of their own, and each mode's SDC from a run over both corners' SPEF.
-VIEWS       := $(B)/views/$(TOP)
+#
+# A derivative's views carry its own name, which its settings file gives as
+# view_name, and views.tcl stops if that differs from VIEW_NAME. The grade and
+# the ECO keep the RTL's top name.
+VIEW_NAME   := $(TOP)$(if $(DERIVATIVE),_$(DERIVATIVE))
+VIEWS       := $(B)/views/$(VIEW_NAME)
 VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl flow/parasitics.tcl tools/tools.mk \
+               $(if $(DERIVATIVE),flow/derivative_$(DERIVATIVE).tcl scripts/gds_rename.py) \
                $(FINAL).odb $(FINAL).def $(FINAL).gds
 
 views: $(VIEW_FILES)
@@ -317,15 +323,21 @@ views: $(VIEW_FILES)
 $(B)/stamps/views: FORCE $(FINAL).odb $(FINAL).def $(FINAL).gds
 	$(call stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(THREADS))
 
+# The layout's GDS with its top cell renamed where the views take another
+# name, every other byte kept
 $(VIEWS).gds: $(B)/stamps/views
 	@mkdir -p $(BUILD)/views
+ifeq ($(VIEW_NAME),$(TOP))
 	cp $(FINAL).gds $@
+else
+	python3 scripts/gds_rename.py $(FINAL).gds $@ --old $(TOP) --new $(VIEW_NAME)
+endif
 
 # $(call view_run,PART,OUTPUTS,VIEWS READ)
 define view_run
 $(2) &: $(B)/stamps/views $(3)
 	@mkdir -p $$(BUILD)/views
-	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_DIR=$(B)/views VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
+	$$(call run_logged,IN_DB=$(FINAL).odb VIEW_DIR=$(B)/views VIEW_NAME=$(VIEW_NAME) VIEW=$(1) $$(PNR_RUN) flow/views.tcl,$(B)/logs/views_$(1).log)
 	@for out in $(2); do \
 	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/views_$(1).log"; exit 1; }; touch $$$$out; done
 endef
@@ -341,26 +353,29 @@ $(eval $(call view_run,shift,$(VIEWS)_shift.sdc,$(VIEWS)_slow.spef $(VIEWS)_fast
 # -----------------------------------------------------------------------------
 # At each corner, OpenSTA reads the netlist with each mode's SDC (and the SPEF
 # in the functional mode), then the layout tool reads the LEF and the timing
-# model as the only cell of a top. make views-check VIEW_CHECK_DIR=FOLDER
-# reads the views in another folder.
+# model as the only cell of a top. KLayout reads the GDS. Every view is read
+# under VIEW_NAME. make views-check VIEW_CHECK_DIR=FOLDER reads the views in
+# another folder.
 STA            ?= sta
 VIEW_CHECK_DIR ?= $(B)/views
 
 # $(call view_check,PART,CORNER,MODE,TOOL)
-view_check = $(call run_logged,VIEW_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)/check \
+view_check = $(call run_logged,VIEW_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR)/check VIEW_NAME=$(VIEW_NAME) \
     VIEW_CHECK=$(1) CORNER=$(2) MODE=$(3) $(4) scripts/check_views.tcl,$(B)/logs/views_check_$(1)_$(2)$(if $(3),_$(3)).log)
 
 views-check:
 	@test -f scripts/check_views.tcl || { echo "scripts/check_views.tcl is missing, so the views check cannot run"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@rm -rf $(VIEW_CHECK_DIR)/check
+	$(call run_logged,$(or $(PYTHON_EXE),python3) scripts/check_view_gds.py $(VIEW_CHECK_DIR)/$(VIEW_NAME).gds \
+	    --lef $(VIEW_CHECK_DIR)/$(VIEW_NAME).lef --top $(VIEW_NAME) --old $(TOP),$(B)/logs/views_check_gds.log)
 	$(call view_check,block,slow,func,$(STA) -no_splash -exit)
 	$(call view_check,block,slow,shift,$(STA) -no_splash -exit)
 	$(call view_check,macro,slow,,$(PNR_RUN))
 	$(call view_check,block,fast,func,$(STA) -no_splash -exit)
 	$(call view_check,block,fast,shift,$(STA) -no_splash -exit)
 	$(call view_check,macro,fast,,$(PNR_RUN))
-	@grep -h -E '^(parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' $(B)/logs/views_check_*.log
+	@grep -h -E '^(gds|netlists|parasitics|abstract|signal pins|VDD|VSS|obstructions|timing model):' $(B)/logs/views_check_*.log
 	@awk '/^model against the block/ { show = 1; print; next } show && /^  / { print; next } { show = 0 }' \
 	    $(B)/logs/views_check_macro_slow.log $(B)/logs/views_check_macro_fast.log
 	@grep -h '^views check' $(B)/logs/views_check_*.log
