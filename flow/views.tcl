@@ -77,10 +77,11 @@ proc rename_view {file patterns} {
 # ----------------------------------------------------------------------------
 # Netlists and abstract
 # ----------------------------------------------------------------------------
-# The timing netlist leaves out fill and antenna cells, which have no timing
-# model. The netlist with supply pins keeps every cell of the layout.
+# The timing netlist leaves out fill cells, which have no timing model. Antenna
+# cells stay, since the SPEF holds their pins. The netlist with supply pins
+# keeps every cell of the layout.
 if {$view eq "block"} {
-  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $view_prefix.v
+  write_verilog -remove_cells $fill_cells $view_prefix.v
   write_verilog -include_pwr_gnd ${view_prefix}_pg.v
   write_abstract_lef -bloat_occupied_layers $view_prefix.lef
 
