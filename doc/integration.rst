@@ -13,7 +13,8 @@ edge abuts the power-management block and has no pins. The figures in these
 notes are from run r08 at commit 974f047, with sign-off's parasitics, unless
 a section names another source.
 
-The block comes in two configurations, and release 1.0 has a functional ECO.
+The block comes in two configurations, release 1.0 has a functional ECO, and
+a compact derivative carries the ECO's function in a smaller outline.
 Release 1.0 runs core_clk at 120 MHz.
 The 135 MHz grade is built from the same RTL in the same outline, with the
 same pins, SRAM places, supplies and port budgets, so both have the same
@@ -21,7 +22,8 @@ abstract. Inside, the grade has its own netlist and layout (32,531 standard
 cells without fill). Its figures are from run r13 at commit fbd3810, and
 where they differ from release 1.0's, the tables give both. Functional ECO 1
 adds saturation flags to release 1.0's routed layout, and Section 13 gives
-what it changes for the chip.
+what it changes for the chip. Section 14 gives what differs for the chip in
+the compact derivative, ``ranohira_dsp_compact``.
 
 2 Pins
 ======
@@ -450,3 +452,60 @@ until the first status transfer after the reset, as for every other status
 bit. A readout that is still in the MAC pipeline when a start is taken, or
 when the core halts, loads after the next start or resume and sets its flag
 then (interface specification, Section 4).
+
+14 Compact derivative
+=====================
+
+The compact derivative, ``ranohira_dsp_compact``, has ECO 1's function
+(release 1.0's RTL with the saturation flags), laid out from scratch at
+120 MHz in a die of 1426.08 x 1020.60 um (specification, Section 14). Its
+pins keep release 1.0's edges and order, and its SRAMs, supplies, layers,
+clocks, modes, port budgets, insertion and skew limits are release 1.0's.
+Its figures are from run r19 at commit 93489d6, with sign-off's parasitics,
+and its views from ``make DERIVATIVE=compact views`` on that layout. Table 12
+gives what differs for the chip from release 1.0 and ECO 1.
+
+.. table:: Table 12. Compact derivative against release 1.0
+
+   ======================  ======================================================
+   Item                    Compact derivative
+   ======================  ======================================================
+   Name                    ranohira_dsp_compact in every view (Section 9)
+   Outline, LEF size       1426.08 x 1020.60 um (1,455,457 um2), against
+                           1631.04 x 1164.24 um
+   Pin positions           the same edges and order, at the positions of the
+                           document "Ranohira-DSP block pins, compact
+                           derivative"; the west and east pins are centred on
+                           the band at 335.7 um, and the south pins sit either
+                           side of the banks, which start 256.32 um from the
+                           west edge
+   Supply pins             TopMetal1 straps at the same 50.4 um pitch, 27 VDD
+                           and 28 VSS shapes over the shorter height
+   core_clk insertion      1.212 to 1.429 ns at slow, 0.535 to 0.638 ns at
+                           fast (release 1.0: 1.380 to 1.602 and 0.614 to
+                           0.768 ns), skew 0.217 and 0.104 ns
+   ring_clk insertion      0.635 to 0.693 ns at slow, 0.276 to 0.294 ns at fast
+   Liberty, slow           result_data clock to output up to 0.95 ns later,
+                           host_data setup constraints up to 0.76 ns higher,
+                           core_rst_n and scan_mode setup constraints up to
+                           1.94 and 1.66 ns higher, ring_in setup constraints
+                           up to 0.67 ns lower, host_ready, sample_ready and
+                           result_valid up to 0.37 ns earlier
+   Liberty, fast           result_data up to 0.28 ns later, host_data setup
+                           constraints up to 0.44 ns higher, core_rst_n and
+                           scan_mode up to 0.81 and 0.79 ns higher
+   Power on the workload   12.93 mW at the typical corner (release 1.0: 13.23)
+   IR drop                 0.58 mV (0.05 %)
+   Status word             bits 13:10 hold the saturation flags, as in ECO 1
+   ======================  ======================================================
+
+The Liberty rows compare the slow and fast models of the derivative's views
+with release 1.0's of run r17, each arc at the largest entry of its table
+(scripts/liberty_compare.py). Every port budget of release 1.0 holds in the
+derivative at sign-off. The later result_data comes from the result FIFO's
+place at the band's west end, about 0.9 mm from the result pins. The causes
+of the higher core_rst_n and scan_mode constraints were not traced. The views
+check read the derivative's views back at both
+corners, and its models stay within 0.028 ns of the block's own timing.
+Firmware sees the same status word and flag timing as in ECO 1 (Section 13).
+

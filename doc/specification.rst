@@ -721,3 +721,55 @@ Metal5 straps 1.4 um wide at 60.48 um over the core and 1.8 um wide at
 and with the power density, and the placement stage's estimate was 3.1 mV
 (0.29 %) at 6.8 mW.
 
+14.3 Units as placed
+--------------------
+
+Figure 2 shows the routed derivative of run r19, and Table 16 gives each
+unit's cells and position. The placer keeps the MACs in the wings: MAC 1 in
+the west wing's upper part and MAC 0 below it down to the south-west corner,
+MAC 2 and MAC 3 in the east wing's upper half. The ALUs, the streams and the
+load/store unit leave the band for its west end and the west wing at the
+sample pins' height, and the register file takes the band's centre and east
+and the east wing's lower half, where release 1.0 had it in the east wing
+alone. The host loader lies along the south edge, and the ring node and run
+control in the south-east corner, as in release 1.0.
+
+.. figure:: images/unit_map_compact.png
+   :width: 100 %
+
+   Figure 2. Standard cells of the routed compact derivative by unit
+
+.. table:: Table 16. Units of the compact derivative as placed
+
+   ================  ======  =========  ==============  ===================
+   Unit              Cells   Flops      Area (um2)      Centroid (um)
+   ================  ======  =========  ==============  ===================
+   MAC0              3,015   317        45,846          (104, 427)
+   MAC1              2,954   317        45,600          (173, 868)
+   MAC2              2,892   317        45,120          (1166, 692)
+   MAC3              2,930   317        45,438          (1151, 878)
+   Register file     6,846   1,152      129,601         (1044, 338)
+   ALUs              2,903   64         31,543          (176, 356)
+   Load/store        601     66         9,629           (419, 341)
+   Front end and CW  540     243        18,469          (551, 509)
+   Streams           754     338        25,723          (334, 304)
+   Host loader       181     60         5,004           (459, 164)
+   Ring node         226     114        8,413           (1303, 58)
+   Run control       131     72         5,157           (1207, 134)
+   ================  ======  =========  ==============  ===================
+
+14.4 Results
+------------
+
+The derivative was signed off in run r19 with release 1.0's limits and its
+own die area goal. Setup at slow is +0.412 ns and hold at fast +0.112 ns,
+with sign-off's parasitics. core_clk's insertion delay is 1.212 to 1.429 ns
+at slow and 0.535 to 0.638 ns at fast, a skew of 0.217 ns and 0.104 ns, and
+the minimum link slack is +0.585 ns over the 152 links. The worst path runs
+from the host loader's word valid through the freeze to MAC 0's readout
+clock gate (+0.410 ns), since MAC 0 lies in the west wing and the loader by
+the south edge. The result FIFO stands near the band's west end, about
+0.9 mm from the result pins on the east edge, so result_data leaves up to
+0.95 ns later than in release 1.0 at slow, within the 3.3 ns budget. The final
+utilization is 73.5 %, and the workload takes 12.93 mW at the typical corner.
+
