@@ -12,8 +12,11 @@ fixed, sparse set of operand links. It is one flat IHP SG13G2 block,
 `ranohira_dsp`, at 120 MHz (release 1.0) and, from the same RTL in the same
 outline, pins, SRAMs and supplies, at 135 MHz (the speed grade of release
 1.1). Functional ECO 1 adds per-MAC saturation flags to the status word on
-release 1.0's routed layout (release 1.2). Only the ECO's layout holds the
-flags; release 1.0 and the grade read those status bits as 0.
+release 1.0's routed layout (release 1.2). Only the ECO's layout and the
+compact derivative hold the flags; release 1.0 and the grade read those
+status bits as 0. The compact derivative, `ranohira_dsp_compact`, lays the
+ECO's function out from scratch at 120 MHz in a die 23 % smaller (release
+1.3).
 
 ![Routed layout](doc/images/layout.png)
 
@@ -32,44 +35,69 @@ and the free-running clock leaves near it, the start condition beside the
 command and loader registers, and the status crossing and ring read bits
 beside their registers at the south-east. No cell of release 1.0 moved.
 
+![Compact derivative](doc/images/layout_compact.png)
+
+The compact derivative (run r19) keeps the SRAM arrangement in a die of
+1426.08 x 1020.60 um: channels C1 and C2 between the SRAMs narrow to 47.54 and
+62.66 um and carry only routes and capture registers, and the centre band
+under table B is 235.8 um tall. The register file takes the band, the MACs
+the wings' upper halves (specification, Section 14).
+
 ## Status
 
-**Release 1.0, the 135 MHz grade and functional ECO 1 are signed off.**
-ECO 1 was signed off with `--record` from a clean checkout and an empty build
-folder at commit d59f3d7 (run r16): SIGNOFF PASS under
-`signoff/ranohira_dsp_eco1.toml`, every own check passing, 30 cells added to
-release 1.0's routed layout and none moved. The release run r17 at commit
-2d5f944, the commit of release 1.2, signed off all three configurations from
-clean checkouts under the release bars with nothing open, rebuilt release
-1.0's and the grade's layouts byte for byte (6_eco.def sha256 37fd4399... and
-81b4297f...) and the ECO's as r16's (7_eco1.def sha256 7de18628...), and
-built and read back the ECO's hand-off views. The RTL is frozen at commit
-dddffe6, and ECO 1's changes are patches in `eco/` that make applies to a
-copy.
+**Release 1.0, the 135 MHz grade, functional ECO 1 and the compact derivative
+are signed off.** The compact derivative was signed off with `--record` from
+a clean checkout and an empty build folder at commit 93489d6 (run r19):
+SIGNOFF PASS under `signoff/ranohira_dsp_compact.toml`, every own check
+passing, in a die of 1,455,457 um2 against the goal of at most 1,460,000 um2.
+At the same commit release 1.0's, the grade's and ECO 1's layouts rebuilt
+byte for byte from a clean checkout (6_eco.def sha256 37fd4399... and
+81b4297f..., 7_eco1.def 7de18628...). The release run r17 at commit 2d5f944,
+the commit of release 1.2, signed off release 1.0, the grade and ECO 1 under
+the release bars with nothing open. The RTL is frozen at commit dddffe6, and
+ECO 1's changes are patches in `eco/` that make applies to a copy, for the
+ECO and for the derivative.
 
 Table 1 gives the targets against the measured results. Release 1.0's
 figures are from run r08 at commit 974f047, which r09, r13 and r17 repeated
-exactly (r16 rebuilt its layout byte for byte). The grade's are from run r13 at commit fbd3810, and ECO 1's
-from run r16 at commit d59f3d7. The grade keeps every limit of release 1.0 but
-the core_clk period, and ECO 1 keeps release 1.0's limits.
+exactly (r16 and r19 rebuilt its layout byte for byte). The grade's are from
+run r13 at commit fbd3810, ECO 1's from run r16 at commit d59f3d7, and the
+compact derivative's from run r19 at commit 93489d6. The grade keeps every
+limit of release 1.0 but the core_clk period, ECO 1 keeps release 1.0's
+limits, and the derivative keeps them but its outline, whose die area is at
+most 1,460,000 um2.
 
-| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Source |
-|---|---|---|---|---|---|
-| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | sign-off |
-| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | sign-off |
-| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | sign-off |
-| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | clock report |
-| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | clock report, sign-off |
-| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | link slack report |
-| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | sign-off |
-| Outline | frozen die 1631.04 x 1164.24 um | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | sign-off goal |
-| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | sign-off |
-| ECO cells | none moved; at most 50 added (twice the synthesized difference of 25) | | | 30 added, 0 moved, removed or resized; 94 nets routed again | sign-off goals, frozen |
-| MAC count | 4 (3 to 5) | 4 | 4 | 4 | run r01 |
-| Starting utilization | 53 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | floorplan log, sign-off |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
-| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
+| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Compact derivative, 120 MHz | Source |
+|---|---|---|---|---|---|---|
+| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1, compact), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | +0.412 ns slack | sign-off |
+| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | +0.112 ns slack | sign-off |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | met, shift setup +15.33 ns | sign-off |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.212 to 1.429 ns slow, 0.535 to 0.638 ns fast | clock report |
+| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.217 ns slow, 0.104 ns fast (registers only 0.207 ns) | clock report, sign-off |
+| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | minimum +0.585 ns over 152 links | link slack report |
+| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.05 % (0.58 mV) | sign-off |
+| Outline | frozen die 1631.04 x 1164.24 um; compact at most 1,460,000 um2 | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | 1426.08 x 1020.60 um, 1,455,457 um2 | sign-off goal |
+| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | 31,580 placed, 26,549 synthesized | sign-off, utilization report |
+| ECO cells | none moved; at most 50 added (twice the synthesized difference of 25) | | | 30 added, 0 moved, removed or resized; 94 nets routed again | | sign-off goals, frozen |
+| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | run r01 |
+| Starting utilization | 53 %; compact at least 70 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | 70.04 % (73.5 % final) | floorplan log, sign-off |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
+| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | 12.93 mW at the typical corner | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+
+The compact derivative's sign-off run (r19, `make DERIVATIVE=compact signoff
+SIGNOFF_FLAGS=--record` at 93489d6):
+
+```
+PASS  slack        39 of 39 items passed, 495 s
+PASS  bench        16 of 16 items passed, 570 s
+PASS  gatesim      24 of 24 items passed, 703 s
+PASS  ir           2 of 2 items passed, 773 s
+PASS  mutants      2 of 2 items passed, 838 s
+PASS  drc          3 of 3 items passed, 1427 s
+PASS  goals        2 of 2 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
 
 ECO 1's sign-off run (r16, `make ECO=eco1 signoff SIGNOFF_FLAGS=--record` at d59f3d7):
 
@@ -149,7 +177,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0 and of the 135 MHz grade, and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
+| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
@@ -161,10 +189,12 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ECO=eco1 eco` | functional ECO 1: builds release 1.0's layout in `build/` if it is not up to date, then runs `eco/eco1_layout.tcl` on a copy of it into `build/eco1/pnr/7_eco1` |
 | `make ECO=eco1 signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv` | the same targets for the ECO, signed off with `signoff/ranohira_dsp_eco1.toml`; `make signoff` of release 1.0 goes on to the ECO |
 | `make ECO=eco1 eco-src`, `synth`, `eco-netlist`, `eco-difference` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco1/src`, its synthesis, the ECO's netlist (release 1.0's synthesized netlist with the ECO's logic) and the synthesized difference |
+| `make DERIVATIVE=compact synth` ... `eco`, `signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv`, `ci-flow` | the same targets for the compact derivative, built in `build/compact` from its own patched copy of the sources (`build/compact/src`, from `eco/eco1_*.patch`), `design_compact.json`, `flow/derivative_compact.tcl` and `signoff/ranohira_dsp_compact.toml`; its sign-off does not go on to ECO 1, and its views are named `ranohira_dsp_compact` |
+| `make DERIVATIVE=compact doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture` | the derivative's pin, link slack and clock documents and pictures, whose file names end in `_compact` |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 
-With `GRADE` and `ECO` empty, the default, every command builds release 1.0
-in `build/`. `build/` may be a link to a folder outside the checkout; every
+With `GRADE`, `ECO` and `DERIVATIVE` empty, the default, every command
+builds release 1.0 in `build/`; at most one of them may be given. `build/` may be a link to a folder outside the checkout; every
 result is rebuilt from committed files. Layouts repeat byte for byte at a
 fixed thread count, and the released ones were built with the default,
 `THREADS=8`; `SIGNOFF_JOBS` sets a sign-off run's parallel checks alone.
@@ -182,7 +212,7 @@ cases and `flow/` are release 1.0's.
 | `model/`, `tests/cases/` | reference model, program builder and the generated test cases |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (func, shift), the flow's and the views' |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages, with the settings of release 1.0 (`config.tcl`), the grade and the compact derivative |
 | `scripts/`, `tests/scan/`, `tests/xcheck/` | own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
@@ -219,9 +249,10 @@ cases and `flow/` are release 1.0's.
 - The four-state reset check runs its bench clock at 8.333 ns for both
   configurations. It is a zero-delay simulation, so the period does not enter
   it. The status capture check runs the bench at each configuration's period.
-- The views of both configurations carry the same cell, library and file
-  names, and are told apart only by their build folder (integration notes,
-  Section 9).
+- The views of release 1.0, the grade and ECO 1 carry the same cell, library
+  and file names, and are told apart only by their build folder (integration
+  notes, Section 9). The compact derivative's views are named
+  `ranohira_dsp_compact` throughout.
 - Layer density was not checked on any layout; the chip's fill must cover
   the block (integration notes, Section 11).
 - ECO 1's netlist for sign-off's equivalence check is release 1.0's
@@ -241,6 +272,17 @@ cases and `flow/` are release 1.0's.
   is then proved by the equivalence checks, not by the search itself.
 - The views of ECO 1 carry release 1.0's cell, library and file names, as
   the grade's do, and are told apart by their folder (`build/eco1/views`).
+- In the compact derivative the result FIFO lies at the centre band's west
+  end, about 0.9 mm from the result pins, so result_data leaves up to 0.95 ns
+  later at slow than in release 1.0, within its 3.3 ns budget (run r19). Its
+  worst setup path (+0.410 ns) runs from the host loader through the freeze
+  to MAC 0's readout clock gate. Neither was worked on, since sign-off
+  passed with every port budget.
+- The compact derivative's global route runs 10 tracks over the adjusted
+  capacity on 9 gcell edges, all with free tracks (release 1.0: 4 on 4), and
+  its detailed route ends clean (run r18).
+- The sign-off rtl check of the compact derivative rests 137 of 11,335 compare
+  points on random cycles (run r19), as ECO 1's does.
 - The released reference model advances the execute pipelines in the cycle of
   a taken start, where the specification (Section 6) holds them. No released
   case starts anywhere but from reset, so none shows it, and the released
