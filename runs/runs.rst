@@ -19,8 +19,9 @@ and r12 sign-off's timing checks alone. ECO 1 is functional ECO 1 on release
 1.0's layout, and r15 gives a partial sign-off run (every check but the
 bench's) on its last attempt. Compact is the compact derivative, and r18
 gives its chosen floorplan at the route stage, with the flow's extraction
-after the timing ECO stage and the global route's overflow against the
-adjusted capacity.
+after the timing ECO stage. Overflow counts gcell edges short of tracks;
+r18's global route also ran 8 tracks over the adjusted capacity, which its
+record gives.
 
 .. table:: Table 1. Runs
 
@@ -48,6 +49,6 @@ adjusted capacity.
    r17   2d5f944  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.2 (r17_release_1_2)
    r17   2d5f944  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.2 (r17_release_1_2)
    r17   2d5f944  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.2 (r17_release_1_2)
-   r18   93489d6  Compact  route      +0.870     0       +0.111    8         0      (n/a)          floorplan attempts (r18_compact_floorplan)
+   r18   93489d6  Compact  route      +0.870     0       +0.111    0         0      (n/a)          floorplan attempts (r18_compact_floorplan)
    r19   93489d6  Compact  sign-off   +0.412     0       +0.112    0         0      482,465        SIGNOFF PASS, recorded (r19_compact_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
