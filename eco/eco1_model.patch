@@ -68,21 +68,17 @@ diff -ru a/model/ranohira_model.py b/model/ranohira_model.py
          word = 0
          for name in self.flags:
              word |= STATUS[name]
-@@ -329,10 +350,9 @@
-             self.flags.add("refused")
+@@ -330,7 +351,8 @@
              return False
  
--        # The start cycle clocks the pipeline with the CW in EX discarded,
--        # so operations already issued move on by one cycle.
--        self._finish_cycle(self.pipeline_steps)
--        self.pipeline_steps += 1
-+        # The execute pipelines hold in the start cycle, so an operation
+         # The execute pipelines hold in the start cycle, so an operation
+-        # issued before the start completes in the new program.
 +        # issued before the start completes in the new program and a
 +        # saturated readout sets its flag there.
          self.rf_out = [UNKNOWN] * 4
          self.pc = address & 0x1FF
          self.f2 = (False, UNKNOWN)
-@@ -342,6 +362,7 @@
+@@ -340,6 +362,7 @@
          self.addresses = [None] * 4
          self.halted = False
          self.flags = {"started"}
@@ -90,7 +86,7 @@ diff -ru a/model/ranohira_model.py b/model/ranohira_model.py
          return True
  
      def command_resume(self, break0=None, break1=None):
-@@ -353,7 +374,7 @@
+@@ -351,7 +374,7 @@
              self.flags.add("refused")
              return False
          self.halted = False
@@ -99,7 +95,7 @@ diff -ru a/model/ranohira_model.py b/model/ranohira_model.py
          return True
  
      def _payload(self, break0, break1):
-@@ -542,10 +563,15 @@
+@@ -540,10 +563,15 @@
                      self.acc[k][which] = wrap_acc(old + value)
              elif kind == "read":
                  _, k, which, shift = event

@@ -329,10 +329,8 @@ class Core:
             self.flags.add("refused")
             return False
 
-        # The start cycle clocks the pipeline with the CW in EX discarded,
-        # so operations already issued move on by one cycle.
-        self._finish_cycle(self.pipeline_steps)
-        self.pipeline_steps += 1
+        # The execute pipelines hold in the start cycle, so an operation
+        # issued before the start completes in the new program.
         self.rf_out = [UNKNOWN] * 4
         self.pc = address & 0x1FF
         self.f2 = (False, UNKNOWN)

@@ -169,8 +169,11 @@ result is rebuilt from committed files. Layouts repeat byte for byte at a
 fixed thread count, and the released ones were built with the default,
 `THREADS=8`; `SIGNOFF_JOBS` sets a sign-off run's parallel checks alone.
 The ECO's RTL, model and bench changes are the patches `eco/eco1_*.patch`,
-which make applies to a copy; `rtl/`, `tb/`, `model/`, the released test
-cases and `flow/` are release 1.0's.
+which make applies to a copy; `rtl/`, `tb/`, the released test cases and
+`flow/` are release 1.0's. The reference model in `model/` is release 1.0's
+but for the start cycle, in which it now holds the execute pipelines as the
+specification (Section 6) states. Every released case regenerates from it
+byte for byte with `python3 tests/cases/generate.py`.
 
 ## Layout of the repository
 
@@ -241,11 +244,11 @@ cases and `flow/` are release 1.0's.
   is then proved by the equivalence checks, not by the search itself.
 - The views of ECO 1 carry release 1.0's cell, library and file names, as
   the grade's do, and are told apart by their folder (`build/eco1/views`).
-- The released reference model advances the execute pipelines in the cycle of
-  a taken start, where the specification (Section 6) holds them. No released
-  case starts anywhere but from reset, so none shows it, and the released
-  model stays as it is; ECO 1's model patch corrects it, and ECO 1's bench
-  shows that the RTL holds the pipelines as specified.
+- Release 1.0's reference model advanced the execute pipelines in the cycle
+  of a taken start. No released case starts anywhere but from reset, so none
+  showed it. The model now holds them, ECO 1's model patch no longer carries
+  that change, and ECO 1's bench shows that the RTL holds the pipelines as
+  specified.
 - ECO 1's committed cases (`tests/cases/eco1_*`) were checked by hand to
   equal a fresh `make ECO=eco1 eco-cases`; CI does not regenerate them.
 - A STATUS read that starts in the first or second ring cycle after a ring
