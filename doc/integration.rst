@@ -140,7 +140,20 @@ word and the commands.
                       to core_clk as a four-phase request and acknowledge through
                       two-flop synchronizers
    Status             copied from the core continuously by the same handshake
+   After ring reset   the first packet's header in the third ring_clk cycle or later,
+                      and STATUS current from the fifth
    =================  ================================================================
+
+After a ring reset the ring master sends nothing in the first two ring_clk
+cycles, which end with the first two rising edges of ring_clk at which
+ring_rst_n is high, because the node is still in reset and drops every byte.
+Its first packet starts in the third cycle or later. A STATUS read whose header
+arrives in the third or fourth cycle returns 0x0000, so a master that needs the
+core's status starts that read in the fifth cycle or later. Bytes that other
+nodes forward to this one in the first two cycles are lost. The interface
+specification (Section 6) gives the node's behaviour cycle by cycle. A master
+that does not release ring_rst_n away from the rising edge of ring_clk cannot
+tell which edge the synchronizer sees first, and waits one cycle more.
 
 6 Port budgets
 ==============

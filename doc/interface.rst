@@ -101,7 +101,8 @@ The ring is a daisy chain of nodes on ring_clk. The node forwards every byte
 from ring_in to ring_out with one cycle of latency. A packet is three bytes
 on consecutive cycles with ring_in_valid high: a header, data bits 7:0 and
 data bits 15:8. A cycle with ring_in_valid low ends any partial packet, which
-then has no effect on this node. Table 3 gives the header.
+then has no effect on this node. After a ring reset the node frames and serves
+packets from the third ring_clk cycle on (Section 6). Table 3 gives the header.
 
 .. table:: Table 3. Ring packet header
 
@@ -248,13 +249,47 @@ keep their contents. A command whose request the core had already sampled
 before the reset completes with its held payload, since that payload has no
 reset. No other command, status change or transfer appears in the core.
 
+The synchronizer releases the ring node two ring_clk cycles after ring_rst_n
+rises. Cycles after a ring reset are counted by the rising edges of ring_clk
+at which ring_rst_n is high: cycle n ends with the n-th such edge, and a byte
+on ring_in in cycle n is taken at that edge. Table 7 gives the node's
+behaviour in each cycle.
+
+.. table:: Table 7. Ring node after a ring reset
+
+   ===========  ================================================  =============================================
+   Cycle        Byte on ring_in                                   ring_out
+   ===========  ================================================  =============================================
+   1, 2         dropped, since the node is still in reset         ring_out_valid low, ring_out_data 0x00
+   3            taken, and the first valid byte from cycle 3      ring_out_valid low, ring_out_data 0x00
+                on is a header
+   4 and later  taken as in Section 4                             the byte of the cycle before, as in Section 4
+   ===========  ================================================  =============================================
+
+A packet is served only if its header arrives in cycle 3 or later. A write of
+that kind takes effect after its third byte, as in Section 4. A packet whose
+header arrives in cycle 1 or 2 is not served and has no effect. Its bytes from
+cycle 3 on are framed as a packet of their own, so the first of them is taken
+as a header. If that byte has node field 1 and done bit 0, it goes on with done
+set, and if its write bit is 0 the byte after it is replaced by the low byte
+of the register that it names. Such a remainder holds at most two bytes, so it
+writes nothing unless the next packet follows it without an idle cycle.
+
+A STATUS read whose header arrives in cycle 3 or 4 returns 0x0000, the cleared
+copy. If the core is out of reset throughout the ring reset, the first status
+transfer after it loads the copy at the end of cycle 5, and a STATUS read whose
+header arrives in cycle 5 or later returns the status word of the latest
+transfer. While the core is
+in reset the copy stays 0x0000 until the first transfer after the core reset
+(Section 5).
+
 7 Contention
 ============
 
-Table 7 gives the outcome wherever two requests meet on one address or
+Table 8 gives the outcome wherever two requests meet on one address or
 resource.
 
-.. table:: Table 7. Contention outcomes
+.. table:: Table 8. Contention outcomes
 
    =================================================  ===========================================================
    Case                                               Outcome
