@@ -39,7 +39,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
      for (int i = 0; i < 16; i++) case_words[i] = MISSING;
      for (int i = 0; i <= WORD_MAX; i++) begin
        host_words[i]   = MISSING;
-@@ -1566,6 +1572,429 @@
+@@ -1566,6 +1572,556 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -398,6 +398,132 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +    settle_from = ring_cycle;
 +  endtask
 +
++  // --------------------------------------------------------------------------
++  // Ring node in the cycles after a ring reset
++  // --------------------------------------------------------------------------
++  // Cycle n ends with the n-th rising edge of ring_clk at which ring_rst_n is
++  // high. The node drops the bytes of cycles 1 and 2, frames from cycle 3 on,
++  // and its status copy takes the first transfer at the end of cycle 5.
++  localparam int RELEASE_FRAMED = 3;
++  localparam int RELEASE_FRESH  = 5;
++
++  logic [15:0] release_registers [8];
++
++  function automatic logic [15:0] release_register_mask(input logic [2:0] register);
++    case (register)
++      REG_START_ADDR:         return 16'h01ff;
++      REG_BREAK0, REG_BREAK1: return 16'h81ff;
++      default:                return 16'h0000;
++    endcase
++  endfunction
++
++  // A ring reset, then a packet of length bytes from cycle header_cycle on and
++  // one idle cycle. ring_out is judged in every cycle from the release on, and
++  // the registers are read back afterwards.
++  task automatic release_try(input logic [7:0] bytes [6], input int length,
++                             input int header_cycle, input logic [15:0] status,
++                             input string what);
++    int          release_edge;
++    int          first;
++    int          slot;
++    int          position;
++    int          header_edge;
++    logic        served;
++    logic        writing;
++    logic [2:0]  register;
++    logic [7:0]  low;
++    logic [7:0]  expected;
++    logic [15:0] value;
++
++    ring_reset_assert();
++    ring_cycles(4);
++    ring_reset_release();
++    release_edge = ring_cycle;
++    foreach (release_registers[i]) release_registers[i] = 16'h0000;
++
++    ring_cycles(header_cycle - 1);
++    ring_send(bytes, length, first);
++    if (first != release_edge + header_cycle)
++      fail($sformatf("%s: header sent in cycle %0d", what, first - release_edge));
++    while (ring_cycle < first + length + RING_LATENCY) @(negedge ring_clk);
++    #1;
++
++    // expected output, framed as the node frames from cycle 3 on
++    position    = 0;
++    served      = 1'b0;
++    writing     = 1'b0;
++    register    = '0;
++    low         = '0;
++    header_edge = 0;
++    for (int edge_number = 0; edge_number <= header_cycle + length; edge_number++) begin
++      slot = (release_edge + edge_number) % HISTORY;
++      if (edge_number < RELEASE_FRAMED) begin
++        if (out_valid_history[slot] !== 1'b0 || out_data_history[slot] !== 8'h00)
++          fail($sformatf("%s: ring_out in cycle %0d is valid %b, data %h, expected 0 and 00", what,
++                         edge_number + 1, out_valid_history[slot], out_data_history[slot]));
++        continue;
++      end
++      if (!in_valid_history[slot]) begin
++        position = 0;
++        if (out_valid_history[slot] !== 1'b0)
++          fail($sformatf("%s: ring_out_valid high in cycle %0d after an idle cycle", what,
++                         edge_number + 1));
++        continue;
++      end
++      expected = in_data_history[slot];
++      if (position == 0) begin
++        served      = expected[7:5] == NODE && !expected[4];
++        writing     = expected[3];
++        register    = expected[2:0];
++        header_edge = edge_number;
++        if (served) expected[4] = 1'b1;
++      end else begin
++        if (register == REG_STATUS)
++          value = (header_edge >= RELEASE_FRESH) ? status : 16'h0000;
++        else
++          value = release_registers[register];
++        if (position == 1) low = expected;
++        if (served && !writing) expected = (position == 1) ? value[7:0] : value[15:8];
++        if (served && writing && position == 2)
++          release_registers[register] = {in_data_history[slot], low} &
++                                        release_register_mask(register);
++      end
++      position = (position == 2) ? 0 : position + 1;
++      if (out_valid_history[slot] !== 1'b1 || out_data_history[slot] !== expected)
++        fail($sformatf("%s: ring_out in cycle %0d is valid %b, data %h, expected 1 and %h", what,
++                       edge_number + 1, out_valid_history[slot], out_data_history[slot],
++                       expected));
++    end
++
++    ring_expect(REG_START_ADDR, release_registers[REG_START_ADDR], what);
++    ring_expect(REG_BREAK0, release_registers[REG_BREAK0], what);
++    ring_expect(REG_BREAK1, release_registers[REG_BREAK1], what);
++    if (header_cycle >= RELEASE_FRAMED)
++      $display("%s: served, ring_out judged in cycles 1 to %0d", what, header_cycle + length + 1);
++    else
++      $display("%s: not served, ring_out judged in cycles 1 to %0d", what,
++               header_cycle + length + 1);
++  endtask
++
++  // Every remainder of a cut packet is a header for this node, so that a node
++  // that framed it differently would show it.
++  task automatic eco_ring_release(input logic [15:0] status);
++    logic [7:0] read [6];
++    logic [7:0] write [6];
++    logic [7:0] both [6];
++    read  = '{ring_header(NODE, 1'b0, 1'b0, REG_STATUS), 8'h22, 8'h2c, 8'h00, 8'h00, 8'h00};
++    write = '{ring_header(NODE, 1'b0, 1'b1, REG_START_ADDR), 8'h2b, 8'h23, 8'h00, 8'h00, 8'h00};
++    both  = '{write[0], write[1], write[2], read[0], read[1], read[2]};
++    for (int cycle = 1; cycle <= RELEASE_FRESH; cycle++)
++      release_try(read, 3, cycle, status, $sformatf("STATUS read in cycle %0d after a ring reset",
++                                                    cycle));
++    for (int cycle = 1; cycle <= RELEASE_FRAMED; cycle++)
++      release_try(write, 3, cycle, status, $sformatf("write in cycle %0d after a ring reset",
++                                                     cycle));
++    release_try(both, 6, 2, status, "write in cycle 2 after a ring reset, read behind it");
++    settle_from = ring_cycle;
++  endtask
++
 +  task automatic eco_resets();
 +    logic [15:0] running;
 +    int          old_reads;
@@ -431,6 +557,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +    if (cleared == 0) fail("no STATUS read saw the status copy cleared by a ring reset");
 +    if (result_count >= result_total) fail("traffic ended before the ring reset was over");
 +    complete_program(0);
++    eco_ring_release(case_status);
 +
 +    // core reset alone, with a saturated readout of MAC1 in flight
 +    for (int attempt = 0; attempt < 2; attempt++) begin
@@ -469,7 +596,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    // Main sequence
    // --------------------------------------------------------------------------
    initial begin
-@@ -1605,6 +2034,7 @@
+@@ -1605,6 +2161,7 @@
        end
        "workload":    test_workload();
        "restart":     test_restart();

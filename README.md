@@ -251,11 +251,17 @@ byte for byte with `python3 tests/cases/generate.py`.
   specified.
 - ECO 1's committed cases (`tests/cases/eco1_*`) were checked by hand to
   equal a fresh `make ECO=eco1 eco-cases`; CI does not regenerate them.
-- A STATUS read that starts in the first or second ring cycle after a ring
-  reset ends is not answered, so the bench shows the cleared copy only from
-  reads started two or three cycles after it. After a core reset alone the
-  ring's copy keeps the flags until the first status transfer, as the
-  interface specification states.
+- The ring node drops the bytes of the first two ring cycles after a ring
+  reset, serves a packet whose header arrives in the third cycle or later, and
+  answers a STATUS read with the cleared copy in the third and fourth cycles
+  and with the first status transfer from the fifth (interface specification,
+  Section 6). ECO 1's bench judges ring_out in every cycle after the release
+  for a STATUS read started in each of cycles 1 to 5, a write started in each
+  of cycles 1 to 3 and a write in cycle 2 with a read behind it. What each
+  cut packet leaves are headers for this node. Release 1.0's bench, which is
+  locked, still masks four ring cycles after a ring reset. After a core reset
+  alone the ring's copy keeps the flags until the first status transfer, as
+  the interface specification states.
 - A second draw of sign-off's mutants on ECO 1 (`--seed 2`, not the
   configured draw) caught 27 of 30 over all modules and 20 of 20 in control
   logic. Its survivors are the sample FIFO's word register without a reset
