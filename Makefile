@@ -449,14 +449,15 @@ ci-flow:
 
 # The test command of the repository: release 1.0's bench, whose RTL and
 # bench are locked, without mutants; ECO 1's bench with coverage and mutants;
-# the status capture check of both; the flow through global placement with
-# its checks for release 1.0 and the 135 MHz grade; and ECO 1's synthesis,
-# proved equal to its patched RTL
+# the status capture check of both; the sample FIFO word proof; the flow
+# through global placement with its checks for release 1.0 and the 135 MHz
+# grade; and ECO 1's synthesis, proved equal to its patched RTL
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench
 	$(MAKE) ECO=eco1 bench
 	$(MAKE) capture-check
 	$(MAKE) ECO=eco1 capture-check
+	$(MAKE) ECO=eco1 fifo-word-proof
 	$(MAKE) ci-flow
 	$(MAKE) GRADE=135 ci-flow
 	$(MAKE) ECO=eco1 synth
@@ -465,6 +466,6 @@ ci:
 	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/netlist/$(TOP).v
 
 clean:
-	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/stamps $(B)/logs \
+	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \
 	       $(B)/signoff_bench $(if $(ECO),$(B)/src $(B)/netlist) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
 include scripts/checks.mk

@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan flush and reset X check targets
+# checks.mk : scan flush, reset X, capture and FIFO proof targets
 # =============================================================================
 
 # Included after the Makefile's own rules, whose variables the prerequisites
@@ -66,3 +66,31 @@ capture-check: $(ECO_SRC_READY)
 	        > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
 	        && echo "$$run: pass" || { echo "$$run: FAIL, see $$log"; status=1; }; \
 	done; exit $$status
+
+# =============================================================================
+# Sample FIFO word register proof
+# =============================================================================
+# The sample FIFO with its word register unreset is proved equal to the RTL at
+# the FIFO's ports, from reset on. The same proof with word_valid unreset must
+# fail, since that reset does reach the ports.
+PROOF_RTL   = $(if $(ECO),$(ECO_SRC)/rtl,rtl)
+PROOF_FILES = tests/formal/sample_fifo_word.sby tests/formal/sample_fifo_word.sv tests/scan/sg13g2_slgcp_1.v
+
+# $(call unreset_proof,REGISTER,VERDICT): the proof with REGISTER unreset must
+# end in VERDICT
+define unreset_proof
+	@rm -rf $(BUILD)/formal/$(1) && mkdir -p $(BUILD)/formal/$(1) $(BUILD)/logs
+	@cp $(PROOF_FILES) $(PROOF_RTL)/clock_gate.sv $(PROOF_RTL)/sample_fifo.sv $(BUILD)/formal/$(1)/
+	python3 tests/formal/unreset.py $(PROOF_RTL)/sample_fifo.sv $(1) sample_fifo_unreset \
+	    $(BUILD)/formal/$(1)/sample_fifo_unreset.sv
+	cd $(BUILD)/formal/$(1) && sby -f sample_fifo_word.sby > $(BUILD)/logs/fifo_proof_$(1).log 2>&1 || true
+	@verdict=$$(cut -d' ' -f1 $(BUILD)/formal/$(1)/sample_fifo_word/status 2>/dev/null || true); \
+	    echo "$(1) unreset: $${verdict:-no verdict}, expected $(2)"; \
+	    test "$$verdict" = "$(2)" || { tail -n 20 $(BUILD)/logs/fifo_proof_$(1).log; exit 1; }
+endef
+
+.PHONY: fifo-word-proof
+
+fifo-word-proof: $(ECO_SRC_READY)
+	$(call unreset_proof,word,PASS)
+	$(call unreset_proof,word_valid,FAIL)

@@ -149,7 +149,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0 and of the 135 MHz grade, and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
+| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0 and of the 135 MHz grade, and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
@@ -162,6 +162,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ECO=eco1 signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv` | the same targets for the ECO, signed off with `signoff/ranohira_dsp_eco1.toml`; `make signoff` of release 1.0 goes on to the ECO |
 | `make ECO=eco1 eco-src`, `synth`, `eco-netlist`, `eco-difference` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco1/src`, its synthesis, the ECO's netlist (release 1.0's synthesized netlist with the ECO's logic) and the synthesized difference |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
+| `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
 
 With `GRADE` and `ECO` empty, the default, every command builds release 1.0
 in `build/`. `build/` may be a link to a folder outside the checkout; every
@@ -186,7 +187,7 @@ byte for byte with `python3 tests/cases/generate.py`.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (func, shift), the flow's and the views' |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages |
-| `scripts/`, `tests/scan/`, `tests/xcheck/` | own checks and reports |
+| `scripts/`, `tests/scan/`, `tests/xcheck/`, `tests/formal/` | own checks, proofs and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
@@ -262,11 +263,16 @@ byte for byte with `python3 tests/cases/generate.py`.
   locked, still masks four ring cycles after a ring reset. After a core reset
   alone the ring's copy keeps the flags until the first status transfer, as
   the interface specification states.
-- A second draw of sign-off's mutants on ECO 1 (`--seed 2`, not the
-  configured draw) caught 27 of 30 over all modules and 20 of 20 in control
-  logic. Its survivors are the sample FIFO's word register without a reset
-  (not proved invisible at the ports), the status sender launching with its
-  request high (caught by the capture check's payload check) and a fault of
-  the core reset synchronizer that acts in scan mode only.
+- A second draw of sign-off's mutants on ECO 1 (`signoff run
+  signoff/ranohira_dsp_eco1.toml --only mutants --seed 2`, not the configured
+  draw) caught 27 of 30 over all modules and 20 of 20 in control logic. Its
+  survivors are the sample FIFO's word register without a reset, the status
+  sender launching with its request high (caught by the capture check's
+  payload check) and a fault of the core reset synchronizer that acts in scan
+  mode only. Sign-off's proof left the word register undecided, and no test
+  can kill it, because `make ECO=eco1 fifo-word-proof` proves it invisible at
+  the sample FIFO's ports. That proof holds in the functional mode (scan_en
+  low), from a core reset, with the FIFO popped only while it is not empty,
+  as run control's freeze ensures.
 - The comparison of the views' extraction with sign-off's, and the timing
   without the block's derates, were made on release 1.0's r04 layout only.
