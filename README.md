@@ -177,7 +177,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
+| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
@@ -192,6 +192,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make DERIVATIVE=compact synth` ... `eco`, `signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv`, `ci-flow` | the same targets for the compact derivative, built in `build/compact` from its own patched copy of the sources (`build/compact/src`, from `eco/eco1_*.patch`), `design_compact.json`, `flow/derivative_compact.tcl` and `signoff/ranohira_dsp_compact.toml`; its sign-off does not go on to ECO 1, and its views are named `ranohira_dsp_compact` |
 | `make DERIVATIVE=compact doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture` | the derivative's pin, link slack and clock documents and pictures, whose file names end in `_compact` |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
+| `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
 
 With `GRADE`, `ECO` and `DERIVATIVE` empty, the default, every command
 builds release 1.0 in `build/`; at most one of them may be given. `build/` may be a link to a folder outside the checkout; every
@@ -199,8 +200,11 @@ result is rebuilt from committed files. Layouts repeat byte for byte at a
 fixed thread count, and the released ones were built with the default,
 `THREADS=8`; `SIGNOFF_JOBS` sets a sign-off run's parallel checks alone.
 The ECO's RTL, model and bench changes are the patches `eco/eco1_*.patch`,
-which make applies to a copy; `rtl/`, `tb/`, `model/`, the released test
-cases and `flow/` are release 1.0's.
+which make applies to a copy; `rtl/`, `tb/`, the released test cases and
+`flow/` are release 1.0's. The reference model in `model/` is release 1.0's
+but for the start cycle, in which it now holds the execute pipelines as the
+specification (Section 6) states. Every released case regenerates from it
+byte for byte with `python3 tests/cases/generate.py`.
 
 ## Layout of the repository
 
@@ -213,7 +217,7 @@ cases and `flow/` are release 1.0's.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (func, shift), the flow's and the views' |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages, with the settings of release 1.0 (`config.tcl`), the grade and the compact derivative |
-| `scripts/`, `tests/scan/`, `tests/xcheck/` | own checks and reports |
+| `scripts/`, `tests/scan/`, `tests/xcheck/`, `tests/formal/` | own checks, proofs and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
@@ -283,23 +287,34 @@ cases and `flow/` are release 1.0's.
   its detailed route ends clean (run r18).
 - The sign-off rtl check of the compact derivative rests 137 of 11,335 compare
   points on random cycles (run r19), as ECO 1's does.
-- The released reference model advances the execute pipelines in the cycle of
-  a taken start, where the specification (Section 6) holds them. No released
-  case starts anywhere but from reset, so none shows it, and the released
-  model stays as it is; ECO 1's model patch corrects it, and ECO 1's bench
-  shows that the RTL holds the pipelines as specified.
+- Release 1.0's reference model advanced the execute pipelines in the cycle
+  of a taken start. No released case starts anywhere but from reset, so none
+  showed it. The model now holds them, ECO 1's model patch no longer carries
+  that change, and ECO 1's bench shows that the RTL holds the pipelines as
+  specified.
 - ECO 1's committed cases (`tests/cases/eco1_*`) were checked by hand to
   equal a fresh `make ECO=eco1 eco-cases`; CI does not regenerate them.
-- A STATUS read that starts in the first or second ring cycle after a ring
-  reset ends is not answered, so the bench shows the cleared copy only from
-  reads started two or three cycles after it. After a core reset alone the
-  ring's copy keeps the flags until the first status transfer, as the
-  interface specification states.
-- A second draw of sign-off's mutants on ECO 1 (`--seed 2`, not the
-  configured draw) caught 27 of 30 over all modules and 20 of 20 in control
-  logic. Its survivors are the sample FIFO's word register without a reset
-  (not proved invisible at the ports), the status sender launching with its
-  request high (caught by the capture check's payload check) and a fault of
-  the core reset synchronizer that acts in scan mode only.
+- The ring node drops the bytes of the first two ring cycles after a ring
+  reset, serves a packet whose header arrives in the third cycle or later, and
+  answers a STATUS read with the cleared copy in the third and fourth cycles
+  and with the first status transfer from the fifth (interface specification,
+  Section 6). ECO 1's bench judges ring_out in every cycle after the release
+  for a STATUS read started in each of cycles 1 to 5, a write started in each
+  of cycles 1 to 3 and a write in cycle 2 with a read behind it. What each
+  cut packet leaves are headers for this node. Release 1.0's bench, which is
+  locked, still masks four ring cycles after a ring reset. After a core reset
+  alone the ring's copy keeps the flags until the first status transfer, as
+  the interface specification states.
+- A second draw of sign-off's mutants on ECO 1 (`signoff run
+  signoff/ranohira_dsp_eco1.toml --only mutants --seed 2`, not the configured
+  draw) caught 27 of 30 over all modules and 20 of 20 in control logic. Its
+  survivors are the sample FIFO's word register without a reset, the status
+  sender launching with its request high (caught by the capture check's
+  payload check) and a fault of the core reset synchronizer that acts in scan
+  mode only. Sign-off's proof left the word register undecided, and no test
+  can kill it, because `make ECO=eco1 fifo-word-proof` proves it invisible at
+  the sample FIFO's ports. That proof holds in the functional mode (scan_en
+  low), from a core reset, with the FIFO popped only while it is not empty,
+  as run control's freeze ensures.
 - The comparison of the views' extraction with sign-off's, and the timing
   without the block's derates, were made on release 1.0's r04 layout only.
