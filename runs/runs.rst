@@ -51,4 +51,8 @@ record gives.
    r17   2d5f944  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.2 (r17_release_1_2)
    r18   93489d6  Compact  route      +0.870     0       +0.111    0         0      (n/a)          floorplan attempts (r18_compact_floorplan)
    r19   93489d6  Compact  sign-off   +0.412     0       +0.112    0         0      482,465        SIGNOFF PASS, recorded (r19_compact_signoff)
+   r20   35d826b  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.3 (r20_release_1_3)
+   r20   35d826b  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.3 (r20_release_1_3)
+   r20   35d826b  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.3 (r20_release_1_3)
+   r20   35d826b  Compact  release    +0.412     0       +0.112    0         0      482,465        release 1.3 (r20_release_1_3)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

@@ -52,9 +52,12 @@ SIGNOFF PASS under `signoff/ranohira_dsp_compact.toml`, every own check
 passing, in a die of 1,455,457 um2 against the goal of at most 1,460,000 um2.
 At the same commit release 1.0's, the grade's and ECO 1's layouts rebuilt
 byte for byte from a clean checkout (6_eco.def sha256 37fd4399... and
-81b4297f..., 7_eco1.def 7de18628...). The release run r17 at commit 2d5f944,
-the commit of release 1.2, signed off release 1.0, the grade and ECO 1 under
-the release bars with nothing open. The RTL is frozen at commit dddffe6, and
+81b4297f..., 7_eco1.def 7de18628...). The release run r20 at commit 35d826b,
+the commit of release 1.3, signed off all four configurations from clean
+checkouts under the release bars with nothing open, rebuilt every layout
+byte for byte (the compact derivative's 6_eco.def sha256 c00eaa3d...), and
+built and read back the derivative's hand-off views under the name
+`ranohira_dsp_compact`. The RTL is frozen at commit dddffe6, and
 ECO 1's changes are patches in `eco/` that make applies to a copy, for the
 ECO and for the derivative.
 
@@ -98,6 +101,23 @@ PASS  drc          3 of 3 items passed, 1427 s
 PASS  goals        2 of 2 items passed, 0 s
 SIGNOFF PASS ranohira_dsp_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
+
+Release run excerpt (r20, `make DERIVATIVE=compact signoff SIGNOFF_FLAGS=--release` at 35d826b):
+
+```
+PASS  bench        16 of 16 items passed, 987 s
+PASS  slack        39 of 39 items passed, 1034 s
+PASS  drc          3 of 3 items passed, 1100 s
+PASS  mutants      2 of 2 items passed, 1200 s
+PASS  goals        2 of 2 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+In the same run release 1.0, the grade and ECO 1 ended `SIGNOFF PASS
+ranohira_dsp: 30 passed`, `SIGNOFF PASS ranohira_dsp_135: 30 passed` and
+`SIGNOFF PASS ranohira_dsp_eco1: 31 passed`, ECO 1 with the new ring reset
+test in its bench.
 
 ECO 1's sign-off run (r16, `make ECO=eco1 signoff SIGNOFF_FLAGS=--record` at d59f3d7):
 
@@ -151,6 +171,7 @@ built from it with `make signoff` and `make views`, and are not committed.
 | 1.0 | c517ed0 | the block at 120 MHz | r09 |
 | 1.1 | 9e9f54d | release 1.0 unchanged, and the 135 MHz grade with its configuration, layout settings and record | r14 |
 | 1.2 | 2d5f944 | release 1.1 unchanged, and functional ECO 1 (saturation flags) on release 1.0's layout, with its patches, layout stage, configuration and record | r17 |
+| 1.3 | 35d826b | release 1.2's layouts unchanged, the compact derivative (ECO 1's function in a die of 1,455,457 um2) with its settings, configuration, views and record, ECO 1's bench with the ring reset test, the reference model's start cycle, and the sample FIFO word proof | r20 |
 
 Release 1.1 adds `make GRADE=135`, which builds the grade in `build/g135` and
 signs it off with its own configuration, and it still builds release 1.0's
@@ -163,10 +184,16 @@ figures in the specification and the integration notes, the run records r10
 to r14 and the figures in this README were committed after 9e9f54d, from
 those runs. ECO 1's figures, review rows, view comparison and run records r15
 to r17 were committed after 2d5f944, with its cell picture and the script and
-make target that draw it, and the picture names of `make ECO=eco1`. The flow reads none of these files.
-Nothing was open at any release; the items below are limits of what was
-checked, not failures. The run records in `runs/` (Table 1 of "Ranohira-DSP
-runs") give every run from r01 to r17.
+make target that draw it, and the picture names of `make ECO=eco1`. Release
+1.3 adds `make DERIVATIVE=compact`, which builds the compact derivative in
+`build/compact` from its own patched copy of the sources and signs it off
+with its own configuration; its sign-off does not go on to ECO 1. Its
+generated documents and pictures, its sections in the specification and the
+integration notes, and the run record r20 were committed after 35d826b, from
+runs r19 and r20. The flow reads none of these files. Nothing was open at any
+release; the items below are limits of what was checked, not failures. The
+run records in `runs/` (Table 1 of "Ranohira-DSP runs") give every run from
+r01 to r20.
 
 ## Using it
 
