@@ -773,3 +773,8 @@ the south edge. The result FIFO stands near the band's west end, about
 0.95 ns later than in release 1.0 at slow, within the 3.3 ns budget. The final
 utilization is 73.5 %, and the workload takes 12.93 mW at the typical corner.
 
+The constraints are release 1.0's, unchanged. Their port budgets count from
+the tree's mean arrival at the port registers, which sign-off's clocks check
+found within 0.059 ns of one another, and the floorplan check holds every pin
+to its edge and to the netlist's order along it, in the new outline.
+
