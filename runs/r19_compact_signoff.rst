@@ -105,6 +105,16 @@ streams and load/store unit lie at the band's west end and in the west wing
 at the sample pins' height, and the register file fills the band's centre
 and east and the east wing's lower half.
 
+.. figure:: ../doc/images/layout_compact.png
+   :width: 100 %
+
+   Figure 1. Routed layout of the compact derivative, run r19
+
+.. figure:: ../doc/images/unit_map_compact.png
+   :width: 100 %
+
+   Figure 2. Standard cells of the compact derivative by unit, run r19
+
 6 Not run
 =========
 
