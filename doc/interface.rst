@@ -154,8 +154,9 @@ The status word is copied continuously from the core. Table 5 gives its bits.
                            loader was busy
    8       loader_open     the loader has been opened by LOAD
    9       loader_busy     the loader is busy
-   13:10   saturated       ECO 1 only: bit 10 + N, MAC N's output register loaded a
-                           saturated readout since the last start
+   13:10   saturated       ECO 1 and later: bit 10 + N, MAC N's output register loaded
+                           a saturated readout since the last start (with ECO 2, since
+                           the last start or restart)
    15:14                   0
    ======  ==============  ================================================================
 
@@ -184,6 +185,25 @@ sets its flag in the new program. A halted core holds its MAC pipeline too, so
 a readout issued just before a HALT opcode or command loads only after the
 next resume or start. Firmware that reads the flags after a kernel lets the
 kernel run at least five cycles past its last readout before it halts.
+
+Functional ECO 2, a metal-only change of the compact derivative, adds one
+clear. A RESUME that is taken while the core is halted, one that restarts a
+started program, clears bits 13:10 as a taken start does, so that the flags
+describe the run since the last start or restart. A RESUME that reaches a
+running core is also taken by run control: it clears bits 2 to 7 and changes
+nothing else. It leaves the flags, so that a stray RESUME cannot wipe a
+saturation that the run has already shown. A refused resume and an ignored
+resume (no program started) leave them too. In the RTL the flags' clear is
+start_taken | (resume_taken & !running). Release 1.0, the 135 MHz grade, ECO 1
+and the compact derivative without ECO 2 keep the rule of the paragraphs
+above, under which only a start clears.
+
+Under ECO 2 nothing meets the clear of a restart either. The core is halted in
+the resume's cycle R, so its pipeline holds there: no readout loads, and no
+HALT opcode or breakpoint fires at the end of cycle R. A readout that was
+frozen at the halt loads in one of the cycles after the resume (at the end of
+cycle R + 1 to R + 5, or later while the pipeline is frozen) and sets its flag
+in the new run. Table 8 gives the requests that meet a resume.
 
 5 Commands and crossings
 ========================
@@ -316,4 +336,12 @@ resource.
    Saturated readout loads as a HALT is taken         the flag and halted are set at the same edge (ECO 1)
    Saturated readout loads during a core reset        cannot meet: the reset holds the flags clear (ECO 1)
    Status transfer as a saturation flag is set        the flag is in the next transfer (ECO 1)
+   Resume to a running core as a saturated readout    the flags keep their value and the load sets its flag
+   loads                                              (ECO 2)
+   Resume to a running core as a HALT opcode or a     the core halts, the stop flag is set, and the flags keep
+   breakpoint fires                                   their value (ECO 2)
+   Restart by RESUME whose frozen readout saturates   the flags are cleared at the end of cycle R and the
+                                                      readout sets its flag at the end of R + 1 to R + 5, or
+                                                      later while frozen (ECO 2)
+   Saturated readout loads in a restart's cycle       cannot meet: the MAC pipeline holds in cycle R (ECO 2)
    =================================================  ===========================================================
