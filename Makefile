@@ -35,6 +35,11 @@ SIGNOFF_JOBS ?= $(THREADS)
 # smaller outline, with the settings flow/derivative_compact.tcl on top of
 # flow/config.tcl and the sign-off configuration
 # signoff/ranohira_dsp_compact.toml.
+#
+# ECO=eco2 builds metal-only ECO 2 in build/eco2 on the compact derivative's
+# routed database build/compact/pnr/6_eco: its settings, floorplan plan and
+# view name, the patches of ECO 1 and then ECO 2, and the sign-off
+# configuration signoff/ranohira_dsp_compact_eco2.toml.
 GRADE      ?=
 ECO        ?=
 DERIVATIVE ?=
@@ -46,8 +51,31 @@ ifneq ($(words $(GRADE) $(ECO) $(DERIVATIVE)),$(words $(firstword $(GRADE) $(ECO
 $(error GRADE, ECO and DERIVATIVE cannot be combined: each builds its own configuration)
 endif
 
-# ECO patches that give each derivative its function
+# ECO patches that give each derivative its function, and the ECO that its
+# sign-off goes on to
 DERIVATIVE_PATCHES_compact := eco1
+DERIVATIVE_ECO_compact     := eco2
+
+# Patches of each ECO, in order, and the derivative whose layout it changes
+# (none for release 1.0's)
+ECO_PATCHES_eco1 := eco1
+ECO_PATCHES_eco2 := eco1 eco2
+ECO_ON_eco2      := compact
+
+ifneq ($(ECO),)
+ifeq ($(ECO_PATCHES_$(ECO)),)
+$(error ECO is $(ECO), for which the Makefile names no patches)
+endif
+endif
+
+# The derivative whose settings the layout scripts read
+LAYOUT_DERIVATIVE := $(or $(DERIVATIVE),$(ECO_ON_$(ECO)))
+export LAYOUT_DERIVATIVE
+
+# An ECO's base layout and how make builds it
+ECO_BASE_B    := build$(if $(ECO_ON_$(ECO)),/$(ECO_ON_$(ECO)))
+ECO_BASE      := $(ECO_BASE_B)/pnr/6_eco
+ECO_BASE_MAKE := ECO= $(if $(ECO_ON_$(ECO)),DERIVATIVE=$(ECO_ON_$(ECO)))
 
 ifneq ($(GRADE),)
 CONFIG      := $(TOP)_$(GRADE)
@@ -56,7 +84,7 @@ B           := build/g$(GRADE)
 SDC_SUFFIX  := _$(GRADE)
 FINAL       := $(B)/pnr/6_eco
 else ifneq ($(ECO),)
-CONFIG      := $(TOP)_$(ECO)
+CONFIG      := $(TOP)$(if $(ECO_ON_$(ECO)),_$(ECO_ON_$(ECO)))_$(ECO)
 DESIGN_JSON := design_$(ECO).json
 B           := build/$(ECO)
 SDC_SUFFIX  :=
@@ -124,7 +152,7 @@ endef
 # The RTL, model and bench of an ECO or a derivative are the released files
 # with eco/NAME_*.patch applied, in a copy that is made again whenever the
 # content of either changes.
-PATCH_SET := $(if $(ECO),$(ECO),$(if $(DERIVATIVE),$(DERIVATIVE_PATCHES_$(DERIVATIVE))))
+PATCH_SET := $(if $(ECO),$(ECO_PATCHES_$(ECO)),$(if $(DERIVATIVE),$(DERIVATIVE_PATCHES_$(DERIVATIVE))))
 ifneq ($(DERIVATIVE),)
 ifeq ($(PATCH_SET),)
 $(error DERIVATIVE is $(DERIVATIVE), for which the Makefile names no patches)
@@ -133,7 +161,7 @@ endif
 
 ifneq ($(PATCH_SET),)
 ECO_SRC        := $(B)/src
-ECO_PATCHES    := $(sort $(wildcard eco/$(PATCH_SET)_*.patch))
+ECO_PATCHES    := $(foreach set,$(PATCH_SET),$(sort $(wildcard eco/$(set)_*.patch)))
 ECO_SRC_INPUTS := $(sort $(wildcard rtl/* model/*.py tb/*.sv)) $(ECO_PATCHES)
 
 .PHONY: eco-src
@@ -143,7 +171,8 @@ $(B)/stamps/src: $(ECO_SRC_INPUTS) FORCE
 	$(call stamp,$(ECO_SRC_INPUTS),)
 
 $(ECO_SRC)/.copied: $(B)/stamps/src
-	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no $(PATCH_SET)_*.patch"; exit 1; }
+	@for set in $(PATCH_SET); do \
+	    ls eco/$${set}_*.patch > /dev/null 2>&1 || { echo "eco/ holds no $${set}_*.patch"; exit 1; }; done
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl model tb $(ECO_SRC)/
 	@rm -rf $(ECO_SRC)/model/__pycache__
@@ -157,7 +186,7 @@ $(ECO_SRC)/%: $(ECO_SRC)/.copied ;
 # The ECO's case folders, tests/cases/$(ECO)_*, are written by its own
 # generator from the patched model. They are committed, and only the patched
 # bench reads them.
-ECO_GENERATOR := tests/cases/generate_$(PATCH_SET).py
+ECO_GENERATOR := tests/cases/generate_$(lastword $(PATCH_SET)).py
 
 .PHONY: eco-cases
 eco-cases: $(ECO_SRC)/.copied
@@ -230,33 +259,41 @@ $(eval $(call layout_stage,eco,6_eco,5_final,odb def gds))
 else
 
 # -----------------------------------------------------------------------------
-# Functional ECO on release 1.0's routed database
+# ECO on a routed database
 # -----------------------------------------------------------------------------
-# make ECO=eco1 eco builds release 1.0's layout in build/pnr when it is not
-# up to date, then runs eco/eco1_layout.tcl on a copy of it. The scan chain
-# file of the ECO layout lists the new flops where they were stitched.
-ECO_BASE          := build/pnr/6_eco
-ECO_LAYOUT        := eco/$(ECO)_layout.tcl
+# make ECO=NAME eco builds its base layout (release 1.0's in build/pnr, or its
+# derivative's) when it is not up to date, then runs eco/NAME_layout.tcl on a
+# copy of it.
+$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds $(ECO_BASE_B)/pnr/scan_chains.txt &: FORCE
+	$(MAKE) $(ECO_BASE_MAKE) eco
+
+# The ECO's netlist needs the base's synthesis alone
+$(ECO_BASE_B)/synth/$(TOP).v: FORCE
+	$(MAKE) $(ECO_BASE_MAKE) synth
+
+ECO_LAYOUT  := eco/$(ECO)_layout.tcl
+ECO_NETLIST := $(B)/netlist/$(TOP).v
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_NETLIST)
+
+eco: $(FINAL).def
+
+ifeq ($(ECO),eco1)
+# -----------------------------------------------------------------------------
+# Functional ECO 1 on release 1.0's routed database
+# -----------------------------------------------------------------------------
+# The scan chain file of the ECO layout lists the new flops where they were
+# stitched.
 ECO_LAYOUT_INPUTS := $(SYNTH_OUT) $(ECO_BASE).odb $(ECO_BASE).def build/pnr/scan_chains.txt \
                      $(ECO_LAYOUT) eco/$(ECO)_logic.tcl $(CONSTRAINTS) flow/config.tcl flow/parasitics.tcl \
                      flow/gds_merge.py tools/tools.mk
-
-$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds build/pnr/scan_chains.txt &: FORCE
-	$(MAKE) ECO= eco
-
-# The ECO's netlist needs release 1.0's synthesis alone
-build/synth/$(TOP).v: FORCE
-	$(MAKE) ECO= synth
 
 # The ECO's netlist: the same logic edits on the netlist that release 1.0's
 # layout was built from, which sign-off's equivalence check compares with the
 # ECO layout. The fresh synthesis of the patched RTL differs from it in the
 # form of untouched logic, such as the multipliers.
-ECO_NETLIST        := $(B)/netlist/$(TOP).v
 ECO_NETLIST_INPUTS := build/synth/$(TOP).v eco/$(ECO)_netlist.tcl eco/$(ECO)_logic.tcl flow/config.tcl tools/tools.mk
-
-.PHONY: eco-netlist
-eco-netlist: $(ECO_NETLIST)
 
 $(B)/stamps/eco_netlist: $(ECO_NETLIST_INPUTS) FORCE
 	$(call stamp,$(ECO_NETLIST_INPUTS),$(TOOL_VERSIONS))
@@ -271,19 +308,10 @@ $(ECO_NETLIST): $(B)/stamps/eco_netlist
 ECO_REGISTERS := 'u_run_control\.saturated.*' 'u_status_sender\.payload\[1[0-3]\].*' \
                  'u_ring_node\.u_status_receiver\.status\[1[0-3]\].*' 'u_ring_node\.held_byte\[[2-5]\].*'
 
-# The ECO's cells in red on release 1.0's layout
-ECO_MAP_IMAGE ?= doc/images/$(ECO)_cells.png
-
-.PHONY: eco-map
-eco-map: $(FINAL).def $(ECO_BASE).def
-	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE)
-
 .PHONY: eco-difference
 eco-difference: $(SYNTH_OUT) build/synth/$(TOP).v
 	python3 scripts/eco_difference.py $(SYNTH_OUT) --base build/synth/$(TOP).v \
 	    $(foreach pattern,$(ECO_REGISTERS),--register $(pattern))
-
-eco: $(FINAL).def
 
 $(B)/stamps/eco_layout: $(ECO_LAYOUT_INPUTS) FORCE
 	@test -f $(ECO_LAYOUT) || { echo "$(ECO_LAYOUT) is missing, so the ECO stage cannot run"; exit 1; }
@@ -296,6 +324,51 @@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/e
 	    REPORT_DIR=$(B)/pnr/report/$(FINAL_STAGE) $(PNR_RUN) $(ECO_LAYOUT),$(B)/logs/eco.log)
 	@for out in $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt; do \
 	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
+
+else ifeq ($(ECO),eco2)
+# -----------------------------------------------------------------------------
+# Metal-only ECO 2 on the compact derivative's routed database
+# -----------------------------------------------------------------------------
+# The change is mapped onto the spare cells of the derivative's pool. The
+# mapping runs on the final database, or in CI on the placed one
+# (ECO_NETLIST_DB=build/compact/pnr/2_place.odb), and its netlist is proved
+# equal to the patched RTL.
+ECO_NETLIST_DB     ?= $(ECO_BASE).odb
+ECO_NETLIST_INPUTS := $(ECO_NETLIST_DB) eco/$(ECO)_netlist.tcl eco/$(ECO)_logic.tcl flow/config.tcl \
+                      flow/derivative_$(LAYOUT_DERIVATIVE).tcl tools/tools.mk
+
+$(B)/stamps/eco_netlist: $(ECO_NETLIST_INPUTS) FORCE
+	$(call stamp,$(ECO_NETLIST_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_NETLIST): $(B)/stamps/eco_netlist
+	@mkdir -p $(BUILD)/netlist
+	$(call run_logged,IN_DB=$(ECO_NETLIST_DB) OUT_NETLIST=$@ REPORT_DIR=$(B)/netlist $(PNR_RUN) eco/$(ECO)_netlist.tcl,$(B)/logs/eco_netlist.log)
+	@test -s $@ || { echo "$@ was not written, see $(B)/logs/eco_netlist.log"; exit 1; }
+
+ECO_LAYOUT_INPUTS := $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE_B)/pnr/scan_chains.txt \
+                     $(ECO_LAYOUT) eco/$(ECO)_logic.tcl $(wildcard eco/$(ECO)_*.py) $(CONSTRAINTS) flow/config.tcl \
+                     flow/derivative_$(LAYOUT_DERIVATIVE).tcl flow/gds_merge.py tools/tools.mk
+
+$(B)/stamps/eco_layout: $(ECO_LAYOUT_INPUTS) FORCE
+	@test -f $(ECO_LAYOUT) || { echo "$(ECO_LAYOUT) is missing, so the ECO stage cannot run"; exit 1; }
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(THREADS))
+
+# The spare flip-flops were stitched with the base layout, so the chains stay
+$(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/eco_layout
+	@mkdir -p $(BUILD)/pnr/report/$(FINAL_STAGE)
+	$(call run_logged,IN_DB=$(ECO_BASE).odb IN_DEF=$(ECO_BASE).def SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) \
+	    OUT_PREFIX=$(FINAL) REPORT_DIR=$(B)/pnr/report/$(FINAL_STAGE) $(PNR_RUN) $(ECO_LAYOUT),$(B)/logs/eco.log)
+	cp $(ECO_BASE_B)/pnr/scan_chains.txt $(B)/pnr/scan_chains.txt
+	@for out in $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt; do \
+	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
+endif
+
+# The ECO's cells in red on its base layout
+ECO_MAP_IMAGE ?= doc/images/$(ECO)_cells.png
+
+.PHONY: eco-map
+eco-map: $(FINAL).def $(ECO_BASE).def
+	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE)
 endif
 
 # =============================================================================
@@ -307,13 +380,13 @@ endif
 # A derivative's views carry its own name, which its settings file gives as
 # view_name, and views.tcl stops if that differs from VIEW_NAME. The grade and
 # the ECO keep the RTL's top name.
-VIEW_NAME   := $(TOP)$(if $(DERIVATIVE),_$(DERIVATIVE))
+VIEW_NAME   := $(TOP)$(if $(LAYOUT_DERIVATIVE),_$(LAYOUT_DERIVATIVE))
 VIEWS       := $(B)/views/$(VIEW_NAME)
 VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \
                $(VIEWS)_func.sdc $(VIEWS)_shift.sdc
 VIEW_INPUTS := $(CONSTRAINTS) flow/config.tcl flow/views.tcl flow/parasitics.tcl tools/tools.mk \
-               $(if $(DERIVATIVE),flow/derivative_$(DERIVATIVE).tcl scripts/gds_rename.py) \
+               $(if $(LAYOUT_DERIVATIVE),flow/derivative_$(LAYOUT_DERIVATIVE).tcl scripts/gds_rename.py) \
                $(FINAL).odb $(FINAL).def $(FINAL).gds
 
 views: $(VIEW_FILES)
@@ -436,8 +509,9 @@ bench: $(ECO_SRC_READY)
 
 # The whole sign-off run, then the project's own checks on the same layout.
 # Both always run; the target fails if either fails. Release 1.0's make
-# signoff goes on to ECO 1, which is built on its layout.
-SIGNOFF_NEXT := $(if $(GRADE)$(ECO)$(DERIVATIVE),,eco1)
+# signoff goes on to ECO 1 and the compact derivative's to ECO 2, each built
+# on its layout.
+SIGNOFF_NEXT := $(if $(GRADE)$(ECO),,$(if $(DERIVATIVE),$(DERIVATIVE_ECO_$(DERIVATIVE)),eco1))
 
 signoff: $(FINAL).def
 	@test -f $(SIGNOFF) || { echo "$(SIGNOFF) is missing, so sign-off cannot run"; exit 1; }
@@ -456,8 +530,8 @@ signoff-run: $(FINAL).def $(ECO_SRC_READY) $(if $(ECO),$(ECO_NETLIST))
 	@tail -n 5 $(B)/logs/signoff.log
 
 # The netlist from which the floorplan stage derived the outline, which an
-# ECO keeps from release 1.0
-FLOORPLAN_NETLIST := $(if $(ECO),build/synth/$(TOP).v,$(SYNTH_OUT))
+# ECO keeps from its base
+FLOORPLAN_NETLIST := $(if $(ECO),$(ECO_BASE_B)/synth/$(TOP).v,$(SYNTH_OUT))
 
 # Sign-off's slow and fast parasitics of the final layout, when it has run
 SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/slow*.spef))

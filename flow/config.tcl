@@ -245,10 +245,19 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
 # ----------------------------------------------------------------------------
 # Derivative
 # ----------------------------------------------------------------------------
-if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
-  set derivative_file $flow_dir/derivative_$::env(DERIVATIVE).tcl
+# An ECO on a derivative's layout reads the derivative's settings, which make
+# passes as LAYOUT_DERIVATIVE
+set derivative ""
+foreach name {LAYOUT_DERIVATIVE DERIVATIVE} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set derivative $::env($name)
+    break
+  }
+}
+if {$derivative ne ""} {
+  set derivative_file $flow_dir/derivative_$derivative.tcl
   if {![file readable $derivative_file]} {
-    error "DERIVATIVE is $::env(DERIVATIVE), but $derivative_file is missing"
+    error "the layout is the $derivative derivative's, but $derivative_file is missing"
   }
   source $derivative_file
 }
