@@ -73,6 +73,70 @@ source $flow_dir/scan_swap.tcl
 read_sdc $sdc_file
 
 # ----------------------------------------------------------------------------
+# Pin regions
+# ----------------------------------------------------------------------------
+# Each region spans the rows of the signal pins on its edge and reaches in
+# from the core edge far enough to hold its cells at the region density. It
+# comes after the swap, which makes the flops anew. The region is inclusive,
+# so no other cell may stand in it, the port buffers included, which take
+# the strip left between it and the core edge.
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+foreach {prefix edge} $pin_regions {
+  if {$edge ni {west east}} {
+    error "pin region $prefix: edge $edge is not west or east"
+  }
+  set edge_x [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$bterm getSigType] ni {POWER GROUND} && ([$box xMin] == $edge_x || [$box xMax] == $edge_x)} {
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix.* [$inst getName]]} {
+      lappend members $inst
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+  if {[llength $pin_ys] == 0 || [llength $members] == 0} {
+    error "pin region $prefix: [llength $pin_ys] pins on the $edge edge, [llength $members] cells"
+  }
+
+  set row_h  [$site getHeight]
+  set site_w [$site getWidth]
+  set y1 [expr {[$core yMin] + int(floor(double([tcl::mathfunc::min {*}$pin_ys] - [$core yMin]) / $row_h)) * $row_h}]
+  set y2 [expr {[$core yMin] + int(ceil(double([tcl::mathfunc::max {*}$pin_ys] - [$core yMin]) / $row_h)) * $row_h}]
+  set depth  [expr {int(ceil($area / $pin_region_density / ($y2 - $y1) / $site_w)) * $site_w}]
+  set offset [expr {int(ceil($pin_region_offset * $dbu / $site_w)) * $site_w}]
+  if {$edge eq "west"} {
+    set x1 [expr {[$core xMin] + $offset}]
+    set x2 [expr {$x1 + $depth}]
+  } else {
+    set x2 [expr {[$core xMax] - $offset}]
+    set x1 [expr {$x2 - $depth}]
+  }
+
+  set region [odb::dbRegion_create $block $prefix]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $prefix]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "pin region %s: %d cells, %.0f um2, (%.2f, %.2f) to (%.2f, %.2f) um on the %s edge" \
+    $prefix [llength $members] [expr {$area / $dbu / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $edge]
+}
+
+# ----------------------------------------------------------------------------
 # Supply grid
 # ----------------------------------------------------------------------------
 source $flow_dir/pdn.tcl

@@ -91,6 +91,12 @@ set macro_pin_keepout  10.0
 # under the upper SRAM's pin edge
 set channel_blockage       none
 set channel_capture_depth  20.0
+# Cells held by their pins, as pairs of instance prefix and die edge, each in
+# an inclusive region filled to the density and set in from the core edge
+# by the offset (um)
+set pin_regions         {}
+set pin_region_density  0.6
+set pin_region_offset   10.0
 
 # Tracks on the cells' grid, 0.48 um in x and 0.42 um in y
 set track_pitch_x      0.48

@@ -27,6 +27,10 @@ set utilization_band   {0.68 0.80}
 set channel_width      {45.0 60.0}
 set channel_blockage   soft
 
+# The stream FIFOs stand by their pins. Left free, the placer put the result
+# FIFO at the band's west end, about 0.9 mm from the result pins (run r19).
+set pin_regions        {u_sample_fifo west u_result_fifo east}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
