@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import re
 import subprocess
 import sys
@@ -27,7 +28,8 @@ foreach name {lef_files macros utilization_band macro_keepout macro_pin_keepout
               scan_flop_map scan_chains_core scan_chains_ring core_clock_port
               ring_clock_port scan_in_port scan_out_port scan_enable_port
               sync_first_stage_patterns frozen_outline utilization aspect_ratio
-              core_margin channel_width bank_gap channel_blockage channel_capture_depth} {
+              core_margin channel_width bank_gap channel_blockage channel_capture_depth
+              pin_regions pin_region_density pin_region_offset} {
   puts "$name\t[list {*}[set $name]]"
 }
 """
@@ -136,6 +138,18 @@ def read_def(path):
             else:
                 blockages.append((unescape(owner.group(1)) if owner else None, box))
 
+    regions = {}
+    for name, x1, y1, x2, y2 in re.findall(
+            r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section(text, "REGIONS")):
+        regions[unescape(name)] = [int(v) for v in (x1, y1, x2, y2)]
+
+    groups = {}
+    for entry in section(text, "GROUPS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(.*?)\s*\+\s+REGION\s+(\S+)", entry, re.S)
+        if match:
+            groups[unescape(match.group(1))] = {"region": unescape(match.group(3)),
+                                                "members": [unescape(n) for n in match.group(2).split()]}
+
     nets = {}
     for entry in section(text, "NETS").split(";"):
         name = re.match(r"\s*-\s+(\S+)", entry)
@@ -145,7 +159,8 @@ def read_def(path):
         pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[unescape(name.group(1))] = [(unescape(a), b) for a, b in pairs]
     return {"units": units, "die": die, "rows": rows, "components": components,
-            "ports": ports, "blockages": blockages, "soft_blockages": soft_blockages, "nets": nets}
+            "ports": ports, "blockages": blockages, "soft_blockages": soft_blockages, "nets": nets,
+            "regions": regions, "groups": groups}
 
 
 def macro_box(component, size):
@@ -357,6 +372,87 @@ def check_pins(report, layout, boxes):
     report.note(f"{counted} signal ports on their planned edges")
 
 
+def plan_pin_regions(settings, netlist, plan, layout):
+    """Each pin region's box (DEF units) as the floorplan stage derives it"""
+    units = layout["units"]
+    site_w, row_h = (round(v * units) for v in plan["site"])
+    core = [round(v * units) for v in plan["core"]]
+    lefs = [path for path in settings["lef_files"] if not path.endswith("_tech.lef")]
+    sizes = floorplan.read_lef_sizes(lefs)
+    scan_map = dict(zip(settings["scan_flop_map"][0::2], settings["scan_flop_map"][1::2]))
+    instances = floorplan.read_instances(netlist, sizes)
+    density = float(settings["pin_region_density"][0])
+    offset = math.ceil(float(settings["pin_region_offset"][0]) * units / site_w) * site_w
+
+    regions = {}
+    pairs = settings["pin_regions"]
+    for prefix, edge in zip(pairs[0::2], pairs[1::2]):
+        pin_ys = [round(port["place"][1] * units) for port in layout["ports"].values()
+                  if not port["special"] and port["place"] is not None
+                  and edge_of_point(layout["die"], *port["place"]) == edge]
+        area = 0.0
+        for master, name in instances:
+            if name.startswith(prefix + "."):
+                width, height = sizes[scan_map.get(master, master)]
+                area += round(width * units) * round(height * units)
+        if edge not in ("west", "east") or not pin_ys or area == 0.0:
+            regions[prefix] = None
+            continue
+        y1 = core[1] + math.floor((min(pin_ys) - core[1]) / row_h) * row_h
+        y2 = core[1] + math.ceil((max(pin_ys) - core[1]) / row_h) * row_h
+        depth = math.ceil(area / density / (y2 - y1) / site_w) * site_w
+        if edge == "west":
+            x1 = core[0] + offset
+            x2 = x1 + depth
+        else:
+            x2 = core[2] - offset
+            x1 = x2 - depth
+        regions[prefix] = [x1, y1, x2, y2]
+    return regions
+
+
+def check_pin_regions(report, layout, masters, planned, placed):
+    """Cells held in their regions by the pins"""
+    units = layout["units"]
+    components = layout["components"]
+    report.check(len(layout["regions"]) == len(planned),
+                 f"{len(layout['regions'])} regions in the DEF, planned {len(planned)}")
+    for prefix, box in planned.items():
+        report.check(box is not None, f"pin region {prefix}: no box can be derived, "
+                     "for want of pins on its edge or of cells")
+        found = layout["regions"].get(prefix)
+        report.check(found is not None, f"pin region {prefix} is not in the DEF")
+        if box is None or found is None:
+            continue
+        report.check(found == box, f"pin region {prefix} is {[v / units for v in found]}, "
+                     f"planned {[v / units for v in box]}")
+        group = layout["groups"].get(prefix)
+        report.check(group is not None and group["region"] == prefix,
+                     f"pin region {prefix} has no group of cells")
+        cells = sorted(name for name in components if name.startswith(prefix + "."))
+        members = set(group["members"]) if group else set()
+        missing = [name for name in cells if name not in members]
+        report.check(not missing, f"pin region {prefix}: {len(missing)} cells are not in its group, "
+                     f"such as {missing[:1]}")
+        report.note(f"pin region {prefix}: {len(members)} cells in "
+                    f"({box[0] / units:.2f}, {box[1] / units:.2f}) to ({box[2] / units:.2f}, {box[3] / units:.2f})")
+        if not placed:
+            continue
+        outside = []
+        for name in sorted(set(cells) | members):
+            component = components.get(name)
+            if component is None or component["origin"] is None:
+                outside.append(name)
+                continue
+            width, height = masters[component["master"]]["size"]
+            x, y = component["origin"]
+            if not contains([v / units for v in box], [x, y, x + width, y + height], slack=1e-6):
+                outside.append(name)
+        report.check(not outside, f"pin region {prefix}: {len(outside)} of {len(set(cells) | members)} "
+                     f"cells stand outside {[v / units for v in box]}, such as {outside[:1]} at "
+                     f"{components.get(outside[0], {}).get('origin') if outside else None}")
+
+
 def check_pin_order(report, layout, netlist, top):
     """Ports along each edge in the order of the netlist's port list"""
     die = layout["die"]
@@ -558,8 +654,11 @@ def main():
     core = check_utilization(report, layout, masters, settings, placed=not args.floorplan)
     boxes = check_macros(report, layout, masters, settings, core)
     check_pins(report, layout, boxes)
-    check_plan(report, layout, derive_plan(settings, args.netlist))
+    plan = derive_plan(settings, args.netlist)
+    check_plan(report, layout, plan)
     check_pin_order(report, layout, args.netlist, args.top)
+    check_pin_regions(report, layout, masters, plan_pin_regions(settings, args.netlist, plan, layout),
+                      placed=not args.floorplan)
     if not args.floorplan:
         check_chains(report, layout, masters, settings)
 
