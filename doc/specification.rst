@@ -712,6 +712,33 @@ release 1.0. Placement runs at a target density of 0.62, above the start
 density of 56.2 % of the free core, and the floorplan check's utilization
 band is 68 to 80 %.
 
+The stream FIFOs are held by their pins in inclusive placement regions. The
+floorplan derives each region from the signal pins on its edge and the
+FIFO's cells in the netlist. It spans the pins' 38 rows (y = 264.60 to
+408.24 um), starts 10.08 um inside the core edge and reaches in far enough to
+hold the FIFO's cells at a density of 0.6. The sample FIFO (175 cells,
+10,950 um2) stands from x = 35.52 to 162.72 um by the west pins, and the
+result FIFO (173 cells, 10,823 um2) from x = 1264.80 to 1390.56 um by the
+east pins. No other cell may stand in a region, so the port buffers and the
+FIFOs' read multiplexers, which lose the unit name in flat synthesis, are
+placed around it. The floorplan check holds every cell of each region's
+group inside its box. In run r19 the placer had put the result FIFO at the
+band's west end, about 0.9 mm from the result pins. Table 16 gives the
+result port's timing on the final layout before and after, with each
+corner extracted as sign-off extracts it. Clock-to-output is the latest arrival at a
+result_data pin after the core_clk edge at its port.
+
+.. table:: Table 16. result_data before and after the regions
+
+   ===============================  ==========  ==========  ===========
+   Item                             Run r19     Run r21     Release 1.0
+   ===============================  ==========  ==========  ===========
+   Clock-to-output, slow            3.343 ns    2.451 ns    2.663 ns
+   Clock-to-output, fast            1.296 ns    1.012 ns    1.106 ns
+   Setup slack, slow                +2.662 ns   +3.707 ns   +3.531 ns
+   Hold slack, fast                 +0.316 ns   +0.168 ns   +0.202 ns
+   ===============================  ==========  ==========  ===========
+
 core_clk enters at the south edge in the gap between the data banks, as in
 release 1.0, and the tree's root buffer stands in the centre band below
 table B. The supply grid keeps release 1.0's straps and pitches: TopMetal1
@@ -724,7 +751,7 @@ and with the power density, and the placement stage's estimate was 3.1 mV
 14.3 Units as placed
 --------------------
 
-Figure 2 shows the routed derivative of run r19, and Table 16 gives each
+Figure 2 shows the routed derivative of run r19, and Table 17 gives each
 unit's cells and position. The placer keeps the MACs in the wings: MAC 1 in
 the west wing's upper part and MAC 0 below it down to the south-west corner,
 MAC 2 and MAC 3 in the east wing's upper half. The ALUs, the streams and the
@@ -732,14 +759,19 @@ load/store unit leave the band for its west end and the west wing at the
 sample pins' height, and the register file takes the band's centre and east
 and the east wing's lower half, where release 1.0 had it in the east wing
 alone. The host loader lies along the south edge, and the ring node and run
-control in the south-east corner, as in release 1.0.
+control in the south-east corner, as in release 1.0. In run r21, with the
+stream FIFOs in their regions, the placer arranged the other units afresh:
+the register file takes the west wing and the band's west part, MAC 0 the
+north-west corner and MACs 1 to 3 the east wing, and the ALUs and the
+load/store unit stand in the band's centre. The host loader, the ring node
+and run control keep their places.
 
 .. figure:: images/unit_map_compact.png
    :width: 100 %
 
    Figure 2. Standard cells of the routed compact derivative by unit
 
-.. table:: Table 16. Units of the compact derivative as placed
+.. table:: Table 17. Units of the compact derivative as placed
 
    ================  ======  =========  ==============  ===================
    Unit              Cells   Flops      Area (um2)      Centroid (um)
@@ -768,9 +800,10 @@ at slow and 0.535 to 0.638 ns at fast, a skew of 0.217 ns and 0.104 ns, and
 the minimum link slack is +0.585 ns over the 152 links. The worst path runs
 from the host loader's word valid through the freeze to MAC 0's readout
 clock gate (+0.410 ns), since MAC 0 lies in the west wing and the loader by
-the south edge. The result FIFO stands near the band's west end, about
-0.9 mm from the result pins on the east edge, so result_data leaves up to
-0.95 ns later than in release 1.0 at slow, within the 3.3 ns budget. The final
+the south edge. The result FIFO stood near the band's west end, about
+0.9 mm from the result pins on the east edge, so result_data left up to
+0.95 ns later than in release 1.0 at slow, within the 3.3 ns budget. Run r21
+holds it by its pins (Table 16). The final
 utilization is 73.5 %, and the workload takes 12.93 mW at the typical corner.
 
 The constraints are release 1.0's, unchanged. Their port budgets count from
