@@ -144,6 +144,13 @@ set place_density      0.50
 set capture_distance_max   100.0
 set table_distance_max     300.0
 
+# Spare cell pool: columns and rows of its grid, empty for none, and the
+# cells of a cluster's rows. A tie cell holds the inputs of the cells after
+# it in its row, up to the kit's fanout limit.
+set spare_grid         {}
+set spare_rows         {}
+set spare_tie_fanout   8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

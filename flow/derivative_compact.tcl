@@ -34,3 +34,18 @@ set channel_blockage   soft
 # lies above it. At 0.62 the global route ran 10 tracks over against 34 to
 # 45 at 0.60, 0.65 and 0.70 (run r18).
 set place_density      0.62
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# 30 clusters of 15 spare gates and flip-flops, 1.7 % of the synthesized
+# cells, one every 172 x 161 um where the grid point falls on free rows.
+# Each cluster has two AND2, since a coming change needs four AND2 near run
+# control, and a diode for an antenna fault.
+set spare_grid         {8 6}
+set spare_rows {
+  {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_or2_1
+   sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_inv_1}
+  {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+   sg13g2_tielo sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_antennanp}
+}

@@ -1,0 +1,238 @@
+# ============================================================================
+# spare_pool.tcl : spare cell clusters for metal-only changes
+# ============================================================================
+
+# Sourced by 2_place.tcl after global placement and ahead of the scan chains.
+# Nothing is added unless the settings give spare_grid.
+if {[llength $spare_grid] == 0} {
+  return
+}
+
+set block    [ord::get_db_block]
+set database [ord::get_db]
+set dbu      [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Rows and sites
+# ----------------------------------------------------------------------------
+set core     [$block getCoreArea]
+set core_llx [$core xMin]
+set core_lly [$core yMin]
+set core_urx [$core xMax]
+set core_ury [$core yMax]
+set site     [[lindex [$block getRows] 0] getSite]
+set site_w   [$site getWidth]
+set row_h    [$site getHeight]
+
+set row_orient [dict create]
+set row_spans  [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_orient [$box yMin] [$row getOrient]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# ----------------------------------------------------------------------------
+# Areas kept free of spares
+# ----------------------------------------------------------------------------
+# Placement blockages, hard and soft, cover the macros' halos and pin
+# keep-outs and the channels. The two capture rows that the placement stage
+# gives each SRAM beside its pin keep-out are added, as wide as its halo.
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set halo [expr {round($macro_keepout * $dbu)}]
+set keep [expr {round($macro_pin_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$inst getOrient] eq "MX"} {
+    set first [expr {int(ceil(double([$box yMax] + $keep - $core_lly) / $row_h))}]
+    set low   [expr {[$box yMax] + $keep}]
+    set high  [expr {$core_lly + ($first + 2) * $row_h}]
+  } else {
+    set first [expr {int(floor(double([$box yMin] - $keep - $core_lly) / $row_h))}]
+    set low   [expr {$core_lly + ($first - 2) * $row_h}]
+    set high  [expr {[$box yMin] - $keep}]
+  }
+  lappend blocked [list [expr {[$box xMin] - $halo}] $low [expr {[$box xMax] + $halo}] $high]
+}
+
+proc spare_overlaps {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other u1 v1 u2 v2
+    if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_on_rows {x1 x2 y spans} {
+  if {![dict exists $spans $y]} {
+    return 0
+  }
+  foreach span [dict get $spans $y] {
+    if {[lindex $span 0] <= $x1 && $x2 <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Cluster footprint
+# ----------------------------------------------------------------------------
+# Two rows of cells, left to right as the settings list them
+set cluster_w 0
+foreach cells $spare_rows {
+  set width 0
+  foreach name $cells {
+    set master [$database findMaster $name]
+    if {$master eq "NULL"} {
+      error "spare_pool: no master $name"
+    }
+    incr width [$master getWidth]
+  }
+  set cluster_w [expr {max($cluster_w, $width)}]
+}
+set cluster_h [expr {[llength $spare_rows] * $row_h}]
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+# A cluster stands centred on the middle of each grid cell, on the site and
+# row grid. One that would touch a blocked area or leave the rows is dropped
+# rather than moved, so that the clusters keep the grid's pitch.
+lassign $spare_grid grid_columns grid_rows
+set core_w [expr {$core_urx - $core_llx}]
+set core_h [expr {$core_ury - $core_lly}]
+set clusters {}
+for {set j 0} {$j < $grid_rows} {incr j} {
+  for {set i 0} {$i < $grid_columns} {incr i} {
+    set centre_x [expr {$core_llx + (2 * $i + 1) * $core_w / (2.0 * $grid_columns)}]
+    set centre_y [expr {$core_lly + (2 * $j + 1) * $core_h / (2.0 * $grid_rows)}]
+    set sites    [expr {int(floor(($centre_x - $cluster_w / 2.0 - $core_llx) / $site_w + 0.5))}]
+    set first    [expr {int(floor(($centre_y - $cluster_h / 2.0 - $core_lly) / $row_h + 0.5))}]
+    set x [expr {$core_llx + $sites * $site_w}]
+    set y [expr {$core_lly + $first * $row_h}]
+    set box [list $x $y [expr {$x + $cluster_w}] [expr {$y + $cluster_h}]]
+    set fits [expr {![spare_overlaps $box $blocked]}]
+    for {set r 0} {$fits && $r < [llength $spare_rows]} {incr r} {
+      set fits [spare_on_rows $x [expr {$x + $cluster_w}] [expr {$y + $r * $row_h}] $row_spans]
+    }
+    if {$fits} {
+      lappend clusters [list "spare_r${j}c${i}" $x $y]
+    } else {
+      puts "spare_pool: grid point r${j}c${i} falls on a blocked area, no cluster"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the spare flip-flops
+# ----------------------------------------------------------------------------
+# The free-running clock is the core_clk port's own net before the tree is
+# built, and the core reset is the one that run control's registers use.
+set clock_net [[$block findBTerm $core_clock_port] getNet]
+set reset_net "NULL"
+foreach inst [$block getInsts] {
+  if {[string match u_run_control.* [$inst getName]]} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      set reset_net [$pin getNet]
+      break
+    }
+  }
+}
+if {$clock_net eq "NULL" || $reset_net eq "NULL"} {
+  error "spare_pool: no net on $core_clock_port or no reset of u_run_control's registers"
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Each tie cell holds low the inputs of the cells after it in its row, up to
+# the next tie cell. The spare flip-flops' scan pins are left to the chains.
+set kept_cells {}
+set tie_nets   {}
+set flops      {}
+foreach cluster $clusters {
+  lassign $cluster prefix x y
+  set counts [dict create]
+  set row_index 0
+  foreach cells $spare_rows {
+    set row_y   [expr {$y + $row_index * $row_h}]
+    set orient  [dict get $row_orient $row_y]
+    set cell_x  $x
+    set tie_net "NULL"
+    set fanout  0
+    foreach name $cells {
+      set master [$database findMaster $name]
+      regsub {^sg13g2_} $name {} kind
+      regsub {_\d+$} $kind {} kind
+      dict incr counts $kind
+      set inst [odb::dbInst_create $block $master "${prefix}_${kind}_[dict get $counts $kind]"]
+      $inst setOrient $orient
+      $inst setLocation $cell_x $row_y
+      $inst setPlacementStatus FIRM
+      set cell_x [expr {$cell_x + [$master getWidth]}]
+
+      set inputs {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          lappend inputs [$mterm getName]
+        }
+      }
+      if {[$master findMTerm L_LO] ne "NULL"} {
+        set tie_net [odb::dbNet_create $block "${prefix}_low_[dict get $counts $kind]"]
+        [$inst findITerm L_LO] connect $tie_net
+        lappend tie_nets $tie_net
+        lappend kept_cells $inst
+        set fanout 0
+        continue
+      }
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        lappend kept_cells $inst
+        continue
+      }
+      if {[$master findMTerm CLK] ne "NULL"} {
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm RESET_B] connect $reset_net
+        set inputs {D}
+        lappend flops $inst
+      } else {
+        lappend kept_cells $inst
+      }
+      incr fanout [llength $inputs]
+      if {$tie_net eq "NULL" || $fanout > $spare_tie_fanout} {
+        error "spare_pool: $name in $prefix has no tie cell ahead of it in its row, or the tie drives over $spare_tie_fanout inputs"
+      }
+      foreach pin $inputs {
+        [$inst findITerm $pin] connect $tie_net
+      }
+    }
+    incr row_index
+  }
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Hold from repair
+# ----------------------------------------------------------------------------
+# Gates, ties, diodes and tie nets are dont_touch, so that repair neither
+# sizes nor buffers them. The flip-flops stay free, because the tree builder
+# stops on a dont_touch sink (ODB-0370); being FIXED holds them in place.
+set_dont_touch [get_cells [lmap inst $kept_cells {$inst getName}]]
+set_dont_touch [get_nets [lmap net $tie_nets {$net getName}]]
+
+puts [format "spare_pool: %d clusters of %.2f x %.2f um, %d cells, %d of them flip-flops" \
+  [llength $clusters] [expr {double($cluster_w) / $dbu}] [expr {double($cluster_h) / $dbu}] \
+  [expr {[llength $kept_cells] + [llength $flops]}] [llength $flops]]
