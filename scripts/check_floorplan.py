@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import re
 import subprocess
 import sys
@@ -27,9 +28,11 @@ foreach name {lef_files macros utilization_band macro_keepout macro_pin_keepout
               scan_flop_map scan_chains_core scan_chains_ring core_clock_port
               ring_clock_port scan_in_port scan_out_port scan_enable_port
               sync_first_stage_patterns frozen_outline utilization aspect_ratio
-              core_margin channel_width bank_gap channel_blockage channel_capture_depth} {
+              core_margin channel_width bank_gap channel_blockage channel_capture_depth
+              spare_grid spare_tie_fanout} {
   puts "$name\t[list {*}[set $name]]"
 }
+puts "spare_rows\t[join [lmap row $spare_rows {join $row { }}] { | }]"
 """
 
 
@@ -67,9 +70,11 @@ def read_lef(paths):
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             block = re.search(r"CLASS\s+BLOCK", body) is not None
+            kind = re.search(r"CLASS\s+([^;]+);", body)
             directions = dict(re.findall(r"PIN\s+(\S+).*?DIRECTION\s+(\w+)", body, re.S))
             masters[name] = {"size": (float(size.group(1)), float(size.group(2))),
-                             "block": block, "directions": directions}
+                             "block": block, "class": kind.group(1).split() if kind else [],
+                             "directions": directions}
     return masters
 
 
@@ -91,7 +96,8 @@ def read_def(path):
     rows = []
     for x, y, orient, count, step in re.findall(
             r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
-        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units))
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units,
+                     orient, float(step) / units))
 
     components = {}
     for entry in section(text, "COMPONENTS").split(";"):
@@ -532,6 +538,182 @@ def check_chains(report, layout, masters, settings):
                  f"{len(scan_flops - enabled)} scan flops have no scan enable from the port")
 
 
+# ----------------------------------------------------------------------------
+# Spare cell pool
+# ----------------------------------------------------------------------------
+def plan_pool(layout, masters, settings):
+    """Clusters as the placement stage places them, from the rows, macros,
+    blockages and settings, in database units"""
+    units = layout["units"]
+
+    def dbu(value):
+        return int(round(value * units))
+
+    cluster_rows = [row.split() for row in " ".join(settings["spare_rows"]).split("|") if row.split()]
+    row_h = dbu(min(m["size"][1] for m in masters.values() if not m["block"]))
+    site_w = dbu(layout["rows"][0][4])
+    spans = defaultdict(list)
+    orients = {}
+    for x, y, width, orient, _ in layout["rows"]:
+        spans[dbu(y)].append((dbu(x), dbu(x + width)))
+        orients[dbu(y)] = orient
+    llx = min(x for starts in spans.values() for x, _ in starts)
+    urx = max(x for starts in spans.values() for _, x in starts)
+    lly, ury = min(spans), max(spans) + row_h
+
+    blocked = [[dbu(v) for v in box] for _, box in layout["blockages"]]
+    blocked += [[dbu(v) for v in box] for box in layout["soft_blockages"]]
+    halo = dbu(float(settings["macro_keepout"][0]))
+    keep = dbu(float(settings["macro_pin_keepout"][0]))
+    for component in layout["components"].values():
+        master = masters.get(component["master"])
+        if not master or not master["block"] or component["origin"] is None:
+            continue
+        x1, y1, x2, y2 = (dbu(v) for v in macro_box(component, master["size"]))
+        blocked.append([x1, y1, x2, y2])
+        # The two capture rows beside the pin keep-out
+        if component["orient"] == "FS":
+            first = math.ceil((y2 + keep - lly) / row_h)
+            band = [y2 + keep, lly + (first + 2) * row_h]
+        else:
+            first = math.floor((y1 - keep - lly) / row_h)
+            band = [lly + (first - 2) * row_h, y1 - keep]
+        blocked.append([x1 - halo, band[0], x2 + halo, band[1]])
+
+    widths = {name: dbu(masters[name]["size"][0]) for row in cluster_rows for name in row}
+    cluster_w = max(sum(widths[name] for name in row) for row in cluster_rows)
+    cluster_h = len(cluster_rows) * row_h
+
+    columns, grid_rows = (int(v) for v in settings["spare_grid"])
+    clusters = []
+    for j in range(grid_rows):
+        for i in range(columns):
+            centre_x = llx + (2 * i + 1) * (urx - llx) / (2.0 * columns)
+            centre_y = lly + (2 * j + 1) * (ury - lly) / (2.0 * grid_rows)
+            x = llx + math.floor((centre_x - cluster_w / 2.0 - llx) / site_w + 0.5) * site_w
+            y = lly + math.floor((centre_y - cluster_h / 2.0 - lly) / row_h + 0.5) * row_h
+            box = [x, y, x + cluster_w, y + cluster_h]
+            if any(overlap(box, other) for other in blocked):
+                continue
+            if all(any(a <= x and x + cluster_w <= b for a, b in spans.get(y + r * row_h, []))
+                   for r in range(len(cluster_rows))):
+                clusters.append((f"spare_r{j}c{i}", x, y))
+
+    cells = {}
+    for prefix, x, y in clusters:
+        counts = defaultdict(int)
+        for r, row in enumerate(cluster_rows):
+            cell_x = x
+            for name in row:
+                kind = re.sub(r"_\d+$", "", re.sub(r"^sg13g2_", "", name))
+                counts[kind] += 1
+                cells[f"{prefix}_{kind}_{counts[kind]}"] = (name, (cell_x, y + r * row_h),
+                                                            orients[y + r * row_h])
+                cell_x += widths[name]
+    size = (cluster_w / units, cluster_h / units)
+    return [(prefix, x / units, y / units) for prefix, x, y in clusters], cells, size
+
+
+def check_pool(report, layout, masters, settings):
+    """Spare clusters where the plan puts them, FIXED, with their clocks and ties"""
+    components = layout["components"]
+    spares = {name: c for name, c in components.items() if re.match(r"spare_r\d+c\d+_", name)}
+    if not settings["spare_grid"]:
+        report.check(not spares, f"{len(spares)} spare cells, but the settings give no pool")
+        return
+    clusters, planned, size = plan_pool(layout, masters, settings)
+    units = layout["units"]
+
+    # Count, masters and places
+    found = {re.match(r"(spare_r\d+c\d+)_", name).group(1) for name in spares}
+    wanted = {prefix for prefix, _, _ in clusters}
+    for prefix in sorted(wanted - found):
+        report.check(False, f"spare cluster {prefix} of the plan is missing")
+    for prefix in sorted(found - wanted):
+        report.check(False, f"spare cluster {prefix} is not in the plan")
+    report.check(len(found) == len(wanted), f"{len(found)} spare clusters, planned {len(wanted)}")
+    for name, (master, origin, orient) in planned.items():
+        component = spares.get(name)
+        if component is None:
+            report.check(name.rsplit("_", 2)[0] not in found, f"spare cell {name} is missing")
+            continue
+        place = component["origin"] and tuple(int(round(v * units)) for v in component["origin"])
+        report.check(component["master"] == master, f"{name} is a {component['master']}, planned {master}")
+        report.check(component["status"] == "FIXED", f"{name} is {component['status']}, not FIXED")
+        report.check(place == origin and component["orient"] == orient,
+                     f"{name} is at {component['origin']} {component['orient']}, planned "
+                     f"({origin[0] / units}, {origin[1] / units}) {orient}")
+    for name in sorted(set(spares) - set(planned)):
+        report.check(False, f"spare cell {name} is not in the plan")
+
+    # Clock and reset of the spare flip-flops, and what the ties hold
+    nets = layout["nets"]
+    pin_net = {pair: net for net, pairs in nets.items() for pair in pairs}
+
+    def driver(net):
+        for owner, pin in nets.get(net, []):
+            if owner == "PIN":
+                if layout["ports"].get(pin, {}).get("direction") == "INPUT":
+                    return owner, pin
+            elif masters[components[owner]["master"]]["directions"].get(pin) == "OUTPUT":
+                return owner, pin
+        return None
+
+    def source(owner, pin):
+        # first driver behind buffers, inverters and clock gates
+        net = pin_net.get((owner, pin))
+        for _ in range(64):
+            found_driver = driver(net) if net else None
+            if found_driver is None or found_driver[0] == "PIN":
+                return found_driver
+            master = components[found_driver[0]]["master"]
+            if "gcp" in master:
+                net = pin_net.get((found_driver[0], "CLK"))
+            elif re.search(r"_(buf|inv|clkbuf|clkinv|dlygate)", master):
+                net = pin_net.get((found_driver[0], "A"))
+            else:
+                return found_driver
+        return None
+
+    resets = {source(name, "RESET_B") for name, c in components.items()
+              if name.startswith("u_run_control.") and (name, "RESET_B") in pin_net}
+    report.check(len(resets) == 1, f"run control's registers have {len(resets)} reset sources")
+    reserve = 0
+    for name, component in spares.items():
+        directions = masters[component["master"]]["directions"]
+        if "CLK" in directions:
+            clock = source(name, "CLK")
+            report.check(clock == ("PIN", settings["core_clock_port"][0]),
+                         f"{name}'s clock comes from {clock}, not from the free-running core clock")
+            report.check(source(name, "RESET_B") in resets, f"{name} is not on the core reset")
+            continue
+        inputs = [pin for pin, way in directions.items() if way == "INPUT"]
+        outputs = [pin for pin, way in directions.items() if way == "OUTPUT"]
+        tied = all((driver(pin_net.get((name, pin))) or ("", ""))[0].startswith(name.rsplit("_", 2)[0] + "_tielo")
+                   for pin in inputs)
+        if inputs and outputs and tied and not any((name, pin) in pin_net for pin in outputs):
+            reserve += 1
+
+    # Largest distance from a logic cell to the nearest cluster
+    centres = [(x + size[0] / 2, y + size[1] / 2) for _, x, y in clusters]
+    farthest = (0.0, None)
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if (name in spares or master is None or master["block"] or component["origin"] is None
+                or set(master["class"]) & {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
+                or re.match(r"sg13g2_(fill|decap)", component["master"]) or not centres):
+            continue
+        x = component["origin"][0] + master["size"][0] / 2
+        y = component["origin"][1] + master["size"][1] / 2
+        distance = min(abs(x - u) + abs(y - v) for u, v in centres)
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    report.note(f"{len(found)} spare clusters of {size[0]:.2f} x {size[1]:.2f} um, {len(spares)} cells "
+                f"FIXED as planned, {reserve} gates with inputs tied and outputs open")
+    report.note(f"largest distance from a logic cell to a cluster centre {farthest[0]:.1f} um "
+                f"(x plus y, {farthest[1]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="checks a placed DEF against the floorplan rules")
     parser.add_argument("def_file", nargs="?", default="build/pnr/2_place.def")
@@ -562,6 +744,7 @@ def main():
     check_pin_order(report, layout, args.netlist, args.top)
     if not args.floorplan:
         check_chains(report, layout, masters, settings)
+        check_pool(report, layout, masters, settings)
 
     failed = len(report.failures)
     print(f"{report.checked - failed} passed, {failed} failed")

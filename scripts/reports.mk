@@ -74,7 +74,7 @@ layout-picture:
 	@test -f $(FINAL).def || { echo "$(FINAL).def is missing, so the layout cannot be drawn"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(B)/reports/layout_full.png \
-	    openroad -no_init -no_splash -exit flow/picture.tcl,$(B)/logs/layout_picture.log)
+	    openroad -gui -no_init -no_splash -exit flow/picture.tcl,$(B)/logs/layout_picture.log)
 	python3 scripts/png_scale.py $(B)/reports/layout_full.png $(LAYOUT_IMAGE) --width 640
 
 # =============================================================================

@@ -40,6 +40,7 @@ UNITS = [unit for unit, _ in UNIT_PREFIXES]
 # the port buffers
 REPAIR_NAMES = r"(rebuffer|fanout|load_slew|max_cap|max_length|hold|split|wire|input|output)\d+"
 TIE_MASTERS = r"_tie(hi|lo)$"
+SPARE_NAMES = r"spare_r\d+c\d+_"
 FLOP_MASTERS = r"_s?df"
 
 # RGB colours, units first
@@ -58,9 +59,10 @@ COLOURS = {
     "run control": 0x800000,
     "clock tree": 0x303030,
     "buffers and ties": 0x9A9A9A,
+    "spare pool": 0xA6FF00,
     "fill": 0xE4E4E4,
 }
-NEUTRAL = ["clock tree", "buffers and ties", "fill"]
+NEUTRAL = ["clock tree", "buffers and ties", "spare pool", "fill"]
 BACKGROUND = 0xFFFFFF
 INK = 0x101010
 
@@ -162,6 +164,8 @@ def classify(cells, masters, connections):
         master = masters[cell["master"]]
         if master["class"] == "BLOCK":
             kinds[name] = "sram"
+        elif re.match(SPARE_NAMES, name):
+            kinds[name] = "spare pool"
         elif master["class"] == "ENDCAP" or master["subclass"] in ("SPACER", "WELLTAP", "ANTENNACELL"):
             kinds[name] = "fill"
         elif re.search(TIE_MASTERS, cell["master"]):
@@ -270,12 +274,14 @@ def print_figures(def_file, figures, kinds, labels):
     counts = Counter(kind for kind in kinds.values())
     print(f"{'clock tree':<18}{counts['clock tree']:>7,}")
     print(f"{'buffers and ties':<18}{counts['buffers and ties']:>7,}")
+    if counts["spare pool"]:
+        print(f"{'spare pool':<18}{counts['spare pool']:>7,}")
     print(f"{'fill':<18}{counts['fill']:>7,}")
     print(f"{'logic of no unit':<18}{unassigned:>7,}")
     print()
     print("Boxes are (left, bottom) (right, top). The 90 % box holds the cell centres from the")
     print("5th to the 95th percentile in each axis, and the centroid is their mean. Buffers,")
-    print("ties, the clock tree and fill count in no unit.")
+    print(f"ties, the clock tree{', the spare pool' if counts['spare pool'] else ''} and fill count in no unit.")
 
 
 # ============================================================================
@@ -324,7 +330,9 @@ def draw(cells, masters, kinds, labels, die, def_file, image_file, width):
         top.shapes(ink_layer).insert(text.moved(shift.to_itype(layout.dbu)))
 
     # Legend, in columns under the die
-    entries = UNITS + NEUTRAL
+    # The spare pool has a legend entry only where the layout holds one
+    present = set(kinds.values())
+    entries = UNITS + [group for group in NEUTRAL if group != "spare pool" or group in present]
     columns = 4
     rows = -(-len(entries) // columns)
     column_width = die_width / columns
