@@ -59,6 +59,13 @@ def run(command, log, cwd=None):
                               stderr=subprocess.STDOUT).returncode
 
 
+# The spare cells of a layout's pool are left out of its netlist, since they
+# have no partner in the RTL. A spare flip-flop's data input is tied low, so
+# with scan_en held at 0 it holds 0 from its reset on, and the scan data pins
+# and scan_out that it drove are held low by a tie cell in its place.
+SPARE_CELLS = r"^spare_r\d+c\d+_"
+
+
 def write_layout_netlist(database, netlist, work, log):
     """Write the netlist of a layout database or DEF with the layout tool."""
     script = work / "write_netlist.tcl"
@@ -66,7 +73,37 @@ def write_layout_netlist(database, netlist, work, log):
         read = f"read_db {database}\n"
     else:
         read = "".join(f"read_lef {lef}\n" for lef in LEF) + f"read_def {database}\n"
-    script.write_text(read + f"write_verilog -remove_cells {{{' '.join(PHYSICAL_CELLS)}}} {netlist}\n")
+    spares = f"""set block [ord::get_db_block]
+set spares 0
+set driven {{}}
+foreach inst [$block getInsts] {{
+  if {{[regexp {{{SPARE_CELLS}}} [$inst getName]]}} {{
+    foreach iterm [$inst getITerms] {{
+      set net [$iterm getNet]
+      if {{$net ne "NULL"}} {{
+        $net setDoNotTouch 0
+        if {{[$iterm isOutputSignal]}} {{
+          lappend driven $net
+        }}
+      }}
+    }}
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+  }}
+}}
+set tie [[ord::get_db] findMaster sg13g2_tielo]
+set held 0
+foreach net $driven {{
+  if {{[llength [$net getITerms]] + [llength [$net getBTerms]] > 0}} {{
+    set tie_inst [odb::dbInst_create $block $tie "spare_low_$held"]
+    [$tie_inst findITerm L_LO] connect $net
+    incr held
+  }}
+}}
+puts "spare cells left out: $spares, $held of their outputs held low"
+"""
+    script.write_text(read + spares + f"write_verilog -remove_cells {{{' '.join(PHYSICAL_CELLS)}}} {netlist}\n")
     return run([PNR, "-no_init", "-no_splash", "-exit", script], log)
 
 
