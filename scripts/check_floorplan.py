@@ -735,6 +735,18 @@ def main():
     layout = read_def(args.def_file)
     report = Report()
 
+    # A net pin on a cell that COMPONENTS lacks fails, and is dropped so that
+    # the checks below can go on
+    lost = defaultdict(list)
+    for net, pairs in layout["nets"].items():
+        for owner, pin in pairs:
+            if owner != "PIN" and owner not in layout["components"]:
+                lost[net].append(owner)
+        if net in lost:
+            layout["nets"][net] = [(owner, pin) for owner, pin in pairs if owner not in lost[net]]
+    report.check(not lost, f"{len(lost)} nets name cells that are not in COMPONENTS, such as "
+                 f"{next(iter(lost.values()), [''])[0]} on {next(iter(lost), '')}")
+
     check_layers(report, settings)
     check_outline(report, layout, settings)
     core = check_utilization(report, layout, masters, settings, placed=not args.floorplan)
