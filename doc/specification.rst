@@ -778,3 +778,99 @@ the tree's mean arrival at the port registers, which sign-off's clocks check
 found within 0.059 ns of one another, and the floorplan check holds every pin
 to its edge and to the netlist's order along it, in the new outline.
 
+14.5 Spare cell pool
+--------------------
+
+The derivative carries a pool of spare cells, so that a later change of
+function can be made in the metal layers alone, with no new base layers. The
+pool is 30 clusters on a regular grid over the standard-cell area, each with
+the gates that small changes need, two scan flip-flops, an antenna diode and
+the tie cells that hold the gates' inputs. Table 17 gives a cluster's cells.
+
+.. table:: Table 17. Cells of a spare cluster
+
+   ====================  =====  ========================================================
+   Cell                  Count  Use
+   ====================  =====  ========================================================
+   sg13g2_inv_1          2      inversion, and a NAND2 or NOR2 made AND2 or OR2
+   sg13g2_nand2_1        2      two-input gates
+   sg13g2_nor2_1         2      two-input gates
+   sg13g2_and2_1         2      enables and qualifiers, such as a change at run control
+   sg13g2_or2_1          1      two-input gates
+   sg13g2_a21oi_1        1      AND-OR terms
+   sg13g2_o21ai_1        1      OR-AND terms
+   sg13g2_mux2_1         1      selects and hold loops
+   sg13g2_xor2_1         1      compares and parity
+   sg13g2_sdfrbpq_1      2      state, on the free-running core_clk tree and a scan chain
+   sg13g2_antennanp      1      an antenna fault mended by a metal change
+   sg13g2_tielo          4      hold the inputs low, at most 8 each
+   ====================  =====  ========================================================
+
+A cluster lies in two rows, 39.36 x 7.56 um. The lower row holds, from
+west to east, a tie cell, a flip-flop, the AND2 and OR2 gates, a second tie
+cell, the NAND2 gates and the inverters. The upper row holds a tie cell, a
+flip-flop, the NOR2 gates and the AOI21, a tie cell, the OAI21, MUX2 and XOR2,
+and the diode. Each tie cell holds the inputs of the cells after it in its
+row, up to the next tie cell, which is at most 8 inputs, the kit's fanout
+limit. Two AND2 gates stand in each cluster, because a coming change needs
+four AND2 near run control's registers.
+
+The 30 clusters hold 450 gates and flip-flops, 1.7 % of the 26,549
+synthesized cells, which is within the 1 to 2 % that covers a few small
+changes in every region of the die. With the tie cells and diodes the pool
+has 600 cells and 8,383 um2, 0.63 % of the core.
+
+Placement
+~~~~~~~~~
+
+The placement stage adds the pool after global placement and before the scan
+chains are stitched. The grid has 8 columns and 6 rows over the core, at a
+pitch of 171.90 x 161.28 um, and a cluster is centred on each grid cell's
+middle, on the site and row grid. A cluster that would touch a macro, its
+halo or pin keep-out, a hard or soft placement blockage, or the two capture
+rows that the placement stage gives each SRAM beside its pin keep-out, is left
+out, not moved, so the clusters keep the grid's pitch. 18 of the 48 grid
+points fall on the SRAMs, their keep-outs and the channels, and the other 30
+get a cluster: 22 in the wings and 8 in the centre band under table B.
+
+Every gate, tie cell and diode of the pool and every tie net is dont_touch,
+so that repair neither sizes, buffers nor removes them, and every cell of the
+pool is FIXED, so that legalization, repair and fill place around it. The
+flip-flops are FIXED but not dont_touch, because the clock tree builder stops
+on a dont_touch sink. Their clock pin is on the core_clk port's net before the
+tree is built, so they join the free-running tree, and their reset is the core
+reset of run control's registers. Their data input is tied low, and the scan
+stitching puts them in the chains by place like every other flip-flop, so the
+scan flush shifts through them. The equivalence proof of the layout's netlist
+leaves the pool out and holds the scan data pins that a spare flip-flop drove
+low, which it holds from reset in the functional mode.
+
+The floorplan check derives the planned clusters from the layout's rows,
+macros and blockages and the settings, and fails on a missing, added, moved,
+turned or changed cell of the pool, a cell that is not FIXED, or a spare
+flip-flop whose clock does not trace to core_clk or whose reset is not the
+core reset.
+
+Results
+~~~~~~~
+
+Table 18 gives the pool's figures in the routed layout.
+
+.. table:: Table 18. Spare cell pool of the routed derivative
+
+   ================================================  ==========================
+   Item                                              Value
+   ================================================  ==========================
+   Clusters                                          30 of 48 grid points
+   Spare gates and flip-flops                        450 (60 flip-flops)
+   Cells of the pool, with tie cells and diodes      600, 8,383 um2
+   Largest distance from a logic cell to a cluster   443 um
+   The same outside the areas kept free of spares    319 um
+   Median distance                                   83 um
+   ================================================  ==========================
+
+Distances run from a cell's centre to the nearest cluster's centre, along x
+plus y. The largest is at a tie cell among the program SRAM's capture
+registers in channel C1, where no cluster may stand. Outside the channels and
+capture rows it is at a register file entry in the gap between the data
+banks.

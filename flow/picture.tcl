@@ -29,14 +29,16 @@ if {!$show_power} {
 }
 
 # Without the GUI, as the layout stages draw it, the spare cells are not told
-# apart. With it, only a given area is drawn: the die and 50 um round it.
+# apart. With it they are drawn in the second highlight colour (yellow), which
+# stands out on the routes, and only a given area is drawn: the die and 50 um
+# round it.
 if {[gui::enabled]} {
   gui::design_created
   gui::fit
   set block  [ord::get_db_block]
   set spares [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_r\d+c\d+_}]
   foreach name $spares {
-    gui::highlight_inst $name 0
+    gui::highlight_inst $name 1
   }
   puts "picture: [llength $spares] spare cells highlighted"
 

@@ -611,7 +611,8 @@ def plan_pool(layout, masters, settings):
                                                             orients[y + r * row_h])
                 cell_x += widths[name]
     size = (cluster_w / units, cluster_h / units)
-    return [(prefix, x / units, y / units) for prefix, x, y in clusters], cells, size
+    blocked = [[v / units for v in box] for box in blocked]
+    return [(prefix, x / units, y / units) for prefix, x, y in clusters], cells, size, blocked
 
 
 def check_pool(report, layout, masters, settings):
@@ -621,7 +622,7 @@ def check_pool(report, layout, masters, settings):
     if not settings["spare_grid"]:
         report.check(not spares, f"{len(spares)} spare cells, but the settings give no pool")
         return
-    clusters, planned, size = plan_pool(layout, masters, settings)
+    clusters, planned, size, blocked = plan_pool(layout, masters, settings)
     units = layout["units"]
 
     # Count, masters and places
@@ -694,9 +695,10 @@ def check_pool(report, layout, masters, settings):
         if inputs and outputs and tied and not any((name, pin) in pin_net for pin in outputs):
             reserve += 1
 
-    # Largest distance from a logic cell to the nearest cluster
+    # Distance from each logic cell to the nearest cluster, along x plus y,
+    # apart for cells in areas kept free of clusters, such as the channels
     centres = [(x + size[0] / 2, y + size[1] / 2) for _, x, y in clusters]
-    farthest = (0.0, None)
+    distances = {True: [], False: []}
     for name, component in components.items():
         master = masters.get(component["master"])
         if (name in spares or master is None or master["block"] or component["origin"] is None
@@ -705,14 +707,17 @@ def check_pool(report, layout, masters, settings):
             continue
         x = component["origin"][0] + master["size"][0] / 2
         y = component["origin"][1] + master["size"][1] / 2
-        distance = min(abs(x - u) + abs(y - v) for u, v in centres)
-        if distance > farthest[0]:
-            farthest = (distance, name)
+        inside = any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in blocked)
+        distances[inside].append((min(abs(x - u) + abs(y - v) for u, v in centres), name))
     report.note(f"{len(found)} spare clusters of {size[0]:.2f} x {size[1]:.2f} um, {len(spares)} cells "
                 f"FIXED as planned, {reserve} gates with inputs tied and outputs open")
-    report.note(f"largest distance from a logic cell to a cluster centre {farthest[0]:.1f} um "
-                f"(x plus y, {farthest[1]})")
-
+    every = sorted(distances[True] + distances[False])
+    if every:
+        free = max(distances[False], default=(0.0, None))
+        report.note(f"distance from a logic cell to the nearest cluster, x plus y: largest {every[-1][0]:.1f} um "
+                    f"({every[-1][1]}), median {every[len(every) // 2][0]:.1f} um")
+        report.note(f"largest outside the areas kept free of clusters {free[0]:.1f} um ({free[1]}); "
+                    f"{len(distances[True])} cells stand in those areas")
 
 def main():
     parser = argparse.ArgumentParser(description="checks a placed DEF against the floorplan rules")
