@@ -543,7 +543,7 @@ def check_chains(report, layout, masters, settings):
 # ----------------------------------------------------------------------------
 def plan_pool(layout, masters, settings):
     """Clusters as the placement stage places them, from the rows, macros,
-    blockages and settings, in database units"""
+    blockages and settings: cell places in database units, the rest in um"""
     units = layout["units"]
 
     def dbu(value):
@@ -679,6 +679,11 @@ def check_pool(report, layout, masters, settings):
     resets = {source(name, "RESET_B") for name, c in components.items()
               if name.startswith("u_run_control.") and (name, "RESET_B") in pin_net}
     report.check(len(resets) == 1, f"run control's registers have {len(resets)} reset sources")
+    limit = int(settings["spare_tie_fanout"][0])
+    for net, pairs in nets.items():
+        tie = driver(net)
+        if tie and tie[0] in spares and components[tie[0]]["master"].endswith("tielo"):
+            report.check(len(pairs) - 1 <= limit, f"{tie[0]} holds {len(pairs) - 1} pins, over {limit}")
     reserve = 0
     for name, component in spares.items():
         directions = masters[component["master"]]["directions"]
