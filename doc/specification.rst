@@ -874,3 +874,31 @@ plus y. The largest is at a tie cell among the program SRAM's capture
 registers in channel C1, where no cluster may stand. Outside the channels and
 capture rows it is at a register file entry in the gap between the data
 banks.
+
+Table 19 gives the derivative's sign-off figures with the pool against run
+r19's without it. Both layouts come from the same netlist, outline, pins,
+macro places, channels and supply grid.
+
+.. table:: Table 19. The compact derivative with and without the pool
+
+   ================================  ======================  ========================================
+   Item                              Without the pool (r19)  With the pool
+   ================================  ======================  ========================================
+   core_clk setup, slow              +0.412 ns               +0.511 ns
+   Hold, fast                        +0.112 ns               +0.116 ns
+   Shift mode setup, slow            +15.33 ns               +20.99 ns
+   core_clk insertion, slow          1.212 to 1.429 ns       1.302 to 1.585 ns
+   core_clk insertion, fast          0.535 to 0.638 ns       0.562 to 0.673 ns
+   core_clk skew, slow and fast      0.217 and 0.104 ns      0.283 and 0.112 ns
+   Link slack, minimum               +0.585 ns               +0.570 ns
+   Static IR drop                    0.05 % (0.58 mV)        0.06 % (0.67 mV)
+   Power on the workload, typical    12.93 mW                13.73 mW
+   Placed cells                      31,580                  31,948, or 31,348 without the pool
+   Starting utilization              70.04 %                 70.67 %, or 70.04 % without the pool
+   Final utilization                 73.5 %                  74.2 %, or 73.6 % without the pool
+   ================================  ======================  ========================================
+
+The pool adds 0.81 mW on the workload. The spare flip-flops take 0.31 mW of
+it, because they sit on the free-running clock with no clock gate. The rest
+lies in the clock tree and the changed placement, which r19 did not split.
+The tree reaches the clusters with one level more than r19's (eight levels).
