@@ -818,9 +818,9 @@ The derivative carries a pool of spare cells, so that a later change of
 function can be made in the metal layers alone, with no new base layers. The
 pool is 30 clusters on a regular grid over the standard-cell area, each with
 the gates that small changes need, two scan flip-flops, an antenna diode and
-the tie cells that hold the gates' inputs. Table 17 gives a cluster's cells.
+the tie cells that hold the gates' inputs. Table 18 gives a cluster's cells.
 
-.. table:: Table 17. Cells of a spare cluster
+.. table:: Table 18. Cells of a spare cluster
 
    ====================  =====  ========================================================
    Cell                  Count  Use
@@ -887,9 +887,9 @@ core reset.
 Results
 ~~~~~~~
 
-Table 18 gives the pool's figures in the routed layout.
+Table 19 gives the pool's figures in the routed layout.
 
-.. table:: Table 18. Spare cell pool of the routed derivative
+.. table:: Table 19. Spare cell pool of the routed derivative
 
    ================================================  ==========================
    Item                                              Value
@@ -908,11 +908,11 @@ registers in channel C1, where no cluster may stand. Outside the channels and
 capture rows it is at a register file entry in the gap between the data
 banks.
 
-Table 19 gives the derivative's sign-off figures with the pool against run
+Table 20 gives the derivative's sign-off figures with the pool against run
 r19's without it. Both layouts come from the same netlist, outline, pins,
 macro places, channels and supply grid.
 
-.. table:: Table 19. The compact derivative with and without the pool
+.. table:: Table 20. The compact derivative with and without the pool
 
    ================================  ======================  ========================================
    Item                              Without the pool (r19)  With the pool
