@@ -68,6 +68,23 @@ set root      [[lindex [$port_net getITerms] 0] getInst]
 lassign [$root getLocation] root_x root_y
 set band_bottom [[[$block findInst u_bank0_ram.u_macro] getBBox] yMax]
 set table_box   [[$block findInst u_table_b_ram.u_macro] getBBox]
+
+# The tree builder sets the root among its first branches. In the compact
+# derivative, with the stream FIFOs held at both edges, that put it at x = 243
+# um, west of table B (run r21). The root is then moved into the band above
+# the clock pin and legalized with the rest.
+if {$root_y < $band_bottom || $root_y > [$table_box yMin]
+    || $root_x < [$table_box xMin] || $root_x > [$table_box xMax]} {
+  set pin_box [[lindex [[$block findBTerm $core_clock_port] getBPins] 0] getBBox]
+  set width   [[$root getMaster] getWidth]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$table_box xMin]), [$table_box xMax] - $width)}]
+  set y [expr {$band_bottom + (([$table_box yMin] - $band_bottom) / 2)}]
+  puts [format "clock root: %s moved from (%.1f, %.1f) um into the band" [$root getName] \
+    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+  $root setLocation $x $y
+  detailed_placement
+  lassign [$root getLocation] root_x root_y
+}
 puts [format "clock root: %s at (%.1f, %.1f) um" [$root getName] \
   [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 if {[llength [$port_net getITerms]] != 1 || $root_y < $band_bottom || $root_y > [$table_box yMin]
