@@ -1,0 +1,710 @@
+# ============================================================================
+# eco2_logic.tcl : saturation clear on resume, mapped onto spare cells
+# ============================================================================
+
+# Sourced once the design is read, by eco2_netlist.tcl on a database and by
+# eco2_layout.tcl on a DEF. Both must reach the same mapping, so nothing here
+# reads what a DEF does not carry (dont_touch, for one).
+#
+# The flag registers' next state becomes D_old & keep, where
+# keep = running | !flags_clear. A taken start already clears the flags in
+# D_old, and no readout loads while the core is halted, so the product differs
+# from D_old only in the cycle of a resume taken while halted.
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Masks that the change may use, and the old wiring of every net it reroutes
+# must lie on them as well
+if {![info exists eco_layers]} {
+  set eco_layers {Metal1 Via1 Metal2 Via2 Metal3}
+}
+
+# Sinks that a net may have after the change (the kit's fanout limit)
+set fanout_max 8
+
+set touched_nets [dict create]
+set edits        {}
+set spares_used  {}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc eco_error {message} {
+  error "eco2: $message"
+}
+
+proc touch {net} {
+  dict set ::touched_nets [$net getName] 1
+}
+
+# Registers keep their RTL names, with the cell's suffix after $_
+proc find_register {name} {
+  if {![info exists ::register_names]} {
+    foreach inst [$::block getInsts] {
+      set full [$inst getName]
+      set cut [string first {$_} $full]
+      if {$cut > 0} {
+        set ::register_names([string map {\\ {}} [string range $full 0 [expr {$cut - 1}]]]) $inst
+      }
+    }
+  }
+  if {![info exists ::register_names($name)]} {
+    eco_error "no register $name in the layout"
+  }
+  return $::register_names($name)
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    eco_error "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Half perimeter (um) of a box of points, and the growth that more points
+# give a net's box
+proc half_perimeter {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+}
+
+proc net_points {net} {
+  set points [lmap iterm [$net getITerms] {inst_centre [$iterm getInst]}]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xMin] [$box yMin]]
+  }
+  return $points
+}
+
+proc net_growth {net points} {
+  set before [net_points $net]
+  return [expr {[half_perimeter [concat $before $points]] - [half_perimeter $before]}]
+}
+
+proc point_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
+}
+
+# Layers and via layers that a net's wiring uses
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers {}
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend layers [$layer getName]
+      }
+      foreach box [$via getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+proc wire_allowed {net} {
+  foreach layer [wire_layers $net] {
+    if {$layer ni $::eco_layers} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# Logic values
+# ----------------------------------------------------------------------------
+# Nets are evaluated on every pattern at once: bit P of a value is the net's
+# level in pattern P.
+proc cell_function {master pin} {
+  set key $master/$pin
+  if {![info exists ::cell_functions($key)]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    set function [expr {$lib_pin eq "" ? "" : [get_property $lib_pin function]}]
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$in(&)} function
+    set ::cell_functions($key) [string map {* & + | ! ~} $function]
+  }
+  return $::cell_functions($key)
+}
+
+proc is_tie {inst} {
+  return [string match sg13g2_tie* [[$inst getMaster] getName]]
+}
+
+# A logic cell has one output, a function and no state
+proc is_logic {master} {
+  set name [$master getName]
+  if {[string match *df* $name] || [string match *dl* $name] || [string match *gcp* $name] || [$master isBlock]} {
+    return 0
+  }
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {[cell_function $name [$mterm getName]] eq ""} {
+        return 0
+      }
+      incr outputs
+    }
+  }
+  return [expr {$outputs == 1}]
+}
+
+proc net_value {net} {
+  set name [$net getName]
+  if {[info exists ::net_values($name)]} {
+    return $::net_values($name)
+  }
+  if {[info exists ::net_errors($name)]} {
+    error $::net_errors($name)
+  }
+  if {[catch {driven_value $net} value]} {
+    set ::net_errors($name) $value
+    error $value
+  }
+  set ::net_values($name) $value
+  return $value
+}
+
+proc driven_value {net} {
+  set name [$net getName]
+  set driver [driver_inst $net]
+  if {$driver eq "NULL"} {
+    error "$name has no driver"
+  }
+  set master [$driver getMaster]
+  set out [output_iterm $driver]
+  if {[is_tie $driver]} {
+    return [expr {[string match *hi* [$master getName]] ? $::all_ones : 0}]
+  }
+  if {![is_logic $master]} {
+    error "$name depends on [$driver getName]"
+  }
+  array set in {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getNet] eq "NULL"} {
+        error "[$driver getName] has an open input"
+      }
+      set in([[$iterm getMTerm] getName]) [net_value [$iterm getNet]]
+    }
+  }
+  return [expr "([cell_function [$master getName] [[$out getMTerm] getName]]) & $::all_ones"]
+}
+
+# Sets the registers' outputs to every combination of their states and
+# returns each register's value
+proc set_register_patterns {registers} {
+  array unset ::net_values
+  array unset ::net_errors
+  set count [llength $registers]
+  set patterns [expr {1 << $count}]
+  set ::all_ones [expr {(1 << $patterns) - 1}]
+  set values [dict create]
+  set index 0
+  foreach name $registers {
+    set bits 0
+    for {set pattern 0} {$pattern < $patterns} {incr pattern} {
+      if {($pattern >> $index) & 1} {
+        set bits [expr {$bits | (1 << $pattern)}]
+      }
+    }
+    set inst [find_register $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [[$iterm getMTerm] getName]
+        set ::net_values([[$iterm getNet] getName]) [expr {$pin eq "Q_N" ? ~$bits & $::all_ones : $bits}]
+      }
+    }
+    dict set values $name $bits
+    incr index
+  }
+  return $values
+}
+
+# Nets within DEPTH logic cells ahead of the pins
+proc fanin_nets {iterms depth} {
+  set nets [dict create]
+  set frontier [lmap iterm $iterms {$iterm getNet}]
+  for {set level 0} {$level <= $depth && $frontier ne {}} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] $net
+      set driver [driver_inst $net]
+      if {$driver eq "NULL" || ![is_logic [$driver getMaster]]} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $nets]
+}
+
+# The nets and every copy of them through buffers and inverters
+proc with_copies {nets} {
+  set found [dict create]
+  set frontier $nets
+  while {$frontier ne {}} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $found [$net getName]]} {
+        continue
+      }
+      dict set found [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![is_logic $master] || [llength [lsearch -all -inline [lmap pin [$inst getITerms] {$pin isInputSignal}] 1]] != 1} {
+          continue
+        }
+        set out [output_iterm $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $found]
+}
+
+# Nets among CANDIDATES equal to REFERENCE (sense 1) or to its complement
+# (sense 0) on every pattern: a list of {NET SENSE}
+proc matching_nets {candidates reference} {
+  set matches {}
+  foreach net $candidates {
+    if {[catch {net_value $net} value]} {
+      continue
+    }
+    if {$value == $reference} {
+      lappend matches [list $net 1]
+    } elseif {$value == (~$reference & $::all_ones)} {
+      lappend matches [list $net 0]
+    }
+  }
+  return $matches
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A free spare is a fixed logic cell whose output drives nothing and whose
+# inputs are tied or open. Its tied inputs keep their level unless the
+# mapping takes them.
+proc free_spares {} {
+  set spares {}
+  foreach inst [$::block getInsts] {
+    if {![$inst isFixed] || ![is_logic [$inst getMaster]]} {
+      continue
+    }
+    set out [output_iterm $inst]
+    if {[$out getNet] ne "NULL" && [load_count [$out getNet]] > 0} {
+      continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [driver_inst [$iterm getNet]]
+        if {$driver eq "NULL" || ![is_tie $driver]} {
+          set tied 0
+        }
+      }
+    }
+    if {$tied} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+# Level of a spare's input as the pool tied it: 1, 0, or open
+proc tied_level {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return open
+  }
+  return [expr {[string match *hi* [[[driver_inst $net] getMaster] getName]] ? 1 : 0}]
+}
+
+proc input_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  return [lsort $pins]
+}
+
+# Output of SPARE's function with the pins of ASSIGNED set to the given
+# values and the others at their tied levels, or "" where an open input
+# would count
+proc spare_value {spare assigned} {
+  array set in {}
+  foreach iterm [$spare getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $assigned $pin]} {
+      set in($pin) [dict get $assigned $pin]
+    } else {
+      set level [tied_level $iterm]
+      if {$level eq "open"} {
+        return ""
+      }
+      set in($pin) [expr {$level ? $::all_ones : 0}]
+    }
+  }
+  set out [output_iterm $spare]
+  return [expr "([cell_function [[$spare getMaster] getName] [[$out getMTerm] getName]]) & $::all_ones"]
+}
+
+# Ways of giving a spare like SPARE the inputs VALUES, one pin each: a list
+# of {PIN ...} in the order of VALUES, with the output value of each
+proc pin_choices {spare values} {
+  set pins [input_pins $spare]
+  set choices {}
+  set orders [list {}]
+  foreach value $values {
+    set longer {}
+    foreach order $orders {
+      foreach pin $pins {
+        if {$pin ni $order} {
+          lappend longer [concat $order [list $pin]]
+        }
+      }
+    }
+    set orders $longer
+  }
+  foreach order $orders {
+    set assigned [dict create]
+    foreach pin $order value $values {
+      dict set assigned $pin $value
+    }
+    set output [spare_value $spare $assigned]
+    if {$output ne ""} {
+      lappend choices [list $order $output]
+    }
+  }
+  return $choices
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+    eco_error "the name $name is taken"
+  }
+  set net [odb::dbNet_create $::block [escaped $name]]
+  touch $net
+  return $net
+}
+
+# A spare stays dont_touch, so the mark is lifted only while it is wired
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  touch $net
+  lappend ::edits [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+    [expr {$old eq "NULL" ? "open" : [$old getName]}] [$net getName]]
+}
+
+# Connects the spare's pins to the nets and its output to a new net
+proc use_spare {spare pins nets output_name role} {
+  foreach pin $pins net $nets {
+    reconnect [$spare findITerm $pin] $net
+  }
+  set out [output_iterm $spare]
+  set net [$out getNet]
+  if {$net eq "NULL"} {
+    set held [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
+    set net [new_net $output_name]
+    $out connect $net
+    $spare setDoNotTouch $held
+  }
+  touch $net
+  lappend ::edits [list [$spare getName]/[[$out getMTerm] getName] - [$net getName]]
+  lappend ::spares_used [list $spare $role]
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Signals of the change
+# ----------------------------------------------------------------------------
+set flag_flops {}
+set old_next   {}
+foreach mac {0 1 2 3} {
+  set flop [find_register "u_run_control.saturated\[$mac\]"]
+  set net [pin_net $flop D]
+  if {![wire_allowed $net]} {
+    eco_error "[$net getName] into [$flop getName] has wiring on [wire_layers $net], which may not be routed again"
+  }
+  lappend flag_flops $flop
+  lappend old_next $net
+}
+
+# keep = running | !flags_clear. flags_clear and resume_taken differ only in
+# the cycle of a taken start, in which no readout loads and D_old is already
+# 0, so keep is free there and may be built from either.
+set state_registers {
+  u_command_receiver.command_valid u_command_receiver.command_code[0]
+  u_command_receiver.command_code[1] u_command_receiver.command_code[2]
+  u_host_loader.word_valid u_host_loader.receiving u_run_control.started
+  u_run_control.running
+}
+foreach {name bits} [set_register_patterns $state_registers] {
+  set state([lindex [split $name .] end]) $bits
+}
+set command_start  [expr {$state(command_valid) & $state(command_code\[0\]) & ~$state(command_code\[1\])
+                          & ~$state(command_code\[2\])}]
+set command_resume [expr {$state(command_valid) & $state(command_code\[0\]) & $state(command_code\[1\])
+                          & ~$state(command_code\[2\]) & $state(started)}]
+set loader_idle    [expr {~($state(word_valid) | $state(receiving))}]
+set start_taken    [expr {$command_start & $loader_idle & $all_ones}]
+set resume_taken   [expr {$command_resume & $loader_idle & $all_ones}]
+set keep           [expr {($state(running) | ~$resume_taken) & $all_ones}]
+set keep_care      [expr {~$start_taken & $all_ones}]
+
+# Inputs of the keep gate: nets of these registers alone whose wiring may be
+# routed again and that have room for one more sink
+set literals {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+  if {[$net isSpecial] || [catch {net_value $net} value] || $value == 0 || $value == $all_ones} {
+    continue
+  }
+  if {[load_count $net] < $fanout_max && [wire_allowed $net]} {
+    lappend literals $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+set spares [free_spares]
+if {$spares eq {}} {
+  eco_error "the layout has no free spare cell"
+}
+set spare_kinds [dict create]
+foreach spare $spares {
+  dict lappend spare_kinds [[$spare getMaster] getName] $spare
+}
+puts "eco2: [llength $spares] free spares: [lmap kind [lsort [dict keys $spare_kinds]] {
+  string cat $kind " " [llength [dict get $spare_kinds $kind]]}]"
+
+# Keep gates: a spare kind, its pins for two literals, the literals and the
+# sense of its output (1 keep, 0 its complement)
+set keep_options {}
+dict for {kind members} $spare_kinds {
+  set sample [lindex $members 0]
+  for {set first 0} {$first < [llength $literals]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $literals]} {incr second} {
+      set nets [list [lindex $literals $first] [lindex $literals $second]]
+      foreach choice [pin_choices $sample [lmap net $nets {net_value $net}]] {
+        lassign $choice pins output
+        foreach sense {1 0} {
+          set wanted [expr {$sense ? $keep : ~$keep & $all_ones}]
+          if {($output & $keep_care) == ($wanted & $keep_care)} {
+            lappend keep_options [list $kind $pins $nets $sense]
+          }
+        }
+      }
+    }
+  }
+}
+if {$keep_options eq {}} {
+  eco_error "no free spare gives keep from two of [llength $literals] nets that may be routed again"
+}
+
+# Flag gates: a spare kind and its pins for D_old and keep, whose output is
+# D_old & keep, for each sense of keep
+set saved_ones $all_ones
+set all_ones 15
+set flag_options [dict create 1 {} 0 {}]
+dict for {kind members} $spare_kinds {
+  foreach choice [pin_choices [lindex $members 0] {10 12}] {
+    lassign $choice pins output
+    if {$output == 8} {
+      dict lappend flag_options 1 [list $kind $pins]
+    } elseif {$output == 2} {
+      dict lappend flag_options 0 [list $kind $pins]
+    }
+  }
+}
+set all_ones $saved_ones
+
+# Each flag takes the free spare of a fitting kind nearest to its register and
+# the gate ahead of it. The keep gate takes the spare that adds the least half
+# perimeter to its literals and gives its own net, to the four flag gates, the
+# least.
+proc flag_cost {spare flop old} {
+  set at [inst_centre $spare]
+  return [expr {[point_distance $at [inst_centre $flop]] + [point_distance $at [inst_centre [driver_inst $old]]]}]
+}
+
+set best {}
+foreach sense {1 0} {
+  set kinds [lsort -unique [lmap option [dict get $flag_options $sense] {lindex $option 0}]]
+  set senses [lsearch -all -inline -index 3 $keep_options $sense]
+  if {$kinds eq {} || $senses eq {}} {
+    continue
+  }
+  set taken {}
+  set flag_plan {}
+  set cost 0.0
+  foreach flop $flag_flops old $old_next {
+    set nearest ""
+    foreach kind $kinds {
+      foreach spare [dict get $spare_kinds $kind] {
+        if {$spare in $taken} {
+          continue
+        }
+        set distance [flag_cost $spare $flop $old]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $spare
+          set nearest_distance $distance
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      set cost ""
+      break
+    }
+    lappend taken $nearest
+    lappend flag_plan [list $nearest [lsearch -inline -index 0 [dict get $flag_options $sense] \
+      [[$nearest getMaster] getName]] $nearest_distance]
+    set cost [expr {$cost + $nearest_distance}]
+  }
+  if {$cost eq ""} {
+    continue
+  }
+  set keep_plan {}
+  foreach option $senses {
+    lassign $option kind pins nets
+    foreach spare [dict get $spare_kinds $kind] {
+      if {$spare in $taken} {
+        continue
+      }
+      set at [inst_centre $spare]
+      set wire [half_perimeter [concat [list $at] [lmap plan $flag_plan {inst_centre [lindex $plan 0]}]]]
+      foreach net $nets {
+        set wire [expr {$wire + [net_growth $net [list $at]]}]
+      }
+      if {$keep_plan eq {} || $wire < [lindex $keep_plan 2]} {
+        set keep_plan [list $spare $option $wire]
+      }
+    }
+  }
+  if {$keep_plan eq {}} {
+    continue
+  }
+  set cost [expr {$cost + [lindex $keep_plan 2]}]
+  if {$best eq {} || $cost < [lindex $best 0]} {
+    set best [list $cost $sense $keep_plan $flag_plan]
+  }
+}
+if {$best eq {}} {
+  eco_error "the free spares hold no keep gate and four flag gates that fit one another"
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+lassign $best cost sense keep_plan flag_plan
+lassign $keep_plan keep_spare keep_option keep_wire
+lassign $keep_option kind pins nets
+set keep_net [use_spare $keep_spare $pins $nets [expr {$sense ? "eco2_keep" : "eco2_keep_n"}] keep]
+puts [format "eco2: keep%s from %s on %s %s (%s), %.1f um of half perimeter added" \
+  [expr {$sense ? "" : " inverted"}] [join [lmap net $nets {$net getName}] " and "] \
+  $kind [$keep_spare getName] [join [lmap value [inst_centre $keep_spare] {format %.2f [expr {$value / double($dbu)}]}] " "] \
+  $keep_wire]
+
+foreach mac {0 1 2 3} flop $flag_flops old $old_next plan $flag_plan {
+  lassign $plan spare option distance
+  lassign $option kind pins
+  set next [use_spare $spare $pins [list $old $keep_net] "eco2_saturated_next\[$mac\]" "flag $mac"]
+  reconnect [$flop findITerm D] $next
+  puts [format "eco2: flag %d on %s %s, %.1f um from its register and the gate ahead" \
+    $mac $kind [$spare getName] $distance]
+}
+
+foreach edit $edits {
+  puts "eco2: [lindex $edit 0] from [lindex $edit 1] to [lindex $edit 2]"
+}
+puts "eco2: [llength $spares_used] spares used, [dict size $touched_nets] nets rewired"
