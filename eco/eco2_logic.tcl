@@ -27,6 +27,7 @@ set fanout_max 8
 set touched_nets [dict create]
 set edits        {}
 set spares_used  {}
+array unset register_names
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -471,15 +472,21 @@ proc new_net {name} {
 # A spare stays dont_touch, so the mark is lifted only while it is wired
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
   set old [$iterm getNet]
+  set marks [lmap object [list $inst $old $net] {
+    expr {$object ne "NULL" && [$object isDoNotTouch] ? $object : [continue]}
+  }]
+  foreach object $marks {
+    $object setDoNotTouch 0
+  }
   if {$old ne "NULL"} {
     touch $old
     $iterm disconnect
   }
   $iterm connect $net
-  $inst setDoNotTouch $held
+  foreach object $marks {
+    $object setDoNotTouch 1
+  }
   touch $net
   lappend ::edits [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
     [expr {$old eq "NULL" ? "open" : [$old getName]}] [$net getName]]
@@ -568,140 +575,396 @@ foreach spare $spares {
 puts "eco2: [llength $spares] free spares: [lmap kind [lsort [dict keys $spare_kinds]] {
   string cat $kind " " [llength [dict get $spare_kinds $kind]]}]"
 
-# Keep gates: a spare kind, its pins for two literals, the literals and the
-# sense of its output (1 keep, 0 its complement)
-set keep_options {}
-dict for {kind members} $spare_kinds {
-  set sample [lindex $members 0]
-  for {set first 0} {$first < [llength $literals]} {incr first} {
-    for {set second [expr {$first + 1}]} {$second < [llength $literals]} {incr second} {
-      set nets [list [lindex $literals $first] [lindex $literals $second]]
-      foreach choice [pin_choices $sample [lmap net $nets {net_value $net}]] {
-        lassign $choice pins output
-        foreach sense {1 0} {
-          set wanted [expr {$sense ? $keep : ~$keep & $all_ones}]
-          if {($output & $keep_care) == ($wanted & $keep_care)} {
-            lappend keep_options [list $kind $pins $nets $sense]
-          }
-        }
-      }
-    }
-  }
-}
-if {$keep_options eq {}} {
-  eco_error "no free spare gives keep from two of [llength $literals] nets that may be routed again"
-}
-
-# Flag gates: a spare kind and its pins for D_old and keep, whose output is
-# D_old & keep, for each sense of keep
+# Forms: the functions of two inputs (a, b) that each spare kind gives with
+# its other inputs at their tied levels, as truth tables over the patterns
+# ab = 00, 10, 01, 11 (bit 0 first), and the kinds that give an inverter
 set saved_ones $all_ones
 set all_ones 15
-set flag_options [dict create 1 {} 0 {}]
+set two_input_forms [dict create]
+set inverter_forms  {}
 dict for {kind members} $spare_kinds {
-  foreach choice [pin_choices [lindex $members 0] {10 12}] {
-    lassign $choice pins output
-    if {$output == 8} {
-      dict lappend flag_options 1 [list $kind $pins]
-    } elseif {$output == 2} {
-      dict lappend flag_options 0 [list $kind $pins]
+  set sample [lindex $members 0]
+  foreach choice [pin_choices $sample {10 12}] {
+    lassign $choice pins table
+    if {$table ni {0 15 10 12 5 3}} {
+      dict lappend two_input_forms $table [list $kind $pins]
+    }
+  }
+  foreach choice [pin_choices $sample {10}] {
+    lassign $choice pins table
+    if {$table == 5} {
+      lappend inverter_forms [list $kind $pins]
     }
   }
 }
 set all_ones $saved_ones
 
-# Each flag takes the free spare of a fitting kind nearest to its register and
-# the gate ahead of it. The keep gate takes the spare that adds the least half
-# perimeter to its literals and gives its own net, to the four flag gates, the
-# least.
-proc flag_cost {spare flop old} {
-  set at [inst_centre $spare]
-  return [expr {[point_distance $at [inst_centre $flop]] + [point_distance $at [inst_centre [driver_inst $old]]]}]
+proc apply_form {table a b} {
+  set out 0
+  if {$table & 1} { set out [expr {$out | (~$a & ~$b)}] }
+  if {$table & 2} { set out [expr {$out | ($a & ~$b)}] }
+  if {$table & 4} { set out [expr {$out | (~$a & $b)}] }
+  if {$table & 8} { set out [expr {$out | ($a & $b)}] }
+  return [expr {$out & $::all_ones}]
+}
+
+# Literals of equal function form a class, which the placement stage below
+# picks a net of
+set classes [dict create]
+foreach net $literals {
+  dict lappend classes [net_value $net] $net
+}
+set class_values [dict keys $classes]
+
+# Level one: each class, each class through an inverter, and each form of
+# two classes, by value, the first way found kept
+set level_one [dict create]
+foreach value $class_values {
+  dict set level_one $value [list literal $value]
+}
+if {$inverter_forms ne {}} {
+  foreach value $class_values {
+    set inverted [expr {~$value & $all_ones}]
+    if {![dict exists $level_one $inverted]} {
+      dict set level_one $inverted [list inverter $value]
+    }
+  }
+}
+set pairs {}
+for {set first 0} {$first < [llength $class_values]} {incr first} {
+  for {set second 0} {$second < [llength $class_values]} {incr second} {
+    if {$first != $second} {
+      lappend pairs [list [lindex $class_values $first] [lindex $class_values $second]]
+    }
+  }
+}
+foreach table [dict keys $two_input_forms] {
+  foreach pair $pairs {
+    set value [apply_form $table {*}$pair]
+    if {![dict exists $level_one $value]} {
+      dict set level_one $value [list gate $table {*}$pair]
+    }
+  }
+}
+
+# Keep circuits: a form of a level-one value and a class whose output is keep
+# (sense 1) or its complement (sense 0) wherever keep is cared for. The
+# circuits of fewest cells are kept.
+proc form_needs {table target care y} {
+  set needs_one 0
+  set needs_zero 0
+  foreach region [list [expr {~$y & $care}] [expr {$y & $care}]] low [list [expr {$table & 1}] [expr {($table >> 2) & 1}]] \
+      high [list [expr {($table >> 1) & 1}] [expr {($table >> 3) & 1}]] {
+    set ones  [expr {$target & $region}]
+    set zeros [expr {~$target & $region & $::all_ones}]
+    if {$low == $high} {
+      if {($low ? $zeros : $ones) != 0} {
+        return {}
+      }
+    } elseif {$high} {
+      set needs_one  [expr {$needs_one | $ones}]
+      set needs_zero [expr {$needs_zero | $zeros}]
+    } else {
+      set needs_one  [expr {$needs_one | $zeros}]
+      set needs_zero [expr {$needs_zero | $ones}]
+    }
+  }
+  return [list $needs_one $needs_zero]
+}
+
+proc circuit_cells {circuit} {
+  return [expr {1 + ([lindex $circuit 1 0] ne "literal")}]
+}
+
+set circuits {}
+foreach sense {1 0} {
+  set target [expr {$sense ? $keep : ~$keep & $all_ones}]
+  foreach table [dict keys $two_input_forms] {
+    foreach y $class_values {
+      set needs [form_needs $table $target $keep_care $y]
+      if {$needs eq {}} {
+        continue
+      }
+      lassign $needs needs_one needs_zero
+      dict for {x way} $level_one {
+        if {($x & $needs_one) == $needs_one && ($x & $needs_zero) == 0 && $x != $y} {
+          lappend circuits [list $table $way $y $sense]
+        }
+      }
+    }
+  }
+}
+if {$circuits eq {}} {
+  eco_error "no circuit of two spare cells gives keep from the [llength $literals] nets that may be routed again"
+}
+set fewest [tcl::mathfunc::min {*}[lmap circuit $circuits {circuit_cells $circuit}]]
+set circuits [lmap circuit $circuits {expr {[circuit_cells $circuit] == $fewest ? $circuit : [continue]}}]
+puts "eco2: [llength $circuits] keep circuits of $fewest spare cells from [dict size $classes] literal classes"
+
+# Flag gates: a spare kind and its pins for D_old and keep, whose output is
+# D_old & keep, for each sense of keep
+set flag_forms [dict create 1 [dict get $two_input_forms 8] 0 {}]
+if {[dict exists $two_input_forms 2]} {
+  dict set flag_forms 0 [dict get $two_input_forms 2]
+}
+if {![dict exists $two_input_forms 8]} {
+  dict set flag_forms 1 {}
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the mapping
+# ----------------------------------------------------------------------------
+# Distances along the core round the macros, which Metal2 and Metal3 cannot
+# cross: a breadth-first walk over a grid of route_step um
+set route_step 10.0
+set grid_step   [expr {round($route_step * $dbu)}]
+set die         [$block getDieArea]
+set grid_x0     [$die xMin]
+set grid_y0     [$die yMin]
+set grid_columns [expr {([$die xMax] - $grid_x0) / $grid_step + 1}]
+set grid_rows    [expr {([$die yMax] - $grid_y0) / $grid_step + 1}]
+set grid_blocked [lrepeat [expr {$grid_columns * $grid_rows}] 0]
+set halo [expr {round($macro_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set first_column [expr {max(0, ([$box xMin] - $halo - $grid_x0) / $grid_step)}]
+  set last_column  [expr {min($grid_columns - 1, ([$box xMax] + $halo - $grid_x0) / $grid_step)}]
+  set first_row    [expr {max(0, ([$box yMin] - $halo - $grid_y0) / $grid_step)}]
+  set last_row     [expr {min($grid_rows - 1, ([$box yMax] + $halo - $grid_y0) / $grid_step)}]
+  for {set row $first_row} {$row <= $last_row} {incr row} {
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      lset grid_blocked [expr {$row * $grid_columns + $column}] 1
+    }
+  }
+}
+
+proc grid_cell {point} {
+  lassign $point x y
+  set column [expr {min($::grid_columns - 1, max(0, ($x - $::grid_x0) / $::grid_step))}]
+  set row    [expr {min($::grid_rows - 1, max(0, ($y - $::grid_y0) / $::grid_step))}]
+  return [expr {$row * $::grid_columns + $column}]
+}
+
+# Steps from POINT to every grid cell, -1 where none leads
+proc route_steps {point} {
+  set start [grid_cell $point]
+  set steps [lrepeat [llength $::grid_blocked] -1]
+  lset steps $start 0
+  set queue [list $start]
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set cell [lindex $queue $head]
+    set next [expr {[lindex $steps $cell] + 1}]
+    set column [expr {$cell % $::grid_columns}]
+    set neighbours {}
+    if {$column > 0} { lappend neighbours [expr {$cell - 1}] }
+    if {$column < $::grid_columns - 1} { lappend neighbours [expr {$cell + 1}] }
+    if {$cell >= $::grid_columns} { lappend neighbours [expr {$cell - $::grid_columns}] }
+    if {$cell + $::grid_columns < [llength $steps]} { lappend neighbours [expr {$cell + $::grid_columns}] }
+    foreach neighbour $neighbours {
+      if {[lindex $steps $neighbour] < 0 && ![lindex $::grid_blocked $neighbour]} {
+        lset steps $neighbour $next
+        lappend queue $neighbour
+      }
+    }
+  }
+  return $steps
+}
+
+# Route length (um) to a spare from a walk, or a large one where the spare
+# lies in a blocked cell that no walk enters
+proc route_length {steps spare} {
+  set count [lindex $steps [grid_cell [inst_centre $spare]]]
+  return [expr {$count < 0 ? 1e9 : $count * $::route_step}]
+}
+
+# Each flag takes the free spare of a fitting kind with the shortest route to
+# its register and the gate ahead of it. The keep gate takes the spare that
+# adds the least half perimeter to its inputs' nets and gives its own net, to
+# the four flag gates, the least. A gate ahead of it takes the nearest free
+# spare of its kinds.
+set flag_steps {}
+foreach flop $flag_flops old $old_next {
+  lappend flag_steps [list [route_steps [inst_centre $flop]] [route_steps [inst_centre [driver_inst $old]]]]
+}
+
+proc flag_cost {spare steps} {
+  return [expr {[route_length [lindex $steps 0] $spare] + [route_length [lindex $steps 1] $spare]}]
+}
+
+proc nearest_spare {ways at taken} {
+  set nearest {}
+  foreach way $ways {
+    lassign $way kind pins
+    foreach spare [dict get $::spare_kinds $kind] {
+      if {$spare in $taken} {
+        continue
+      }
+      set distance [point_distance $at [inst_centre $spare]]
+      if {$nearest eq {} || $distance < [lindex $nearest 2]} {
+        set nearest [list $spare $pins $distance]
+      }
+    }
+  }
+  return $nearest
+}
+
+# The net of a class that grows least when it reaches AT: {NET GROWTH}
+proc class_net {value at} {
+  set best {}
+  foreach net [dict get $::classes $value] {
+    set growth [net_growth $net [list $at]]
+    if {$best eq {} || $growth < [lindex $best 1]} {
+      set best [list $net $growth]
+    }
+  }
+  return $best
+}
+
+# An input of the keep gate at AT: {WIRE SOURCES}, SOURCES a list of
+# {NET} or {SPARE PINS NETS} in the order of their wiring
+proc keep_input {way at taken} {
+  switch [lindex $way 0] {
+    literal {
+      lassign [class_net [lindex $way 1] $at] net growth
+      return [list $growth [list [list $net]]]
+    }
+    inverter {
+      lassign [nearest_spare $::inverter_forms $at $taken] spare pins distance
+      if {$spare eq ""} {
+        return {}
+      }
+      lassign [class_net [lindex $way 1] [inst_centre $spare]] net growth
+      return [list [expr {$distance + $growth}] [list [list $spare $pins [list $net]]]]
+    }
+    gate {
+      lassign $way kind table first second
+      lassign [nearest_spare [dict get $::two_input_forms $table] $at $taken] spare pins distance
+      if {$spare eq ""} {
+        return {}
+      }
+      set spare_at [inst_centre $spare]
+      lassign [class_net $first $spare_at] first_net first_growth
+      lassign [class_net $second $spare_at] second_net second_growth
+      return [list [expr {$distance + $first_growth + $second_growth}] \
+        [list [list $spare $pins [list $first_net $second_net]]]]
+    }
+  }
 }
 
 set best {}
 foreach sense {1 0} {
-  set kinds [lsort -unique [lmap option [dict get $flag_options $sense] {lindex $option 0}]]
-  set senses [lsearch -all -inline -index 3 $keep_options $sense]
-  if {$kinds eq {} || $senses eq {}} {
+  set ways [dict get $flag_forms $sense]
+  set senses [lsearch -all -inline -index 3 $circuits $sense]
+  if {$ways eq {} || $senses eq {}} {
     continue
   }
   set taken {}
   set flag_plan {}
   set cost 0.0
-  foreach flop $flag_flops old $old_next {
-    set nearest ""
-    foreach kind $kinds {
+  foreach steps $flag_steps {
+    set nearest {}
+    foreach way $ways {
+      lassign $way kind pins
       foreach spare [dict get $spare_kinds $kind] {
         if {$spare in $taken} {
           continue
         }
-        set distance [flag_cost $spare $flop $old]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $spare
-          set nearest_distance $distance
+        set distance [flag_cost $spare $steps]
+        if {$nearest eq {} || $distance < [lindex $nearest 2]} {
+          set nearest [list $spare $pins $distance]
         }
       }
     }
-    if {$nearest eq ""} {
+    if {$nearest eq {}} {
       set cost ""
       break
     }
-    lappend taken $nearest
-    lappend flag_plan [list $nearest [lsearch -inline -index 0 [dict get $flag_options $sense] \
-      [[$nearest getMaster] getName]] $nearest_distance]
-    set cost [expr {$cost + $nearest_distance}]
+    lappend taken [lindex $nearest 0]
+    lappend flag_plan $nearest
+    set cost [expr {$cost + [lindex $nearest 2]}]
   }
   if {$cost eq ""} {
     continue
   }
+  set flag_points [lmap plan $flag_plan {inst_centre [lindex $plan 0]}]
+
+  # Keep gates are tried on the spares nearest to the first net of their
+  # class input
   set keep_plan {}
-  foreach option $senses {
-    lassign $option kind pins nets
-    foreach spare [dict get $spare_kinds $kind] {
-      if {$spare in $taken} {
+  foreach circuit $senses {
+    lassign $circuit table way y
+    set anchor [inst_centre [driver_inst [lindex [dict get $classes $y] 0]]]
+    set tried {}
+    foreach form [dict get $two_input_forms $table] {
+      lassign $form kind pins
+      foreach spare [dict get $spare_kinds $kind] {
+        if {$spare ni $taken} {
+          lappend tried [list $spare $pins [point_distance $anchor [inst_centre $spare]]]
+        }
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 2 $tried] 0 5] {
+      lassign $candidate spare pins
+      set at [inst_centre $spare]
+      set input [keep_input $way $at [concat $taken [list $spare]]]
+      if {$input eq {}} {
         continue
       }
-      set at [inst_centre $spare]
-      set wire [half_perimeter [concat [list $at] [lmap plan $flag_plan {inst_centre [lindex $plan 0]}]]]
-      foreach net $nets {
-        set wire [expr {$wire + [net_growth $net [list $at]]}]
-      }
-      if {$keep_plan eq {} || $wire < [lindex $keep_plan 2]} {
-        set keep_plan [list $spare $option $wire]
+      lassign [class_net $y $at] y_net y_growth
+      set wire [expr {[half_perimeter [concat [list $at] $flag_points]] + [lindex $input 0] + $y_growth}]
+      if {$keep_plan eq {} || $wire < [lindex $keep_plan 0]} {
+        set keep_plan [list $wire $spare $pins [lindex $input 1] $y_net]
       }
     }
   }
   if {$keep_plan eq {}} {
     continue
   }
-  set cost [expr {$cost + [lindex $keep_plan 2]}]
+  set cost [expr {$cost + [lindex $keep_plan 0]}]
   if {$best eq {} || $cost < [lindex $best 0]} {
     set best [list $cost $sense $keep_plan $flag_plan]
   }
 }
 if {$best eq {}} {
-  eco_error "the free spares hold no keep gate and four flag gates that fit one another"
+  eco_error "the free spares hold no keep circuit and four flag gates that fit one another"
 }
 
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 lassign $best cost sense keep_plan flag_plan
-lassign $keep_plan keep_spare keep_option keep_wire
-lassign $keep_option kind pins nets
-set keep_net [use_spare $keep_spare $pins $nets [expr {$sense ? "eco2_keep" : "eco2_keep_n"}] keep]
-puts [format "eco2: keep%s from %s on %s %s (%s), %.1f um of half perimeter added" \
-  [expr {$sense ? "" : " inverted"}] [join [lmap net $nets {$net getName}] " and "] \
-  $kind [$keep_spare getName] [join [lmap value [inst_centre $keep_spare] {format %.2f [expr {$value / double($dbu)}]}] " "] \
-  $keep_wire]
+lassign $keep_plan keep_wire keep_spare keep_pins sources y_net
+set source [lindex $sources 0]
+if {[llength $source] == 1} {
+  set x_net [lindex $source 0]
+} else {
+  lassign $source spare pins nets
+  set x_net [use_spare $spare $pins $nets eco2_keep_input "keep input"]
+  puts [format "eco2: keep input from %s on %s %s" [join [lmap net $nets {$net getName}] " and "] \
+    [[$spare getMaster] getName] [$spare getName]]
+}
+set keep_net [use_spare $keep_spare $keep_pins [list $x_net $y_net] [expr {$sense ? "eco2_keep" : "eco2_keep_n"}] keep]
+puts [format "eco2: keep%s from %s and %s on %s %s, %.1f um of half perimeter added" \
+  [expr {$sense ? "" : " inverted"}] [$x_net getName] [$y_net getName] \
+  [[$keep_spare getMaster] getName] [$keep_spare getName] $keep_wire]
 
 foreach mac {0 1 2 3} flop $flag_flops old $old_next plan $flag_plan {
-  lassign $plan spare option distance
-  lassign $option kind pins
+  lassign $plan spare pins distance
   set next [use_spare $spare $pins [list $old $keep_net] "eco2_saturated_next\[$mac\]" "flag $mac"]
   reconnect [$flop findITerm D] $next
-  puts [format "eco2: flag %d on %s %s, %.1f um from its register and the gate ahead" \
-    $mac $kind [$spare getName] $distance]
+  puts [format "eco2: flag %d on %s %s, %.1f um of route to its register and the gate ahead" \
+    $mac [[$spare getMaster] getName] [$spare getName] $distance]
+}
+
+# Every net rerouted must have had its old wiring on the masks that may change
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![wire_allowed $net]} {
+    eco_error "$name has wiring on [wire_layers $net], which the change may not route again"
+  }
 }
 
 foreach edit $edits {

@@ -1,0 +1,185 @@
+# ============================================================================
+# eco2_layout.tcl : metal-only ECO 2 on the derivative's routed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set in_db      [flow_env IN_DB]
+set in_def     [flow_env IN_DEF]
+set sdc_file   [flow_env SDC]
+set out_prefix [flow_env OUT_PREFIX]
+set report_dir [flow_env REPORT_DIR]
+set eco_dir    [file dirname [file normalize [info script]]]
+file mkdir [file dirname $out_prefix] $report_dir
+set_thread_count $thread_count
+set stage_start [clock seconds]
+
+# Masks that may change, decided before the run: Metal1 to Metal3 with Via1
+# and Via2. Signal routes keep to Metal2 and Metal3 and reach the pins on
+# Metal1 through Via1.
+set eco_layers   {Metal1 Via1 Metal2 Via2 Metal3}
+set route_layers {Metal2 Metal3}
+
+# ----------------------------------------------------------------------------
+# Mapping on the database
+# ----------------------------------------------------------------------------
+# The DEF carries no dont_touch marks, so they are read here and set again on
+# the final database
+read_libraries
+read_db $in_db
+source $eco_dir/eco2_logic.tcl
+set db_edits $edits
+set held_cells [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+set held_nets  [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+set spare_names [lmap used $spares_used {[lindex $used 0] getName}]
+ord::clear
+
+# ----------------------------------------------------------------------------
+# Scratch session
+# ----------------------------------------------------------------------------
+# The router moves neighbouring wires and clock trunks of a routed database,
+# so the change is routed in a session read from the DEF (the database
+# crashes this way), with every other wire held as special wiring
+read_libraries
+read_def $in_def
+source $eco_dir/eco2_logic.tcl
+if {$edits ne $db_edits} {
+  eco_error "the DEF gives another mapping than the database"
+}
+
+set cells_before [llength [$block getInsts]]
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {![wire_allowed $net]} {
+    eco_error "$name has wiring on [wire_layers $net], which the change may not route again"
+  }
+}
+
+# Held nets: each wire shape and via becomes a special shape
+proc hold_net {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $touched_nets [$net getName]]} {
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    hold_net $net
+    lappend held $net
+  }
+}
+puts "eco2: [llength $held] nets held as special wiring, [dict size $touched_nets] routed again"
+set hold_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal [join $route_layers -]
+global_route -guide_file $report_dir/eco2_route.guide
+detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end] \
+  -bridge_antennas -output_drc $report_dir/eco2_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $report_dir/eco2_antennas.txt]
+set route_done [clock seconds]
+
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  foreach layer [wire_layers $net] {
+    if {$layer ni $eco_layers} {
+      eco_error "$name was routed on $layer"
+    }
+  }
+}
+if {[llength [$block getInsts]] != $cells_before} {
+  eco_error "the route changed the cell count from $cells_before to [llength [$block getInsts]]"
+}
+# Patches of the held wiring cannot be written as special paths, and only the
+# routed nets are spliced, so the held shapes are dropped first
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+}
+write_def $report_dir/eco2_scratch.def
+ord::clear
+
+# ----------------------------------------------------------------------------
+# Splice
+# ----------------------------------------------------------------------------
+set net_list [open $report_dir/eco2_nets.txt w]
+puts $net_list [join [lsort [dict keys $touched_nets]] \n]
+close $net_list
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python $eco_dir/eco2_splice.py $in_def $report_dir/eco2_scratch.def \
+  --nets $report_dir/eco2_nets.txt --out $out_prefix.def 2>@1]
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+read_libraries
+read_def $out_prefix.def
+set block [ord::get_db_block]
+foreach name $held_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+foreach name $held_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+set opens [check_wiring]
+write_db $out_prefix.odb
+puts [exec $python $flow_dir/gds_merge.py --def $out_prefix.def --lef {*}$lef_files \
+  --gds {*}$gds_files --map $gds_layer_map --top $design_name \
+  --allow-empty $gds_allow_empty --out $out_prefix.gds 2>@1]
+set write_done [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Timing, on an own extraction
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $report_dir/7_eco2.spef
+read_spef -corner slow $report_dir/7_eco2.spef
+read_spef -corner fast $report_dir/7_eco2.spef
+foreach corner {slow fast} {
+  puts [format "after    %-5s setup %7.3f %9.3f   hold %7.3f %9.3f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+set eco_pins [get_pins -of_objects [get_cells $spare_names]]
+report_checks -path_delay max -corner slow -through $eco_pins -format full_clock_expanded \
+  > $report_dir/eco2_setup.txt
+report_checks -path_delay min -corner fast -through $eco_pins -format full_clock_expanded \
+  > $report_dir/eco2_hold.txt
+
+puts "detailed route: $violations violations, $antenna_violations antenna violations, $opens wiring faults"
+puts [format "run time: hold %d s, route %d s, splice and write %d s" \
+  [expr {$hold_done - $stage_start}] [expr {$route_done - $hold_done}] [expr {$write_done - $route_done}]]
+if {$violations > 0 || $antenna_violations > 0 || $opens > 0} {
+  error "the ECO route has $violations violations, $antenna_violations antenna violations and $opens wiring faults"
+}
