@@ -17,13 +17,15 @@ gds = "build/eco2/pnr/7_eco2.gds"
 # -----------------------------------------------------------------------------
 # Frozen layout
 # -----------------------------------------------------------------------------
-# Only the masks of Metal1 to Metal3 and their vias may change. Every cell,
-# fill included, stays as the compact derivative placed it.
+# Only the masks of Metal1 to Metal3 with Via1 and Via2 may change, so the
+# layers listed here, whose wires, vias and fill the check compares with the
+# start, are the ones above them. Every cell, fill included, stays as the
+# compact derivative placed it.
 [frozen]
 start = "build/compact/pnr/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "a metal-only change on spare cells, decided before the run"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on spare cells in Metal1 to Metal3, decided before the run"
 
 [[goal]]
 figure = "cells_added"
