@@ -575,7 +575,9 @@ ci-flow:
 # the status capture check of both; the sample FIFO word proof; the flow
 # through global placement with its checks for release 1.0, the 135 MHz grade
 # and the compact derivative, whose netlists are proved equal to the patched
-# RTL; and ECO 1's synthesis and netlist, proved equal to its patched RTL
+# RTL; ECO 1's synthesis and netlist, proved equal to its patched RTL; and
+# ECO 2 mapped onto the spare pool of the derivative's placed database,
+# proved equal to its patched RTL
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench
 	$(MAKE) ECO=eco1 bench
@@ -589,6 +591,8 @@ ci:
 	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/synth/$(TOP).v
 	$(MAKE) ECO=eco1 eco-netlist
 	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/netlist/$(TOP).v
+	$(MAKE) ECO=eco2 eco-netlist ECO_NETLIST_DB=build/compact/pnr/2_place.odb
+	$(MAKE) ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \
