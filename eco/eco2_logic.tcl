@@ -773,11 +773,31 @@ proc route_steps {point} {
   return $steps
 }
 
-# Route length (um) to a spare from a walk, or a large one where the spare
-# lies in a blocked cell that no walk enters
-proc route_length {steps spare} {
-  set count [lindex $steps [grid_cell [inst_centre $spare]]]
-  return [expr {$count < 0 ? 1e9 : $count * $::route_step}]
+# Route length (um) from a walk to a point. A point beside a macro may lie
+# in a blocked grid cell, which is then reached from the nearest walked one.
+proc route_length {steps point} {
+  set cell [grid_cell $point]
+  set count [lindex $steps $cell]
+  if {$count >= 0} {
+    return [expr {$count * $::route_step}]
+  }
+  set column [expr {$cell % $::grid_columns}]
+  set row    [expr {$cell / $::grid_columns}]
+  for {set reach 1} {$reach <= 3} {incr reach} {
+    set best -1
+    for {set r [expr {max(0, $row - $reach)}]} {$r <= min($::grid_rows - 1, $row + $reach)} {incr r} {
+      for {set c [expr {max(0, $column - $reach)}]} {$c <= min($::grid_columns - 1, $column + $reach)} {incr c} {
+        set near [lindex $steps [expr {$r * $::grid_columns + $c}]]
+        if {$near >= 0 && ($best < 0 || $near < $best)} {
+          set best $near
+        }
+      }
+    }
+    if {$best >= 0} {
+      return [expr {($best + $reach) * $::route_step}]
+    }
+  }
+  return 1e9
 }
 
 # Each flag takes the free spare of a fitting kind with the shortest route to
@@ -791,7 +811,8 @@ foreach flop $flag_flops old $old_next {
 }
 
 proc flag_cost {spare steps} {
-  return [expr {[route_length [lindex $steps 0] $spare] + [route_length [lindex $steps 1] $spare]}]
+  set at [inst_centre $spare]
+  return [expr {[route_length [lindex $steps 0] $at] + [route_length [lindex $steps 1] $at]}]
 }
 
 proc nearest_spare {ways at taken} {
@@ -965,6 +986,35 @@ foreach name [dict keys $touched_nets] {
   if {$net ne "NULL" && ![wire_allowed $net]} {
     eco_error "$name has wiring on [wire_layers $net], which the change may not route again"
   }
+}
+
+# Distance of each spare from the logic of the start layout that it joins:
+# the longest route round the macros to a driver of its inputs or a load of
+# its output, other spares and tie cells aside
+set used_names [lmap used $spares_used {[lindex $used 0] getName}]
+set spare_distances {}
+foreach used $spares_used {
+  set spare [lindex $used 0]
+  set steps [route_steps [inst_centre $spare]]
+  set farthest 0.0
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[$inst getName] in $used_names || [is_tie $inst]} {
+        continue
+      }
+      if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+        set farthest [expr {max($farthest, [route_length $steps [inst_centre $inst]])}]
+      }
+    }
+  }
+  lappend spare_distances $farthest
+  puts [format "eco2: %-12s %-26s %-16s %7.1f um from the logic it joins" [lindex $used 1] [$spare getName] \
+    [[$spare getMaster] getName] $farthest]
 }
 
 foreach edit $edits {

@@ -21,13 +21,15 @@ foreach used $spares_used {
   }
 }
 
+# Spares used, with the longest route round the macros to the logic each
+# joins, and every pin rewired
 set report [open $report_dir/eco2_mapping.txt w]
-puts $report [format "%-12s %-28s %-16s %10s %10s" role spare cell "x (um)" "y (um)"]
-foreach used $spares_used {
+puts $report [format "%-12s %-28s %-16s %10s %10s %14s" role spare cell "x (um)" "y (um)" "distance (um)"]
+foreach used $spares_used distance $spare_distances {
   lassign $used spare role
   lassign [$spare getLocation] x y
-  puts $report [format "%-12s %-28s %-16s %10.2f %10.2f" $role [$spare getName] \
-    [[$spare getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts $report [format "%-12s %-28s %-16s %10.2f %10.2f %14.1f" $role [$spare getName] \
+    [[$spare getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
 }
 puts $report ""
 puts $report [format "%-44s %-24s %s" pin from to]
