@@ -97,12 +97,68 @@ set hold_done [clock seconds]
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+# Antenna faults are mended by layer jumps within Metal2 and Metal3 alone, so
+# that no cell is added
+proc route_changed {} {
+  global_route -guide_file $::report_dir/eco2_route.guide
+  detailed_route -bottom_routing_layer [lindex $::route_layers 0] -top_routing_layer [lindex $::route_layers end] \
+    -bridge_antennas -output_drc $::report_dir/eco2_drc.rpt -verbose 1
+}
+
 set_routing_layers -signal [join $route_layers -]
-global_route -guide_file $report_dir/eco2_route.guide
-detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end] \
-  -bridge_antennas -output_drc $report_dir/eco2_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+route_changed
 set antenna_violations [check_antennas -report_file $report_dir/eco2_antennas.txt]
+
+# A net that jumps cannot mend takes the free spare diode nearest to its
+# loads, and is routed again
+if {$antenna_violations > 0} {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      set free 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend diodes $inst
+      }
+    }
+  }
+  foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {[check_antennas -net $name] == 0} {
+      continue
+    }
+    set nearest ""
+    foreach diode $diodes {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set distance [point_distance [inst_centre $diode] [inst_centre [$iterm getInst]]]
+          if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $diode
+            set nearest_distance $distance
+          }
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      eco_error "$name breaks the antenna rule, and no spare diode is free"
+    }
+    set diodes [lsearch -all -inline -not -exact $diodes $nearest]
+    foreach iterm [$nearest getITerms] {
+      if {[$iterm isInputSignal]} {
+        reconnect $iterm $net
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts [format "eco2: %s takes the spare diode %s, %.1f um from a load" $name [$nearest getName] $nearest_distance]
+  }
+  route_changed
+  set antenna_violations [check_antennas -report_file $report_dir/eco2_antennas.txt]
+}
+set violations [detailed_route_num_drvs]
 set route_done [clock seconds]
 
 foreach name [dict keys $touched_nets] {
