@@ -21,20 +21,6 @@ set eco_layers   {Metal1 Via1 Metal2 Via2 Metal3}
 set route_layers {Metal2 Metal3}
 
 # ----------------------------------------------------------------------------
-# Mapping on the database
-# ----------------------------------------------------------------------------
-# The DEF carries no dont_touch marks, so they are read here and set again on
-# the final database
-read_libraries
-read_db $in_db
-source $eco_dir/eco2_logic.tcl
-set db_edits $edits
-set held_cells [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
-set held_nets  [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
-set spare_names [lmap used $spares_used {[lindex $used 0] getName}]
-ord::clear
-
-# ----------------------------------------------------------------------------
 # Scratch session
 # ----------------------------------------------------------------------------
 # The router moves neighbouring wires and clock trunks of a routed database,
@@ -43,9 +29,8 @@ ord::clear
 read_libraries
 read_def $in_def
 source $eco_dir/eco2_logic.tcl
-if {$edits ne $db_edits} {
-  eco_error "the DEF gives another mapping than the database"
-}
+set scratch_edits $edits
+set spare_names [lmap used $spares_used {[lindex $used 0] getName}]
 
 set cells_before [llength [$block getInsts]]
 foreach name [dict keys $touched_nets] {
@@ -196,17 +181,101 @@ puts [exec $python $eco_dir/eco2_splice.py $in_def $report_dir/eco2_scratch.def 
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
+# The start database takes the same edits, and the spliced wiring of the
+# changed nets, so that it keeps all that the DEF does not carry (dont_touch
+# marks, the order of the ports). Written as DEF, it must equal the splice.
 read_libraries
-read_def $out_prefix.def
-set block [ord::get_db_block]
-foreach name $held_cells {
-  [$block findInst $name] setDoNotTouch 1
+read_db $in_db
+source $eco_dir/eco2_logic.tcl
+if {$edits ne $scratch_edits} {
+  eco_error "the database gives another mapping than the DEF"
 }
-foreach name $held_nets {
-  [$block findNet $name] setDoNotTouch 1
+
+proc spliced_routes {def_file names} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set routes [dict create]
+  foreach name $names {
+    set first [string first "\n    - $name " $text]
+    if {$first < 0} {
+      eco_error "$name is not in $def_file"
+    }
+    set entry [string range $text $first [string first ";\n" $text $first]]
+    set routed [string first "+ ROUTED " $entry]
+    dict set routes $name [expr {$routed < 0 ? "" : [string range $entry [expr {$routed + 9}] end-1]}]
+  }
+  return $routes
+}
+
+# Wiring of one net from its DEF routing statement
+proc load_route {net route} {
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  regsub -all {\s+} [string map {( " ( " ) " ) "} $route] " " route
+  foreach path [split [regsub -all { NEW } " $route " "\n"] "\n"] {
+    set words [regexp -all -inline {\S+} $path]
+    if {$words eq {}} {
+      continue
+    }
+    set layer [$tech findLayer [lindex $words 0]]
+    if {$layer eq "NULL"} {
+      eco_error "[$net getName]: no layer [lindex $words 0]"
+    }
+    $encoder newPath $layer ROUTED
+    set index 1
+    while {$index < [llength $words]} {
+      set word [lindex $words $index]
+      if {$word eq "("} {
+        lassign [lrange $words [expr {$index + 1}] [expr {$index + 3}]] x y close
+        if {$close ne ")"} {
+          eco_error "[$net getName]: a point with an extension or a mask in its route"
+        }
+        set x [expr {$x eq "*" ? $last_x : $x}]
+        set y [expr {$y eq "*" ? $last_y : $y}]
+        $encoder addPoint $x $y
+        lassign [list $x $y] last_x last_y
+        incr index 4
+      } elseif {$word eq "RECT"} {
+        lassign [lrange $words [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+        $encoder addRect $x1 $y1 $x2 $y2
+        incr index 7
+      } else {
+        set via [$tech findVia $word]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [[ord::get_db_block] findVia $word]
+          if {$via eq "NULL"} {
+            eco_error "[$net getName]: no via $word"
+          }
+          $encoder addVia $via
+        }
+        incr index
+      }
+    }
+  }
+  $encoder end
+}
+
+set changed [lsort [dict keys $touched_nets]]
+dict for {name route} [spliced_routes $out_prefix.def $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$route ne ""} {
+    load_route $net $route
+  }
 }
 set opens [check_wiring]
 write_db $out_prefix.odb
+write_def $report_dir/eco2_database.def
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+if {[catch {exec cmp -s $out_prefix.def $report_dir/eco2_database.def}]} {
+  eco_error "the final database, written as DEF, differs from the spliced DEF"
+}
 puts [exec $python $flow_dir/gds_merge.py --def $out_prefix.def --lef {*}$lef_files \
   --gds {*}$gds_files --map $gds_layer_map --top $design_name \
   --allow-empty $gds_allow_empty --out $out_prefix.gds 2>@1]

@@ -11,6 +11,7 @@ blockages of both files must agree, since the change only rewires.
 """
 
 import argparse
+import bisect
 import re
 import sys
 from pathlib import Path
@@ -70,6 +71,7 @@ def main():
     _, routed_body_start, routed_body_end, _ = routed_sections["NETS"]
     routed_entries, _ = net_entries(routed[routed_body_start:routed_body_end])
 
+    # The DEF writer sorts nets by name, and new nets take their place so
     added = 0
     for name in names:
         if name not in routed_entries:
@@ -77,7 +79,7 @@ def main():
         if "+ ROUTED" not in routed_entries[name] and routed_entries[name].count("( ") > 1:
             raise SystemExit(f"eco2_splice.py: {name} has pins but no wiring in the routed DEF")
         if name not in entries:
-            order.append(name)
+            bisect.insort(order, name)
             added += 1
         entries[name] = routed_entries[name]
 
