@@ -204,7 +204,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), and ECO 1's synthesis and netlist, each proved equal to its patched RTL |
+| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), ECO 1's synthesis and netlist, and ECO 2's netlist mapped onto the compact derivative's placed spare pool, each proved equal to its patched RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
@@ -218,6 +218,8 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ECO=eco1 eco-src`, `synth`, `eco-netlist`, `eco-difference` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco1/src`, its synthesis, the ECO's netlist (release 1.0's synthesized netlist with the ECO's logic) and the synthesized difference |
 | `make DERIVATIVE=compact synth` ... `eco`, `signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv`, `ci-flow` | the same targets for the compact derivative, built in `build/compact` from its own patched copy of the sources (`build/compact/src`, from `eco/eco1_*.patch`), `design_compact.json`, `flow/derivative_compact.tcl` and `signoff/ranohira_dsp_compact.toml`; its sign-off does not go on to ECO 1, and its views are named `ranohira_dsp_compact` |
 | `make DERIVATIVE=compact doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture` | the derivative's pin, link slack and clock documents and pictures, whose file names end in `_compact` |
+| `make ECO=eco2 eco` | metal-only ECO 2: builds the compact derivative's layout in `build/compact` if it is not up to date, maps the change onto its spare cells and routes it on Metal1 to Metal3 alone with `eco/eco2_layout.tcl`, into `build/eco2/pnr/7_eco2` |
+| `make ECO=eco2 eco-netlist`, `equiv`, `signoff`, `own-checks`, `views` | ECO 2's netlist (the same mapping on the derivative's final database, or on `ECO_NETLIST_DB`), its proof against the patched RTL, and the same targets as for ECO 1, signed off with `signoff/ranohira_dsp_compact_eco2.toml`; the views are named `ranohira_dsp_compact`, and `make DERIVATIVE=compact signoff` goes on to ECO 2 |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 | `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
 
@@ -239,7 +241,7 @@ byte for byte with `python3 tests/cases/generate.py`.
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, and the generated pin, link slack and clock documents |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `eco/` | functional ECO 1: patches of the RTL, model and bench, its logic edits, layout stage and netlist script |
+| `eco/` | functional ECO 1 and metal-only ECO 2: patches of the RTL, model and bench, their logic edits, layout stages and netlist scripts, and ECO 2's DEF splice |
 | `model/`, `tests/cases/` | reference model, program builder and the generated test cases |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (func, shift), the flow's and the views' |
