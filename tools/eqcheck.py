@@ -59,25 +59,42 @@ def run(command, log, cwd=None):
                               stderr=subprocess.STDOUT).returncode
 
 
-# The spare cells of a layout's pool are left out of its netlist, since they
-# have no partner in the RTL. A spare flip-flop's data input is tied low, so
-# with scan_en held at 0 it holds 0 from its reset on, and the scan data pins
-# and scan_out that it drove are held low by a tie cell in its place.
+# The free spare cells of a layout's pool are left out of its netlist, since
+# they have no partner in the RTL. A spare flip-flop's data input is tied low,
+# so with scan_en held at 0 it holds 0 from its reset on, and the scan data
+# pins and scan_out that it drove are held low by a tie cell in its place, as
+# are the inputs that a spare tie cell held. A spare gate whose output drives
+# a load serves a metal-only change, and stays.
 SPARE_CELLS = r"^spare_r\d+c\d+_"
 
 
-def write_layout_netlist(database, netlist, work, log):
-    """Write the netlist of a layout database or DEF with the layout tool."""
+def write_layout_netlist(database, netlist, top, work, log):
+    """Write the netlist of a layout database, DEF or netlist with the layout tool."""
     script = work / "write_netlist.tcl"
     if database.suffix == ".odb":
         read = f"read_db {database}\n"
-    else:
+    elif database.suffix == ".def":
         read = "".join(f"read_lef {lef}\n" for lef in LEF) + f"read_def {database}\n"
+    else:
+        read = "".join(f"read_lef {lef}\n" for lef in LEF) + f"read_verilog {database}\nlink_design {top}\n"
     spares = f"""set block [ord::get_db_block]
 set spares 0
 set driven {{}}
 foreach inst [$block getInsts] {{
-  if {{[regexp {{{SPARE_CELLS}}} [$inst getName]]}} {{
+  set master [$inst getMaster]
+  set used 0
+  if {{[$master findMTerm CLK] eq "NULL" && ![string match *tie* [$master getName]]}} {{
+    foreach iterm [$inst getITerms] {{
+      if {{[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"}} {{
+        foreach load [[$iterm getNet] getITerms] {{
+          if {{[$load isInputSignal]}} {{
+            set used 1
+          }}
+        }}
+      }}
+    }}
+  }}
+  if {{!$used && [regexp {{{SPARE_CELLS}}} [$inst getName]]}} {{
     foreach iterm [$inst getITerms] {{
       set net [$iterm getNet]
       if {{$net ne "NULL"}} {{
@@ -146,8 +163,9 @@ def main():
 
     # Candidate
     netlist = inputs / "net.v"
-    if netlist_in.suffix in (".odb", ".def"):
-        if write_layout_netlist(netlist_in, netlist, work, log) != 0 or not netlist.is_file():
+    spare_instance = re.compile(r"^\s*\w+\s+\\?" + SPARE_CELLS[1:] + r"\S*\s*\(", re.M)
+    if netlist_in.suffix in (".odb", ".def") or spare_instance.search(netlist_in.read_text()):
+        if write_layout_netlist(netlist_in, netlist, top, work, log) != 0 or not netlist.is_file():
             print(f"eqcheck.py: no netlist written from {args.netlist}; see {log}")
             return 5
     else:
