@@ -281,7 +281,10 @@ if {$part eq "block"} {
       } else {
         set net [get_nets -quiet $name]
       }
-      if {[llength $net] == 0} {
+
+      # The output of a free spare cell is on no net, which the query gives
+      # as NULL
+      if {[llength $net] == 0 || $net eq "NULL"} {
         continue
       }
       set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
