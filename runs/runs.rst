@@ -19,7 +19,10 @@ and r12 sign-off's timing checks alone. ECO 1 is functional ECO 1 on release
 1.0's layout, and r15 gives a partial sign-off run (every check but the
 bench's) on its last attempt. Compact is the compact derivative, and r18
 gives its chosen floorplan at the route stage, with the flow's extraction
-after the timing ECO stage. Overflow counts gcell edges short of tracks;
+after the timing ECO stage. ECO 2 is metal-only ECO 2 on the compact
+derivative's spare pool, and r22 gives it on the pool's layout without the
+stream FIFOs' pin regions, with which the clock tree stage stops. Its area
+holds the pool. Overflow counts gcell edges short of tracks;
 r18's global route also ran 8 tracks over the adjusted capacity, which its
 record gives.
 
@@ -55,4 +58,5 @@ record gives.
    r20   35d826b  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.3 (r20_release_1_3)
    r20   35d826b  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.3 (r20_release_1_3)
    r20   35d826b  Compact  release    +0.412     0       +0.112    0         0      482,465        release 1.3 (r20_release_1_3)
+   r22   ebc7212  ECO 2    sign-off   +0.510     0       +0.116    0         0      491,701        SIGNOFF PASS, recorded (r22_eco2_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

@@ -61,6 +61,15 @@ built and read back the derivative's hand-off views under the name
 ECO 1's changes are patches in `eco/` that make applies to a copy, for the
 ECO and for the derivative.
 
+Metal-only ECO 2 maps its change onto six spare cells of the compact
+derivative's pool and changes Metal1 to Metal3 with Via1 and Via2 alone. It
+was signed off with `--record` on the pool's layout (run r22): SIGNOFF PASS
+under `signoff/ranohira_dsp_compact_eco2.toml`, no cell added, removed,
+resized or moved, every own check passing, and a LEF equal to the
+derivative's. With the stream FIFOs' pin regions and the pool together, the
+derivative's clock tree stage stops on its root check, so the ECO has not
+yet run on that layout.
+
 Table 1 gives the targets against the measured results. Release 1.0's
 figures are from run r08 at commit 974f047, which r09, r13 and r17 repeated
 exactly (r16 and r19 rebuilt its layout byte for byte). The grade's are from
