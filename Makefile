@@ -592,7 +592,7 @@ ci:
 	$(MAKE) ECO=eco1 eco-netlist
 	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/netlist/$(TOP).v
 	$(MAKE) ECO=eco2 eco-netlist ECO_NETLIST_DB=build/compact/pnr/2_place.odb
-	$(MAKE) ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v
+	$(MAKE) ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v ECO_NETLIST_DB=build/compact/pnr/2_place.odb
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \
