@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Sourced once the design is read, by eco2_netlist.tcl on a database and by
-# eco2_layout.tcl on a DEF. Both must reach the same mapping, so nothing here
-# reads what a DEF does not carry (dont_touch, for one).
+# eco2_layout.tcl on the DEF and then on the database. Each must reach the
+# same mapping, so nothing here reads what a DEF does not carry (dont_touch,
+# for one).
 #
 # The flag registers' next state becomes D_old & keep, where
 # keep = running | !flags_clear. A taken start already clears the flags in
@@ -272,80 +273,6 @@ proc set_register_patterns {registers} {
     incr index
   }
   return $values
-}
-
-# Nets within DEPTH logic cells ahead of the pins
-proc fanin_nets {iterms depth} {
-  set nets [dict create]
-  set frontier [lmap iterm $iterms {$iterm getNet}]
-  for {set level 0} {$level <= $depth && $frontier ne {}} {incr level} {
-    set next {}
-    foreach net $frontier {
-      if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
-        continue
-      }
-      dict set nets [$net getName] $net
-      set driver [driver_inst $net]
-      if {$driver eq "NULL" || ![is_logic [$driver getMaster]]} {
-        continue
-      }
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict values $nets]
-}
-
-# The nets and every copy of them through buffers and inverters
-proc with_copies {nets} {
-  set found [dict create]
-  set frontier $nets
-  while {$frontier ne {}} {
-    set next {}
-    foreach net $frontier {
-      if {[dict exists $found [$net getName]]} {
-        continue
-      }
-      dict set found [$net getName] $net
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {![is_logic $master] || [llength [lsearch -all -inline [lmap pin [$inst getITerms] {$pin isInputSignal}] 1]] != 1} {
-          continue
-        }
-        set out [output_iterm $inst]
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-          lappend next [$out getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict values $found]
-}
-
-# Nets among CANDIDATES equal to REFERENCE (sense 1) or to its complement
-# (sense 0) on every pattern: a list of {NET SENSE}
-proc matching_nets {candidates reference} {
-  set matches {}
-  foreach net $candidates {
-    if {[catch {net_value $net} value]} {
-      continue
-    }
-    if {$value == $reference} {
-      lappend matches [list $net 1]
-    } elseif {$value == (~$reference & $::all_ones)} {
-      lappend matches [list $net 0]
-    }
-  }
-  return $matches
 }
 
 # ----------------------------------------------------------------------------
