@@ -571,16 +571,18 @@ ci-flow:
 	$(MAKE) early
 
 # The test command of the repository: release 1.0's bench, whose RTL and
-# bench are locked, without mutants; ECO 1's bench with coverage and mutants;
-# the status capture check of both; the sample FIFO word proof; the flow
-# through global placement with its checks for release 1.0, the 135 MHz grade
-# and the compact derivative, whose netlists are proved equal to the patched
-# RTL; ECO 1's synthesis and netlist, proved equal to its patched RTL; and
-# ECO 2 mapped onto the spare pool of the derivative's placed database,
-# proved equal to its patched RTL
+# bench are locked, without mutants; ECO 1's bench with coverage, and ECO 2's
+# with coverage and mutants (ECO 1's mutants run in make signoff); the status
+# capture check of both releases; the sample FIFO word proof; the flow through
+# global placement with its checks for release 1.0, the 135 MHz grade and the
+# compact derivative with its spare pool, whose netlists are proved equal to
+# the patched RTL; ECO 1's synthesis and netlist, proved equal to its patched
+# RTL; and ECO 2 mapped onto the spare pool of the derivative's placed
+# database, proved equal to its patched RTL
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench
-	$(MAKE) ECO=eco1 bench
+	$(MAKE) ECO=eco1 bench BENCH_CHECKS=lock,design,bench,coverage
+	$(MAKE) ECO=eco2 bench
 	$(MAKE) capture-check
 	$(MAKE) ECO=eco1 capture-check
 	$(MAKE) ECO=eco1 fifo-word-proof

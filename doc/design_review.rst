@@ -10,8 +10,8 @@ any design work. Each finding below is a case that fails on the plan as it was
 first written, worked through step by step. The plan was then fixed, and the
 specification carries each fix. Table 1 gives the first review, and Table 2 a
 second one of the fixed plan. A later change of the architecture gets the same
-review. Table 3 gives that of functional ECO 1, and Table 4 that of the compact
-derivative.
+review. Table 3 gives that of functional ECO 1, Table 4 that of the compact
+derivative, and Table 5 that of its spare pool and metal-only ECO 2.
 
 2 First review
 ==============
@@ -162,4 +162,39 @@ settled in the derivative's configuration, its floorplan or its views.
          the core comes out at release 1.0's size, the check fails             above the 56 % start density) in its settings     (run r19 for the routed
          the placed design, and global placement refuses a density             file.                                             layout)
          below the cells' share of the free core.
+   ====  ==========================================================  ========  ================================================  ===============================
+
+6 Review of the spare pool and metal-only ECO 2
+===============================================
+
+The compact derivative gains a pool of spare cells, and ECO 2 changes its
+function in metal alone on that layout (interface specification, Section 4).
+A review of the change before its layout found the cases in Table 5. Each is
+settled in the pool's script, the ECO's stage or its configuration.
+
+.. table:: Table 5. Review of the spare pool and ECO 2
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   M1    Rerouting on the routed database moves neighbouring wires   high      The masks that may change are fixed before the    ECO 2's sign-off with the
+         and clock trunks on any layer, and the flow's ECO stage               run: Metal1 to Metal3 with Via1 and Via2. Every   frozen base layers, clock tree
+         adds diodes and fill, so the changed masks would come out             other net is held as special wiring while the     and masks above Metal3
+         as all of them, and a list of masks read off the result               changed nets are routed, and an antenna fault is  (run r22)
+         could not fail.                                                       mended in those layers or by a pool diode.
+   M2    ECO=eco2 alone would read release 1.0's settings, database  high      ECO=eco2 brings its base: the compact settings    ECO 2's floorplan check and
+         and view name and apply no ECO 1 patch, so the floorplan              and plan, build/compact's netlist and final       views check, and the released
+         check would derive release 1.0's plan and the views would             database, ECO 1's patches and then ECO 2's, and   layouts byte for byte (runs
+         be named ranohira_dsp.                                                the view name ranohira_dsp_compact.               r22, r23)
+   M3    A resume of a halted core meets no readout, HALT opcode or  high      Only a restart of a halted core clears; a resume  ECO 2's bench cases, cycle by
+         breakpoint, but a RESUME to a running core is also taken,             to a running core keeps the flags; the rule for   cycle
+         so a clear widened to every taken resume would wipe a flag            a frozen readout is stated.
+         already shown.
+   M4    A spare flip-flop with its clock tied stops the scan        medium    Spare flip-flops are inserted after global        scan flush counting them and the
+         stitching, one inserted after stitching fails the                     placement and before stitching, on the free-      derivative's clock report (run
+         floorplan check's chain count, and a dont_touch one stops             running tree and on the chains, held by FIXED     r21)
+         the tree builder.                                                     placement, not dont_touch.
+   M5    A second bench with mutants beside ECO 1's would take CI    medium    ECO 2's mutants replace ECO 1's in CI, which      CI time of the landing commit
+         past 30 minutes, and the ECO's logic check needs a                    stay in make signoff, and the mapping runs on
+         database that CI does not build.                                      the placed database.
    ====  ==========================================================  ========  ================================================  ===============================
