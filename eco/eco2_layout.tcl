@@ -33,12 +33,87 @@ set scratch_edits $edits
 set spare_names [lmap used $spares_used {[lindex $used 0] getName}]
 
 set cells_before [llength [$block getInsts]]
-foreach name [dict keys $touched_nets] {
+
+# The pool's pins lie open to the router of the derivative, which ran other
+# nets' Metal1 and Metal2 wiring over many of them, and a pin so covered has
+# no access point (DRT-0073 in run r22). Every net with Metal1, Metal2 or a
+# via on them within the margin round a pin that the change connects is
+# routed again with the change.
+set access_margin [expr {round(0.3 * [$block getDefUnits])}]
+set bucket        [expr {10 * [$block getDefUnits]}]
+set pin_boxes     [dict create]
+foreach used $spares_used {
+  foreach iterm [[lindex $used 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![dict exists $touched_nets [$net getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set area [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
+                   [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
+    for {set column [expr {[lindex $area 0] / $bucket}]} {$column <= [lindex $area 2] / $bucket} {incr column} {
+      for {set row [expr {[lindex $area 1] / $bucket}]} {$row <= [lindex $area 3] / $bucket} {incr row} {
+        dict lappend pin_boxes $column,$row [list [$iterm getName] $area]
+      }
+    }
+  }
+}
+
+set reached_nets [dict create]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
+        continue
+      }
+      set box [$via getBBox]
+      lassign [$shape getViaXY] x y
+      set x0 [expr {$x + [$box xMin]}]
+      set y0 [expr {$y + [$box yMin]}]
+      set x1 [expr {$x + [$box xMax]}]
+      set y1 [expr {$y + [$box yMax]}]
+    } else {
+      if {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+        continue
+      }
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+    }
+    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+      for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+        if {![dict exists $pin_boxes $column,$row]} {
+          continue
+        }
+        foreach entry [dict get $pin_boxes $column,$row] {
+          lassign $entry pin area
+          if {$x1 > [lindex $area 0] && $x0 < [lindex $area 2] && $y1 > [lindex $area 1] && $y0 < [lindex $area 3]} {
+            dict set reached_nets [$net getName] $pin
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name pin} $reached_nets {
+  puts "eco2: $name lies on $pin and is routed again"
+}
+
+foreach name [concat [dict keys $touched_nets] [dict keys $reached_nets]] {
   set net [$block findNet $name]
   if {![wire_allowed $net]} {
     eco_error "$name has wiring on [wire_layers $net], which the change may not route again"
   }
 }
+set routed_nets [lsort -unique [concat [dict keys $touched_nets] [dict keys $reached_nets]]]
 
 # Held nets: each wire shape and via becomes a special shape
 proc hold_net {net} {
@@ -69,14 +144,14 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[dict exists $touched_nets [$net getName]]} {
+  if {[$net getName] in $routed_nets} {
     odb::dbWire_destroy [$net getWire]
   } else {
     hold_net $net
     lappend held $net
   }
 }
-puts "eco2: [llength $held] nets held as special wiring, [dict size $touched_nets] routed again"
+puts "eco2: [llength $held] nets held as special wiring, [llength $routed_nets] routed again"
 set hold_done [clock seconds]
 
 # ----------------------------------------------------------------------------
@@ -111,7 +186,7 @@ if {$antenna_violations > 0} {
       }
     }
   }
-  foreach name [lsort [dict keys $touched_nets]] {
+  foreach name $routed_nets {
     set net [$block findNet $name]
     if {[check_antennas -net $name] == 0} {
       continue
@@ -146,7 +221,7 @@ if {$antenna_violations > 0} {
 set violations [detailed_route_num_drvs]
 set route_done [clock seconds]
 
-foreach name [dict keys $touched_nets] {
+foreach name $routed_nets {
   set net [$block findNet $name]
   foreach layer [wire_layers $net] {
     if {$layer ni $eco_layers} {
@@ -172,7 +247,7 @@ ord::clear
 # Splice
 # ----------------------------------------------------------------------------
 set net_list [open $report_dir/eco2_nets.txt w]
-puts $net_list [join [lsort [dict keys $touched_nets]] \n]
+puts $net_list [join $routed_nets \n]
 close $net_list
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 puts [exec $python $eco_dir/eco2_splice.py $in_def $report_dir/eco2_scratch.def \
@@ -259,7 +334,7 @@ proc load_route {net route} {
   $encoder end
 }
 
-set changed [lsort [dict keys $touched_nets]]
+set changed $routed_nets
 dict for {name route} [spliced_routes $out_prefix.def $changed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

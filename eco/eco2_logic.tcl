@@ -304,7 +304,81 @@ proc free_spares {} {
       lappend spares $inst
     }
   }
-  return $spares
+
+  # A spare under wiring that may not be routed again, such as a net that
+  # also runs on Metal4, may have pins that the router cannot reach
+  set blocked [covered_cells $spares]
+  if {[dict size $blocked] > 0} {
+    puts "eco2: [dict size $blocked] spares lie under wiring that may not be routed again"
+  }
+  return [lmap inst $spares {expr {[dict exists $blocked [$inst getName]] ? [continue] : $inst}}]
+}
+
+# Cells of INSTS with a signal pin under Metal1, Metal2 or a via on them, of a
+# net whose wiring reaches beyond the allowed masks (within 0.3 um)
+proc covered_cells {insts} {
+  set margin [expr {round(0.3 * $::dbu)}]
+  set bucket [expr {10 * $::dbu}]
+  set pin_boxes [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      for {set column [expr {[lindex $area 0] / $bucket}]} {$column <= [lindex $area 2] / $bucket} {incr column} {
+        for {set row [expr {[lindex $area 1] / $bucket}]} {$row <= [lindex $area 3] / $bucket} {incr row} {
+          dict lappend pin_boxes $column,$row [list [$inst getName] $area]
+        }
+      }
+    }
+  }
+
+  set covered [dict create]
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [wire_allowed $net]} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
+          continue
+        }
+        set box [$via getBBox]
+        lassign [$shape getViaXY] x y
+        lassign [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] x0 y0 x1 y1
+      } else {
+        if {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+          continue
+        }
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      }
+      for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+        for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+          if {![dict exists $pin_boxes $column,$row]} {
+            continue
+          }
+          foreach entry [dict get $pin_boxes $column,$row] {
+            lassign $entry name area
+            if {$x1 > [lindex $area 0] && $x0 < [lindex $area 2] && $y1 > [lindex $area 1] && $y0 < [lindex $area 3]} {
+              dict set covered $name [$net getName]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $covered
 }
 
 # Level of a spare's input as the pool tied it: 1, 0, or open
