@@ -733,15 +733,19 @@ result_data pin after the core_clk edge at its port.
    ===============================  ==========  ==========  ===========
    Item                             Run r19     Run r21     Release 1.0
    ===============================  ==========  ==========  ===========
-   Clock-to-output, slow            3.343 ns    2.451 ns    2.663 ns
-   Clock-to-output, fast            1.296 ns    1.012 ns    1.106 ns
-   Setup slack, slow                +2.662 ns   +3.707 ns   +3.531 ns
-   Hold slack, fast                 +0.316 ns   +0.168 ns   +0.202 ns
+   Clock-to-output, slow            3.343 ns    2.318 ns    2.663 ns
+   Clock-to-output, fast            1.296 ns    0.968 ns    1.106 ns
+   Setup slack, slow                +2.662 ns   +3.916 ns   +3.531 ns
+   Hold slack, fast                 +0.316 ns   +0.104 ns   +0.202 ns
    ===============================  ==========  ==========  ===========
 
 core_clk enters at the south edge in the gap between the data banks, as in
 release 1.0, and the tree's root buffer stands in the centre band below
-table B. The supply grid keeps release 1.0's straps and pitches: TopMetal1
+table B. In run r21 the tree builder set the root among its first branches at
+x = 243 um, west of table B, because the register file and the sample FIFO
+drew the sinks' weight west, and the clock tree stage moved it into the band
+above the clock pin. The move lengthens the root's wires to its western
+branches, which is most of the skew of 0.53 ns at slow in Table 20. The supply grid keeps release 1.0's straps and pitches: TopMetal1
 straps 2.2 um wide at a 50.4 um pitch, which are the block's supply pins,
 Metal5 straps 1.4 um wide at 60.48 um over the core and 1.8 um wide at
 30.24 um over the SRAMs. The drop grows with the square of the strap pitch
@@ -751,20 +755,15 @@ and with the power density, and the placement stage's estimate was 3.1 mV
 14.3 Units as placed
 --------------------
 
-Figure 2 shows the routed derivative of run r19, and Table 17 gives each
-unit's cells and position. The placer keeps the MACs in the wings: MAC 1 in
-the west wing's upper part and MAC 0 below it down to the south-west corner,
-MAC 2 and MAC 3 in the east wing's upper half. The ALUs, the streams and the
-load/store unit leave the band for its west end and the west wing at the
-sample pins' height, and the register file takes the band's centre and east
-and the east wing's lower half, where release 1.0 had it in the east wing
-alone. The host loader lies along the south edge, and the ring node and run
-control in the south-east corner, as in release 1.0. In run r21, with the
-stream FIFOs in their regions, the placer arranged the other units afresh:
-the register file takes the west wing and the band's west part, MAC 0 the
-north-west corner and MACs 1 to 3 the east wing, and the ALUs and the
-load/store unit stand in the band's centre. The host loader, the ring node
-and run control keep their places.
+Figure 2 shows the routed derivative of run r21, with the spare pool in
+yellow green, and Table 17 gives each unit's cells and position. With the
+stream FIFOs in their regions the register file takes the west wing and the
+band's west part, MAC 0 the north-west corner and MACs 1 to 3 the east wing,
+and the ALUs and the load/store unit stand in the band's centre. The host
+loader lies along the south edge, and the ring node and run control in the
+south-east corner, as in release 1.0. In run r19, before the regions, the
+MACs stood in both wings, the register file in the band's east part and the
+east wing, and the ALUs, streams and load/store unit at the band's west end.
 
 .. figure:: images/unit_map_compact.png
    :width: 100 %
@@ -776,35 +775,34 @@ and run control keep their places.
    ================  ======  =========  ==============  ===================
    Unit              Cells   Flops      Area (um2)      Centroid (um)
    ================  ======  =========  ==============  ===================
-   MAC0              3,015   317        45,846          (104, 427)
-   MAC1              2,954   317        45,600          (173, 868)
-   MAC2              2,892   317        45,120          (1166, 692)
-   MAC3              2,930   317        45,438          (1151, 878)
-   Register file     6,846   1,152      129,601         (1044, 338)
-   ALUs              2,903   64         31,543          (176, 356)
-   Load/store        601     66         9,629           (419, 341)
-   Front end and CW  540     243        18,469          (551, 509)
-   Streams           754     338        25,723          (334, 304)
-   Host loader       181     60         5,004           (459, 164)
-   Ring node         226     114        8,413           (1303, 58)
-   Run control       131     72         5,157           (1207, 134)
+   MAC0              2,960   317        45,650          (209, 828)
+   MAC1              3,006   317        46,057          (1232, 824)
+   MAC2              2,943   317        45,503          (1257, 331)
+   MAC3              2,958   317        45,589          (1239, 629)
+   Register file     6,930   1,152      130,363         (253, 398)
+   ALUs              2,899   64         31,953          (832, 258)
+   Load/store        603     66         9,616           (876, 306)
+   Front end and CW  545     243        18,520          (809, 465)
+   Streams           724     338        25,461          (855, 334)
+   Host loader       181     60         5,004           (783, 205)
+   Ring node         226     114        8,413           (1296, 62)
+   Run control       128     72         5,135           (1238, 133)
    ================  ======  =========  ==============  ===================
 
 14.4 Results
 ------------
 
-The derivative was signed off in run r19 with release 1.0's limits and its
-own die area goal. Setup at slow is +0.412 ns and hold at fast +0.112 ns,
-with sign-off's parasitics. core_clk's insertion delay is 1.212 to 1.429 ns
-at slow and 0.535 to 0.638 ns at fast, a skew of 0.217 ns and 0.104 ns, and
-the minimum link slack is +0.585 ns over the 152 links. The worst path runs
-from the host loader's word valid through the freeze to MAC 0's readout
-clock gate (+0.410 ns), since MAC 0 lies in the west wing and the loader by
-the south edge. The result FIFO stood near the band's west end, about
-0.9 mm from the result pins on the east edge, so result_data left up to
-0.95 ns later than in release 1.0 at slow, within the 3.3 ns budget. Run r21
-holds it by its pins (Table 16). The final
-utilization is 73.5 %, and the workload takes 12.93 mW at the typical corner.
+The derivative was first signed off in run r19 (release 1.3) with release
+1.0's limits and its own die area goal, and again in run r21 with its stream
+FIFOs by their pins and the spare pool (Table 20). In run r21 setup at slow
+is +0.250 ns and hold at fast +0.119 ns, with sign-off's parasitics.
+core_clk's insertion delay is 1.389 to 1.921 ns at slow and 0.582 to 0.910
+ns at fast, a skew of 0.531 ns and 0.329 ns, within the 0.6 ns limit, and the
+minimum link slack is +0.249 ns over the 152 links, from the sample FIFO's
+read pointer to a register file entry. result_data now leaves 2.318 ns after
+the clock edge at slow, 0.35 ns earlier than in release 1.0 (Table 16). The
+final utilization is 74.5 %, and the workload takes 13.90 mW at the typical
+corner.
 
 The constraints are release 1.0's, unchanged. Their port budgets count from
 the tree's mean arrival at the port registers, which sign-off's clocks check
@@ -875,8 +873,8 @@ tree is built, so they join the free-running tree, and their reset is the core
 reset of run control's registers. Their data input is tied low, and the scan
 stitching puts them in the chains by place like every other flip-flop, so the
 scan flush shifts through them. The equivalence proof of the layout's netlist
-leaves the pool out and holds the scan data pins that a spare flip-flop drove
-low, which it holds from reset in the functional mode.
+leaves the free spare cells out and holds the scan data pins that a spare
+flip-flop drove low, which it holds from reset in the functional mode.
 
 The floorplan check derives the planned clusters from the layout's rows,
 macros and blockages and the settings, and fails on a missing, added, moved,
@@ -887,7 +885,7 @@ core reset.
 Results
 ~~~~~~~
 
-Table 19 gives the pool's figures in the routed layout.
+Table 19 gives the pool's figures in the routed layout of run r21.
 
 .. table:: Table 19. Spare cell pool of the routed derivative
 
@@ -898,40 +896,43 @@ Table 19 gives the pool's figures in the routed layout.
    Spare gates and flip-flops                        450 (60 flip-flops)
    Cells of the pool, with tie cells and diodes      600, 8,383 um2
    Largest distance from a logic cell to a cluster   443 um
-   The same outside the areas kept free of spares    319 um
-   Median distance                                   83 um
+   The same outside the areas kept free of spares    322 um
+   Median distance                                   82 um
    ================================================  ==========================
 
 Distances run from a cell's centre to the nearest cluster's centre, along x
 plus y. The largest is at a tie cell among the program SRAM's capture
 registers in channel C1, where no cluster may stand. Outside the channels and
-capture rows it is at a register file entry in the gap between the data
-banks.
+capture rows it is in the gap between the data banks.
 
-Table 20 gives the derivative's sign-off figures with the pool against run
-r19's without it. Both layouts come from the same netlist, outline, pins,
-macro places, channels and supply grid.
+Table 20 gives the derivative's sign-off figures of run r21, with the stream
+FIFOs' regions and the pool, against run r19's without either. Both layouts
+come from the same netlist, outline, pins, macro places, channels and supply
+grid. A sign-off of the pool alone, without the regions, gave setup +0.511
+ns, hold +0.116 ns, skew 0.283 ns and 13.73 mW (run r21, its record).
 
-.. table:: Table 20. The compact derivative with and without the pool
+.. table:: Table 20. The compact derivative before and after the pool
 
    ================================  ======================  ========================================
-   Item                              Without the pool (r19)  With the pool
+   Item                              Run r19                 Run r21, regions and pool
    ================================  ======================  ========================================
-   core_clk setup, slow              +0.412 ns               +0.511 ns
-   Hold, fast                        +0.112 ns               +0.116 ns
-   Shift mode setup, slow            +15.33 ns               +20.99 ns
-   core_clk insertion, slow          1.212 to 1.429 ns       1.302 to 1.585 ns
-   core_clk insertion, fast          0.535 to 0.638 ns       0.562 to 0.673 ns
-   core_clk skew, slow and fast      0.217 and 0.104 ns      0.283 and 0.112 ns
-   Link slack, minimum               +0.585 ns               +0.570 ns
-   Static IR drop                    0.05 % (0.58 mV)        0.06 % (0.67 mV)
-   Power on the workload, typical    12.93 mW                13.73 mW
-   Placed cells                      31,580                  31,948, or 31,348 without the pool
+   core_clk setup, slow              +0.412 ns               +0.250 ns
+   Hold, fast                        +0.112 ns               +0.119 ns
+   Shift mode setup, slow            +15.33 ns               +15.03 ns
+   core_clk insertion, slow          1.212 to 1.429 ns       1.389 to 1.921 ns
+   core_clk insertion, fast          0.535 to 0.638 ns       0.582 to 0.910 ns
+   core_clk skew, slow and fast      0.217 and 0.104 ns      0.531 and 0.329 ns
+   Link slack, minimum               +0.585 ns               +0.249 ns
+   Static IR drop                    0.05 % (0.58 mV)        0.04 % (0.49 mV)
+   Power on the workload, typical    12.93 mW                13.90 mW
+   Placed cells                      31,580                  32,532, or 31,932 without the pool
    Starting utilization              70.04 %                 70.67 %, or 70.04 % without the pool
-   Final utilization                 73.5 %                  74.2 %, or 73.6 % without the pool
+   Final utilization                 73.5 %                  74.5 %, or 73.9 % without the pool
    ================================  ======================  ========================================
 
-The pool adds 0.81 mW on the workload. The spare flip-flops take 0.31 mW of
-it, because they sit on the free-running clock with no clock gate. The rest
-lies in the clock tree and the changed placement, which r19 did not split.
-The tree reaches the clusters with one level more than r19's (eight levels).
+The pool adds about 0.8 mW on the workload. The spare flip-flops take 0.31 mW
+of it, because they sit on the free-running clock with no clock gate. The
+rest lies in the clock tree and the changed placement. The skew and the
+lower setup slack come from the clock root's move into the centre band
+(Section 14.2); the worst setup path runs from the sample FIFO's read pointer
+into the register file, which the placer put in the west wing.

@@ -31,19 +31,19 @@ ranohira_dsp_135,timed_endpoints,21422
 ranohira_dsp_135,wire_length_um,2.27079e+06
 ranohira_dsp_compact,bench_cycles,441
 ranohira_dsp_compact,bench_macs_per_cycle,4
-ranohira_dsp_compact,cell_area_um2,491701
+ranohira_dsp_compact,cell_area_um2,495856
 ranohira_dsp_compact,core_area_um2,1.33075e+06
 ranohira_dsp_compact,die_area_um2,1.45546e+06
 ranohira_dsp_compact,excepted_endpoints,6994
 ranohira_dsp_compact,exceptions,16
-ranohira_dsp_compact,hold_slack_ns,0.115889
+ranohira_dsp_compact,hold_slack_ns,0.118948
 ranohira_dsp_compact,max_delays_ns,48.333
 ranohira_dsp_compact,period_ns,8.333
-ranohira_dsp_compact,power_mw,13.7339
-ranohira_dsp_compact,setup_slack_ns,0.510672
+ranohira_dsp_compact,power_mw,13.8972
+ranohira_dsp_compact,setup_slack_ns,0.250079
 ranohira_dsp_compact,synth_cells,26549
 ranohira_dsp_compact,timed_endpoints,21726
-ranohira_dsp_compact,wire_length_um,2.10119e+06
+ranohira_dsp_compact,wire_length_um,2.13764e+06
 ranohira_dsp_compact_eco2,bench_cycles,441
 ranohira_dsp_compact_eco2,bench_macs_per_cycle,4
 ranohira_dsp_compact_eco2,cell_area_um2,491701
