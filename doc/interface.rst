@@ -219,7 +219,9 @@ the waiting one.
 
 The core acts on every command that it receives. It also loads its breakpoint
 addresses and enables from the payload of each one, so a breakpoint written on
-the ring takes effect with the next command. A core reset disables both
+the ring takes effect with the next command. They are loaded with the
+command's code, so they are in effect in the cycle in which the core acts on
+the command, a resume's cycle included. A core reset disables both
 breakpoints until the next command. Table 6 gives the actions.
 
 .. table:: Table 6. Commands
