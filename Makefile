@@ -363,12 +363,13 @@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/e
 	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
 endif
 
-# The ECO's cells in red on its base layout
+# The ECO's cells in red on its base layout, and for a metal-only ECO the
+# cells that it rewired in orange
 ECO_MAP_IMAGE ?= doc/images/$(ECO)_cells.png
 
 .PHONY: eco-map
 eco-map: $(FINAL).def $(ECO_BASE).def
-	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE)
+	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE) $(if $(filter eco2,$(ECO)),--rewired)
 endif
 
 # =============================================================================

@@ -936,3 +936,62 @@ rest lies in the clock tree and the changed placement. The skew and the
 lower setup slack come from the clock root's move into the centre band
 (Section 14.2); the worst setup path runs from the sample FIFO's read pointer
 into the register file, which the placer put in the west wing.
+
+14.6 Metal-only ECO 2
+---------------------
+
+ECO 2 makes a resume that restarts a halted core clear the saturation flags
+(interface specification, Section 4), in the metal layers alone, on the
+derivative's routed layout of run r21. The flags' next state in the layout is
+D_old = mac_saturated | (saturated & !start_taken), whatever form synthesis
+gave each bit. The ECO takes D_new = D_old & keep for each flag, with
+keep = running | !flags_clear, where flags_clear = start_taken | resume_taken
+is the clear of the stop flags. A start already clears the flags in D_old,
+and no readout loads while the core is halted, so D_new differs from D_old
+only in the cycle of a resume taken while halted.
+
+The mapping script finds every net by its function, not by name. It
+evaluates the nets of run control's cone on all states of the command,
+loader and run registers, and it knows a spare as a FIXED logic cell whose
+inputs are tied and whose output drives nothing, its kind by the library's
+function. A net whose wiring reaches Metal4 or above may not be routed again,
+so a literal on such a net is taken from a net of equal function on the
+allowed layers, and a spare whose pins lie under such wiring is not used.
+Each flag gate is the free spare of a fitting kind with the shortest route
+round the SRAMs to its register and the gate ahead of it.
+
+The masks that may change were fixed before the run: Metal1 to Metal3 with
+Via1 and Via2. The layout stage reads the derivative's final DEF into a
+scratch session, applies the mapping, holds every other net's wiring as
+special wiring, and routes the changed nets on Metal2 and Metal3, reaching
+the pins through Via1. A net whose Metal1 or Metal2 wiring covers a pin that
+the change connects is routed again with it, which only nets on the allowed
+layers may be. An antenna fault is mended by a layer jump within Metal2 and
+Metal3, or else by the nearest free diode of the pool. A splice script puts
+the routed nets into the final DEF, and the start database takes the same
+edits and wiring. No cell is added, removed, moved or resized, fill included.
+Table 21 gives the spares that run r22 used.
+
+.. table:: Table 21. Spare cells used by ECO 2 in run r22
+
+   ===========  ===================  ==============  ===============
+   Role         Spare                Cell            Distance (um)
+   ===========  ===================  ==============  ===============
+   Keep input   spare_r0c7_and2_2    sg13g2_and2_1   150
+   Keep         spare_r0c7_a21oi_1   sg13g2_a21oi_1  160
+   Flag 0       spare_r2c6_and2_2    sg13g2_and2_1   100
+   Flag 1       spare_r4c6_mux2_1    sg13g2_mux2_1   10
+   Flag 2       spare_r1c7_and2_1    sg13g2_and2_1   120
+   Flag 3       spare_r2c7_and2_1    sg13g2_and2_1   190
+   ===========  ===================  ==============  ===============
+
+The distance runs round the macros from a spare to the farthest cell of the
+start layout that it joins. A MUX2 with its other data input held low by the
+tie cell serves as an AND2. Two cells make keep, because the nets that carry
+flags_clear and running reach Metal4 and Metal5. The search built it as an
+AOI21 of a command decode net (_00810_) and an AND2 of !running (_03926_)
+with a run control net (_23328_), chosen among 18 circuits of two spares that
+give keep on every state, and the equivalence proof confirms the result. Of
+the 390 free gates, 128 lay under wiring that may not be routed again and
+were not used.
+

@@ -20,9 +20,11 @@ and r12 sign-off's timing checks alone. ECO 1 is functional ECO 1 on release
 bench's) on its last attempt. Compact is the compact derivative, and r18
 gives its chosen floorplan at the route stage, with the flow's extraction
 after the timing ECO stage. ECO 2 is metal-only ECO 2 on the compact
-derivative's spare pool, and r22 gives it on the pool's layout without the
-stream FIFOs' pin regions, with which the clock tree stage stops. Its area
-holds the pool. Overflow counts gcell edges short of tracks;
+derivative's spare pool. From r21 on, the compact derivative's area holds
+its pool, and the first r21 row gives the pool's sign-off without the stream
+FIFOs' pin regions. The CTS row of r21 is the first build with both, before
+commit bbb12e1 moved the clock root, and the route row of r22 the first ECO 2
+stage on that layout. Overflow counts gcell edges short of tracks;
 r18's global route also ran 8 tracks over the adjusted capacity, which its
 record gives.
 
@@ -58,5 +60,9 @@ record gives.
    r20   35d826b  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.3 (r20_release_1_3)
    r20   35d826b  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.3 (r20_release_1_3)
    r20   35d826b  Compact  release    +0.412     0       +0.112    0         0      482,465        release 1.3 (r20_release_1_3)
-   r22   ebc7212  ECO 2    sign-off   +0.510     0       +0.116    0         0      491,701        SIGNOFF PASS, recorded (r22_eco2_signoff)
+   r21   b4b9a78  Compact  sign-off   +0.511     0       +0.116    0         0      491,701        pool alone (r21_compact_pool_signoff)
+   r21   82f64da  Compact  CTS        (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          root check stopped (r21_compact_pool_signoff)
+   r21   bbb12e1  Compact  sign-off   +0.250     0       +0.119    0         0      495,856        SIGNOFF PASS, recorded (r21_compact_pool_signoff)
+   r22   e3e0ae1  ECO 2    route      (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          DRT-0073 at a spare pin (r22_eco2_signoff)
+   r22   b753aa7  ECO 2    sign-off   +0.250     0       +0.119    0         0      495,856        SIGNOFF PASS, recorded (r22_eco2_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

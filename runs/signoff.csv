@@ -46,19 +46,19 @@ ranohira_dsp_compact,timed_endpoints,21726
 ranohira_dsp_compact,wire_length_um,2.13764e+06
 ranohira_dsp_compact_eco2,bench_cycles,441
 ranohira_dsp_compact_eco2,bench_macs_per_cycle,4
-ranohira_dsp_compact_eco2,cell_area_um2,491701
+ranohira_dsp_compact_eco2,cell_area_um2,495856
 ranohira_dsp_compact_eco2,core_area_um2,1.33075e+06
 ranohira_dsp_compact_eco2,die_area_um2,1.45546e+06
 ranohira_dsp_compact_eco2,excepted_endpoints,6994
 ranohira_dsp_compact_eco2,exceptions,16
-ranohira_dsp_compact_eco2,hold_slack_ns,0.115889
+ranohira_dsp_compact_eco2,hold_slack_ns,0.118926
 ranohira_dsp_compact_eco2,max_delays_ns,48.333
 ranohira_dsp_compact_eco2,period_ns,8.333
-ranohira_dsp_compact_eco2,power_mw,13.735
-ranohira_dsp_compact_eco2,setup_slack_ns,0.510094
-ranohira_dsp_compact_eco2,synth_cells,31918
+ranohira_dsp_compact_eco2,power_mw,13.8978
+ranohira_dsp_compact_eco2,setup_slack_ns,0.250079
+ranohira_dsp_compact_eco2,synth_cells,32501
 ranohira_dsp_compact_eco2,timed_endpoints,21726
-ranohira_dsp_compact_eco2,wire_length_um,2.10539e+06
+ranohira_dsp_compact_eco2,wire_length_um,2.13982e+06
 ranohira_dsp_eco1,bench_cycles,441
 ranohira_dsp_eco1,bench_macs_per_cycle,4
 ranohira_dsp_eco1,cell_area_um2,479974

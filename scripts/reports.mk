@@ -107,3 +107,16 @@ doc-tables:
 	python3 scripts/doc_tables.py --run $(RUN) --commit $(COMMIT) $(config_flag) --design $(DESIGN_JSON) \
 	    --clock-parasitics $(CLOCK_PARASITICS) --clock-layout $(FINAL).odb \
 	    --link-report $(B)/reports/link_slack.txt --clock-report $(B)/reports/clock.txt --out $(DOC_DIR)
+
+# =============================================================================
+# Abstract comparison
+# =============================================================================
+# make lef-compare LEF_REFERENCE=FILE compares the views' LEF with another
+# abstract of the block: its size and every pin's direction and shapes
+LEF_REFERENCE ?=
+
+.PHONY: lef-compare
+
+lef-compare: $(VIEWS).lef
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare needs LEF_REFERENCE, the abstract to compare with"; exit 1; }
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS).lef
