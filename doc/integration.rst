@@ -13,8 +13,9 @@ edge abuts the power-management block and has no pins. The figures in these
 notes are from run r08 at commit 974f047, with sign-off's parasitics, unless
 a section names another source.
 
-The block comes in two configurations, release 1.0 has a functional ECO, and
-a compact derivative carries the ECO's function in a smaller outline.
+The block comes in two configurations, release 1.0 has a functional ECO, a
+compact derivative carries the ECO's function in a smaller outline, and the
+derivative has a metal-only ECO of its own.
 Release 1.0 runs core_clk at 120 MHz.
 The 135 MHz grade is built from the same RTL in the same outline, with the
 same pins, SRAM places, supplies and port budgets, so both have the same
@@ -23,7 +24,8 @@ cells without fill). Its figures are from run r13 at commit fbd3810, and
 where they differ from release 1.0's, the tables give both. Functional ECO 1
 adds saturation flags to release 1.0's routed layout, and Section 13 gives
 what it changes for the chip. Section 14 gives what differs for the chip in
-the compact derivative, ``ranohira_dsp_compact``.
+the compact derivative, ``ranohira_dsp_compact``, and Section 15 what
+metal-only ECO 2 changes in it.
 
 2 Pins
 ======
@@ -474,9 +476,14 @@ The compact derivative, ``ranohira_dsp_compact``, has ECO 1's function
 120 MHz in a die of 1426.08 x 1020.60 um (specification, Section 14). Its
 pins keep release 1.0's edges and order, and its SRAMs, supplies, layers,
 clocks, modes, port budgets, insertion and skew limits are release 1.0's.
-Its figures are from run r19 at commit 93489d6, with sign-off's parasitics,
-and its views from ``make DERIVATIVE=compact views`` on that layout. Table 12
-gives what differs for the chip from release 1.0 and ECO 1.
+Since release 1.4 its layout holds a pool of 30 spare-cell clusters, and its
+stream FIFOs stand by their pins (specification, Sections 14.2 and 14.5).
+Its figures are from run r21 at commit bbb12e1, with sign-off's parasitics,
+and its views from ``make DERIVATIVE=compact views`` on that layout in run
+r22. The LEF keeps release 1.3's size and every pin shape, which
+``make DERIVATIVE=compact lef-compare`` checks against another abstract;
+only antenna figures and obstructions differ. Table 12 gives what differs for
+the chip from release 1.0 and ECO 1.
 
 .. table:: Table 12. Compact derivative against release 1.0
 
@@ -494,31 +501,78 @@ gives what differs for the chip from release 1.0 and ECO 1.
                            west edge
    Supply pins             TopMetal1 straps at the same 50.4 um pitch, 27 VDD
                            and 28 VSS shapes over the shorter height
-   core_clk insertion      1.212 to 1.429 ns at slow, 0.535 to 0.638 ns at
+   core_clk insertion      1.389 to 1.921 ns at slow, 0.582 to 0.910 ns at
                            fast (release 1.0: 1.380 to 1.602 and 0.614 to
-                           0.768 ns), skew 0.217 and 0.104 ns
-   ring_clk insertion      0.635 to 0.693 ns at slow, 0.276 to 0.294 ns at fast
-   Liberty, slow           result_data clock to output up to 0.95 ns later,
-                           host_data setup constraints up to 0.76 ns higher,
+                           0.768 ns), skew 0.531 and 0.329 ns
+   ring_clk insertion      0.631 to 0.692 ns at slow, 0.270 to 0.294 ns at fast
+   Liberty, slow           result_data clock to output up to 0.35 ns earlier,
+                           host_data setup constraints up to 1.06 ns higher,
                            core_rst_n and scan_mode setup constraints up to
-                           1.94 and 1.66 ns higher, ring_in setup constraints
-                           up to 0.67 ns lower, host_ready, sample_ready and
-                           result_valid up to 0.37 ns earlier
-   Liberty, fast           result_data up to 0.28 ns later, host_data setup
-                           constraints up to 0.44 ns higher, core_rst_n and
-                           scan_mode up to 0.81 and 0.79 ns higher
-   Power on the workload   12.93 mW at the typical corner (release 1.0: 13.23)
-   IR drop                 0.58 mV (0.05 %)
+                           1.76 and 1.24 ns higher, ring_in setup constraints
+                           up to 0.61 ns lower, core_clk minimum period
+                           0.34 ns longer
+   Liberty, fast           result_data up to 0.13 ns earlier, host_data setup
+                           constraints up to 0.53 ns higher, core_rst_n and
+                           scan_mode up to 0.72 and 0.61 ns higher
+   Power on the workload   13.90 mW at the typical corner (release 1.0: 13.23)
+   IR drop                 0.49 mV (0.04 %)
+   Spare cells             30 clusters, 600 cells (450 gates and flip-flops),
+                           for metal-only changes such as ECO 2 (Section 15)
    Status word             bits 13:10 hold the saturation flags, as in ECO 1
    ======================  ======================================================
 
 The Liberty rows compare the slow and fast models of the derivative's views
-with release 1.0's of run r17, each arc at the largest entry of its table
-(scripts/liberty_compare.py). Every port budget of release 1.0 holds in the
-derivative at sign-off. The later result_data comes from the result FIFO's
-place at the band's west end, about 0.9 mm from the result pins. The causes
-of the higher core_rst_n and scan_mode constraints were not traced. The views
-check read the derivative's views back at both
-corners, and its models stay within 0.028 ns of the block's own timing.
+of run r22 with release 1.0's of run r20, each arc at the largest entry of its
+table (scripts/liberty_compare.py). Every port budget of release 1.0 holds in
+the derivative at sign-off. Release 1.3's derivative had result_data up to
+0.95 ns later than release 1.0, from the result FIFO's place at the band's
+west end; the FIFO now stands by the result pins. The longer minimum period
+follows the lower setup slack (+0.250 ns). The causes of the higher
+host_data, core_rst_n and scan_mode constraints were not traced. The views check read
+the derivative's views back at both corners.
 Firmware sees the same status word and flag timing as in ECO 1 (Section 13).
+
+15 Metal-only ECO 2
+===================
+
+ECO 2 makes a RESUME that restarts a halted core clear the saturation flags,
+as a taken start does (interface specification, Section 4). A RESUME to a
+running core leaves them. It is a metal-only change of the compact
+derivative, mapped onto six spare cells of its pool, and only its layout has
+it; release 1.0, the grade, ECO 1 and the compact derivative keep the clear
+at a start alone. Its figures are from run r22 at commit b753aa7, on the
+derivative's layout of run r21.
+
+The base layers are the derivative's: no cell is added, removed, moved or
+resized, fill included, and sign-off's frozen check found the cells, clock
+tree, pins, outline and every mask above Metal3 unchanged. The change alters
+Metal1 to Metal3 with Via1 and Via2 alone, which were decided before the run;
+in practice it added Metal2, Metal3, Via1 and Via2 shapes, with the Metal1
+pads under the Via1 cuts. A chip that has taken the derivative's GDS changes
+those masks alone. Table 13 gives what changes in each view.
+``make ECO=eco2 views`` writes them to build/eco2/views, under the
+derivative's name ranohira_dsp_compact.
+
+.. table:: Table 13. ECO 2 views against the compact derivative's
+
+   ===============  ==========================================================
+   View             Change
+   ===============  ==========================================================
+   LEF              none, byte for byte
+   GDS              the wiring of 24 nets on Metal1 to Metal3, Via1 and Via2
+   Netlists         six spare cells joined to the logic, and the four flag
+                    registers fed through them
+   Liberty, slow    every arc within 0.001 ns
+   Liberty, fast    core_clk minimum period 0.076 ns longer; every other arc
+                    within 0.001 ns
+   SPEF             the 24 nets routed again
+   SDC              none
+   ===============  ==========================================================
+
+The chip takes the GDS, the netlists, the SPEF and the Liberty models of
+ECO 2 in place of the derivative's, and keeps the LEF. Setup and hold, the
+clock insertion and skew, the link slack, the IR drop (0.49 mV) and the
+power on the workload (13.90 mW) are those of the derivative within 0.001 ns
+and 0.001 mW. Firmware that reads the flags after a restart by RESUME sees
+only the saturations of the run since that restart.
 
