@@ -39,69 +39,21 @@ set cells_before [llength [$block getInsts]]
 # no access point (DRT-0073 in run r22). Every net with Metal1, Metal2 or a
 # via on them within the margin round a pin that the change connects is
 # routed again with the change.
-set access_margin [expr {round(0.3 * [$block getDefUnits])}]
-set bucket        [expr {10 * [$block getDefUnits]}]
-set pin_boxes     [dict create]
+set connected {}
 foreach used $spares_used {
   foreach iterm [[lindex $used 0] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || ![dict exists $touched_nets [$net getName]]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set area [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
-                   [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
-    for {set column [expr {[lindex $area 0] / $bucket}]} {$column <= [lindex $area 2] / $bucket} {incr column} {
-      for {set row [expr {[lindex $area 1] / $bucket}]} {$row <= [lindex $area 3] / $bucket} {incr row} {
-        dict lappend pin_boxes $column,$row [list [$iterm getName] $area]
-      }
+    if {$net ne "NULL" && ![$net isSpecial] && [dict exists $touched_nets [$net getName]]} {
+      lappend connected $iterm
     }
   }
 }
-
+proc untouched {net} {
+  return [expr {![dict exists $::touched_nets [$net getName]]}]
+}
 set reached_nets [dict create]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_nets [$net getName]]} {
-    continue
-  }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
-        continue
-      }
-      set box [$via getBBox]
-      lassign [$shape getViaXY] x y
-      set x0 [expr {$x + [$box xMin]}]
-      set y0 [expr {$y + [$box yMin]}]
-      set x1 [expr {$x + [$box xMax]}]
-      set y1 [expr {$y + [$box yMax]}]
-    } else {
-      if {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
-        continue
-      }
-      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
-    }
-    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
-      for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
-        if {![dict exists $pin_boxes $column,$row]} {
-          continue
-        }
-        foreach entry [dict get $pin_boxes $column,$row] {
-          lassign $entry pin area
-          if {$x1 > [lindex $area 0] && $x0 < [lindex $area 2] && $y1 > [lindex $area 1] && $y0 < [lindex $area 3]} {
-            dict set reached_nets [$net getName] $pin
-          }
-        }
-      }
-    }
-  }
+dict for {name pins} [wiring_on_pins $connected untouched] {
+  dict set reached_nets $name [[lindex $pins end] getName]
 }
 dict for {name pin} $reached_nets {
   puts "eco2: $name lies on $pin and is routed again"

@@ -314,32 +314,28 @@ proc free_spares {} {
   return [lmap inst $spares {expr {[dict exists $blocked [$inst getName]] ? [continue] : $inst}}]
 }
 
-# Cells of INSTS with a signal pin under Metal1, Metal2 or a via on them, of a
-# net whose wiring reaches beyond the allowed masks (within 0.3 um)
-proc covered_cells {insts} {
+# Nets whose Metal1 or Metal2 wiring, or a via on them, comes within 0.3 um
+# of one of ITERMS, among those for which the command ACCEPT, given the net,
+# is true: a dict from each such net's name to the pins it covers
+proc wiring_on_pins {iterms accept} {
   set margin [expr {round(0.3 * $::dbu)}]
   set bucket [expr {10 * $::dbu}]
   set pin_boxes [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      for {set column [expr {[lindex $area 0] / $bucket}]} {$column <= [lindex $area 2] / $bucket} {incr column} {
-        for {set row [expr {[lindex $area 1] / $bucket}]} {$row <= [lindex $area 3] / $bucket} {incr row} {
-          dict lappend pin_boxes $column,$row [list [$inst getName] $area]
-        }
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set column [expr {[lindex $area 0] / $bucket}]} {$column <= [lindex $area 2] / $bucket} {incr column} {
+      for {set row [expr {[lindex $area 1] / $bucket}]} {$row <= [lindex $area 3] / $bucket} {incr row} {
+        dict lappend pin_boxes $column,$row [list $iterm $area]
       }
     }
   }
 
-  set covered [dict create]
+  set covering [dict create]
   set shape [odb::dbShape]
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [wire_allowed $net]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![{*}$accept $net]} {
       continue
     }
     set shapes [odb::dbWireShapeItr]
@@ -369,13 +365,38 @@ proc covered_cells {insts} {
             continue
           }
           foreach entry [dict get $pin_boxes $column,$row] {
-            lassign $entry name area
-            if {$x1 > [lindex $area 0] && $x0 < [lindex $area 2] && $y1 > [lindex $area 1] && $y0 < [lindex $area 3]} {
-              dict set covered $name [$net getName]
+            lassign $entry iterm area
+            if {$x1 > [lindex $area 0] && $x0 < [lindex $area 2] && $y1 > [lindex $area 1] && $y0 < [lindex $area 3]
+                && (![dict exists $covering [$net getName]] || $iterm ni [dict get $covering [$net getName]])} {
+              dict lappend covering [$net getName] $iterm
             }
           }
         }
       }
+    }
+  }
+  return $covering
+}
+
+proc wiring_not_allowed {net} {
+  return [expr {![wire_allowed $net]}]
+}
+
+# Cells of INSTS with a signal pin under wiring that reaches beyond the
+# allowed masks: a dict from each cell's name to a net that covers it
+proc covered_cells {insts} {
+  set iterms {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  set covered [dict create]
+  dict for {name pins} [wiring_on_pins $iterms wiring_not_allowed] {
+    foreach iterm $pins {
+      dict set covered [[$iterm getInst] getName] $name
     }
   }
   return $covered
