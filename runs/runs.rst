@@ -65,4 +65,9 @@ record gives.
    r21   bbb12e1  Compact  sign-off   +0.250     0       +0.119    0         0      495,856        SIGNOFF PASS, recorded (r21_compact_pool_signoff)
    r22   e3e0ae1  ECO 2    route      (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          DRT-0073 at a spare pin (r22_eco2_signoff)
    r22   b753aa7  ECO 2    sign-off   +0.250     0       +0.119    0         0      495,856        SIGNOFF PASS, recorded (r22_eco2_signoff)
+   r23   25bac0c  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.4 (r23_release_1_4)
+   r23   25bac0c  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.4 (r23_release_1_4)
+   r23   25bac0c  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.4 (r23_release_1_4)
+   r23   25bac0c  Compact  release    +0.250     0       +0.119    0         0      495,856        release 1.4 (r23_release_1_4)
+   r23   25bac0c  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.4 (r23_release_1_4)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

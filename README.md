@@ -16,7 +16,9 @@ release 1.0's routed layout (release 1.2). Only the ECO's layout and the
 compact derivative hold the flags; release 1.0 and the grade read those
 status bits as 0. The compact derivative, `ranohira_dsp_compact`, lays the
 ECO's function out from scratch at 120 MHz in a die 23 % smaller (release
-1.3).
+1.3). Release 1.4 gives the derivative a pool of spare cells and places its
+stream FIFOs by their pins, and adds metal-only ECO 2 on it: a RESUME that
+restarts a halted core clears the saturation flags.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -37,81 +39,116 @@ beside their registers at the south-east. No cell of release 1.0 moved.
 
 ![Compact derivative](doc/images/layout_compact.png)
 
-The compact derivative (run r19) keeps the SRAM arrangement in a die of
+The compact derivative (run r21) keeps the SRAM arrangement in a die of
 1426.08 x 1020.60 um: channels C1 and C2 between the SRAMs narrow to 47.54 and
 62.66 um and carry only routes and capture registers, and the centre band
-under table B is 235.8 um tall. The register file takes the band, the MACs
-the wings' upper halves (specification, Section 14).
+under table B is 235.8 um tall. The sample and result FIFOs stand by their
+pins on the west and east edges, and 30 clusters of spare cells, drawn in
+yellow, lie on a grid over the standard-cell area (specification, Section
+14).
+
+![ECO 2 cells](doc/images/eco2_cells.png)
+
+Metal-only ECO 2 (run r22) rewires the ten cells drawn in orange on the
+derivative's layout: six spare cells of the pool near run control and the
+MACs, and the four saturation flag registers. Only Metal1 to Metal3 with
+Via1 and Via2 change.
 
 ## Status
 
-**Release 1.0, the 135 MHz grade, functional ECO 1 and the compact derivative
-are signed off.** The compact derivative was signed off with `--record` from
-a clean checkout and an empty build folder at commit 93489d6 (run r19):
-SIGNOFF PASS under `signoff/ranohira_dsp_compact.toml`, every own check
-passing, in a die of 1,455,457 um2 against the goal of at most 1,460,000 um2.
-At the same commit release 1.0's, the grade's and ECO 1's layouts rebuilt
-byte for byte from a clean checkout (6_eco.def sha256 37fd4399... and
-81b4297f..., 7_eco1.def 7de18628...). The release run r20 at commit 35d826b,
-the commit of release 1.3, signed off all four configurations from clean
-checkouts under the release bars with nothing open, rebuilt every layout
-byte for byte (the compact derivative's 6_eco.def sha256 c00eaa3d...), and
-built and read back the derivative's hand-off views under the name
-`ranohira_dsp_compact`. The RTL is frozen at commit dddffe6, and
-ECO 1's changes are patches in `eco/` that make applies to a copy, for the
-ECO and for the derivative.
-
-Metal-only ECO 2 maps its change onto six spare cells of the compact
-derivative's pool and changes Metal1 to Metal3 with Via1 and Via2 alone. It
-was signed off with `--record` on the pool's layout (run r22): SIGNOFF PASS
-under `signoff/ranohira_dsp_compact_eco2.toml`, no cell added, removed,
-resized or moved, every own check passing, and a LEF equal to the
-derivative's. With the stream FIFOs' pin regions and the pool together, the
-derivative's clock tree stage stops on its root check, so the ECO has not
-yet run on that layout.
+**Release 1.0, the 135 MHz grade, functional ECO 1, the compact derivative
+and metal-only ECO 2 are signed off.** The compact derivative with its spare
+pool and pin regions was signed off with `--record` from a clean checkout and
+an empty build folder at commit bbb12e1 (run r21): SIGNOFF PASS under
+`signoff/ranohira_dsp_compact.toml`, every own check passing. ECO 2 was
+signed off the same way at commit b753aa7 (run r22): SIGNOFF PASS under
+`signoff/ranohira_dsp_compact_eco2.toml`, with no cell added, removed,
+resized or moved, every mask above Metal3 unchanged, every own check passing,
+and views named `ranohira_dsp_compact` whose LEF equals the derivative's. The
+derivative's LEF keeps release 1.3's size and every pin shape. The release
+run r23 at commit 25bac0c, the commit of release 1.4, signed off all five
+configurations from clean checkouts under the release bars with nothing
+open, rebuilt release 1.0's, the grade's and ECO 1's layouts byte for byte as
+in release 1.3 (6_eco.def sha256 37fd4399... and 81b4297f..., 7_eco1.def
+7de18628...) and the derivative's and ECO 2's as in runs r21 and r22
+(57b5ae0f..., 7_eco2.def 90701d84...), and built and read back both sets of
+views under the name `ranohira_dsp_compact`. Release 1.3 remains at its
+commit 35d826b (run r20). The RTL is frozen at commit dddffe6, and the ECOs' changes are patches in
+`eco/` that make applies to a copy, for the ECOs and for the derivative.
 
 Table 1 gives the targets against the measured results. Release 1.0's
 figures are from run r08 at commit 974f047, which r09, r13 and r17 repeated
 exactly (r16 and r19 rebuilt its layout byte for byte). The grade's are from
-run r13 at commit fbd3810, ECO 1's from run r16 at commit d59f3d7, and the
-compact derivative's from run r19 at commit 93489d6. The grade keeps every
-limit of release 1.0 but the core_clk period, ECO 1 keeps release 1.0's
-limits, and the derivative keeps them but its outline, whose die area is at
-most 1,460,000 um2.
+run r13 at commit fbd3810, ECO 1's from run r16 at commit d59f3d7, the
+compact derivative's from run r21 at commit bbb12e1 and ECO 2's from run r22
+at commit b753aa7. The grade keeps every limit of release 1.0 but the
+core_clk period, ECO 1 keeps release 1.0's limits, and the derivative and
+ECO 2 keep them but the outline, whose die area is at most 1,460,000 um2.
 
-| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Compact derivative, 120 MHz | Source |
-|---|---|---|---|---|---|---|
-| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1, compact), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | +0.412 ns slack | sign-off |
-| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | +0.112 ns slack | sign-off |
-| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | met, shift setup +15.33 ns | sign-off |
-| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.212 to 1.429 ns slow, 0.535 to 0.638 ns fast | clock report |
-| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.217 ns slow, 0.104 ns fast (registers only 0.207 ns) | clock report, sign-off |
-| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | minimum +0.585 ns over 152 links | link slack report |
-| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.05 % (0.58 mV) | sign-off |
-| Outline | frozen die 1631.04 x 1164.24 um; compact at most 1,460,000 um2 | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | 1426.08 x 1020.60 um, 1,455,457 um2 | sign-off goal |
-| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | 31,580 placed, 26,549 synthesized | sign-off, utilization report |
-| ECO cells | none moved; at most 50 added (twice the synthesized difference of 25) | | | 30 added, 0 moved, removed or resized; 94 nets routed again | | sign-off goals, frozen |
-| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | run r01 |
-| Starting utilization | 53 %; compact at least 70 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | 70.04 % (73.5 % final) | floorplan log, sign-off |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
-| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | 12.93 mW at the typical corner | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Compact derivative, 120 MHz | ECO 2, 120 MHz | Source |
+|---|---|---|---|---|---|---|---|
+| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1, compact), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | +0.250 ns slack | +0.250 ns slack | sign-off |
+| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | +0.119 ns slack | +0.119 ns slack | sign-off |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | met, shift setup +15.03 ns | met, shift setup +15.03 ns | sign-off |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.389 to 1.921 ns slow, 0.582 to 0.910 ns fast | the same | clock report |
+| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.531 ns slow, 0.329 ns fast (sign-off 0.506 ns) | the same | clock report, sign-off |
+| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | minimum +0.249 ns over 152 links | minimum +0.249 ns over 152 links | link slack report |
+| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | sign-off |
+| Outline | frozen die 1631.04 x 1164.24 um; compact at most 1,460,000 um2 | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | 1426.08 x 1020.60 um, 1,455,457 um2 | the same die | sign-off goal |
+| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | 32,532 placed with 600 spare cells, 26,549 synthesized | 32,532 placed, the same cells | sign-off, utilization report |
+| ECO cells | ECO 1: none moved, at most 50 added (twice the synthesized difference of 25); ECO 2: none added, removed, resized or moved | | | 30 added, 0 moved, removed or resized; 94 nets routed again | | 0 added, moved, removed or resized (goals at most 0); 24 nets routed again | sign-off goals, frozen |
+| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | 4 | run r01 |
+| Starting utilization | 53 %; compact at least 70 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | 70.67 %, 70.04 % without the pool (74.5 % final) | 74.5 % final | floorplan log, sign-off |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
+| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | 13.90 mW at the typical corner | 13.90 mW at the typical corner | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | sign-off |
 
-The compact derivative's sign-off run (r19, `make DERIVATIVE=compact signoff
-SIGNOFF_FLAGS=--record` at 93489d6):
+The compact derivative's sign-off run with its pool (r21, `make
+DERIVATIVE=compact signoff-run own-checks SIGNOFF_FLAGS=--record` at bbb12e1):
 
 ```
-PASS  slack        39 of 39 items passed, 495 s
-PASS  bench        16 of 16 items passed, 570 s
-PASS  gatesim      24 of 24 items passed, 703 s
-PASS  ir           2 of 2 items passed, 773 s
-PASS  mutants      2 of 2 items passed, 838 s
-PASS  drc          3 of 3 items passed, 1427 s
+PASS  equiv        6 of 6 items passed, 371 s
+PASS  slack        39 of 39 items passed, 466 s
+PASS  clocks       16 of 16 items passed, 482 s
+PASS  gatesim      24 of 24 items passed, 622 s
+PASS  mutants      2 of 2 items passed, 758 s
+PASS  drc          3 of 3 items passed, 1912 s
 PASS  goals        2 of 2 items passed, 0 s
 SIGNOFF PASS ranohira_dsp_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-Release run excerpt (r20, `make DERIVATIVE=compact signoff SIGNOFF_FLAGS=--release` at 35d826b):
+ECO 2's sign-off run (r22, `make ECO=eco2 signoff-run own-checks
+SIGNOFF_FLAGS=--record` at b753aa7):
+
+```
+PASS  equiv        6 of 6 items passed, 78 s
+PASS  bench        16 of 16 items passed, 213 s
+PASS  frozen       15 of 15 items passed, 223 s
+PASS  slack        39 of 39 items passed, 215 s
+PASS  rtl          7 of 7 items passed, 727 s
+PASS  drc          3 of 3 items passed, 1554 s
+PASS  goals        6 of 6 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_compact_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+```
+
+Release run excerpt (r23, `make ECO=eco2 signoff SIGNOFF_FLAGS=--release` at 25bac0c):
+
+```
+PASS  frozen       15 of 15 items passed, 221 s
+PASS  slack        39 of 39 items passed, 902 s
+PASS  drc          3 of 3 items passed, 1215 s
+PASS  mutants      2 of 2 items passed, 1342 s
+PASS  goals        6 of 6 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_compact_eco2: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+In the same run release 1.0, the grade, ECO 1 and the compact derivative
+ended `SIGNOFF PASS ranohira_dsp: 30 passed`, `SIGNOFF PASS ranohira_dsp_135:
+30 passed`, `SIGNOFF PASS ranohira_dsp_eco1: 31 passed` and `SIGNOFF PASS
+ranohira_dsp_compact: 30 passed`.
+
+Release run excerpt of release 1.3 (r20, `make DERIVATIVE=compact signoff SIGNOFF_FLAGS=--release` at 35d826b):
 
 ```
 PASS  bench        16 of 16 items passed, 987 s
@@ -162,8 +199,8 @@ of Table 1.
 The limiting paths are in the specification's timing budget (Section 11).
 The clock figures and the link slack of every link are in the generated
 documents "Ranohira-DSP clock figures" and "Ranohira-DSP link slack", and in
-their editions for the 135 MHz grade. The integration notes (Section 13) give
-what ECO 1 changes in each view.
+their editions for the 135 MHz grade. The integration notes give what ECO 1 (Section 13) and ECO 2 (Section 15)
+change in each view, and what differs in the compact derivative (Section 14).
 
 ## Releases
 
@@ -181,6 +218,7 @@ built from it with `make signoff` and `make views`, and are not committed.
 | 1.1 | 9e9f54d | release 1.0 unchanged, and the 135 MHz grade with its configuration, layout settings and record | r14 |
 | 1.2 | 2d5f944 | release 1.1 unchanged, and functional ECO 1 (saturation flags) on release 1.0's layout, with its patches, layout stage, configuration and record | r17 |
 | 1.3 | 35d826b | release 1.2's layouts unchanged, the compact derivative (ECO 1's function in a die of 1,455,457 um2) with its settings, configuration, views and record, ECO 1's bench with the ring reset test, the reference model's start cycle, and the sample FIFO word proof | r20 |
+| 1.4 | 25bac0c | release 1.3's layouts of release 1.0, the grade and ECO 1 unchanged; the compact derivative with a spare cell pool and its stream FIFOs by their pins, in release 1.3's outline, pins and abstract; and metal-only ECO 2 (a restart by RESUME clears the saturation flags) on its spares, with its patches, mapping, layout stage, configuration, views and record | r23 |
 
 Release 1.1 adds `make GRADE=135`, which builds the grade in `build/g135` and
 signs it off with its own configuration, and it still builds release 1.0's
@@ -199,10 +237,18 @@ make target that draw it, and the picture names of `make ECO=eco1`. Release
 with its own configuration; its sign-off does not go on to ECO 1. Its
 generated documents and pictures, its sections in the specification and the
 integration notes, and the run record r20 were committed after 35d826b, from
-runs r19 and r20. The flow reads none of these files. Nothing was open at any
-release; the items below are limits of what was checked, not failures. The
-run records in `runs/` (Table 1 of "Ranohira-DSP runs") give every run from
-r01 to r20.
+runs r19 and r20. Release 1.4 adds the spare pool and pin regions to the
+compact derivative, whose layout changes while its abstract keeps release
+1.3's size and pin shapes, and `make ECO=eco2`, which maps ECO 2 onto the
+pool, routes it on Metal1 to Metal3 alone and signs it off with its own
+configuration; `make DERIVATIVE=compact signoff` goes on to ECO 2. Release
+1.3 stays buildable at 35d826b. The run record r23, the integration notes'
+Sections 14 and 15, the release and status text of this README and a change
+of ECO 2's scripts that shares one search between its mapping and layout
+stage (its DEF and netlist repeat byte for byte) were committed after
+25bac0c. The flow reads none of these files. Nothing was open at any release; the items below are limits of what
+was checked, not failures. The run records in `runs/` (Table 1 of
+"Ranohira-DSP runs") give every run from r01 to r23.
 
 ## Using it
 
@@ -213,9 +259,9 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage and mutants, the status capture check of both, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), ECO 1's synthesis and netlist, and ECO 2's netlist mapped onto the compact derivative's placed spare pool, each proved equal to its patched RTL |
+| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage, ECO 2's with coverage and mutants, the status capture check of release 1.0 and ECO 1, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), ECO 1's synthesis and netlist, and ECO 2's netlist mapped onto the compact derivative's placed spare pool, each proved equal to its patched RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1 |
+| `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1, and the compact derivative's to ECO 2 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing the run's figures to `runs/signoff.csv` (`--release` applies the release bars) |
 | `make views` | hand-off views: GDS, netlist with and without supply pins, LEF, Liberty and SPEF at slow and fast, SDC of each mode; then `make views-check` reads them back |
@@ -225,20 +271,26 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ECO=eco1 eco` | functional ECO 1: builds release 1.0's layout in `build/` if it is not up to date, then runs `eco/eco1_layout.tcl` on a copy of it into `build/eco1/pnr/7_eco1` |
 | `make ECO=eco1 signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv` | the same targets for the ECO, signed off with `signoff/ranohira_dsp_eco1.toml`; `make signoff` of release 1.0 goes on to the ECO |
 | `make ECO=eco1 eco-src`, `synth`, `eco-netlist`, `eco-difference` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco1/src`, its synthesis, the ECO's netlist (release 1.0's synthesized netlist with the ECO's logic) and the synthesized difference |
-| `make DERIVATIVE=compact synth` ... `eco`, `signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv`, `ci-flow` | the same targets for the compact derivative, built in `build/compact` from its own patched copy of the sources (`build/compact/src`, from `eco/eco1_*.patch`), `design_compact.json`, `flow/derivative_compact.tcl` and `signoff/ranohira_dsp_compact.toml`; its sign-off does not go on to ECO 1, and its views are named `ranohira_dsp_compact` |
+| `make DERIVATIVE=compact synth` ... `eco`, `signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv`, `ci-flow` | the same targets for the compact derivative, built in `build/compact` from its own patched copy of the sources (`build/compact/src`, from `eco/eco1_*.patch`), `design_compact.json`, `flow/derivative_compact.tcl` and `signoff/ranohira_dsp_compact.toml`; its layout holds the spare pool; its sign-off goes on to ECO 2, not ECO 1, and its views are named `ranohira_dsp_compact` |
 | `make DERIVATIVE=compact doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture` | the derivative's pin, link slack and clock documents and pictures, whose file names end in `_compact` |
 | `make ECO=eco2 eco` | metal-only ECO 2: builds the compact derivative's layout in `build/compact` if it is not up to date, maps the change onto its spare cells and routes it on Metal1 to Metal3 alone with `eco/eco2_layout.tcl`, into `build/eco2/pnr/7_eco2` |
 | `make ECO=eco2 eco-netlist`, `equiv`, `signoff`, `own-checks`, `views` | ECO 2's netlist (the same mapping on the derivative's final database, or on `ECO_NETLIST_DB`), its proof against the patched RTL, and the same targets as for ECO 1, signed off with `signoff/ranohira_dsp_compact_eco2.toml`; the views are named `ranohira_dsp_compact`, and `make DERIVATIVE=compact signoff` goes on to ECO 2 |
+| `make ECO=eco2 eco-map`, `make ECO=eco2 eco-cases` | the picture of ECO 2's rewired cells (`doc/images/eco2_cells.png`), and ECO 2's case folders `tests/cases/eco2_*` from `tests/cases/generate_eco2.py` |
+| `make DERIVATIVE=compact lef-compare LEF_REFERENCE=...` | the views' LEF against another abstract of the block: size and every pin's direction and shapes |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 | `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
 
 With `GRADE`, `ECO` and `DERIVATIVE` empty, the default, every command
-builds release 1.0 in `build/`; at most one of them may be given. `build/` may be a link to a folder outside the checkout; every
+builds release 1.0 in `build/`; at most one of them may be given.
+`ECO=eco2` brings its base with it: the compact derivative's settings,
+floorplan plan, netlist and final database in `build/compact`, ECO 1's
+patches and then ECO 2's, and the view name `ranohira_dsp_compact`, so it is
+never combined with `DERIVATIVE` or `GRADE`. `build/` may be a link to a folder outside the checkout; every
 result is rebuilt from committed files. Layouts repeat byte for byte at a
 fixed thread count, and the released ones were built with the default,
 `THREADS=8`; `SIGNOFF_JOBS` sets a sign-off run's parallel checks alone.
-The ECO's RTL, model and bench changes are the patches `eco/eco1_*.patch`,
-which make applies to a copy; `rtl/`, `tb/`, the released test cases and
+The ECOs' RTL, model and bench changes are the patches `eco/eco1_*.patch`
+and `eco/eco2_*.patch`, which make applies to a copy; `rtl/`, `tb/`, the released test cases and
 `flow/` are release 1.0's. The reference model in `model/` is release 1.0's
 but for the start cycle, in which it now holds the execute pipelines as the
 specification (Section 6) states. Every released case regenerates from it
@@ -314,17 +366,41 @@ byte for byte with `python3 tests/cases/generate.py`.
   is then proved by the equivalence checks, not by the search itself.
 - The views of ECO 1 carry release 1.0's cell, library and file names, as
   the grade's do, and are told apart by their folder (`build/eco1/views`).
-- In the compact derivative the result FIFO lies at the centre band's west
-  end, about 0.9 mm from the result pins, so result_data leaves up to 0.95 ns
-  later at slow than in release 1.0, within its 3.3 ns budget (run r19). Its
-  worst setup path (+0.410 ns) runs from the host loader through the freeze
-  to MAC 0's readout clock gate. Neither was worked on, since sign-off
-  passed with every port budget.
-- The compact derivative's global route runs 10 tracks over the adjusted
-  capacity on 9 gcell edges, all with free tracks (release 1.0: 4 on 4), and
-  its detailed route ends clean (run r18).
-- The sign-off rtl check of the compact derivative rests 137 of 11,335 compare
-  points on random cycles (run r19), as ECO 1's does.
+- In the compact derivative of release 1.4 the clock tree builder set the
+  core_clk root at x = 243 um, west of table B, and the clock tree stage
+  moves it into the centre band as the plan requires. The move costs about
+  0.2 ns of skew and of setup slack: skew 0.531 ns at slow against the 0.6 ns
+  limit, setup +0.250 ns, against 0.217 ns and +0.412 ns in release 1.3
+  (runs r19, r21). A root placed in the band before the tree is built, or a
+  tree balanced after the move, was not tried.
+- The compact derivative's worst setup path (+0.249 ns) runs from the sample
+  FIFO's read pointer through the freeze into the register file, both now in
+  the west wing (run r21).
+- The compact derivative's global route ran 10 tracks over the adjusted
+  capacity on 9 gcell edges in release 1.3, all with free tracks (release
+  1.0: 4 on 4), and its detailed route ends clean (run r18); release 1.4's
+  was not counted again.
+- Release 1.0, the 135 MHz grade and ECO 1 carry no spare cells, so a change
+  of function on them needs new base layers. Only the compact derivative has
+  the pool.
+- In the derivative's layout the router runs other nets over the free spare
+  cells' pins. ECO 2's mapping keeps off the 128 of 390 free gates whose pins
+  lie under wiring that reaches beyond Metal3, and routes again the
+  Metal1-to-Metal3 nets that cover the pins it connects (five in run r22).
+  Pins are not kept clear in the derivative's own route, so a later change
+  has fewer spares to choose from than the pool holds.
+- The frozen check's `layers` list in ECO 2's configuration names the masks
+  that must stay as they were (Via3 up to TopMetal2), since the check compares
+  the layers that it names with the start; the allowed masks, Metal1 to
+  Metal3 with Via1 and Via2, are their complement and are written beside it.
+- The equivalence step leaves the free spare cells out of the netlist that it
+  proves, and holds low the scan data pins that a spare flip-flop drives; the
+  views check passes over the open outputs of free spares. Sign-off's equiv,
+  rtl and structure checks read the pool as it stands.
+- The sign-off rtl check of the compact derivative rests 138 of 11,335 compare
+  points on random cycles (run r21), and ECO 2's 136 (run r22), as ECO 1's
+  does; the equivalence tool proves ECO 2's netlist against its patched RTL
+  in full.
 - Release 1.0's reference model advanced the execute pipelines in the cycle
   of a taken start. No released case starts anywhere but from reset, so none
   showed it. The model now holds them, ECO 1's model patch no longer carries
