@@ -90,6 +90,10 @@ spare flip-flops among them.
 The result_data rows come from the flow's extraction of each corner on each
 final layout, as sign-off extracts them; release 1.0 gives 2.663 and 1.106 ns.
 Insertion and skew come from the own clock report on sign-off's parasitics.
+The layout picture (doc/images/layout_compact.png) draws the pool's cells in
+yellow, and the unit map (doc/images/unit_map_compact.png, Figure 2 of the
+specification) gives the pool its own colour; both were drawn from this run's
+layout by ``make DERIVATIVE=compact layout-picture unit-map``.
 
 The worst setup path runs from the sample FIFO's read pointer through the
 freeze into the register file entries (+0.249 ns), now that both sit in the
