@@ -36,6 +36,13 @@ SIGNOFF_JOBS ?= $(THREADS)
 # flow/config.tcl and the sign-off configuration
 # signoff/ranohira_dsp_compact.toml.
 #
+# DERIVATIVE=low_power builds the low-power revision in build/low_power:
+# release 1.0's function, outline, pins and SRAM places, with the RTL patch
+# eco/low_power_rtl.patch (clock gates) in build/low_power/src, laid out
+# anew with the settings flow/derivative_low_power.tcl and the sign-off
+# configuration signoff/ranohira_dsp_low_power.toml. Its views keep the name
+# ranohira_dsp, so that a chip takes them in place of release 1.0's.
+#
 # ECO=eco2 builds metal-only ECO 2 in build/eco2 on the compact derivative's
 # routed database build/compact/pnr/6_eco: its settings, floorplan plan and
 # view name, the patches of ECO 1 and then ECO 2, and the sign-off
@@ -53,8 +60,10 @@ endif
 
 # ECO patches that give each derivative its function, and the ECO that its
 # sign-off goes on to
-DERIVATIVE_PATCHES_compact := eco1
-DERIVATIVE_ECO_compact     := eco2
+DERIVATIVE_PATCHES_compact   := eco1
+DERIVATIVE_ECO_compact       := eco2
+DERIVATIVE_PATCHES_low_power := low_power
+DERIVATIVE_VIEW_low_power    := $(TOP)
 
 # Patches of each ECO, in order, and the derivative whose layout it changes
 # (none for release 1.0's)
@@ -379,9 +388,9 @@ endif
 # of their own, and each mode's SDC from a run over both corners' SPEF.
 #
 # A derivative's views carry its own name, which its settings file gives as
-# view_name, and views.tcl stops if that differs from VIEW_NAME. The grade and
-# the ECO keep the RTL's top name.
-VIEW_NAME   := $(TOP)$(if $(LAYOUT_DERIVATIVE),_$(LAYOUT_DERIVATIVE))
+# view_name, and views.tcl stops if that differs from VIEW_NAME. The grade,
+# the ECOs and the low-power revision keep the RTL's top name.
+VIEW_NAME   := $(or $(DERIVATIVE_VIEW_$(LAYOUT_DERIVATIVE)),$(TOP)$(if $(LAYOUT_DERIVATIVE),_$(LAYOUT_DERIVATIVE)))
 VIEWS       := $(B)/views/$(VIEW_NAME)
 VIEW_FILES  := $(VIEWS).gds $(VIEWS).v $(VIEWS)_pg.v $(VIEWS).lef \
                $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_slow.spef $(VIEWS)_fast.spef \

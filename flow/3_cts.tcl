@@ -58,16 +58,69 @@ if {[file exists $cts_hook]} {
   source $cts_hook
 }
 
+# The root must stand in the centre band, between the data banks and table B,
+# above the clock pin where table B spans it.
+set band_bottom [[[$block findInst u_bank0_ram.u_macro] getBBox] yMax]
+set table_box   [[$block findInst u_table_b_ram.u_macro] getBBox]
+set pin_box     [[lindex [[$block findBTerm $core_clock_port] getBPins] 0] getBBox]
+
+proc band_place {width} {
+  set x [expr {min(max(([$::pin_box xMin] + [$::pin_box xMax]) / 2, [$::table_box xMin]), [$::table_box xMax] - $width)}]
+  set y [expr {$::band_bottom + (([$::table_box yMin] - $::band_bottom) / 2)}]
+  return [list $x $y]
+}
+
+proc micron_place {inst} {
+  lassign [$inst getLocation] x y
+  return [format "(%.1f, %.1f) um" [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Gates above other gates go to the centre of the gates that they drive
+foreach name $placed_clock_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    error "clock gate $name drives nothing"
+  }
+  $gate setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  puts "clock gate: $name set at the centre of its $loads loads"
+}
+
+# A root cell set before the tree is built
+if {$clock_root_cell ne ""} {
+  set master [[ord::get_db] findMaster $clock_root_cell]
+  lassign [band_place [$master getWidth]] x y
+  insert_buffer -buffer_cell $clock_root_cell -net [[[$block findBTerm $core_clock_port] getNet] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_root -net_name clock_root
+}
+if {$clock_root_cell ne "" || [llength $placed_clock_gates] > 0} {
+  detailed_placement
+  foreach name $placed_clock_gates {
+    puts "clock gate: $name at [micron_place [$block findInst $name]]"
+  }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
 
-# The root must stand in the centre band, between the data banks and table B.
 set port_net  [[$block findBTerm $core_clock_port] getNet]
 set root      [[lindex [$port_net getITerms] 0] getInst]
 lassign [$root getLocation] root_x root_y
-set band_bottom [[[$block findInst u_bank0_ram.u_macro] getBBox] yMax]
-set table_box   [[$block findInst u_table_b_ram.u_macro] getBBox]
 
 # The tree builder sets the root among its first branches. In the compact
 # derivative, with the stream FIFOs held at both edges, that put it at x = 243
@@ -75,10 +128,7 @@ set table_box   [[$block findInst u_table_b_ram.u_macro] getBBox]
 # the clock pin and legalized with the rest.
 if {$root_y < $band_bottom || $root_y > [$table_box yMin]
     || $root_x < [$table_box xMin] || $root_x > [$table_box xMax]} {
-  set pin_box [[lindex [[$block findBTerm $core_clock_port] getBPins] 0] getBBox]
-  set width   [[$root getMaster] getWidth]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$table_box xMin]), [$table_box xMax] - $width)}]
-  set y [expr {$band_bottom + (([$table_box yMin] - $band_bottom) / 2)}]
+  lassign [band_place [[$root getMaster] getWidth]] x y
   puts [format "clock root: %s moved from (%.1f, %.1f) um into the band" [$root getName] \
     [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
   $root setLocation $x $y
@@ -123,9 +173,11 @@ proc capture_registers {sram} {
   return [lsort -unique $flops]
 }
 
-# Clock gate above a register, through the tree's buffers
+# Highest clock gate above a register, through the tree's buffers and any
+# gates below it
 proc clock_gate_of {flop} {
   set net [[$flop findITerm CLK] getNet]
+  set gate ""
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -134,12 +186,14 @@ proc clock_gate_of {flop} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      return $gate
     }
     if {[string match {*gcp*} [[$driver getMaster] getName]]} {
-      return $driver
+      set gate $driver
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
     }
-    set net [[$driver findITerm A] getNet]
   }
 }
 
@@ -318,6 +372,9 @@ set tree_done [clock seconds]
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$power_recovery_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+}
 detailed_placement
 source $flow_dir/port_buffers.tcl
 if {[restore_port_buffers] > 0} {

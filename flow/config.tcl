@@ -167,6 +167,12 @@ set cts_root_buffer    sg13g2_buf_16
 set insertion_max      2.7
 set skew_max           0.6
 
+# Cell placed at the core clock port and set in the centre band before the
+# tree is built, none to leave the root to the tree builder; and gates above
+# other gates that are set at the centre of the gates they drive
+set clock_root_cell    ""
+set placed_clock_gates {}
+
 # A tree load that only a wire round an SRAM's end reaches is moved to an
 # earlier net of its branch within the reach (um), at least a step (ns)
 # earlier, and buffers bring it within the tolerance (ns) of its planned
@@ -202,6 +208,10 @@ set planned_skew_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # Hold into the kit's SRAMs needs a margin of 0.1 ns to pass at sign-off.
 set hold_margin        0.1
 set setup_margin       0.0
+
+# Setup slack kept where spare slack goes to smaller cells, none for no
+# power recovery
+set power_recovery_margin ""
 
 # ----------------------------------------------------------------------------
 # Routing

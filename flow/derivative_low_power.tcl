@@ -1,0 +1,34 @@
+# ============================================================================
+# derivative_low_power.tcl : layout settings of the low-power revision
+# ============================================================================
+# Read at the end of config.tcl when DERIVATIVE is low_power. Floorplan,
+# pins, SRAM places and power grid are release 1.0's.
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# A chip takes these views in place of release 1.0's, under the same name
+set view_name          ranohira_dsp
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The root stands in the centre band before the tree is built, so that the
+# builder balances every branch from there.
+set clock_root_cell    sg13g2_buf_16
+
+# Gates above other gates stand at the centre of the gates they drive
+set placed_clock_gates {u_pipeline_gate.u_cell}
+
+# Release 1.0's tree put a 16x buffer at the head of every gated branch
+# (104 of them) and on the upper levels. Each branch drives at most eight
+# cells a level, which an 8x buffer serves.
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer    sg13g2_buf_8
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# After setup and hold repair, cells on paths with more slack than this are
+# made smaller
+set power_recovery_margin 0.4
