@@ -120,3 +120,44 @@ LEF_REFERENCE ?=
 lef-compare: $(VIEWS).lef
 	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare needs LEF_REFERENCE, the abstract to compare with"; exit 1; }
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS).lef
+
+# =============================================================================
+# Views against a reference
+# =============================================================================
+# Each target reads the files as they stand, so that comparing never starts
+# the flow, and writes its tables to $(B)/reports. A missing file, a pin or
+# arc on one side only or a line that cannot be read fails it.
+#
+# make liberty-compare LIBERTY_REFERENCE_DIR=FOLDER compares the slow and
+# fast timing models with those of the same name in FOLDER, every arc at
+# COMPARE_TRANSITION (ns) and COMPARE_LOAD (pF), or at each table's largest
+# value with COMPARE_LARGEST=1. make antenna-compare LEF_REFERENCE=FILE
+# compares every pin's antenna figures with another abstract, and make
+# clock-compare CLOCK_REFERENCE=FILE the insertion delay of the clock report
+# with another clock report.
+LIBERTY_REFERENCE_DIR ?=
+CLOCK_REFERENCE       ?=
+COMPARE_TRANSITION    ?= 0.1
+COMPARE_LOAD          ?= 0.02
+COMPARE_LARGEST       ?=
+
+.PHONY: liberty-compare antenna-compare clock-compare
+
+liberty-compare:
+	@test -n "$(LIBERTY_REFERENCE_DIR)" || { echo "liberty-compare needs LIBERTY_REFERENCE_DIR, the views to compare with"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/liberty_compare.py \
+	    --corner slow $(LIBERTY_REFERENCE_DIR)/$(VIEW_NAME)_slow.lib $(VIEWS)_slow.lib \
+	    --corner fast $(LIBERTY_REFERENCE_DIR)/$(VIEW_NAME)_fast.lib $(VIEWS)_fast.lib \
+	    --transition $(COMPARE_TRANSITION) --load $(COMPARE_LOAD) $(if $(COMPARE_LARGEST),--largest) \
+	    --out $(B)/reports/liberty_compare.rst
+
+antenna-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "antenna-compare needs LEF_REFERENCE, the abstract to compare with"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/antenna_compare.py $(LEF_REFERENCE) $(VIEWS).lef --out $(B)/reports/antenna_compare.rst
+
+clock-compare:
+	@test -n "$(CLOCK_REFERENCE)" || { echo "clock-compare needs CLOCK_REFERENCE, the clock report to compare with"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/clock_compare.py $(CLOCK_REFERENCE) $(B)/reports/clock.txt --out $(B)/reports/clock_compare.rst

@@ -277,6 +277,8 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make ECO=eco2 eco-netlist`, `equiv`, `signoff`, `own-checks`, `views` | ECO 2's netlist (the same mapping on the derivative's final database, or on `ECO_NETLIST_DB`), its proof against the patched RTL, and the same targets as for ECO 1, signed off with `signoff/ranohira_dsp_compact_eco2.toml`; the views are named `ranohira_dsp_compact`, and `make DERIVATIVE=compact signoff` goes on to ECO 2 |
 | `make ECO=eco2 eco-map`, `make ECO=eco2 eco-cases` | the picture of ECO 2's rewired cells (`doc/images/eco2_cells.png`), and ECO 2's case folders `tests/cases/eco2_*` from `tests/cases/generate_eco2.py` |
 | `make DERIVATIVE=compact lef-compare LEF_REFERENCE=...` | the views' LEF against another abstract of the block: size and every pin's direction and shapes |
+| `make GRADE=135 liberty-compare LIBERTY_REFERENCE_DIR=build/views` | the views' slow and fast timing models against those of another build, every port arc at an input transition of 0.1 ns and a load of 0.02 pF (`COMPARE_TRANSITION`, `COMPARE_LOAD`, or each table's largest value with `COMPARE_LARGEST=1`), with the pin capacitance and limits that differ, as tables in `$(B)/reports/liberty_compare.rst` |
+| `make GRADE=135 antenna-compare LEF_REFERENCE=...`, `make GRADE=135 clock-compare CLOCK_REFERENCE=...` | every pin's antenna figures in the views' LEF against another abstract, and the clock report's insertion delay and skew at each corner against another clock report, as tables in `$(B)/reports/antenna_compare.rst` and `clock_compare.rst` |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 | `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
 
