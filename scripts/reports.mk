@@ -112,12 +112,14 @@ doc-tables:
 # Abstract comparison
 # =============================================================================
 # make lef-compare LEF_REFERENCE=FILE compares the views' LEF with another
-# abstract of the block: its size and every pin's direction and shapes
+# abstract of the block: its size and every pin's direction and shapes. The
+# Makefile sets VIEWS after it includes this file, so the views are named in
+# the recipe alone, where a prerequisite would read as .lef.
 LEF_REFERENCE ?=
 
 .PHONY: lef-compare
 
-lef-compare: $(VIEWS).lef
+lef-compare:
 	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare needs LEF_REFERENCE, the abstract to compare with"; exit 1; }
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS).lef
 
