@@ -82,3 +82,18 @@
      .test_enable (scan_en),
      .gated_clk   (word_clk)
    );
+--- a/rtl/host_loader.sv
++++ b/rtl/host_loader.sv
+@@ -61,9 +61,11 @@
+     end
+   end
+ 
++  // The word is read only when word_valid follows it, or by the SRAMs under
++  // a write strobe that needs word_valid, so it takes only offered words.
+   clock_gate u_word_gate (
+     .clk         (clk),
+-    .enable      (host_ready),
++    .enable      (host_valid & host_ready),
+     .test_enable (scan_en),
+     .gated_clk   (word_clk)
+   );

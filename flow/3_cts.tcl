@@ -106,6 +106,7 @@ if {$clock_root_cell ne ""} {
   insert_buffer -buffer_cell $clock_root_cell -net [[[$block findBTerm $core_clock_port] getNet] getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_root -net_name clock_root
+  set_dont_touch [get_cells clock_root*]
 }
 if {$clock_root_cell ne "" || [llength $placed_clock_gates] > 0} {
   detailed_placement
@@ -120,6 +121,25 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
 
 set port_net  [[$block findBTerm $core_clock_port] getNet]
 set root      [[lindex [$port_net getITerms] 0] getInst]
+
+# The tree builder buffers the long wire from the port to a root set before
+# it ran. That buffer is taken out, so that the set root is the first cell.
+if {$clock_root_cell ne "" && ![string match clock_root* [$root getName]]} {
+  puts "clock root: [$root getName] between the port and the set root taken out"
+  set buffer_net [[$root findITerm X] getNet]
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set cell [get_cells [[$iterm getInst] getName]]
+      unset_dont_touch $cell
+      $iterm disconnect
+      $iterm connect $port_net
+      set_dont_touch $cell
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $buffer_net
+  set root [[lindex [$port_net getITerms] 0] getInst]
+}
 lassign [$root getLocation] root_x root_y
 
 # The tree builder sets the root among its first branches. In the compact

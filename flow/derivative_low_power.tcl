@@ -20,6 +20,13 @@ set clock_root_cell    sg13g2_buf_16
 # Gates above other gates stand at the centre of the gates they drive
 set placed_clock_gates {u_pipeline_gate.u_cell}
 
+# The SRAMs must see every edge while the core is halted, for host writes,
+# while their capture registers stand behind the pipeline gate. The tree
+# builder therefore balances the SRAM clock pins on the free-running tree
+# with every other sink, in place of release 1.0's branches by the capture
+# registers.
+set planned_skew       {}
+
 # Release 1.0's tree put a 16x buffer at the head of every gated branch
 # (104 of them) and on the upper levels. Each branch drives at most eight
 # cells a level, which an 8x buffer serves.
@@ -31,4 +38,4 @@ set cts_root_buffer    sg13g2_buf_8
 # ----------------------------------------------------------------------------
 # After setup and hold repair, cells on paths with more slack than this are
 # made smaller
-set power_recovery_margin 0.4
+set power_recovery_margin 0.2
