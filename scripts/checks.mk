@@ -94,3 +94,39 @@ endef
 fifo-word-proof: $(ECO_SRC_READY)
 	$(call unreset_proof,word,PASS)
 	$(call unreset_proof,word_valid,FAIL)
+
+# =============================================================================
+# Held sample word proof
+# =============================================================================
+# The patched sample FIFO, whose word register holds between offered samples,
+# is proved equal to the frozen one at the FIFO's ports, from reset on. The
+# proof must fail when both copies show the word register at head while the
+# FIFO is empty, since only the held word then tells them apart.
+HELD_FILES = tests/formal/sample_fifo_held.sby tests/formal/sample_fifo_held.sv tests/scan/sg13g2_slgcp_1.v
+
+# $(call held_proof,NAME,SED_SCRIPT,VERDICT): the proof on both copies, each
+# edited by SED_SCRIPT if one is given, must end in VERDICT
+define held_proof
+	@rm -rf $(BUILD)/formal/$(1) && mkdir -p $(BUILD)/formal/$(1) $(BUILD)/logs
+	@cp $(HELD_FILES) rtl/clock_gate.sv $(BUILD)/formal/$(1)/
+	@cmp -s rtl/clock_gate.sv $(ECO_SRC)/rtl/clock_gate.sv || \
+	    { echo "the patched clock_gate.sv differs from the frozen one, which the proof reads"; exit 1; }
+	@for copy in frozen patched; do \
+	    source=$$(test $$copy = frozen && echo rtl || echo $(ECO_SRC)/rtl)/sample_fifo.sv; \
+	    target=$(BUILD)/formal/$(1)/sample_fifo_$$copy.sv; \
+	    $(if $(2),sed -f $(2) $$source | cmp -s - $$source && { echo "$(2) changes nothing in $$source"; exit 1; };) \
+	    sed -e "s/^module sample_fifo\b/module sample_fifo_$$copy/" $(if $(2),-f $(2)) $$source > $$target; \
+	    grep -q "^module sample_fifo_$$copy\b" $$target || { echo "no module sample_fifo in $$source"; exit 1; }; \
+	done
+	cd $(BUILD)/formal/$(1) && sby -f sample_fifo_held.sby > $(BUILD)/logs/held_proof_$(1).log 2>&1 || true
+	@verdict=$$(cut -d' ' -f1 $(BUILD)/formal/$(1)/sample_fifo_held/status 2>/dev/null || true); \
+	    echo "$(1)$(if $(2), with $(notdir $(2))): $${verdict:-no verdict}, expected $(3)"; \
+	    test "$$verdict" = "$(3)" || { tail -n 20 $(BUILD)/logs/held_proof_$(1).log; exit 1; }
+endef
+
+.PHONY: held-word-proof
+
+held-word-proof: $(ECO_SRC_READY)
+	@test -n "$(PATCH_SET)" || { echo "held-word-proof compares a patched sample FIFO with rtl/, so give DERIVATIVE=low_power"; exit 1; }
+	$(call held_proof,held_word,,PASS)
+	$(call held_proof,held_word_read,tests/formal/head_shows_word.sed,FAIL)
