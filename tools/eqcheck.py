@@ -4,11 +4,14 @@
 # =============================================================================
 """Prove a netlist equal to the RTL of a design file (design.json) with eqcheck.
 
-Usage: tools/eqcheck.py NETLIST WORK_DIR [--design FILE] [--hints DIR]
+Usage: tools/eqcheck.py NETLIST WORK_DIR [--design FILE] [--hints DIR] [--gates-as-enables]
 
 NETLIST is a Verilog netlist, or a layout database (.odb) or DEF, from which
 the layout tool writes one. A netlist with scan flip-flops is compared with
-scan_en held at 0 and without the scan outputs. Only exit status 0 passes.
+scan_en held at 0 and without the scan outputs. --gates-as-enables lets a
+clock gate of the netlist that the RTL lacks stand for the enable of the
+registers behind it. Only exit status 0 passes. A run that does not pass
+prints the netlist's points that differ, where eqcheck names them.
 """
 
 import argparse
@@ -144,6 +147,8 @@ def main():
     parser.add_argument("--design", type=Path, default=Path("design.json"), help="design file naming the RTL")
     parser.add_argument("--budget", type=int, default=int(os.environ.get("EQUIV_BUDGET", "1800")))
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="clock gates stand for the enables of their registers")
     args = parser.parse_args()
 
     design = json.loads(args.design.read_text())
@@ -199,6 +204,7 @@ def main():
         top=top,
         liberty_files="[" + ", ".join(f"'{lib}'" for lib in LIBERTY) + "]",
         constants=f"{{{SCAN_ENABLE}: 0}}" if scan else "{}",
+        clock_gates="as_enables" if args.gates_as_enables else "as_cells",
         hints="[" + ", ".join(f"'{hint}'" for hint in hints) + "]",
         budget_wall_s=args.budget,
         threads=args.threads,
@@ -210,6 +216,14 @@ def main():
     print(f"{args.netlist}: {'scan held off, ' if scan else ''}exit {status}")
     for line in verdict[-1:]:
         print(line.split("[eqcheck] ", 1)[-1])
+
+    # Points that differ, from the report's diagnosis
+    report = work / "report.json"
+    if status != 0 and report.is_file():
+        failing = json.loads(report.read_text()).get("diagnosis", {}).get("failing", [])
+        points = [point.get("candidate", "") for point in failing]
+        if points:
+            print(f"points that differ ({len(points)}): {' '.join(points)}")
     return status
 
 
