@@ -130,3 +130,49 @@ held-word-proof: $(ECO_SRC_READY)
 	@test -n "$(PATCH_SET)" || { echo "held-word-proof compares a patched sample FIFO with rtl/, so give DERIVATIVE=low_power"; exit 1; }
 	$(call held_proof,held_word,,PASS)
 	$(call held_proof,held_word_read,tests/formal/head_shows_word.sed,FAIL)
+
+# =============================================================================
+# Equivalence with the frozen RTL
+# =============================================================================
+# The patched netlist is proved equal, register by register, to the patched
+# RTL and to the frozen RTL with the patched sample FIFO in place of the
+# frozen one, which held-word-proof covers at the FIFO's ports. A clock gate
+# that the frozen RTL lacks stands for the enable of the registers behind it.
+# With the pipeline gate enabled by running alone, the proof must not pass and
+# must name the PC among the points that differ, since its load in a taken
+# start's cycle is then lost.
+FROZEN_EQUIV := $(B)/frozen_equiv
+FROZEN_BAD   := tests/equiv/pipeline_gate_running.sed
+BAD_RTL      := $(FROZEN_EQUIV)/bad/rtl
+
+.PHONY: frozen-equiv
+
+frozen-equiv: $(SYNTH_OUT) $(ECO_SRC_READY)
+	@test -n "$(PATCH_SET)" || { echo "frozen-equiv proves a patched netlist against rtl/, so give DERIVATIVE=low_power"; exit 1; }
+	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
+	@rm -rf $(FROZEN_EQUIV) && mkdir -p $(FROZEN_EQUIV) $(BUILD)/logs
+
+# reference: the frozen files with the patched sample FIFO
+	@python3 -c 'import json, sys; \
+	    design = json.load(open("design.json")); \
+	    files = [name.replace("rtl/sample_fifo.sv", "$(ECO_SRC)/rtl/sample_fifo.sv") for name in design["files"]]; \
+	    files != design["files"] or sys.exit("design.json names no rtl/sample_fifo.sv"); \
+	    json.dump({"top": design["top"], "files": files, "inc": design.get("inc", [])}, open("$(FROZEN_EQUIV)/reference.json", "w"), indent=2)'
+
+# patched netlist
+	$(call run_logged,$(EQUIV_RUN) $(SYNTH_OUT) $(FROZEN_EQUIV)/patch --design $(FROZEN_EQUIV)/reference.json \
+	    --hints $(B)/synth/stages --gates-as-enables,$(B)/logs/frozen_equiv_patch.log)
+	@tail -n 2 $(B)/logs/frozen_equiv_patch.log
+
+# bad patch, synthesized and proved the same way
+	@mkdir -p $(FROZEN_EQUIV)/bad && cp -r $(ECO_SRC)/rtl $(BAD_RTL)
+	@sed -i -f $(FROZEN_BAD) $(BAD_RTL)/ranohira_dsp.sv
+	@! cmp -s $(BAD_RTL)/ranohira_dsp.sv $(ECO_SRC)/rtl/ranohira_dsp.sv || \
+	    { echo "$(FROZEN_BAD) changes nothing in ranohira_dsp.sv"; exit 1; }
+	$(call run_logged,$(SYNTH_RUN) $(FROZEN_EQUIV)/bad/synth $(patsubst $(ECO_SRC)/rtl/%,$(BAD_RTL)/%,$(RTL_FILES)),$(B)/logs/frozen_equiv_bad_synth.log)
+	@status=0; $(EQUIV_RUN) $(FROZEN_EQUIV)/bad/synth/$(TOP).v $(FROZEN_EQUIV)/bad/equiv --design $(FROZEN_EQUIV)/reference.json \
+	    --hints $(FROZEN_EQUIV)/bad/synth/stages --gates-as-enables > $(B)/logs/frozen_equiv_bad.log 2>&1 || status=$$?; \
+	    tail -n 3 $(B)/logs/frozen_equiv_bad.log | cut -c1-300; \
+	    test $$status -ne 0 && grep -qE '^points that differ .*u_front_end\.pc\[' $(B)/logs/frozen_equiv_bad.log || \
+	    { echo "the bad patch ended with exit $$status, without the PC among the points that differ"; exit 1; }; \
+	    echo "bad patch: exit $$status, the PC among the points that differ, as expected"
