@@ -73,7 +73,7 @@ capture-check: $(ECO_SRC_READY)
 # The sample FIFO with its word register unreset is proved equal to the RTL at
 # the FIFO's ports, from reset on. The same proof with word_valid unreset must
 # fail, since that reset does reach the ports.
-PROOF_RTL   = $(if $(ECO),$(ECO_SRC)/rtl,rtl)
+PROOF_RTL   = $(if $(PATCH_SET),$(ECO_SRC)/rtl,rtl)
 PROOF_FILES = tests/formal/sample_fifo_word.sby tests/formal/sample_fifo_word.sv tests/scan/sg13g2_slgcp_1.v
 
 # $(call unreset_proof,REGISTER,VERDICT): the proof with REGISTER unreset must
