@@ -279,6 +279,8 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make DERIVATIVE=compact lef-compare LEF_REFERENCE=...` | the views' LEF against another abstract of the block: size and every pin's direction and shapes |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 | `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
+| `make DERIVATIVE=low_power held-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the low-power sample FIFO, whose word register holds between offered samples, equals the frozen one at the FIFO's ports from reset on with scan_en low, and that it fails when both show the word register at head while empty |
+| `make DERIVATIVE=low_power frozen-equiv` | the low-power netlist proved register by register against its patched RTL and against the frozen RTL with the patched sample FIFO in place, with clock gates taken as enables; the same proof of a pipeline gate enabled by `running` alone must fail and name the PC |
 
 With `GRADE`, `ECO` and `DERIVATIVE` empty, the default, every command
 builds release 1.0 in `build/`; at most one of them may be given.
