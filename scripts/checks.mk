@@ -147,8 +147,8 @@ BAD_RTL      := $(FROZEN_EQUIV)/bad/rtl
 
 .PHONY: frozen-equiv
 
-frozen-equiv: $(SYNTH_OUT) $(ECO_SRC_READY)
-	@test -n "$(PATCH_SET)" || { echo "frozen-equiv proves a patched netlist against rtl/, so give DERIVATIVE=low_power"; exit 1; }
+frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY))
+	@test -n "$(filter low_power,$(PATCH_SET))" || { echo "frozen-equiv proves the low-power netlist against rtl/, so give DERIVATIVE=low_power"; exit 1; }
 	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
 	@rm -rf $(FROZEN_EQUIV) && mkdir -p $(FROZEN_EQUIV) $(BUILD)/logs
 
