@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan flush, reset X, capture and FIFO proof targets
+# checks.mk : scan flush, reset X, capture, proof and equivalence targets
 # =============================================================================
 
 # Included after the Makefile's own rules, whose variables the prerequisites
