@@ -610,3 +610,4 @@ clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \
 	       $(B)/signoff_bench $(if $(PATCH_SET),$(B)/src) $(if $(ECO),$(B)/netlist) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
 include scripts/checks.mk
+include scripts/power.mk
