@@ -96,47 +96,56 @@ fifo-word-proof: $(ECO_SRC_READY)
 	$(call unreset_proof,word_valid,FAIL)
 
 # =============================================================================
-# Held sample word proof
+# Held word proofs
 # =============================================================================
-# The patched sample FIFO, whose word register holds between offered samples,
-# is proved equal to the frozen one at the FIFO's ports, from reset on. The
-# proof must fail when both copies show the word register at head while the
-# FIFO is empty, since only the held word then tells them apart.
-HELD_FILES = tests/formal/sample_fifo_held.sby tests/formal/sample_fifo_held.sv tests/scan/sg13g2_slgcp_1.v
+# The patched sample FIFO and host loader, whose word registers hold between
+# offered words, are proved equal to the frozen ones from reset on: the FIFO
+# at every port, and the loader at every port but write_data, which must be
+# equal whenever a write strobe is high. Each proof must fail when both
+# copies read the word register without an offered word (the FIFO's head
+# while it is empty, the loader's header decode), since only the held word
+# then tells them apart.
+HELD_FILES = tests/scan/sg13g2_slgcp_1.v rtl/clock_gate.sv rtl/ranohira_pkg.sv
 
-# $(call held_proof,NAME,SED_SCRIPT,VERDICT): the proof on both copies, each
-# edited by SED_SCRIPT if one is given, must end in VERDICT
+# $(call held_proof,NAME,MODULE,SED_SCRIPT,VERDICT): the proof of MODULE on
+# both copies, each edited by SED_SCRIPT if one is given, must end in VERDICT.
+# The formal front end takes a package import only outside the module header,
+# so the import moves to the top of the copy.
 define held_proof
 	@rm -rf $(BUILD)/formal/$(1) && mkdir -p $(BUILD)/formal/$(1) $(BUILD)/logs
-	@cp $(HELD_FILES) rtl/clock_gate.sv $(BUILD)/formal/$(1)/
-	@cmp -s rtl/clock_gate.sv $(ECO_SRC)/rtl/clock_gate.sv || \
-	    { echo "the patched clock_gate.sv differs from the frozen one, which the proof reads"; exit 1; }
+	@cp $(HELD_FILES) tests/formal/$(2)_held.sby tests/formal/$(2)_held.sv $(BUILD)/formal/$(1)/
+	@for file in clock_gate.sv ranohira_pkg.sv; do \
+	    cmp -s rtl/$$file $(ECO_SRC)/rtl/$$file || { echo "the patched $$file differs from the frozen one, which the proof reads"; exit 1; }; done
 	@for copy in frozen patched; do \
-	    source=$$(test $$copy = frozen && echo rtl || echo $(ECO_SRC)/rtl)/sample_fifo.sv; \
-	    target=$(BUILD)/formal/$(1)/sample_fifo_$$copy.sv; \
-	    $(if $(2),sed -f $(2) $$source | cmp -s - $$source && { echo "$(2) changes nothing in $$source"; exit 1; };) \
-	    sed -e "s/^module sample_fifo\b/module sample_fifo_$$copy/" $(if $(2),-f $(2)) $$source > $$target; \
-	    grep -q "^module sample_fifo_$$copy\b" $$target || { echo "no module sample_fifo in $$source"; exit 1; }; \
+	    source=$$(test $$copy = frozen && echo rtl || echo $(ECO_SRC)/rtl)/$(2).sv; \
+	    target=$(BUILD)/formal/$(1)/$(2)_$$copy.sv; \
+	    $(if $(3),sed -f $(3) $$source | cmp -s - $$source && { echo "$(3) changes nothing in $$source"; exit 1; };) \
+	    sed -e "s/^module $(2)\b/module $(2)_$$copy/" $(if $(3),-f $(3)) $$source > $$target; \
+	    if grep -q '^  import ranohira_pkg::\*;$$' $$target; then \
+	        sed -i -e '/^  import ranohira_pkg::\*;$$/d' -e '1i import ranohira_pkg::*;' $$target; fi; \
+	    grep -q "^module $(2)_$$copy\b" $$target || { echo "no module $(2) in $$source"; exit 1; }; \
 	done
-	cd $(BUILD)/formal/$(1) && sby -f sample_fifo_held.sby > $(BUILD)/logs/held_proof_$(1).log 2>&1 || true
-	@verdict=$$(cut -d' ' -f1 $(BUILD)/formal/$(1)/sample_fifo_held/status 2>/dev/null || true); \
-	    echo "$(1)$(if $(2), with $(notdir $(2))): $${verdict:-no verdict}, expected $(3)"; \
-	    test "$$verdict" = "$(3)" || { tail -n 20 $(BUILD)/logs/held_proof_$(1).log; exit 1; }
+	cd $(BUILD)/formal/$(1) && sby -f $(2)_held.sby > $(BUILD)/logs/held_proof_$(1).log 2>&1 || true
+	@verdict=$$(cut -d' ' -f1 $(BUILD)/formal/$(1)/$(2)_held/status 2>/dev/null || true); \
+	    echo "$(1)$(if $(3), with $(notdir $(3))): $${verdict:-no verdict}, expected $(4)"; \
+	    test "$$verdict" = "$(4)" || { tail -n 20 $(BUILD)/logs/held_proof_$(1).log; exit 1; }
 endef
 
 .PHONY: held-word-proof
 
 held-word-proof: $(ECO_SRC_READY)
-	@test -n "$(PATCH_SET)" || { echo "held-word-proof compares a patched sample FIFO with rtl/, so give DERIVATIVE=low_power"; exit 1; }
-	$(call held_proof,held_word,,PASS)
-	$(call held_proof,held_word_read,tests/formal/head_shows_word.sed,FAIL)
+	@test -n "$(PATCH_SET)" || { echo "held-word-proof compares patched units with rtl/, so give DERIVATIVE=low_power"; exit 1; }
+	$(call held_proof,held_sample_word,sample_fifo,,PASS)
+	$(call held_proof,held_sample_word_read,sample_fifo,tests/formal/head_shows_word.sed,FAIL)
+	$(call held_proof,held_host_word,host_loader,,PASS)
+	$(call held_proof,held_host_word_read,host_loader,tests/formal/header_without_word.sed,FAIL)
 
 # =============================================================================
 # Equivalence with the frozen RTL
 # =============================================================================
 # The patched netlist is proved equal, register by register, to the patched
-# RTL and to the frozen RTL with the patched sample FIFO in place of the
-# frozen one, which held-word-proof covers at the FIFO's ports. A clock gate
+# RTL and to the frozen RTL with the patched sample FIFO and host loader in
+# place of the frozen ones, which held-word-proof covers at their ports. A clock gate
 # that the frozen RTL lacks stands for the enable of the registers behind it.
 # With the pipeline gate enabled by running alone, the proof must not pass and
 # must name the PC among the points that differ, since its load in a taken
@@ -152,11 +161,12 @@ frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY
 	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
 	@rm -rf $(FROZEN_EQUIV) && mkdir -p $(FROZEN_EQUIV) $(BUILD)/logs
 
-# reference: the frozen files with the patched sample FIFO
+# reference: the frozen files with the patched sample FIFO and host loader
 	@python3 -c 'import json, sys; \
 	    design = json.load(open("design.json")); \
-	    files = [name.replace("rtl/sample_fifo.sv", "$(ECO_SRC)/rtl/sample_fifo.sv") for name in design["files"]]; \
-	    files != design["files"] or sys.exit("design.json names no rtl/sample_fifo.sv"); \
+	    held = ["rtl/sample_fifo.sv", "rtl/host_loader.sv"]; \
+	    files = [name.replace("rtl/", "$(ECO_SRC)/rtl/") if name in held else name for name in design["files"]]; \
+	    sum(name in held for name in design["files"]) == len(held) or sys.exit("design.json lacks one of " + " ".join(held)); \
 	    json.dump({"top": design["top"], "files": files, "inc": design.get("inc", [])}, open("$(FROZEN_EQUIV)/reference.json", "w"), indent=2)'
 
 # patched netlist
