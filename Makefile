@@ -133,7 +133,7 @@ CORE_PERIOD := $(shell python3 -c 'import json; \
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 comma       := ,
 
-.PHONY: all synth floorplan place cts route final eco views views-check equiv checks early bench signoff signoff-run own-checks clock-report ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final eco views views-check equiv checks early bench signoff signoff-run own-checks clock-report ci-flow clean FORCE
 all: place
 
 # =============================================================================
@@ -580,31 +580,50 @@ ci-flow:
 	$(MAKE) equiv NETLIST=$(B)/pnr/2_place.odb
 	$(MAKE) early
 
-# The test command of the repository: release 1.0's bench, whose RTL and
-# bench are locked, without mutants; ECO 1's bench with coverage, and ECO 2's
-# with coverage and mutants (ECO 1's mutants run in make signoff); the status
-# capture check of both releases; the sample FIFO word proof; the flow through
-# global placement with its checks for release 1.0, the 135 MHz grade and the
-# compact derivative with its spare pool, whose netlists are proved equal to
-# the patched RTL; ECO 1's synthesis and netlist, proved equal to its patched
-# RTL; and ECO 2 mapped onto the spare pool of the derivative's placed
-# database, proved equal to its patched RTL
+# The test command of the repository, in three chains that share no build
+# folder and run side by side: release 1.0's bench, whose RTL and bench are
+# locked, without mutants, its status capture check and its flow through
+# global placement, then ECO 1's bench with coverage, capture check, sample
+# FIFO word proof, synthesis and netlist, proved equal to its patched RTL;
+# the compact derivative's flow with its spare pool, ECO 2's bench with
+# coverage and mutants (ECO 1's mutants run in make signoff) and ECO 2 mapped
+# onto the pool of the derivative's placed database and proved equal to its
+# patched RTL, then the 135 MHz grade's flow; and the low-power revision's
+# bench with coverage, its held word proofs, capture check, flow and the
+# proof of its netlist against the frozen RTL. Each flow runs its floorplan
+# check, equivalence proofs and early sign-off check.
+CI_CHAINS := ci-release ci-compact ci-low-power
+
+.PHONY: ci $(CI_CHAINS)
+
 ci:
-	$(MAKE) bench BENCH_CHECKS=lock,design,bench
-	$(MAKE) ECO=eco1 bench BENCH_CHECKS=lock,design,bench,coverage
-	$(MAKE) ECO=eco2 bench
-	$(MAKE) capture-check
-	$(MAKE) ECO=eco1 capture-check
-	$(MAKE) ECO=eco1 fifo-word-proof
-	$(MAKE) ci-flow
-	$(MAKE) GRADE=135 ci-flow
-	$(MAKE) DERIVATIVE=compact ci-flow
-	$(MAKE) ECO=eco1 synth
-	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/synth/$(TOP).v
-	$(MAKE) ECO=eco1 eco-netlist
-	$(MAKE) ECO=eco1 equiv NETLIST=build/eco1/netlist/$(TOP).v
-	$(MAKE) ECO=eco2 eco-netlist ECO_NETLIST_DB=build/compact/pnr/2_place.odb
-	$(MAKE) ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v ECO_NETLIST_DB=build/compact/pnr/2_place.odb
+	$(MAKE) -j $(words $(CI_CHAINS)) --output-sync=recurse $(CI_CHAINS)
+
+ci-release:
+	$(MAKE) -j1 bench BENCH_CHECKS=lock,design,bench
+	$(MAKE) -j1 capture-check
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 ECO=eco1 bench BENCH_CHECKS=lock,design,bench,coverage
+	$(MAKE) -j1 ECO=eco1 capture-check
+	$(MAKE) -j1 ECO=eco1 fifo-word-proof
+	$(MAKE) -j1 ECO=eco1 synth
+	$(MAKE) -j1 ECO=eco1 equiv NETLIST=build/eco1/synth/$(TOP).v
+	$(MAKE) -j1 ECO=eco1 eco-netlist
+	$(MAKE) -j1 ECO=eco1 equiv NETLIST=build/eco1/netlist/$(TOP).v
+
+ci-compact:
+	$(MAKE) -j1 DERIVATIVE=compact ci-flow
+	$(MAKE) -j1 ECO=eco2 bench
+	$(MAKE) -j1 ECO=eco2 eco-netlist ECO_NETLIST_DB=build/compact/pnr/2_place.odb
+	$(MAKE) -j1 ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v ECO_NETLIST_DB=build/compact/pnr/2_place.odb
+	$(MAKE) -j1 GRADE=135 ci-flow
+
+ci-low-power:
+	$(MAKE) -j1 DERIVATIVE=low_power bench BENCH_CHECKS=lock,design,bench,coverage
+	$(MAKE) -j1 DERIVATIVE=low_power held-word-proof
+	$(MAKE) -j1 DERIVATIVE=low_power capture-check
+	$(MAKE) -j1 DERIVATIVE=low_power ci-flow
+	$(MAKE) -j1 DERIVATIVE=low_power frozen-equiv
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \
