@@ -11,7 +11,8 @@ first written, worked through step by step. The plan was then fixed, and the
 specification carries each fix. Table 1 gives the first review, and Table 2 a
 second one of the fixed plan. A later change of the architecture gets the same
 review. Table 3 gives that of functional ECO 1, Table 4 that of the compact
-derivative, and Table 5 that of its spare pool and metal-only ECO 2.
+derivative, Table 5 that of its spare pool and metal-only ECO 2, and Table 6
+that of the low-power revision.
 
 2 First review
 ==============
@@ -197,4 +198,40 @@ settled in the pool's script, the ECO's stage or its configuration.
    M5    A second bench with mutants beside ECO 1's would take CI    medium    ECO 2's mutants replace ECO 1's in CI, which      CI time of the landing commit
          past 30 minutes, and the ECO's logic check needs a                    stay in make signoff, and the mapping runs on
          database that CI does not build.                                      the placed database.
+   ====  ==========================================================  ========  ================================================  ===============================
+
+7 Review of the low-power revision
+==================================
+
+The low-power revision lays release 1.0's function out anew in the same
+outline, with the same pins, SRAMs and grid, for 10 % less power on the
+workload run (specification, Section 15). A review of the request before any
+change found the cases in Table 6. Each is settled in the revision's patch,
+its configuration or its run record.
+
+.. table:: Table 6. Review of the low-power revision
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   P1    The gates on advance and host_ready and the SRAM enables    high      Each remaining measure is estimated from release  The estimate and before-and-
+         named as measures are already in release 1.0. Beside the              1.0's breakdown by group, unit and phase before   after tables of run r24
+         SRAMs' 5.10 mW, 8.13 mW is left, of which the goal of                 it is taken, and the estimates are summed
+         1.32 mW is 16 %.                                                      against the goal.
+   P2    With only mode, corner and workload fixed, a power window   high      The specification's limits hold the run's length  The workload_ns goal in the
+         over the idle tail lets release 1.0's own netlist meet                to 18,400 to 18,800 ns. The configuration names   revision's sign-off (run r24)
+         both goals, and a Liberty of the project's own could be               no window and no Liberty of its own.
+         named for the SRAMs.
+   P3    The run is about 20 % kernel and 80 % host load, ring       medium    The record gives the power of each phase and of   Phase tables of run r24, before
+         traffic, resets and tail, so a gate on the halted core                the kernel window alone, before and after, as     and after
+         could meet the goal with the kernel's power unchanged.                the project's own estimates.
+   P4    The abstract check compares size and pin shapes only,       medium    The integration notes compare the slow and fast   Integration notes, Section 16
+         while a new layout moves port arcs, the pins' antenna                 Liberty port arc by port arc, the pins' antenna   (make liberty-compare,
+         figures and the clock insertion.                                      figures and the insertion at each corner with     antenna-compare, clock-compare)
+                                                                               release 1.0's.
+   P5    A gate that holds a register where the frozen RTL           medium    Equivalence with the frozen RTL is proved         make DERIVATIVE=low_power
+         overwrites it makes the patched RTL unequal to the frozen             register by register with the two patched units   frozen-equiv and
+         RTL register by register.                                             in the reference, and each unit is proved equal   held-word-proof, in CI
+                                                                               to its frozen copy at its ports, by a proof
+                                                                               that fails on a patch reading the held word.
    ====  ==========================================================  ========  ================================================  ===============================
