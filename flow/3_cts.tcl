@@ -392,9 +392,6 @@ set tree_done [clock seconds]
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-if {$power_recovery_margin ne ""} {
-  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
-}
 detailed_placement
 source $flow_dir/port_buffers.tcl
 if {[restore_port_buffers] > 0} {

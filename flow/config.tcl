@@ -209,10 +209,6 @@ set planned_skew_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 set hold_margin        0.1
 set setup_margin       0.0
 
-# Setup slack kept where spare slack goes to smaller cells, none for no
-# power recovery
-set power_recovery_margin ""
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -11,6 +11,13 @@
 set view_name          ranohira_dsp
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is release 1.0's die. Sized from this netlist at 53 % it came
+# out 8,400 um2 larger (run r25).
+set frozen_outline     {1631.04 1164.24}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The root stands in the centre band before the tree is built, so that the
@@ -32,10 +39,3 @@ set planned_skew       {}
 # cells a level, which an 8x buffer serves.
 set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer    sg13g2_buf_8
-
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-# After setup and hold repair, cells on paths with more slack than this are
-# made smaller
-set power_recovery_margin 0.2
