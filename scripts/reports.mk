@@ -163,3 +163,13 @@ clock-compare:
 	@test -n "$(CLOCK_REFERENCE)" || { echo "clock-compare needs CLOCK_REFERENCE, the clock report to compare with"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/clock_compare.py $(CLOCK_REFERENCE) $(B)/reports/clock.txt --out $(B)/reports/clock_compare.rst
+
+# make route-overflow gives the overflow of each global route in the route
+# stage's log, or in an ECO stage's log where it routes globally
+ROUTE_LOG ?= $(B)/logs/$(if $(ECO),eco,route).log
+
+.PHONY: route-overflow
+
+route-overflow:
+	@test -f $(ROUTE_LOG) || { echo "$(ROUTE_LOG) is missing, so the overflow cannot be counted"; exit 1; }
+	python3 scripts/route_overflow.py $(ROUTE_LOG)
