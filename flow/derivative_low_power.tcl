@@ -34,8 +34,12 @@ set placed_clock_gates {u_pipeline_gate.u_cell}
 # registers.
 set planned_skew       {}
 
-# Release 1.0's tree put a 16x buffer at the head of every gated branch
-# (104 of them) and on the upper levels. Each branch drives at most eight
-# cells a level, which an 8x buffer serves.
-set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer    sg13g2_buf_8
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# Without blockages the placer put logic into channel C2 up to its east
+# mouth, which ran at 127 % of the routing capacity at global route, and
+# clock branches detoured round it (run r25). The compact derivative's soft
+# blockages below the capture rows leave the channels to routes and repair
+# buffers. They guide placement alone and are not part of the abstract.
+set channel_blockage   soft
