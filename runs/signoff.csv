@@ -74,3 +74,18 @@ ranohira_dsp_eco1,setup_slack_ns,0.627868
 ranohira_dsp_eco1,synth_cells,26742
 ranohira_dsp_eco1,timed_endpoints,21486
 ranohira_dsp_eco1,wire_length_um,2.24304e+06
+ranohira_dsp_low_power,bench_cycles,441
+ranohira_dsp_low_power,bench_macs_per_cycle,4
+ranohira_dsp_low_power,cell_area_um2,485145
+ranohira_dsp_low_power,core_area_um2,1.75606e+06
+ranohira_dsp_low_power,die_area_um2,1.89892e+06
+ranohira_dsp_low_power,excepted_endpoints,6842
+ranohira_dsp_low_power,exceptions,16
+ranohira_dsp_low_power,hold_slack_ns,0.117605
+ranohira_dsp_low_power,max_delays_ns,48.333
+ranohira_dsp_low_power,period_ns,8.333
+ranohira_dsp_low_power,power_mw,10.9101
+ranohira_dsp_low_power,setup_slack_ns,0.450076
+ranohira_dsp_low_power,synth_cells,27036
+ranohira_dsp_low_power,timed_endpoints,21424
+ranohira_dsp_low_power,wire_length_um,2.08118e+06
