@@ -449,7 +449,7 @@ release 1.0's, so a chip takes every view of the ECO from that folder.
 
 The Liberty rows compare the views that ``make views`` and
 ``make ECO=eco1 views`` built in run r17, each arc at the largest entry of
-its table (scripts/liberty_compare.py). The hold constraints of ring_in_data[4]
+its table (``make liberty-compare`` with ``COMPARE_LARGEST=1``). The hold constraints of ring_in_data[4]
 and [5] fall because the held byte's bits 5:2 now pass one more gate. The
 views check read the ECO's views back at both corners, and its models stay
 within 0.022 ns of the block's own timing, as release 1.0's do.
@@ -523,7 +523,7 @@ the chip from release 1.0 and ECO 1.
 
 The Liberty rows compare the slow and fast models of the derivative's views
 of run r22 with release 1.0's of run r20, each arc at the largest entry of its
-table (scripts/liberty_compare.py). Every port budget of release 1.0 holds in
+table (``make liberty-compare`` with ``COMPARE_LARGEST=1``). Every port budget of release 1.0 holds in
 the derivative at sign-off. Release 1.3's derivative had result_data up to
 0.95 ns later than release 1.0, from the result FIFO's place at the band's
 west end; the FIFO now stands by the result pins. The longer minimum period
@@ -576,3 +576,124 @@ power on the workload (13.90 mW) are those of the derivative within 0.001 ns
 and 0.001 mW. Firmware that reads the flags after a restart by RESUME sees
 only the saturations of the run since that restart.
 
+
+16 Low-power revision
+=====================
+
+The low-power revision is release 1.0's block laid out anew for about 18 %
+less power on the workload run (specification, Section 15). It keeps release
+1.0's function at the ports, the outline, every pin, the SRAM places and the
+supply grid, and its views carry the name ``ranohira_dsp``, so that a chip can
+take it in place of release 1.0 with its floorplan, netlist and pin places
+unchanged. Its figures are from run r25 at commit 20459e2.
+
+``make DERIVATIVE=low_power views`` writes the views to build/low_power/views.
+The LEF equals release 1.0's in size and in every pin's shapes (``make
+lef-compare``), but every other view changes, and the chip must time its
+paths to the block again with the revision's models. Table 14 gives what
+changes in each view.
+
+.. table:: Table 14. Low-power views against release 1.0's
+
+   ===============  ==========================================================
+   View             Change
+   ===============  ==========================================================
+   LEF              size and pin shapes equal; antenna figures of 101 of
+                    the 144 pins differ (Table 17)
+   GDS              a new layout inside the same outline and grid
+   Netlists         a new synthesis with a clock gate above the front end and
+                    execute stage, and two word registers gated on valid
+   Liberty          port arcs and the clock insertion change (Tables 15, 16)
+   SPEF             a new extraction
+   SDC              none
+   ===============  ==========================================================
+
+The chip balances its clocks against this block, so Table 15 gives the
+insertion delay at each corner beside release 1.0's. The figures come from
+the clock report on each layout's view SPEF (``make clock-compare``), over
+every flip-flop and SRAM clock pin. core_clk reaches the block's sinks up to
+0.49 ns later at slow and 0.18 ns later at fast than in release 1.0, because
+the tree now goes through the pipeline gate to the front end and execute
+stage and the SRAMs hang on the tree in place of their own short branches.
+The Liberty models carry the same change in their min_clock_tree_path and
+max_clock_tree_path arcs (1.288 and 1.495 ns at slow in release 1.0, 1.587
+and 1.991 ns in the revision).
+
+.. table:: Table 15. Clock insertion delay by corner (ns)
+
+   ========  ======  ==============  ==============  =============  ========
+   Clock     Corner  Release 1.0     Revision        Latest change  Skew
+   ========  ======  ==============  ==============  =============  ========
+   core_clk  slow    1.394 to 1.611  1.678 to 2.102  +0.491         0.425
+   core_clk  fast    0.622 to 0.773  0.725 to 0.950  +0.177         0.225
+   ring_clk  slow    0.646 to 0.688  0.742 to 0.774  +0.086         0.031
+   ring_clk  fast    0.281 to 0.300  0.317 to 0.337  +0.037         0.020
+   ========  ======  ==============  ==============  =============  ========
+
+Table 16 lists the port arcs that move by 0.1 ns or more, as ranges over each
+bus, with every arc taken at an input and clock transition of 0.1 ns and a
+load of 0.02 pF (``make liberty-compare``, whose report gives all 778 arcs at
+each corner). Outputs leave later, since the tree is longer, and the hold
+requirements of the inputs grow by the same cause. Every budget of the
+specification still holds in the revision's own sign-off. At fast, where a
+chip closes hold, host_valid, sample_valid, sample_data and result_ready need
+0.12 to 0.21 ns more hold than in release 1.0.
+
+.. table:: Table 16. Port arcs that change by 0.1 ns or more (ns)
+
+   ==============  ===========  ======  ================  ================  ================
+   Pin             Arc          Corner  Release 1.0       Revision          Change
+   ==============  ===========  ======  ================  ================  ================
+   result_data     clock to Q   slow    2.182 to 2.536    2.769 to 3.044    +0.368 to +0.741
+   result_valid    clock to Q   slow    2.136 to 2.184    3.029 to 3.051    +0.847 to +0.912
+   sample_ready    clock to Q   slow    2.209 to 2.263    3.112 to 3.124    +0.852 to +0.913
+   host_ready      clock to Q   slow    3.003 to 3.177    3.353 to 3.494    +0.317 to +0.351
+   ring_out_data   clock to Q   slow    1.186 to 1.257    1.320 to 1.404    +0.134 to +0.179
+   scan_out        clock to Q   slow    2.007 to 3.126    2.585 to 3.514    +0.249 to +1.032
+   host_valid      hold         slow    0.131 to 0.276    0.674 to 0.810    +0.534 to +0.543
+   result_ready    hold         slow    0.355 to 0.467    0.879 to 1.082    +0.524 to +0.615
+   sample_data     hold         slow    0.547 to 0.826    0.984 to 1.132    +0.200 to +0.538
+   sample_valid    hold         slow    0.657 to 0.726    0.961 to 1.057    +0.304 to +0.331
+   host_data       hold         slow    0.688 to 0.813    0.836 to 1.097    +0.024 to +0.357
+   result_ready    setup        slow    0.893 to 0.936    0.241 to 0.296    -0.695 to -0.597
+   sample_data     setup        slow    -0.581 to -0.240  -0.828 to -0.633  -0.504 to -0.130
+   ring_rst_n      setup        slow    1.524             1.010             -0.514
+   result_data     clock to Q   fast    0.965 to 1.079    1.183 to 1.313    +0.168 to +0.312
+   result_valid    clock to Q   fast    0.944 to 0.959    1.299 to 1.305    +0.341 to +0.361
+   sample_ready    clock to Q   fast    0.962 to 0.981    1.329 to 1.332    +0.350 to +0.369
+   host_ready      clock to Q   fast    1.230 to 1.287    1.354 to 1.401    +0.113 to +0.124
+   host_valid      hold         fast    0.229 to 0.284    0.396 to 0.443    +0.159 to +0.167
+   result_ready    hold         fast    0.256 to 0.303    0.412 to 0.491    +0.156 to +0.189
+   sample_data     hold         fast    0.288 to 0.413    0.445 to 0.512    +0.046 to +0.211
+   sample_valid    hold         fast    0.359 to 0.385    0.480 to 0.517    +0.121 to +0.132
+   result_ready    setup        fast    0.241 to 0.242    0.012 to 0.043    -0.230 to -0.198
+   ==============  ===========  ======  ================  ================  ================
+
+A new layout also changes the gates and wires that each pin reaches, and with
+them the antenna figures of the abstract. Table 17 gives the pins whose area
+ratio changes most (``make antenna-compare``, whose report gives every figure
+of every pin). The largest ratio is now 97.7, at ring_rst_n, against 72.7
+in release 1.0 and the kit's limit of 200. A chip that joins these pins with long wires
+on one layer checks them again with the revision's figures.
+
+.. table:: Table 17. Pin antenna figures that change most
+
+   ===============  ==============  ==============  ==============  ==============
+   Pin              Gate area um2   Gate area um2   Area ratio      Area ratio
+   \                release 1.0     revision        release 1.0     revision
+   ===============  ==============  ==============  ==============  ==============
+   ring_rst_n       0.1807          0.1807          32.4            97.7
+   core_rst_n       1.4508          0.7254          4.8             64.0
+   host_data[15]    0.1807          0.1092          33.6            57.4
+   result_ready     0.1807          0.1092          31.3            56.0
+   host_data[3]     0.1807          0.1092          32.4            55.6
+   ring_in_data[5]  0.1807          0.1807          35.2            3.8
+   core_clk         1.4508          1.4508          14.4            1.9
+   ===============  ==============  ==============  ==============  ==============
+
+The revision's power on the workload run is 10.91 mW and 203.1 nJ at the
+typical corner against release 1.0's 13.23 mW and 246.2 nJ. Most of the
+saving falls while the core is halted (specification, Section 15), so a chip
+that keeps the core running saves less: over the kernel alone the project's
+estimate is 51.5 mW against 52.4 mW. Firmware sees no difference, and the
+bench's runs are release 1.0's.

@@ -995,3 +995,146 @@ give keep on every state, and the equivalence proof confirms the result. Of
 the 390 free gates, 128 lay under wiring that may not be routed again and
 were not used.
 
+
+15 Low-power revision
+=====================
+
+The low-power revision, ``ranohira_dsp_low_power``, is release 1.0's block
+laid out anew for less power: the same function at the ports (the frozen RTL,
+without the saturation flags), the same outline of 1631.04 x 1164.24 um, the
+same pins, SRAM places and supply grid, and views under the name
+``ranohira_dsp``, so that a chip can take it in place of release 1.0 with its
+floorplan, netlist and pin places unchanged. Its limits are release 1.0's with
+two goals on the workload run at the typical corner, over the whole run of
+18,400 to 18,800 ns: at most 11.9 mW and 221.6 nJ, 10 % under release 1.0's
+13.23 mW and 246.2 nJ (run r08). ``make DERIVATIVE=low_power`` builds it in
+build/low_power from the RTL with ``eco/low_power_rtl.patch`` and the settings
+``flow/derivative_low_power.tcl``.
+
+15.1 Where the power goes
+-------------------------
+
+Release 1.0 already gates every front-end and execute register group on
+advance, the loader's word register on host_ready and the SRAMs on advance.
+Table 22 breaks its 13.23 mW down by group, from the instance table of its
+sign-off power run and a walk of the clock network in the layout (``make
+power-tables``, run r25). The whole-run figure hides where each group spends
+it. The workload run is about 20 % kernel and 80 % host load, ring traffic,
+resets and idle tail, and in the 80 % the core is halted.
+
+.. table:: Table 22. Release 1.0's workload power by group
+
+   ==============================  ======  ==========  =====================================================
+   Group                           Cells   Power (mW)  What drives it outside the kernel
+   ==============================  ======  ==========  =====================================================
+   SRAMs                           5       5.100       data and mask inputs of the three 64-bit SRAMs follow
+                                                       the loader's word register, which follows the idle
+                                                       host bus
+   Clock tree above the gates      98      1.169       every edge, whatever the gates below pass
+   Clock gates                     105     0.229       every edge at each gate's clock pin
+   Clock branches below the gates  631     0.827       only while the gate is open
+   Flip-flops                      3,365   3.631       the sample and host word registers take the idle
+                                                       buses' data on most edges (0.34 and 0.22 mW), and the
+                                                       sample entries' data pins follow the sample word
+   Repair and port buffers         5,660   1.199       mostly the buffers of the loader's word bus to the
+                                                       SRAMs
+   Logic                           21,270  1.071       the kernel's datapath
+   ==============================  ======  ==========  =====================================================
+
+15.2 Measures
+-------------
+
+Three RTL changes and four layout settings were taken, each from a line of
+Table 22. Table 23 gives the estimate made from release 1.0's tables beside
+the saving measured in run r25.
+
+The RTL changes are a patch that make applies to a copy of the frozen RTL:
+
+- A clock gate, u_pipeline_gate, above the front end and the execute stage,
+  enabled by running | start_taken, with scan_en as its test enable. Every
+  clock gate below it opens only while the core runs or in the cycle of a
+  taken start (advance implies running, and the PC also loads on start), so
+  it changes no register. Run control gives its run state as a port.
+- The sample FIFO's word register is gated by sample_valid & sample_ready in
+  place of sample_ready. It is read only when word_valid follows it, so it
+  now holds between offered samples where release 1.0 takes the idle bus.
+- The host loader's word register is gated by host_valid & host_ready in
+  place of host_ready. It is read by the header and data decode only when
+  word_valid follows it, and by the SRAMs only under a write strobe, which
+  needs word_valid.
+
+The layout changes are settings of the revision alone:
+
+- The core_clk root, a 16x buffer, is set in the centre band above the clock
+  pin before the tree is built, and kept as the tree's first cell. The tree
+  builder balances every branch from there. In run r25 it stands at (805.0,
+  370.4) um.
+- The pipeline gate is set at the centre of the 83 gates it drives before
+  the tree is built.
+- The SRAM clock pins are balanced by the tree builder on the free-running
+  tree. Release 1.0 hangs each SRAM on the branch of its capture registers,
+  which now stand behind the pipeline gate, and an SRAM must see every edge
+  while the core is halted for the host's writes.
+- The outline is release 1.0's die, given as a kept outline as for the
+  grade, since the revision's netlist at 53 % gives a die 8,400 um2 larger.
+- Channels C1 and C2 get the compact derivative's soft blockages below their
+  capture rows. Without them the placer put logic up to channel C2's east
+  mouth, which ran at 127 % of the routing capacity at global route, and
+  clock branches detoured round it (run r25). The blockages guide placement
+  alone and are not in the abstract.
+
+Two further measures were tried and not kept: a tree of buffers up to 8x in
+place of 16x saved 0.13 mW for 0.27 ns of setup and 0.19 ns of skew, and
+smaller cells on paths with more than 0.2 ns of setup slack left 1x cells on
+100 fF loads and sign-off setup at +0.155 ns (run r25).
+
+.. table:: Table 23. Measures, estimated and measured
+
+   =================================  ==================================  =============  =============
+   Measure                            Line of Table 22                    Estimate (mW)  Measured (mW)
+   =================================  ==================================  =============  =============
+   Pipeline gate                      tree above the gates, clock gates   0.3 to 0.4     0.64, with
+                                                                                         the tree
+                                                                                         settings
+   Sample word register               flip-flops                          0.5 to 0.6     0.57
+   Host word register                 SRAMs, flip-flops, repair buffers   0.9 to 1.3     1.06
+   Sum                                                                    1.7 to 2.3     2.27
+   Signed-off layout                                                                     2.32
+   =================================  ==================================  =============  =============
+
+The estimates sum to more than the goal's 1.32 mW. The first layout, with
+the pipeline gate and the sample word register, took 12.02 mW, 1.21 mW under
+release 1.0, of which the sample FIFO's cells give 0.57 mW and the clock
+network most of the rest. The host word register then took 1.06 mW more
+(run r25). Most of the saving falls outside the kernel: the kernel window
+alone takes 51.5 mW against release 1.0's 52.4 mW, an estimate of the
+project's own (run r25).
+
+15.3 Results
+------------
+
+The revision was signed off with ``--record`` in run r25 at commit 20459e2.
+Table 24 sets it against release 1.0. Power on the workload is 10.91 mW and
+203.1 nJ, 17.5 % under release 1.0 and inside both goals of 11.9 mW and
+221.6 nJ, over the whole run of 18,613.7 ns. Setup at slow is +0.450 ns, hold
+at fast +0.118 ns, and every link's forwarding slack at least +0.666 ns.
+core_clk reaches its sinks in 1.676 to 2.095 ns at slow, a skew of 0.419 ns
+within the 0.6 ns limit. The SRAM clock pins are the earliest sinks, with
+their capture registers 0.01 to 0.35 ns after them at slow, which the read
+paths take as extra time.
+
+.. table:: Table 24. Release 1.0 and the low-power revision
+
+   =========================================  ==================  ==================
+   Figure                                     Release 1.0         Revision
+   =========================================  ==================  ==================
+   Workload power, typical (mW)               13.23               10.91
+   Workload energy (nJ)                       246.2               203.1
+   Setup, slow (ns)                           +0.649              +0.450
+   Hold, fast (ns)                            +0.124              +0.118
+   core_clk insertion, slow (ns)              1.380 to 1.602      1.676 to 2.095
+   core_clk skew, every sink, slow (ns)       0.222               0.419
+   Link slack minimum (ns)                    +0.756              +0.666
+   Static IR drop (mV)                        0.50                0.49
+   Placed cells, without fill                 31,129              31,522
+   =========================================  ==================  ==================

@@ -1,50 +1,59 @@
 .. ============================================================================
-.. low_power_rtl_checks.rst : low-power RTL patch against release 1.0
+.. r24_low_power_rtl_checks.rst : low-power RTL patch against release 1.0
 .. ============================================================================
 
-=============================================
-Low-power revision: RTL checks on the patch
-=============================================
+==================================================
+r24: low-power revision, RTL checks on the patch
+==================================================
 
 1 Run
 =====
 
-The low-power revision changes two things in release 1.0's RTL
+The low-power revision changes three things in release 1.0's RTL
 (``eco/low_power_rtl.patch``). A clock gate, u_pipeline_gate, enabled by
-running | start_taken, now sits above the front end and the execute stage,
-and the sample FIFO's word register is gated by sample_valid & sample_ready
-instead of sample_ready, so that it holds between offered samples. The first
-change should alter no register. The second leaves the word register unequal
-to the frozen RTL's, but only where no port reads it.
+running | start_taken, sits above the front end and the execute stage. The
+sample FIFO's word register is gated by sample_valid & sample_ready in place
+of sample_ready, and the host loader's by host_valid & host_ready in place of
+host_ready, so that both hold between offered words. The first change should
+alter no register. The other two leave the word registers unequal to the
+frozen RTL's, but only where nothing reads them.
 
-The checks ran at commit 7307c52 with ``THREADS=4``, from an empty
-``build/low_power`` but for the bench, which ran at 7d41398 with the same
-RTL, patch and bench. Table 1 lists them.
+The checks first ran on the patch with the pipeline gate and the sample word
+register alone (commits 7d41398 and 7307c52, ``THREADS=4``, from an empty
+``build/low_power`` but for the bench). The host word register joined the
+patch at commit 5337c3c. Its proof and the equivalence with both word
+registers ran at commit 56f9d6b, and the bench, coverage and mutants on the
+whole patch ran inside the revision's sign-off runs (run r25). Table 1 lists
+the checks on the whole patch.
 
-.. table:: Table 1. Checks
+.. table:: Table 1. Checks on the whole patch
 
    =================================================  ================================  =======
    Command                                            Result                            Time
    =================================================  ================================  =======
-   ``make DERIVATIVE=low_power bench``                5 of 5 checks pass                237 s
-   ``make DERIVATIVE=low_power held-word-proof``      proved, and failed on the bad     13 s
-                                                      copy as expected
-   ``make DERIVATIVE=low_power frozen-equiv``         proved, and not proved on the     152 s
+   sign-off's bench, coverage and mutants (run r25)   every check passes                about
+                                                                                        12 min
+   ``make DERIVATIVE=low_power held-word-proof``      both units proved, and both       20 s
+                                                      failed on the bad copies as
+                                                      expected
+   ``make DERIVATIVE=low_power frozen-equiv``         proved, and not proved on the     129 s
                                                       bad patch as expected
    ``make DERIVATIVE=low_power capture-check``        11 of 11 runs pass                10 s
    ``make DERIVATIVE=low_power fifo-word-proof``      proved, and failed with           39 s
                                                       word_valid unreset as expected
    =================================================  ================================  =======
 
-The time of ``frozen-equiv`` includes synthesis of the patched RTL (45 s)
-and of the bad patch (47 s).
+The time of ``frozen-equiv`` includes synthesis of the bad patch. The
+capture check and the FIFO word proof ran on the first patch, whose sample
+FIFO, status path and ring node are those of the whole patch.
 
 2 Bench, coverage and mutants
 =============================
 
-Sign-off's bench checks ran on the patched RTL with release 1.0's locked
+Sign-off's bench checks ran on the first patch with release 1.0's locked
 bench (``signoff run signoff/ranohira_dsp_low_power.toml --only
-lock,design,bench,coverage,mutants``)::
+lock,design,bench,coverage,mutants``), and again on the whole patch inside
+the sign-off runs of run r25, with the same verdicts and figures::
 
    PASS  lock         3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
@@ -81,8 +90,8 @@ transfer". One of the mutants
 proved equivalent is the pipeline gate held open (start_taken stuck at 1 in
 its enable), as expected of a gate that only saves power.
 
-3 Held sample word
-==================
+3 Held word registers
+=====================
 
 ``make DERIVATIVE=low_power held-word-proof`` proves the patched sample FIFO
 equal to the frozen one at sample_ready, head and empty, from reset on, for
@@ -93,10 +102,23 @@ read side by side under their own module names. The bad copy applies
 word register while the FIFO is empty, and only the held word can then tell
 them apart::
 
-   held_word: PASS, expected PASS
-   held_word_read with head_shows_word.sed: FAIL, expected FAIL
+   held_sample_word: PASS, expected PASS
+   held_sample_word_read with head_shows_word.sed: FAIL, expected FAIL
+   held_host_word: PASS, expected PASS
+   held_host_word_read with header_without_word.sed: FAIL, expected FAIL
 
-The proof took 6 s and the counterexample was found at step 4.
+The sample FIFO's proof took 6 s and its counterexample was found at step 4.
+
+The same target proves the patched host loader equal to the frozen one from
+reset on, for any host, halt and LOAD inputs (``tests/formal/host_loader_held.sv``,
+PDR, unbounded): host_ready, loader_open, loader_busy, the five write
+strobes and write_index at every step, and write_data whenever a write
+strobe is high, since an SRAM takes it only then. The bad copies apply
+``tests/formal/header_without_word.sed``, which decodes a header without an
+offered word, so that the header's fields come from the held word in one copy
+and from the bus in the other. The formal front end takes the package import
+only outside the module header, so the make target moves it to the top of
+each copy.
 
 The proof holds scan_en low. With scan_en free the same proof fails at head
 in 6 steps, because a high scan enable opens the entry gates, which then load
@@ -115,22 +137,24 @@ The equivalence tool compares a netlist with RTL, so the patched RTL is
 reached through its synthesized netlist. ``make DERIVATIVE=low_power
 frozen-equiv`` proves that netlist, register by register from any paired
 state, first against the patched RTL and then against the frozen RTL with the
-patched ``sample_fifo.sv`` in place of the frozen one. Both proofs passed, the
-second in 13 s. Because the pairing is one to one and by name, the two proofs
+patched ``sample_fifo.sv`` and ``host_loader.sv`` in place of the frozen ones.
+Both proofs passed. Because the pairing is one to one and by name, the two proofs
 together make the patched RTL equal to that reference register by register.
 Section 3 then covers the one substituted module at its ports from reset.
 
-Against the fully frozen RTL the same netlist fails, and the 32 bits of the
-sample FIFO's word register are the only points that differ, which is the
-reason for the substitution. With scan_en free the tool finds a run in which
+Against the fully frozen RTL the netlist of the first patch fails, and the
+32 bits of the sample FIFO's word register are the only points that differ,
+which is the reason for the substitution. The host word register is
+substituted the same way. With scan_en free the tool finds a run in which
 the designs part at a bank SRAM's data input, through the scan enable as in
 Section 3. With scan_en held low it finds no such run and ends without a
 proof either way.
 
 The bad patch (``tests/equiv/pipeline_gate_running.sed``) enables the
 pipeline gate by running alone. The proof of its netlist does not pass and
-names 15 points that differ: cw_valid, pc[0] to pc[8], fetch_valid, ir_valid,
-table_valid and the ring node's two break enables. The tool ends this run
+names 15 points that differ on the first patch: cw_valid, pc[0] to pc[8],
+fetch_valid, ir_valid, table_valid and the ring node's two break enables. On
+the whole patch it names 13, cw_valid and the PC's among them. The tool ends this run
 without a proof either way (exit 2), not with a finding of inequality,
 because it reached none of these points by a run from reset. The start
 command arrives through the ring, too deep for its search. The target
@@ -145,7 +169,8 @@ The proof of the patch rests on these assumptions:
   gated clocks are left to timing and gate-level simulation.
 - Glitches on clocks and resets are not checked, and the SRAMs are compared
   at their pins, as in every equivalence run of the project.
-- The sample FIFO is equal only at its ports, from a core reset, with
+- The sample FIFO is equal only at its ports, and the host loader at its
+  ports but write_data outside a write strobe, from a core reset, with
   scan_en low (Section 3).
 
 5 Status capture check

@@ -24,7 +24,10 @@ derivative's spare pool. From r21 on, the compact derivative's area holds
 its pool, and the first r21 row gives the pool's sign-off without the stream
 FIFOs' pin regions. The CTS row of r21 is the first build with both, before
 commit bbb12e1 moved the clock root, and the route row of r22 the first ECO 2
-stage on that layout. Overflow counts gcell edges short of tracks;
+stage on that layout. Low pow is the low-power revision; its attempts of r25
+that did not land as a commit ran in the working build (work) or in clean
+checkouts with one setting changed (clone), as its record gives, and their
+setup is sign-off's at slow where sign-off ran and the flow's otherwise. Overflow counts gcell edges short of tracks;
 r18's global route also ran 8 tracks over the adjusted capacity, which its
 record gives.
 
@@ -70,4 +73,11 @@ record gives.
    r23   25bac0c  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.4 (r23_release_1_4)
    r23   25bac0c  Compact  release    +0.250     0       +0.119    0         0      495,856        release 1.4 (r23_release_1_4)
    r23   25bac0c  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.4 (r23_release_1_4)
+   r24   56f9d6b  Low pow  proofs     (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          patch checks (r24_low_power_rtl_checks)
+   r25   5337c3c  Low pow  sign-off   +0.155     0       +0.128    18        0      483,946        die over its goal (r25_low_power_signoff)
+   r25   (work)   Low pow  final      (n/a)      (n/a)   (n/a)     51        (n/a)  (n/a)          skew 0.689 ns (r25_low_power_signoff)
+   r25   (work)   Low pow  route      -0.507     -0.554  (n/a)     14        (n/a)  (n/a)          not routed (r25_low_power_signoff)
+   r25   (clone)  Low pow  sign-off   +0.373     0       +0.112    85        (n/a)  (n/a)          buffers alone (r25_low_power_signoff)
+   r25   (clone)  Low pow  sign-off   +0.180     0       +0.124    0         (n/a)  (n/a)          8x tree buffers (r25_low_power_signoff)
+   r25   20459e2  Low pow  sign-off   +0.450     0       +0.118    0         0      485,145        SIGNOFF PASS, recorded (r25_low_power_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
