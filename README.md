@@ -18,7 +18,10 @@ status bits as 0. The compact derivative, `ranohira_dsp_compact`, lays the
 ECO's function out from scratch at 120 MHz in a die 23 % smaller (release
 1.3). Release 1.4 gives the derivative a pool of spare cells and places its
 stream FIFOs by their pins, and adds metal-only ECO 2 on it: a RESUME that
-restarts a halted core clears the saturation flags.
+restarts a halted core clears the saturation flags. Release 1.5 adds the
+low-power revision, release 1.0's block with the same function, outline,
+pins, SRAMs and abstract laid out anew for 17.5 % less power on the workload
+run, under the name `ranohira_dsp`.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -54,54 +57,77 @@ derivative's layout: six spare cells of the pool near run control and the
 MACs, and the four saturation flag registers. Only Metal1 to Metal3 with
 Via1 and Via2 change.
 
+![Low-power revision](doc/images/layout_low_power.png)
+
+The low-power revision (run r25) keeps release 1.0's outline, SRAM places,
+pins and grid. Its channels between the SRAMs carry routes and repair buffers
+only, under soft placement blockages, and the clock tree starts from a root
+set in the centre band below table B (specification, Section 15).
+
 ## Status
 
-**Release 1.0, the 135 MHz grade, functional ECO 1, the compact derivative
-and metal-only ECO 2 are signed off.** The compact derivative with its spare
-pool and pin regions was signed off with `--record` from a clean checkout and
-an empty build folder at commit bbb12e1 (run r21): SIGNOFF PASS under
-`signoff/ranohira_dsp_compact.toml`, every own check passing. ECO 2 was
-signed off the same way at commit b753aa7 (run r22): SIGNOFF PASS under
-`signoff/ranohira_dsp_compact_eco2.toml`, with no cell added, removed,
-resized or moved, every mask above Metal3 unchanged, every own check passing,
-and views named `ranohira_dsp_compact` whose LEF equals the derivative's. The
-derivative's LEF keeps release 1.3's size and every pin shape. The release
-run r23 at commit 25bac0c, the commit of release 1.4, signed off all five
+**Release 1.0, the 135 MHz grade, functional ECO 1, the compact derivative,
+metal-only ECO 2 and the low-power revision are signed off.** The low-power
+revision was signed off with `--record` from a clean checkout and an empty
+build folder at commit 20459e2 (run r25): SIGNOFF PASS under
+`signoff/ranohira_dsp_low_power.toml`, with both power goals met (10.91 mW
+and 203.1 nJ over the whole workload run of 18,613.7 ns, against 11.9 mW and
+221.6 nJ) and every own check passing. Its LEF equals release 1.0's in size
+and every pin shape; its Liberty, antenna and insertion figures against
+release 1.0's are in the integration notes (Section 16). The release run r26
+at commit 8c2becd, the commit of release 1.5, signed off all six
 configurations from clean checkouts under the release bars with nothing
-open, rebuilt release 1.0's, the grade's and ECO 1's layouts byte for byte as
-in release 1.3 (6_eco.def sha256 37fd4399... and 81b4297f..., 7_eco1.def
-7de18628...) and the derivative's and ECO 2's as in runs r21 and r22
-(57b5ae0f..., 7_eco2.def 90701d84...), and built and read back both sets of
-views under the name `ranohira_dsp_compact`. Release 1.3 remains at its
-commit 35d826b (run r20). The RTL is frozen at commit dddffe6, and the ECOs' changes are patches in
-`eco/` that make applies to a copy, for the ECOs and for the derivative.
+open, and rebuilt release 1.4's five layouts byte for byte (6_eco.def sha256
+37fd4399... and 81b4297f..., 7_eco1.def 7de18628..., 6_eco.def 57b5ae0f...,
+7_eco2.def 90701d84...) and the revision's as in run r25 (e6406fad...). The
+compact derivative and ECO 2 were signed off in runs r21 and r22, release 1.4
+is commit 25bac0c (run r23), and the RTL is frozen at commit dddffe6; the
+ECOs' and the revisions' changes are patches in `eco/` that make applies to
+a copy.
 
 Table 1 gives the targets against the measured results. Release 1.0's
 figures are from run r08 at commit 974f047, which r09, r13 and r17 repeated
 exactly (r16 and r19 rebuilt its layout byte for byte). The grade's are from
 run r13 at commit fbd3810, ECO 1's from run r16 at commit d59f3d7, the
 compact derivative's from run r21 at commit bbb12e1 and ECO 2's from run r22
-at commit b753aa7. The grade keeps every limit of release 1.0 but the
-core_clk period, ECO 1 keeps release 1.0's limits, and the derivative and
-ECO 2 keep them but the outline, whose die area is at most 1,460,000 um2.
+at commit b753aa7, and the low-power revision's from run r25 at commit
+20459e2. The grade keeps every limit of release 1.0 but the core_clk period,
+ECO 1 keeps release 1.0's limits, the derivative and ECO 2 keep them but the
+outline, whose die area is at most 1,460,000 um2, and the low-power revision
+keeps them all and adds the power goals.
 
-| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Compact derivative, 120 MHz | ECO 2, 120 MHz | Source |
-|---|---|---|---|---|---|---|---|
-| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1, compact), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | +0.250 ns slack | +0.250 ns slack | sign-off |
-| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | +0.119 ns slack | +0.119 ns slack | sign-off |
-| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | met, shift setup +15.03 ns | met, shift setup +15.03 ns | sign-off |
-| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.389 to 1.921 ns slow, 0.582 to 0.910 ns fast | the same | clock report |
-| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.531 ns slow, 0.329 ns fast (sign-off 0.506 ns) | the same | clock report, sign-off |
-| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | minimum +0.249 ns over 152 links | minimum +0.249 ns over 152 links | link slack report |
-| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | sign-off |
-| Outline | frozen die 1631.04 x 1164.24 um; compact at most 1,460,000 um2 | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | 1426.08 x 1020.60 um, 1,455,457 um2 | the same die | sign-off goal |
-| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | 32,532 placed with 600 spare cells, 26,549 synthesized | 32,532 placed, the same cells | sign-off, utilization report |
-| ECO cells | ECO 1: none moved, at most 50 added (twice the synthesized difference of 25); ECO 2: none added, removed, resized or moved | | | 30 added, 0 moved, removed or resized; 94 nets routed again | | 0 added, moved, removed or resized (goals at most 0); 24 nets routed again | sign-off goals, frozen |
-| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | 4 | run r01 |
-| Starting utilization | 53 %; compact at least 70 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | 70.67 %, 70.04 % without the pool (74.5 % final) | 74.5 % final | floorplan log, sign-off |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
-| Power on the workload | (reported) | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | 13.90 mW at the typical corner | 13.90 mW at the typical corner | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | sign-off |
+| Target | Specification | Release 1.0, 120 MHz | 135 MHz grade | ECO 1, 120 MHz | Compact derivative, 120 MHz | ECO 2, 120 MHz | Low-power revision, 120 MHz | Source |
+|---|---|---|---|---|---|---|---|---|
+| core_clk setup, slow, 5 % OCV | 8.333 ns (1.0, ECO 1, compact), 7.407 ns (grade) | +0.649 ns slack | +0.319 ns slack | +0.628 ns slack | +0.250 ns slack | +0.250 ns slack | +0.450 ns slack | sign-off |
+| Hold, fast | met | +0.124 ns slack | +0.139 ns slack | +0.125 ns slack | +0.119 ns slack | +0.119 ns slack | +0.118 ns slack | sign-off |
+| Both modes (func, shift), slow and fast | met | met, shift setup +17.10 ns | met, shift setup +16.57 ns | met, shift setup +17.10 ns | met, shift setup +15.03 ns | met, shift setup +15.03 ns | met, shift setup +16.37 ns | sign-off |
+| Clock insertion delay | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.130 to 1.615 ns slow, 0.486 to 0.699 ns fast | 1.380 to 1.602 ns slow, 0.614 to 0.768 ns fast | 1.389 to 1.921 ns slow, 0.582 to 0.910 ns fast | the same | 1.676 to 2.095 ns slow, 0.725 to 0.947 ns fast | clock report |
+| Clock skew | within 0.6 ns | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.485 ns slow, 0.213 ns fast (registers only 0.225 ns) | 0.222 ns slow, 0.154 ns fast (registers only 0.211 ns) | 0.531 ns slow, 0.329 ns fast (sign-off 0.506 ns) | the same | 0.419 ns slow, 0.222 ns fast (sign-off 0.255 ns) | clock report, sign-off |
+| Link forwarding slack, slow | every link non-negative | minimum +0.756 ns over 152 links | minimum +0.377 ns over 152 links | minimum +0.749 ns over 152 links | minimum +0.249 ns over 152 links | minimum +0.249 ns over 152 links | minimum +0.666 ns over 152 links | link slack report |
+| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | sign-off |
+| Outline | frozen die 1631.04 x 1164.24 um; compact at most 1,460,000 um2 | 1,898,922 um2 | 1,898,922 um2, the same die | the same die | 1426.08 x 1020.60 um, 1,455,457 um2 | the same die | 1,898,922 um2, release 1.0's die | sign-off goal |
+| Cells | about 29,000 placed, at most 58,000 synthesized | 31,129 placed, 26,713 synthesized | 32,531 placed, 26,601 synthesized | 31,159 placed, 26,742 in its netlist | 32,532 placed with 600 spare cells, 26,549 synthesized | 32,532 placed, the same cells | 31,522 placed, 27,036 synthesized | sign-off, utilization report |
+| ECO cells | ECO 1: none moved, at most 50 added (twice the synthesized difference of 25); ECO 2: none added, removed, resized or moved | | | 30 added, 0 moved, removed or resized; 94 nets routed again | | 0 added, moved, removed or resized (goals at most 0); 24 nets routed again | | sign-off goals, frozen |
+| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | 4 | 4 | run r01 |
+| Starting utilization | 53 %; compact at least 70 % | 53.16 % (55.5 % final) | 53.12 % (56.2 % final) | 55.6 % final | 70.67 %, 70.04 % without the pool (74.5 % final) | 74.5 % final | 53.16 % (55.9 % final) | floorplan log, sign-off |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | bench, workload run |
+| Power on the workload | (reported); low-power revision at most 11.9 mW and 221.6 nJ over a run of 18,400 to 18,800 ns | 13.23 mW at the typical corner | 14.59 mW at the typical corner | 13.25 mW at the typical corner | 13.90 mW at the typical corner | 13.90 mW at the typical corner | 10.91 mW and 203.1 nJ at the typical corner (goals 11.9 mW, 221.6 nJ) | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | sign-off |
+
+The low-power revision's sign-off run (r25, `make DERIVATIVE=low_power
+signoff SIGNOFF_FLAGS=--record` at 20459e2):
+
+```
+PASS  bench        15 of 15 items passed, 567 s
+PASS  gatesim      22 of 22 items passed, 657 s
+PASS  power        4 of 4 items passed, 1004 s
+PASS  mutants      2 of 2 items passed, 1099 s
+PASS  drc          3 of 3 items passed, 2091 s
+PASS  goals        7 of 7 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+RELEASE_EXCERPT_PLACEHOLDER
 
 The compact derivative's sign-off run with its pool (r21, `make
 DERIVATIVE=compact signoff-run own-checks SIGNOFF_FLAGS=--record` at bbb12e1):
@@ -200,7 +226,9 @@ The limiting paths are in the specification's timing budget (Section 11).
 The clock figures and the link slack of every link are in the generated
 documents "Ranohira-DSP clock figures" and "Ranohira-DSP link slack", and in
 their editions for the 135 MHz grade. The integration notes give what ECO 1 (Section 13) and ECO 2 (Section 15)
-change in each view, and what differs in the compact derivative (Section 14).
+change in each view, what differs in the compact derivative (Section 14), and
+the low-power revision's views, insertion, port arcs and antenna figures
+against release 1.0's (Section 16).
 
 ## Releases
 
@@ -219,6 +247,7 @@ built from it with `make signoff` and `make views`, and are not committed.
 | 1.2 | 2d5f944 | release 1.1 unchanged, and functional ECO 1 (saturation flags) on release 1.0's layout, with its patches, layout stage, configuration and record | r17 |
 | 1.3 | 35d826b | release 1.2's layouts unchanged, the compact derivative (ECO 1's function in a die of 1,455,457 um2) with its settings, configuration, views and record, ECO 1's bench with the ring reset test, the reference model's start cycle, and the sample FIFO word proof | r20 |
 | 1.4 | 25bac0c | release 1.3's layouts of release 1.0, the grade and ECO 1 unchanged; the compact derivative with a spare cell pool and its stream FIFOs by their pins, in release 1.3's outline, pins and abstract; and metal-only ECO 2 (a restart by RESUME clears the saturation flags) on its spares, with its patches, mapping, layout stage, configuration, views and record | r23 |
+| 1.5 | 8c2becd | release 1.4's five layouts unchanged, and the low-power revision (release 1.0's function, outline, pins and abstract at 10.91 mW on the workload) with its patch, proofs, settings, configuration, views and record; CI in three chains side by side | r26 |
 
 Release 1.1 adds `make GRADE=135`, which builds the grade in `build/g135` and
 signs it off with its own configuration, and it still builds release 1.0's
@@ -246,9 +275,14 @@ configuration; `make DERIVATIVE=compact signoff` goes on to ECO 2. Release
 Sections 14 and 15, the release and status text of this README and a change
 of ECO 2's scripts that shares one search between its mapping and layout
 stage (its DEF and netlist repeat byte for byte) were committed after
-25bac0c. The flow reads none of these files. Nothing was open at any release; the items below are limits of what
-was checked, not failures. The run records in `runs/` (Table 1 of
-"Ranohira-DSP runs") give every run from r01 to r23.
+25bac0c. The flow reads none of these files. Release 1.5 adds `make
+DERIVATIVE=low_power`, which builds the low-power revision in
+`build/low_power` from its own patched copy of the sources and signs it off
+with its own configuration; its views keep the name `ranohira_dsp`. The run
+record r26, this README's release and status text and its figures of the
+revision were committed after 8c2becd. Nothing was open at any release; the
+items below are limits of what was checked, not failures. The run records in
+`runs/` (Table 1 of "Ranohira-DSP runs") give every run from r01 to r26.
 
 ## Using it
 
@@ -259,7 +293,7 @@ simulation and equivalence tools, which are named only in `tools/` (see
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: release 1.0's bench without mutants, ECO 1's bench with coverage, ECO 2's with coverage and mutants, the status capture check of release 1.0 and ECO 1, the sample FIFO word proof, then synthesis, floorplan, placement, floorplan check, equivalence and the early sign-off check of release 1.0, the 135 MHz grade and the compact derivative (proved against the patched RTL), ECO 1's synthesis and netlist, and ECO 2's netlist mapped onto the compact derivative's placed spare pool, each proved equal to its patched RTL |
+| `make ci` | the test command that CI runs, in three chains side by side that share no build folder: release 1.0's bench without mutants, its status capture check and flow, then ECO 1's bench with coverage, capture check, sample FIFO word proof, synthesis and netlist; the compact derivative's flow, ECO 2's bench with coverage and mutants and its netlist mapped onto the placed spare pool, then the 135 MHz grade's flow; and the low-power revision's bench with coverage, held word proofs, capture check, flow and the proof of its netlist against the frozen RTL. Each flow runs synthesis, floorplan, placement, the floorplan check, equivalence and the early sign-off check, and each netlist is proved equal to its RTL |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the final layout (the flow's timing ECO stage, `6_eco`), then the own checks; release 1.0's goes on to functional ECO 1, and the compact derivative's to ECO 2 |
 | `make own-checks` | floorplan check, utilization, clock report, link slack report, worst paths report, scan flush through every chain, four-state reset check, status capture check |
@@ -281,8 +315,11 @@ simulation and equivalence tools, which are named only in `tools/` (see
 | `make GRADE=135 antenna-compare LEF_REFERENCE=...`, `make GRADE=135 clock-compare CLOCK_REFERENCE=...` | every pin's antenna figures in the views' LEF against another abstract, and the clock report's insertion delay and skew at each corner against another clock report, as tables in `$(B)/reports/antenna_compare.rst` and `clock_compare.rst` |
 | `make ECO=eco1 eco-cases` | functional ECO 1's case folders `tests/cases/eco1_*`, written by `tests/cases/generate_eco1.py` from the patched model in `build/eco1/src` |
 | `make ECO=eco1 fifo-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the sample FIFO with its word register unreset equals the RTL at the FIFO's ports from reset on, and that the same proof fails with word_valid unreset |
-| `make DERIVATIVE=low_power held-word-proof` | the proof (SymbiYosys, `tests/formal/`) that the low-power sample FIFO, whose word register holds between offered samples, equals the frozen one at the FIFO's ports from reset on with scan_en low, and that it fails when both show the word register at head while empty |
-| `make DERIVATIVE=low_power frozen-equiv` | the low-power netlist proved register by register against its patched RTL and against the frozen RTL with the patched sample FIFO in place, with clock gates taken as enables; the same proof of a pipeline gate enabled by `running` alone must fail and name the PC |
+| `make DERIVATIVE=low_power synth` ... `eco`, `signoff`, `own-checks`, `views`, `bench`, `capture-check`, `equiv`, `ci-flow` | the same targets for the low-power revision, built in `build/low_power` from its own patched copy of the sources (`build/low_power/src`, from `eco/low_power_rtl.patch`), `design_low_power.json`, `flow/derivative_low_power.tcl` and `signoff/ranohira_dsp_low_power.toml`; its views are named `ranohira_dsp` |
+| `make DERIVATIVE=low_power held-word-proof` | the proofs (SymbiYosys, `tests/formal/`) that the low-power sample FIFO and host loader, whose word registers hold between offered words, equal the frozen ones from reset on with scan_en low (the FIFO at every port, the loader at every port and at write_data under every write strobe), and that each fails when both copies read the word register without an offered word |
+| `make DERIVATIVE=low_power frozen-equiv` | the low-power netlist proved register by register against its patched RTL and against the frozen RTL with the patched sample FIFO and host loader in place, with clock gates taken as enables; the same proof of a pipeline gate enabled by `running` alone must fail and name the PC |
+| `make power-tables POWER_RUN=...` | the workload power of the final layout by group, clock network part, unit and phase of the workload run, with the kernel window and slow-corner estimates, from a sign-off power run's instance table and the project's own simulation of the workload, as tables in `$(B)/reports/power_tables.rst` |
+| `make route-overflow` | the overflow of each global route in the layout's route log (or an ECO stage's log) |
 
 With `GRADE`, `ECO` and `DERIVATIVE` empty, the default, every command
 builds release 1.0 in `build/`; at most one of them may be given.
@@ -306,11 +343,11 @@ byte for byte with `python3 tests/cases/generate.py`.
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, and the generated pin, link slack and clock documents |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `eco/` | functional ECO 1 and metal-only ECO 2: patches of the RTL, model and bench, their logic edits, layout stages and netlist scripts, and ECO 2's DEF splice |
+| `eco/` | functional ECO 1 and metal-only ECO 2: patches of the RTL, model and bench, their logic edits, layout stages and netlist scripts, and ECO 2's DEF splice; the low-power revision's RTL patch |
 | `model/`, `tests/cases/` | reference model, program builder and the generated test cases |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (func, shift), the flow's and the views' |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages, with the settings of release 1.0 (`config.tcl`), the grade and the compact derivative |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final, ECO and views stages, with the settings of release 1.0 (`config.tcl`), the grade, the compact derivative and the low-power revision |
 | `scripts/`, `tests/scan/`, `tests/xcheck/`, `tests/formal/` | own checks, proofs and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
@@ -375,15 +412,16 @@ byte for byte with `python3 tests/cases/generate.py`.
   moves it into the centre band as the plan requires. The move costs about
   0.2 ns of skew and of setup slack: skew 0.531 ns at slow against the 0.6 ns
   limit, setup +0.250 ns, against 0.217 ns and +0.412 ns in release 1.3
-  (runs r19, r21). A root placed in the band before the tree is built, or a
-  tree balanced after the move, was not tried.
+  (runs r19, r21). The low-power revision places its root in the band before
+  the tree is built (run r25); the compact derivative's layout stays as
+  released, since ECO 2 stands on it.
 - The compact derivative's worst setup path (+0.249 ns) runs from the sample
   FIFO's read pointer through the freeze into the register file, both now in
   the west wing (run r21).
 - The compact derivative's global route ran 10 tracks over the adjusted
   capacity on 9 gcell edges in release 1.3, all with free tracks (release
-  1.0: 4 on 4), and its detailed route ends clean (run r18); release 1.4's
-  was not counted again.
+  1.0: 4 on 4), and its detailed route ends clean (run r18). Release run r26
+  counted every layout's global route again (`make route-overflow`).
 - Release 1.0, the 135 MHz grade and ECO 1 carry no spare cells, so a change
   of function on them needs new base layers. Only the compact derivative has
   the pool.
@@ -436,3 +474,27 @@ byte for byte with `python3 tests/cases/generate.py`.
   as run control's freeze ensures.
 - The comparison of the views' extraction with sign-off's, and the timing
   without the block's derates, were made on release 1.0's r04 layout only.
+- The low-power revision saves most outside the kernel: its word registers
+  no longer follow the bench's changing bus data in cycles without valid, and
+  the pipeline gate stops the front end's and execute stage's tree while the
+  core is halted. Over the kernel window alone the project's estimate is
+  51.5 mW against 52.4 mW (run r25), so a core that runs without pause saves
+  little. Halted power counts on the workload, since the controller's core
+  waits between frames.
+- The revision gives up 0.20 ns of setup at slow (+0.450 ns), 6 ps of hold
+  at fast and 0.20 ns of skew over every sink at slow (0.419 ns, with the
+  SRAM clock pins as the earliest sinks), and its insertion delay grows by
+  up to 0.49 ns; its port arcs and pin antenna figures change (integration
+  notes, Section 16), so a chip must time and check the block again with its
+  views.
+- The revision's held word proofs hold scan_en low, and its equivalence with
+  the frozen RTL takes the two patched units in the reference, each covered
+  by its proof at its ports. The same proof of a bad pipeline gate ends
+  undecided (exit 2), not with a counterexample; its make target requires
+  the PC among the points that differ (run r24).
+- The revision's phase and kernel figures and its slow-corner power are the
+  project's estimates; energy does not add up over windows, since OpenSTA
+  prices an SRAM's clock edge by the mean duties of its enables (run r25).
+- The revision's soft blockages in channels C1 and C2 guide placement only.
+  A tree of buffers up to 8x (0.13 mW less, 0.27 ns less setup) and smaller
+  cells on slack (setup +0.155 ns at sign-off) were tried and not kept.
