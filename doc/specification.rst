@@ -1044,9 +1044,10 @@ resets and idle tail, and in the 80 % the core is halted.
 15.2 Measures
 -------------
 
-Three RTL changes and four layout settings were taken, each from a line of
-Table 22. Table 23 gives the estimate made from release 1.0's tables beside
-the saving measured in run r25.
+Three RTL changes and two clock tree settings were taken for power, each from
+a line of Table 22, and three more layout settings keep the layout within its
+limits. Table 23 gives the estimate made from release 1.0's tables beside the
+saving measured in run r25.
 
 The RTL changes are a patch that make applies to a copy of the frozen RTL:
 

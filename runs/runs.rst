@@ -27,7 +27,9 @@ commit bbb12e1 moved the clock root, and the route row of r22 the first ECO 2
 stage on that layout. Low pow is the low-power revision; its attempts of r25
 that did not land as a commit ran in the working build (work) or in clean
 checkouts with one setting changed (clone), as its record gives, and their
-setup is sign-off's at slow where sign-off ran and the flow's otherwise. Overflow counts gcell edges short of tracks;
+setup is sign-off's at slow where sign-off ran and the flow's otherwise.
+The rows of r26 give each layout's global route counted again, as tracks over
+the adjusted capacity in its record; ECO 1 and ECO 2 keep their base's. Overflow counts gcell edges short of tracks;
 r18's global route also ran 8 tracks over the adjusted capacity, which its
 record gives.
 
@@ -80,4 +82,10 @@ record gives.
    r25   (clone)  Low pow  sign-off   +0.373     0       +0.112    85        (n/a)  (n/a)          buffers alone (r25_low_power_signoff)
    r25   (clone)  Low pow  sign-off   +0.180     0       +0.124    0         (n/a)  (n/a)          8x tree buffers (r25_low_power_signoff)
    r25   20459e2  Low pow  sign-off   +0.450     0       +0.118    0         0      485,145        SIGNOFF PASS, recorded (r25_low_power_signoff)
+   r26   8c2becd  1.0      release    +0.649     0       +0.124    0         0      479,025        release 1.5, GR 4 tracks (r26_release_1_5)
+   r26   8c2becd  135 MHz  release    +0.319     0       +0.139    0         0      490,786        release 1.5, GR 31 tracks (r26_release_1_5)
+   r26   8c2becd  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.5 (r26_release_1_5)
+   r26   8c2becd  Compact  release    +0.250     0       +0.119    0         0      495,856        release 1.5, GR 8 tracks (r26_release_1_5)
+   r26   8c2becd  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.5 (r26_release_1_5)
+   r26   8c2becd  Low pow  release    +0.450     0       +0.118    0         0      485,145        release 1.5, GR 3 tracks (r26_release_1_5)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

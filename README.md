@@ -127,7 +127,23 @@ PASS  goals        7 of 7 items passed, 0 s
 SIGNOFF PASS ranohira_dsp_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-RELEASE_EXCERPT_PLACEHOLDER
+Release run excerpt (r26, `make DERIVATIVE=low_power signoff SIGNOFF_FLAGS=--release` at 8c2becd):
+
+```
+PASS  slack        39 of 39 items passed, 1726 s
+PASS  power        4 of 4 items passed, 1754 s
+PASS  drc          3 of 3 items passed, 2014 s
+PASS  mutants      2 of 2 items passed, 2102 s
+PASS  goals        7 of 7 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS ranohira_dsp_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+In the same run release 1.0, the grade, ECO 1, the compact derivative and
+ECO 2 ended `SIGNOFF PASS ranohira_dsp: 30 passed`, `SIGNOFF PASS
+ranohira_dsp_135: 30 passed`, `SIGNOFF PASS ranohira_dsp_eco1: 31 passed`,
+`SIGNOFF PASS ranohira_dsp_compact: 30 passed` and `SIGNOFF PASS
+ranohira_dsp_compact_eco2: 31 passed`.
 
 The compact derivative's sign-off run with its pool (r21, `make
 DERIVATIVE=compact signoff-run own-checks SIGNOFF_FLAGS=--record` at bbb12e1):
@@ -421,7 +437,9 @@ byte for byte with `python3 tests/cases/generate.py`.
 - The compact derivative's global route ran 10 tracks over the adjusted
   capacity on 9 gcell edges in release 1.3, all with free tracks (release
   1.0: 4 on 4), and its detailed route ends clean (run r18). Release run r26
-  counted every layout's global route again (`make route-overflow`).
+  counted every layout's global route again (`make route-overflow`): the
+  compact derivative's layout of release 1.4 runs 8 tracks over on 7 gcell
+  edges, none short of tracks.
 - Release 1.0, the 135 MHz grade and ECO 1 carry no spare cells, so a change
   of function on them needs new base layers. Only the compact derivative has
   the pool.
