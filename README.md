@@ -295,8 +295,9 @@ stage (its DEF and netlist repeat byte for byte) were committed after
 DERIVATIVE=low_power`, which builds the low-power revision in
 `build/low_power` from its own patched copy of the sources and signs it off
 with its own configuration; its views keep the name `ranohira_dsp`. The run
-record r26, this README's release and status text and its figures of the
-revision were committed after 8c2becd. Nothing was open at any release; the
+record r26, this README's release and status text, its figures of the
+revision and a rewording of the specification's Section 15.2 were committed
+after 8c2becd. Nothing was open at any release; the
 items below are limits of what was checked, not failures. The run records in
 `runs/` (Table 1 of "Ranohira-DSP runs") give every run from r01 to r26.
 
