@@ -31,11 +31,10 @@ EQUIV = os.environ.get("EQUIV", "eqcheck")
 # Cell views as synthesis reads them: the flow platform's copies of the kit
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 SRAM_DIR = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
-SRAM_MACROS = [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-]
+# The configuration's SRAMs, from its design file's list
+SRAM_MACROS = os.environ.get("SRAM_MACROS", "").split()
+if not SRAM_MACROS:
+    sys.exit("SRAM_MACROS is not set, so the SRAM views cannot be read")
 LIBERTY = [PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"] + [
     SRAM_DIR / f"lib/{m}_slow_1p08V_125C.lib" for m in SRAM_MACROS
 ]

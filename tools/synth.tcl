@@ -17,11 +17,11 @@ file mkdir $report
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform  $flow_home/platforms/ihp-sg13g2
 set sram_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_macros {
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_512x32_c2_bm_bist
+# The configuration's SRAMs, from its design file's list
+if {![info exists ::env(SRAM_MACROS)] || [llength $::env(SRAM_MACROS)] == 0} {
+    error "SRAM_MACROS is not set, so the SRAM views cannot be read"
 }
+set sram_macros $::env(SRAM_MACROS)
 
 # Standard cells first: they set the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
