@@ -43,6 +43,13 @@ SIGNOFF_JOBS ?= $(THREADS)
 # configuration signoff/ranohira_dsp_low_power.toml. Its views keep the name
 # ranohira_dsp, so that a chip takes them in place of release 1.0's.
 #
+# DERIVATIVE=deep builds the deep-memory derivative in build/deep: ECO 2's
+# function with a 1024 x 64 program SRAM, two 1024 x 32 data banks and the
+# low-power revision's clock gates, from ECO 1's, ECO 2's and its own patches
+# (eco/deep_*.patch) in build/deep/src, laid out from scratch with the
+# settings flow/derivative_deep.tcl and the sign-off configuration
+# signoff/ranohira_dsp_deep.toml. Its views are named ranohira_dsp_deep.
+#
 # ECO=eco2 builds metal-only ECO 2 in build/eco2 on the compact derivative's
 # routed database build/compact/pnr/6_eco: its settings, floorplan plan and
 # view name, the patches of ECO 1 and then ECO 2, and the sign-off
@@ -64,6 +71,7 @@ DERIVATIVE_PATCHES_compact   := eco1
 DERIVATIVE_ECO_compact       := eco2
 DERIVATIVE_PATCHES_low_power := low_power
 DERIVATIVE_VIEW_low_power    := $(TOP)
+DERIVATIVE_PATCHES_deep      := eco1 eco2 deep
 
 # Patches of each ECO, in order, and the derivative whose layout it changes
 # (none for release 1.0's)
@@ -128,6 +136,8 @@ include tools/tools.mk
 include scripts/reports.mk
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+export SRAM_MACROS
 CORE_PERIOD := $(shell python3 -c 'import json; \
                    print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
