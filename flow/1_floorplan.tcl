@@ -30,7 +30,7 @@ puts [exec python3 $flow_dir/floorplan.py --netlist $netlist \
   --channel {*}$channel_width --bank-gap $bank_gap \
   --keepout $macro_keepout --pin-keepout $macro_pin_keepout \
   --channel-blockage $channel_blockage --capture-depth $channel_capture_depth \
-  --site-name $site_name \
+  --site-name $site_name --sram {*}$sram_masters \
   {*}[expr {[llength $frozen_outline] == 2 ? [list --outline {*}$frozen_outline] : {}}] \
   --tcl $plan_tcl --json $plan_json --report $report_dir/floorplan.txt]
 source $plan_tcl

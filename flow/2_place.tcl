@@ -192,7 +192,8 @@ report_checks -path_delay max -corner slow -group_path_count 10 \
   > $report_dir/2_place_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
-foreach {label pattern} {program RM_IHPSG13_1P_512x64* bank RM_IHPSG13_1P_512x32* table RM_IHPSG13_1P_256x64*} {
+foreach label {program bank table} {
+  set pattern [dict get $sram_masters $label]
   set outputs [get_pins -of_objects [get_cells -filter "ref_name =~ $pattern"] -filter "direction == output"]
   puts "worst path from the $label SRAMs"
   report_checks -path_delay max -corner slow -through $outputs -format end

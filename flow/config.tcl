@@ -53,25 +53,15 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
-set macros {
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_256x64_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist
-}
+set rc_script    $platform_dir/setRC.tcl
 
-set macro_lefs {}
-set macro_libs_slow {}
-set macro_libs_fast {}
-foreach macro $macros {
-  lappend macro_lefs      $sram_dir/lef/$macro.lef
-  lappend macro_libs_slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
-  lappend macro_libs_fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+# SRAM of each role. The views' lists are made at the end, after a
+# derivative's settings.
+set sram_masters {
+  program  RM_IHPSG13_1P_512x64_c2_bm_bist
+  table    RM_IHPSG13_1P_256x64_c2_bm_bist
+  bank     RM_IHPSG13_1P_512x32_c2_bm_bist
 }
-
-set lef_files  [concat [list $tech_lef $cell_lef] $macro_lefs]
-set libs_slow  [concat [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $macro_libs_slow]
-set libs_fast  [concat [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] $macro_libs_fast]
-set rc_script  $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -243,10 +233,6 @@ set eco_parasitics     flow
 
 set gds_layer_map      $platform_dir/sg13g2.map
 set cell_gds           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-set gds_files          [list $cell_gds]
-foreach macro $macros {
-  lappend gds_files $sram_dir/gds/$macro.gds
-}
 # The SRAM layouts ship these bit-cell placeholders empty
 set gds_allow_empty    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 
@@ -280,3 +266,22 @@ if {$derivative ne ""} {
   }
   source $derivative_file
 }
+
+# ----------------------------------------------------------------------------
+# SRAM views
+# ----------------------------------------------------------------------------
+set macros [dict values $sram_masters]
+set macro_lefs {}
+set macro_libs_slow {}
+set macro_libs_fast {}
+set gds_files [list $cell_gds]
+foreach macro $macros {
+  lappend macro_lefs      $sram_dir/lef/$macro.lef
+  lappend macro_libs_slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+  lappend macro_libs_fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+  lappend gds_files       $sram_dir/gds/$macro.gds
+}
+
+set lef_files  [concat [list $tech_lef $cell_lef] $macro_lefs]
+set libs_slow  [concat [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $macro_libs_slow]
+set libs_fast  [concat [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] $macro_libs_fast]

@@ -9,14 +9,34 @@ import math
 import re
 import sys
 
-# role, instance pattern, master, orientation
+# role, instance pattern, kind of SRAM, orientation
 MACRO_PLAN = [
-    ("program", r"u_program_ram[./]u_macro$", "RM_IHPSG13_1P_512x64_c2_bm_bist", "R0"),
-    ("table_a", r"u_table_a_ram[./]u_macro$", "RM_IHPSG13_1P_256x64_c2_bm_bist", "R0"),
-    ("table_b", r"u_table_b_ram[./]u_macro$", "RM_IHPSG13_1P_256x64_c2_bm_bist", "R0"),
-    ("bank0", r"u_bank0_ram[./]u_macro$", "RM_IHPSG13_1P_512x32_c2_bm_bist", "MX"),
-    ("bank1", r"u_bank1_ram[./]u_macro$", "RM_IHPSG13_1P_512x32_c2_bm_bist", "MX"),
+    ("program", r"u_program_ram[./]u_macro$", "program", "R0"),
+    ("table_a", r"u_table_a_ram[./]u_macro$", "table", "R0"),
+    ("table_b", r"u_table_b_ram[./]u_macro$", "table", "R0"),
+    ("bank0", r"u_bank0_ram[./]u_macro$", "bank", "MX"),
+    ("bank1", r"u_bank1_ram[./]u_macro$", "bank", "MX"),
 ]
+
+# Release 1.0's SRAM of each kind, which the settings may change
+SRAM_MASTERS = {
+    "program": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "table": "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bank": "RM_IHPSG13_1P_512x32_c2_bm_bist",
+}
+
+
+def role_masters(pairs):
+    """Master of each role, from KIND MASTER pairs over release 1.0's"""
+    kinds = dict(SRAM_MASTERS)
+    pairs = list(pairs or [])
+    if len(pairs) % 2:
+        sys.exit(f"floorplan.py: SRAM kinds and masters do not pair up: {pairs}")
+    for kind, master in zip(pairs[0::2], pairs[1::2]):
+        if kind not in kinds:
+            sys.exit(f"floorplan.py: no SRAM kind {kind}")
+        kinds[kind] = master
+    return {role: kinds[kind] for role, _, kind, _ in MACRO_PLAN}
 
 # DEF name of each OpenDB orientation used here
 DEF_ORIENT = {"R0": "N", "MX": "FS"}
@@ -107,8 +127,10 @@ def derive(args):
     die = [0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3)]
 
     # Macros
+    masters = role_masters(getattr(args, "sram", None))
     found = {}
-    for role, pattern, master, orient in MACRO_PLAN:
+    for role, pattern, _, orient in MACRO_PLAN:
+        master = masters[role]
         hits = [name for name, m in macros.items() if m == master and re.search(pattern, name)]
         if len(hits) != 1:
             sys.exit(f"floorplan.py: expected one {master} named like {pattern}, found {hits}")
@@ -120,7 +142,6 @@ def derive(args):
     def row_floor(y):
         return round(snap_down(y, row_h, lly), 3)
 
-    masters = {role: master for role, _, master, _ in MACRO_PLAN}
     place = {}
     width, height = sizes[masters["program"]]
     x = round(snap_down(centre - width / 2.0, site_w), 3)
@@ -134,7 +155,8 @@ def derive(args):
     place["bank1"] = (round(snap_up(centre + args.bank_gap / 2.0, site_w), 3), lly)
 
     plan = {"die": die, "core": core, "site": [site_w, row_h], "macros": []}
-    for role, pattern, master, orient in MACRO_PLAN:
+    for role, pattern, _, orient in MACRO_PLAN:
+        master = masters[role]
         width, height = sizes[master]
         x, y = place[role]
         plan["macros"].append({
@@ -249,6 +271,8 @@ def main():
                         help="soft placement blockage over each channel below its capture rows")
     parser.add_argument("--capture-depth", type=float, default=20.0,
                         help="depth under an SRAM's pin edge left to its capture registers")
+    parser.add_argument("--sram", nargs="+", metavar="KIND MASTER",
+                        help="SRAM of each kind (program, table, bank) where it is not release 1.0's")
     parser.add_argument("--site", type=float, nargs=2, default=[0.48, 3.78])
     parser.add_argument("--site-name", default="CoreSite")
     parser.add_argument("--tcl", required=True)

@@ -57,7 +57,7 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 # VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole macro height,
 # so horizontal Metal5 straps across the macro pick up every column.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
-  -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+  -cells $macros
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_m5_width \
   -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

@@ -29,7 +29,8 @@ foreach name {lef_files macros utilization_band macro_keepout macro_pin_keepout
               ring_clock_port scan_in_port scan_out_port scan_enable_port
               sync_first_stage_patterns frozen_outline utilization aspect_ratio
               core_margin channel_width bank_gap channel_blockage channel_capture_depth
-              pin_regions pin_region_density pin_region_offset spare_grid spare_tie_fanout} {
+              pin_regions pin_region_density pin_region_offset spare_grid spare_tie_fanout
+              sram_masters} {
   puts "$name\t[list {*}[set $name]]"
 }
 puts "spare_rows\t[join [lmap row $spare_rows {join $row { }}] { | }]"
@@ -256,7 +257,8 @@ def derive_plan(settings, netlist):
         pin_keepout=float(settings["macro_pin_keepout"][0]), site=[0.48, 3.78],
         outline=[float(v) for v in settings["frozen_outline"]] or None,
         channel_blockage=settings["channel_blockage"][0],
-        capture_depth=float(settings["channel_capture_depth"][0]))
+        capture_depth=float(settings["channel_capture_depth"][0]),
+        sram=settings["sram_masters"])
     plan = floorplan.derive(arguments)
     plan["channel_blockages"] = floorplan.channel_blockages(plan, arguments)
     return plan
@@ -289,7 +291,9 @@ def check_plan(report, layout, plan):
 def check_macros(report, layout, masters, settings, core):
     die = layout["die"]
     boxes = {}
-    for role, pattern, master, orient in floorplan.MACRO_PLAN:
+    role_masters = floorplan.role_masters(settings["sram_masters"])
+    for role, pattern, _, orient in floorplan.MACRO_PLAN:
+        master = role_masters[role]
         hits = [n for n, c in layout["components"].items()
                 if c["master"] == master and re.search(pattern, n)]
         report.check(len(hits) == 1, f"{role}: expected one {master} named like {pattern}, found {len(hits)}")
