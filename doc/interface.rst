@@ -89,7 +89,8 @@ The word index counts 32-bit words and increments after each data word,
 wrapping at 1024. For the 64-bit memories, entry = index / 2, and an even
 index writes bits 31:0 and an odd index bits 63:32 through the bit mask. For
 the program SRAM all 10 index bits are used, for the tables bits 8:0, and for
-the data banks bits 8:0 with one word an entry.
+the data banks bits 8:0 with one word an entry. The deep-memory derivative
+takes an eleventh index bit from header bit 7 (Section 8).
 
 The loader is busy from the header until its last data word is written, and
 while a word is in its registers. Otherwise it is idle.
@@ -134,6 +135,7 @@ packets pass unchanged. Table 4 is the register map.
    ====  ==========  ======  ========================================================
 
 Unused bits read 0. A write to CONTROL with another code sends no command.
+The deep-memory derivative's addresses take bits 9:0 (Section 8).
 Ring reset clears START_ADDR, BREAK0, BREAK1 and the status copy.
 
 The status word is copied continuously from the core. Table 5 gives its bits.
@@ -347,3 +349,51 @@ resource.
                                                       later while frozen (ECO 2)
    Saturated readout loads in a restart's cycle       cannot meet: the MAC pipeline holds in cycle R (ECO 2)
    =================================================  ===========================================================
+
+
+8 Deep-memory derivative
+========================
+
+The deep-memory derivative, ``ranohira_dsp_deep``, has the ports, protocols
+and timing of Sections 1 to 7 with a program SRAM of 1024 entries and data
+banks of 1024 words (Ranohira-DSP core specification, Section 16). Its host
+header takes index bit 10 from bit 7, which the other configurations ignore.
+Table 9 gives its header word.
+
+.. table:: Table 9. Host header word of the deep-memory derivative
+
+   =======  ===========  =====================================================
+   Bits     Field        Meaning
+   =======  ===========  =====================================================
+   31:29    memory       as in Table 2
+   28:19    index        first word index, bits 9:0
+   18:8     count        number of data words, 0 to 2047
+   7        index        first word index, bit 10
+   6:0      (ignored)
+   =======  ===========  =====================================================
+
+The 11-bit word index increments after each data word and wraps at 2048. For
+the program SRAM, entry = index / 2 over all 11 bits, so the index reaches
+every one of its 2048 words, and a whole program takes two headers. The tables
+use index bits 8:0 and wrap every 512 words. The data banks use bits 9:0
+with one word an entry and wrap every 1024 words.
+
+A header whose bits 7:0 are zero writes the same words as in release 1.0 as
+long as its transfer stays within release 1.0's depths: program indices 0 to
+1023, table indices 0 to 511 and bank indices 0 to 511. Load images made for
+release 1.0 therefore load unchanged. This holds only for headers whose bits
+7:0 are zero. A header with bit 7 set, and a transfer that runs past those
+depths, write other words than in release 1.0.
+
+Table 10 gives the ring registers whose fields are wider in the derivative.
+The other registers are as in Table 4, and unused bits read 0.
+
+.. table:: Table 10. Ring registers of the deep-memory derivative
+
+   ====  ==========  ======  ========================================================
+   Addr  Name        Access  Bits
+   ====  ==========  ======  ========================================================
+   2     START_ADDR  R/W     9:0 start address
+   3     BREAK0      R/W     9:0 breakpoint address, 15 enable
+   4     BREAK1      R/W     9:0 breakpoint address, 15 enable
+   ====  ==========  ======  ========================================================

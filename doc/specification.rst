@@ -1139,3 +1139,114 @@ paths take as extra time.
    Static IR drop (mV)                        0.50                0.49
    Placed cells, without fill                 31,129              31,522
    =========================================  ==================  ==================
+
+
+16 Deep-memory derivative
+=========================
+
+The deep-memory derivative, ``ranohira_dsp_deep``, is the block for kernels
+and data sets that outgrow release 1.0's memories. It has ECO 2's function,
+which is release 1.0's with ECO 1's saturation flags and ECO 2's clear on
+restart, with a program SRAM of 1024 x 64 and two data banks of 1024 x 32 in
+place of the 512-word ones, and with the low-power revision's three clock
+gates (Section 15.2), which change no function. The tables keep their
+256 x 64 SRAMs. The block is laid out from scratch at 120 MHz with release
+1.0's clocks, modes, ports and port budgets, and its views are named
+``ranohira_dsp_deep``. ``make DERIVATIVE=deep`` builds it in build/deep from
+the RTL with the patches of ECO 1, ECO 2 and the derivative. Table 25 lists
+its memories.
+
+.. table:: Table 25. Memories of the deep-memory derivative
+
+   ==============  ================================  =================
+   Role            Macro                             Size (um)
+   ==============  ================================  =================
+   Program         RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46
+   Table A         RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78
+   Table B         RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78
+   Data bank 0     RM_IHPSG13_1P_1024x32_c2_bm_bist  416.64 x 336.46
+   Data bank 1     RM_IHPSG13_1P_1024x32_c2_bm_bist  416.64 x 336.46
+   ==============  ================================  =================
+
+16.1 Function
+-------------
+
+Sections 3 to 8 and the interface specification hold for the derivative
+with the wider addresses of Table 26. Nothing else changes at the ports, and
+the pipeline, the control word, the link table, the latencies, the status
+word and the commands are ECO 2's.
+
+.. table:: Table 26. Addresses of release 1.0 and the deep-memory derivative
+
+   ==================================  ===============================  ===============================
+   Item                                Release 1.0                      Deep-memory derivative
+   ==================================  ===============================  ===============================
+   PC                                  9 bits, 512 instructions         10 bits, 1024 instructions
+   JUMP and branch target              imm[8:0]                         imm[9:0]
+   JUMPR target                        operand[8:0]                     operand[9:0]
+   START_ADDR, BREAK0, BREAK1 address  ring register bits 8:0           ring register bits 9:0
+   Breakpoint compare                  9 bits                           10 bits
+   Load/store address                  low 9 bits of the source         low 10 bits of the source
+   Words in each data bank             512                              1024
+   Host word index                     header bits 28:19, 10 bits       header bit 7 above bits 28:19,
+                                                                        11 bits
+   Index wrap                          1024                             2048
+   Program entry and half              index[9:1], index[0]             index[10:1], index[0]
+   Table entry and half                index[8:1], index[0]             index[8:1], index[0]
+   Bank word                           index[8:0]                       index[9:0]
+   ==================================  ===============================  ===============================
+
+The PC increments by one without a taken branch and wraps from 1023 to 0. A
+target of 512 or more loads the PC with it, in the upper half of the program
+SRAM, where release 1.0 takes the same immediate to the target less 512. The
+immediate's bits 31:10 and the operand's bits 31:10 are ignored, so JUMPR to
+an operand of 1024 + k loads k. A start loads the PC with START_ADDR's bits
+9:0, so a start address of 512 or more runs from the upper half. A breakpoint
+compares all 10 bits, so one at 512 + k fires when the PC is loaded with
+512 + k and never at k, and one at 0 fires at the wrap from 1023. The ring
+registers keep release 1.0's rule for unused bits. START_ADDR reads bits
+15:10 as 0, and BREAK0 and BREAK1 keep their enable in bit 15 and read bits
+14:10 as 0, whatever was written there.
+
+A load or store takes the low 10 bits of its address source. Addresses 512
+to 1023 reach words of their own, which release 1.0 does not have. Bits 31:10
+are ignored, so address 1024 + k reaches word k, and an address of -1 reaches
+word 1023.
+
+The host header carries index bit 10 in bit 7, which release 1.0 ignores,
+above index bits 9:0 in bits 28:19. Bits 6:0 stay ignored, and the memory in
+bits 31:29 and the count in bits 18:8 are as before, so a transfer holds 0 to
+2047 data words. The 11-bit index increments after every data word and wraps
+from 2047 to 0, whatever the memory. Table 27 gives the word that an index
+writes and where a transfer wraps in each memory.
+
+.. table:: Table 27. Host index of the deep-memory derivative
+
+   ==============  ==============================  ===========================================
+   Memory          Word written                    Wrap
+   ==============  ==============================  ===========================================
+   Program         entry index[10:1], bits 31:0    every 2048 words, from entry 1023's bits
+                   for an even index and 63:32     63:32 to entry 0's bits 31:0, so that the
+                   for an odd one                  index reaches every word
+   Table A, B      entry index[8:1], as in         every 512 words, since index bits 10:9 are
+                   release 1.0                     ignored
+   Bank 0, 1       word index[9:0]                 every 1024 words, since index bit 10 is
+                                                   ignored
+   Codes 5 to 7    none, the words are dropped
+   ==============  ==============================  ===========================================
+
+Since a count holds at most 2047 words, a load of the whole program SRAM
+takes two headers. A transfer of more than 1024 words into a bank writes its
+first words again after the wrap, and the later word stays. A core reset in a
+transfer leaves every SRAM undefined as in Section 8, and the loader closed.
+
+A header whose bits 7:0 are zero writes the same words as on release 1.0
+wherever its transfer stays within release 1.0's depths: program indices 0
+to 1023, table indices 0 to 511 and bank indices 0 to 511, without a wrap.
+Release 1.0's load images, written with those bits zero, therefore load
+unchanged. A program or bank header with bit 7 set writes other words than
+on release 1.0, which ignores the bit, and so does a transfer that runs past
+release 1.0's depths. A program transfer past index 1023 goes on at entry 512, where
+release 1.0 wraps to entry 0, and a bank transfer past word 511, or from a
+bank index of 512 or more, writes words 512 to 1023, where release 1.0 wraps
+to word 0.
