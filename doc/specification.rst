@@ -1250,3 +1250,61 @@ release 1.0's depths. A program transfer past index 1023 goes on at entry 512, w
 release 1.0 wraps to entry 0, and a bank transfer past word 511, or from a
 bank index of 512 or more, writes words 512 to 1023, where release 1.0 wraps
 to word 0.
+
+16.2 SRAM read budget and clock lead
+------------------------------------
+
+The 1024-word SRAMs are slower to read than release 1.0's. Table 28 gives
+their clock to output at slow from the kit's Liberty tables, at the planned
+clock slew of 0.19 ns and a load of 10 fF (one register input within 100 um),
+and the read paths by the budget rule of Section 11 (1.05 x clock to output +
+0.1 ns wire + 0.35 ns scan setup + 0.2 ns clock OCV, against 8.083 ns, the
+period less the setup uncertainty).
+
+.. table:: Table 28. SRAM read paths at slow
+
+   ======================  ==============  ===========  ============  ============  ============
+   Path                    Clock to        Budget rule  Lead 0.30 ns  Lead 0.40 ns  Release 1.0
+                           output (ns)     (ns)         (ns)          (ns)          (ns)
+   ======================  ==============  ===========  ============  ============  ============
+   Program SRAM to IR      7.364           -0.299       +0.001        +0.101        +0.572
+   Data bank to LS output  7.338           -0.272       +0.028        +0.128        +0.609
+   ======================  ==============  ===========  ============  ============  ============
+
+The last column is the same rule for release 1.0's 512-word SRAMs (6.496
+and 6.461 ns). The 1024-word SRAMs are 0.87 ns slower, 0.91 ns after the
+derating. Release 1.0 measured +0.970 ns on these paths with its capture
+registers clocked 0 to 0.1 ns after the SRAM (Table 13), which leaves
+about +0.01 ns for the derivative without a lead. The 135 MHz grade is the
+nearest measured case: its period is 0.93 ns shorter, and with a 0.32 ns
+lead it measured +0.319 ns.
+
+The program SRAM and both banks are therefore clocked 0.30 to 0.40 ns ahead
+of their capture registers. The SRAMs must see every edge while the core is
+halted, since the host loader writes them then, so they stay on the
+free-running tree above the pipeline gate, while their capture registers
+(IR and the load/store output registers) stand behind the pipeline gate and
+the front-end or execute gate. Each SRAM clock pin hangs on the clock net
+that feeds the pipeline gate, or the first net above it with fewer than 8
+loads, through a chain of up to three buffers or delay cells placed by its
+capture registers. The layout stage picks the chain that brings every
+capture register 0.30 to 0.40 ns after the SRAM at slow, with a margin of
+0.015 ns, and reports it (``3_cts_sram_clocks.txt``). The tables keep
+release 1.0's margin of more than 1.4 ns and are balanced with every other
+sink.
+
+The split between the SRAM's branch and its registers' branch starts at that
+net, so about 1.2 to 1.5 ns of each branch is not common. At 5 % OCV that
+costs about 0.1 ns more than release 1.0's branches, which split at the
+capture gate. The measured estimate is then +0.2 to +0.3 ns, and the budget
+rule, which counts 0.2 ns of clock OCV, gives +0.00 to +0.13 ns.
+
+The lead counts in the skew over every sink. The SRAM clock pins are the
+earliest sinks and the capture registers, two gates down, are among the
+latest, so the skew is about the lead plus the spread of the gated sinks
+above the capture registers, which the 135 MHz grade measured at about
+0.17 ns (0.485 ns with a 0.32 ns lead). The estimate is 0.5 to 0.57 ns
+against the limit of 0.6 ns. Paths into the SRAMs (address, data and write
+enable from the PC, the load/store unit and the host loader) lose the lead
+at setup and gain it at hold; they kept more than 1 ns of setup slack in
+release 1.0.
