@@ -99,13 +99,18 @@ fifo-word-proof: $(ECO_SRC_READY)
 # Held word proofs
 # =============================================================================
 # The patched sample FIFO and host loader, whose word registers hold between
-# offered words, are proved equal to the frozen ones from reset on: the FIFO
-# at every port, and the loader at every port but write_data, which must be
-# equal whenever a write strobe is high. Each proof must fail when both
-# copies read the word register without an offered word (the FIFO's head
-# while it is empty, the loader's header decode), since only the held word
-# then tells them apart.
-HELD_FILES = tests/scan/sg13g2_slgcp_1.v rtl/clock_gate.sv rtl/ranohira_pkg.sv
+# offered words, are proved equal to a reference copy without the word gate
+# from reset on: the FIFO at every port, and the loader at every port but
+# write_data, which must be equal whenever a write strobe is high. Each proof
+# must fail when both copies read the word register without an offered word
+# (the FIFO's head while it is empty, the loader's header decode), since only
+# the held word then tells them apart.
+#
+# The low-power revision's reference is the frozen RTL.
+HELD_REFERENCE_low_power := rtl
+
+HELD_REFERENCE = $(HELD_REFERENCE_$(DERIVATIVE))
+HELD_FILES     = tests/scan/sg13g2_slgcp_1.v $(HELD_REFERENCE)/clock_gate.sv $(HELD_REFERENCE)/ranohira_pkg.sv
 
 # $(call held_proof,NAME,MODULE,SED_SCRIPT,VERDICT): the proof of MODULE on
 # both copies, each edited by SED_SCRIPT if one is given, must end in VERDICT.
@@ -115,9 +120,9 @@ define held_proof
 	@rm -rf $(BUILD)/formal/$(1) && mkdir -p $(BUILD)/formal/$(1) $(BUILD)/logs
 	@cp $(HELD_FILES) tests/formal/$(2)_held.sby tests/formal/$(2)_held.sv $(BUILD)/formal/$(1)/
 	@for file in clock_gate.sv ranohira_pkg.sv; do \
-	    cmp -s rtl/$$file $(ECO_SRC)/rtl/$$file || { echo "the patched $$file differs from the frozen one, which the proof reads"; exit 1; }; done
-	@for copy in frozen patched; do \
-	    source=$$(test $$copy = frozen && echo rtl || echo $(ECO_SRC)/rtl)/$(2).sv; \
+	    cmp -s $(HELD_REFERENCE)/$$file $(ECO_SRC)/rtl/$$file || { echo "the patched $$file differs from the reference one, which the proof reads"; exit 1; }; done
+	@for copy in reference patched; do \
+	    source=$$(test $$copy = reference && echo $(HELD_REFERENCE) || echo $(ECO_SRC)/rtl)/$(2).sv; \
 	    target=$(BUILD)/formal/$(1)/$(2)_$$copy.sv; \
 	    $(if $(3),sed -f $(3) $$source | cmp -s - $$source && { echo "$(3) changes nothing in $$source"; exit 1; };) \
 	    sed -e "s/^module $(2)\b/module $(2)_$$copy/" $(if $(3),-f $(3)) $$source > $$target; \
@@ -134,7 +139,7 @@ endef
 .PHONY: held-word-proof
 
 held-word-proof: $(ECO_SRC_READY)
-	@test -n "$(PATCH_SET)" || { echo "held-word-proof compares patched units with rtl/, so give DERIVATIVE=low_power"; exit 1; }
+	@test -n "$(HELD_REFERENCE)" || { echo "held-word-proof compares patched units with a reference copy, so give DERIVATIVE=low_power"; exit 1; }
 	$(call held_proof,held_sample_word,sample_fifo,,PASS)
 	$(call held_proof,held_sample_word_read,sample_fifo,tests/formal/head_shows_word.sed,FAIL)
 	$(call held_proof,held_host_word,host_loader,,PASS)

@@ -1,6 +1,8 @@
 // ============================================================================
-// host_loader_held.sv : frozen host loader against the patched one
+// host_loader_held.sv : host loader against a copy without the word gate
 // ============================================================================
+
+import ranohira_pkg::*;
 
 module host_loader_held (
   input logic        clk,
@@ -11,38 +13,41 @@ module host_loader_held (
   input logic        load_command
 );
 
-  logic        frozen_ready;
-  logic        frozen_open;
-  logic        frozen_busy;
-  logic [4:0]  frozen_write;
-  logic [9:0]  frozen_index;
-  logic [31:0] frozen_data;
-  logic        patched_ready;
-  logic        patched_open;
-  logic        patched_busy;
-  logic [4:0]  patched_write;
-  logic [9:0]  patched_index;
-  logic [31:0] patched_data;
+  // One index for each 32-bit half of a program word
+  localparam int INDEX_WIDTH = PC_WIDTH + 1;
+
+  logic                   reference_ready;
+  logic                   reference_open;
+  logic                   reference_busy;
+  logic [4:0]             reference_write;
+  logic [INDEX_WIDTH-1:0] reference_index;
+  logic [31:0]            reference_data;
+  logic                   patched_ready;
+  logic                   patched_open;
+  logic                   patched_busy;
+  logic [4:0]             patched_write;
+  logic [INDEX_WIDTH-1:0] patched_index;
+  logic [31:0]            patched_data;
 
   // Scan enable is held low, as in the sample FIFO's proof
-  host_loader_frozen u_frozen (
+  host_loader_reference u_reference (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .host_valid    (host_valid),
     .host_data     (host_data),
-    .host_ready    (frozen_ready),
+    .host_ready    (reference_ready),
     .halted_next   (halted_next),
     .load_command  (load_command),
-    .loader_open   (frozen_open),
-    .loader_busy   (frozen_busy),
-    .write_program (frozen_write[0]),
-    .write_table_a (frozen_write[1]),
-    .write_table_b (frozen_write[2]),
-    .write_bank0   (frozen_write[3]),
-    .write_bank1   (frozen_write[4]),
-    .write_index   (frozen_index),
-    .write_data    (frozen_data)
+    .loader_open   (reference_open),
+    .loader_busy   (reference_busy),
+    .write_program (reference_write[0]),
+    .write_table_a (reference_write[1]),
+    .write_table_b (reference_write[2]),
+    .write_bank0   (reference_write[3]),
+    .write_bank1   (reference_write[4]),
+    .write_index   (reference_index),
+    .write_data    (reference_data)
   );
 
   host_loader_patched u_patched (
@@ -71,12 +76,12 @@ module host_loader_held (
   // The SRAMs take write_data only under a write strobe, so it must be equal
   // then; every other port at every step
   always @* begin
-    assert (patched_ready == frozen_ready);
-    assert (patched_open == frozen_open);
-    assert (patched_busy == frozen_busy);
-    assert (patched_write == frozen_write);
-    assert (patched_index == frozen_index);
-    assert (!(|frozen_write) || patched_data == frozen_data);
+    assert (patched_ready == reference_ready);
+    assert (patched_open == reference_open);
+    assert (patched_busy == reference_busy);
+    assert (patched_write == reference_write);
+    assert (patched_index == reference_index);
+    assert (!(|reference_write) || patched_data == reference_data);
   end
 
 endmodule

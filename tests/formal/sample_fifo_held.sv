@@ -1,5 +1,5 @@
 // ============================================================================
-// sample_fifo_held.sv : frozen sample FIFO against the patched one
+// sample_fifo_held.sv : sample FIFO against a copy without the word gate
 // ============================================================================
 
 module sample_fifo_held (
@@ -10,9 +10,9 @@ module sample_fifo_held (
   input logic        pop
 );
 
-  logic        frozen_ready;
-  logic [31:0] frozen_head;
-  logic        frozen_empty;
+  logic        reference_ready;
+  logic [31:0] reference_head;
+  logic        reference_empty;
   logic        patched_ready;
   logic [31:0] patched_head;
   logic        patched_empty;
@@ -20,16 +20,16 @@ module sample_fifo_held (
   // Scan enable is held low. With it high, the entry gates open and the
   // entries load the word register, which the two copies hold apart; in the
   // netlist those flip-flops then shift the scan chain instead.
-  sample_fifo_frozen u_frozen (
+  sample_fifo_reference u_reference (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .sample_valid (sample_valid),
     .sample_data  (sample_data),
-    .sample_ready (frozen_ready),
+    .sample_ready (reference_ready),
     .pop          (pop),
-    .head         (frozen_head),
-    .empty        (frozen_empty)
+    .head         (reference_head),
+    .empty        (reference_empty)
   );
 
   sample_fifo_patched u_patched (
@@ -49,9 +49,9 @@ module sample_fifo_held (
 
   // Ports equal at every step
   always @* begin
-    assert (patched_ready == frozen_ready);
-    assert (patched_head == frozen_head);
-    assert (patched_empty == frozen_empty);
+    assert (patched_ready == reference_ready);
+    assert (patched_head == reference_head);
+    assert (patched_empty == reference_empty);
   end
 
 endmodule
