@@ -106,10 +106,15 @@ fifo-word-proof: $(ECO_SRC_READY)
 # (the FIFO's head while it is empty, the loader's header decode), since only
 # the held word then tells them apart.
 #
-# The low-power revision's reference is the frozen RTL.
+# The low-power revision's reference is the frozen RTL. The deep-memory
+# derivative's is its own copy with the word gates opened by HELD_OPEN, since
+# its loader's index is wider than the frozen one's.
 HELD_REFERENCE_low_power := rtl
+HELD_REFERENCE_deep      := $(ECO_SRC)/rtl
+HELD_OPEN_deep           := tests/formal/word_gate_open.sed
 
 HELD_REFERENCE = $(HELD_REFERENCE_$(DERIVATIVE))
+HELD_OPEN      = $(HELD_OPEN_$(DERIVATIVE))
 HELD_FILES     = tests/scan/sg13g2_slgcp_1.v $(HELD_REFERENCE)/clock_gate.sv $(HELD_REFERENCE)/ranohira_pkg.sv
 
 # $(call held_proof,NAME,MODULE,SED_SCRIPT,VERDICT): the proof of MODULE on
@@ -126,6 +131,9 @@ define held_proof
 	    target=$(BUILD)/formal/$(1)/$(2)_$$copy.sv; \
 	    $(if $(3),sed -f $(3) $$source | cmp -s - $$source && { echo "$(3) changes nothing in $$source"; exit 1; };) \
 	    sed -e "s/^module $(2)\b/module $(2)_$$copy/" $(if $(3),-f $(3)) $$source > $$target; \
+	    $(if $(HELD_OPEN),if test $$copy = reference; then \
+	        sed -f $(HELD_OPEN) $$source | cmp -s - $$source && { echo "$(HELD_OPEN) changes nothing in $$source"; exit 1; }; \
+	        sed -i -f $(HELD_OPEN) $$target; fi;) \
 	    if grep -q '^  import ranohira_pkg::\*;$$' $$target; then \
 	        sed -i -e '/^  import ranohira_pkg::\*;$$/d' -e '1i import ranohira_pkg::*;' $$target; fi; \
 	    grep -q "^module $(2)_$$copy\b" $$target || { echo "no module $(2) in $$source"; exit 1; }; \
@@ -139,7 +147,7 @@ endef
 .PHONY: held-word-proof
 
 held-word-proof: $(ECO_SRC_READY)
-	@test -n "$(HELD_REFERENCE)" || { echo "held-word-proof compares patched units with a reference copy, so give DERIVATIVE=low_power"; exit 1; }
+	@test -n "$(HELD_REFERENCE)" || { echo "held-word-proof compares patched units with a reference copy, so give DERIVATIVE=low_power or DERIVATIVE=deep"; exit 1; }
 	$(call held_proof,held_sample_word,sample_fifo,,PASS)
 	$(call held_proof,held_sample_word_read,sample_fifo,tests/formal/head_shows_word.sed,FAIL)
 	$(call held_proof,held_host_word,host_loader,,PASS)
