@@ -235,3 +235,36 @@ its configuration or its run record.
                                                                                to its frozen copy at its ports, by a proof
                                                                                that fails on a patch reading the held word.
    ====  ==========================================================  ========  ================================================  ===============================
+
+8 Review of the deep-memory derivative
+======================================
+
+The deep-memory derivative has ECO 2's function with a 1024 x 64 program SRAM,
+two 1024 x 32 data banks and the low-power revision's clock gates, laid out
+from scratch (specification, Section 16). A review of the request against the
+block as built, its released patches and the kit's SRAM models found the
+cases in Table 7.
+
+.. table:: Table 7. Review of the deep-memory derivative
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   V1    By the budget rule the 1024-word SRAMs' reads into IR and   high      The program SRAM and both banks are clocked       Table 28 of the specification,
+         the load/store registers miss by 0.20 to 0.35 ns without              0.30 to 0.40 ns ahead of their capture            sign-off setup and the clock
+         a lead, and the low-power gates put the capture registers             registers on the free-running tree, which         report of the derivative's run
+         behind the pipeline gate while the SRAMs must stay on the             wait at the tree's latest arrival, planned        record
+         free-running tree.                                                    before the RTL and counted in the skew.
+   V2    The released patches do not stack: the low-power patch      high      The derivative applies ECO 1's and ECO 2's        make DERIVATIVE=deep from a
+         fails hunk 1 of rtl/ranohira_dsp.sv and of                            patches and its own, which carries the three      clean checkout, and
+         rtl/run_control.sv after ECO 1's and ECO 2's.                         gates rebased onto ECO 2.                         make DERIVATIVE=deep
+                                                                                                                                 held-word-proof in CI
+   V3    Release 1.0's cases fail under ECO 2's function (units      medium    The derivative runs ECO 2's case set, and the     The derivative's bench in CI
+         expects status 0x0107 where the flags give 0x3D07,                    cases that depend on the depths are made again
+         eco1_sticky 0x1507 where the clear gives 0x0507).                     from its model under its own prefix.
+   V4    Every place for an eleventh index bit breaks some header    medium    Header bit 7 is index bit 10, and the promise of  The host-load cases and
+         that release 1.0 accepts (with bit 7, header 0x00000180               equal words is limited to headers whose bits 7:0  hostmem on the derivative's
+         writes word 0 on release 1.0 and word 1024 here).                     are zero (interface specification).               bench
+   V5    A second mutant run beside ECO 2's adds 17 to 21 minutes    medium    The derivative's mutants replace ECO 2's in CI,   CI time of the landing commit
+         to CI.                                                                and ECO 2's run in make signoff.
+   ====  ==========================================================  ========  ================================================  ===============================

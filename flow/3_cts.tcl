@@ -168,30 +168,7 @@ if {[llength [$port_net getITerms]] != 1 || $root_y < $band_bottom || $root_y > 
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-proc late_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
-    error "no rising clock arrival at $pin at $corner"
-  }
-  return $arrival
-}
-
-# Registers loaded directly by an SRAM's outputs
-proc capture_registers {sram} {
-  set flops {}
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load getInst] ne $sram && [[$load getMTerm] getName] eq "D"} {
-        lappend flops [$load getInst]
-      }
-    }
-  }
-  return [lsort -unique $flops]
-}
+source $flow_dir/clock_branches.tcl
 
 # Highest clock gate above a register, through the tree's buffers and any
 # gates below it
@@ -240,18 +217,6 @@ proc parent_net {net} {
   return ""
 }
 
-# Earliest and latest slow-corner time from the SRAM's clock pin to its
-# capture registers
-proc capture_gap {sram_name flop_pins} {
-  set sram_arrival [late_arrival $sram_name/A_CLK slow]
-  set gaps {}
-  foreach pin $flop_pins {
-    lappend gaps [expr {[late_arrival $pin slow] - $sram_arrival}]
-  }
-  set gaps [lsort -real $gaps]
-  return [list [lindex $gaps 0] [lindex $gaps end]]
-}
-
 # A clock pin behind a chain of up to three buffers at the location. Each
 # length of chain is tried with every mix of cells, and the chain grows until
 # the best mix's score (higher is better, a script run in the caller's scope)
@@ -291,6 +256,86 @@ proc buffer_chain {pin location prefix first_index goal score} {
 # Tree loads behind an SRAM
 # ----------------------------------------------------------------------------
 source $flow_dir/tree_detours.tcl
+
+# ----------------------------------------------------------------------------
+# Capture registers late
+# ----------------------------------------------------------------------------
+# Where the settings give a window, the leaf nets of each planned SRAM's
+# capture registers are delayed until those registers arrive within it
+# before the latest flip-flop of the tree at slow. The SRAM is then clocked
+# ahead of the tree's latest sinks rather than of its middle, so that its
+# lead adds least to the skew over every sink.
+set capture_clock_buffers {}
+if {[llength $planned_capture_window] == 2} {
+  lassign $planned_capture_window late_low late_high
+  set latest -1.0e9
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [string match {*gcp*} [[$inst getMaster] getName]]
+        || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set latest [expr {max($latest, [late_arrival "[$inst getName]/CLK" slow])}]
+  }
+  if {$latest < 0.0} {
+    error "no flip-flop of the tree has a clock arrival"
+  }
+  set capture_report [open $report_dir/3_cts_capture_clocks.txt w]
+  puts $capture_report [format "latest flip-flop at slow %.3f ns, window %.2f to %.2f ns before it" \
+    $latest $late_high $late_low]
+  puts $capture_report [format "%-24s %-40s %5s %-44s %7s %7s" sram net flops cells "before" "after"]
+  foreach sram $srams {
+    set nets [dict create]
+    foreach flop [capture_registers $sram] {
+      dict lappend nets [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    dict for {net_name flops} $nets {
+      set net [$block findNet $net_name]
+      set load_pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set location [list [expr {double($sum_x) / [llength $load_pins] / $dbu}] \
+                         [expr {double($sum_y) / [llength $load_pins] / $dbu}]]
+      set flop_pins [lmap flop $flops {expr {"[$flop getName]/CLK"}}]
+      set score {
+        set arrivals [lsort -real [lmap pin $flop_pins {late_arrival $pin slow}]]
+        expr {min([lindex $arrivals 0] - ($latest - $late_high), ($latest - $late_low) - [lindex $arrivals end])}
+      }
+      set before [eval $score]
+      if {$before >= $planned_skew_margin} {
+        continue
+      }
+      lassign [buffer_chain $load_pins $location capture_clock \
+        [expr {[llength $capture_clock_buffers] + 1}] $planned_skew_margin $score] buffers best_cells best_score
+      if {$best_score <= $before} {
+        remove_buffers $buffers
+        continue
+      }
+      if {[llength $buffers] > [llength $best_cells]} {
+        remove_buffers [lrange $buffers [llength $best_cells] end]
+        set buffers [lrange $buffers 0 [llength $best_cells]-1]
+      }
+      foreach buffer $buffers cell $best_cells {
+        replace_cell $buffer $cell
+      }
+      lappend capture_clock_buffers {*}$buffers
+      puts $capture_report [format "%-24s %-40s %5d %-44s %7.3f %7.3f" [$sram getName] $net_name \
+        [llength $flops] [join $best_cells ,] $before [eval $score]]
+    }
+  }
+  close $capture_report
+  if {[llength $capture_clock_buffers] > 0} {
+    set_dont_touch $capture_clock_buffers
+  }
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock branches

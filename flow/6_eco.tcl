@@ -108,6 +108,67 @@ remove_fillers
 lassign [layout_state $block] nets_before cells_before
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# SRAM clock branches on routed parasitics
+# ----------------------------------------------------------------------------
+# Where the settings ask for it, the cells of each planned SRAM's clock
+# branch are chosen again on the routed parasitics, with the window of the
+# clock tree stage. The chain keeps its length and places.
+if {$planned_skew_retune} {
+  source $flow_dir/clock_branches.tcl
+  set retune_report [open $report_dir/6_eco_sram_clocks.txt w]
+  puts $retune_report [format "%-24s %-44s %-44s %7s %7s %7s %7s" sram "cells before" "cells after" \
+    "gap min" "max" "after" "max"]
+  foreach name $planned_skew {
+    set sram  [$block findInst $name]
+    set chain [sram_clock_chain $sram]
+    if {[llength $chain] == 0} {
+      error "$name has no clock branch of its own to choose again"
+    }
+    set window $planned_skew_window
+    if {[dict exists $planned_skew_windows $name]} {
+      set window [dict get $planned_skew_windows $name]
+    }
+    lassign $window skew_low skew_high
+    set flop_pins [lmap flop [capture_registers $sram] {expr {"[$flop getName]/CLK"}}]
+    set chain_before [lmap inst $chain {[$inst getMaster] getName}]
+    set gap_before [capture_gap $name $flop_pins]
+    unset_dont_touch [get_cells [lmap inst $chain {$inst getName}]]
+
+    set cell_count [llength $planned_skew_cells]
+    set best_score -1.0e9
+    set best_cells $chain_before
+    for {set mix 0} {$mix < int(pow($cell_count, [llength $chain]))} {incr mix} {
+      set cells {}
+      set code $mix
+      foreach inst $chain {
+        set cell [lindex $planned_skew_cells [expr {$code % $cell_count}]]
+        set code [expr {$code / $cell_count}]
+        replace_cell [$inst getName] $cell
+        lappend cells $cell
+      }
+      lassign [capture_gap $name $flop_pins] gap_low gap_high
+      set score [expr {min($gap_low - $skew_low, $skew_high - $gap_high)}]
+      if {$score > $best_score} {
+        set best_score $score
+        set best_cells $cells
+      }
+    }
+    foreach inst $chain cell $best_cells {
+      replace_cell [$inst getName] $cell
+    }
+    set_dont_touch [get_cells [lmap inst $chain {$inst getName}]]
+    puts $retune_report [format "%-24s %-44s %-44s %7.3f %7.3f %7.3f %7.3f" $name [join $chain_before ,] \
+      [join $best_cells ,] {*}$gap_before {*}[capture_gap $name $flop_pins]]
+    if {$best_score < 0.0} {
+      error "$name: no cells of its clock branch give the planned window on the routed parasitics"
+    }
+  }
+  close $retune_report
+  timing_summary branches
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -49,3 +49,13 @@ set planned_skew {
 set planned_skew_window  {0.30 0.40}
 set planned_skew_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# The capture registers wait for the tree's latest flip-flops. Left where
+# the tree builder put them, IR came 0.30 ns before the latest, and a
+# 0.34 ns lead gave a skew of 0.639 ns over every sink (run r27).
+set planned_capture_window {0.0 0.08}
+
+# On the routed parasitics the banks came out 0.1 ns nearer their capture
+# registers than the placement estimate had them (run r27), so the ECO stage
+# chooses their branch cells again
+set planned_skew_retune 1
