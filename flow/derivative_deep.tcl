@@ -49,3 +49,17 @@ set planned_skew {
 set planned_skew_window  {0.30 0.40}
 set planned_skew_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# 31 clusters of the compact derivative's 15 gates and flip-flops, 1.7 % of
+# the synthesized cells, one every 196 x 208 um where the grid point falls on
+# free rows. The outline is sized from the netlist without them.
+set spare_grid         {9 6}
+set spare_rows {
+  {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_or2_1
+   sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_inv_1}
+  {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+   sg13g2_tielo sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_antennanp}
+}
