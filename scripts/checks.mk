@@ -199,3 +199,20 @@ frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY
 	    test $$status -ne 0 && grep -qE '^points that differ .*u_front_end\.pc\[' $(B)/logs/frozen_equiv_bad.log || \
 	    { echo "the bad patch ended with exit $$status, without the PC among the points that differ"; exit 1; }; \
 	    echo "bad patch: exit $$status, the PC among the points that differ, as expected"
+
+# =============================================================================
+# Spare pin reach
+# =============================================================================
+# Free spares of the final layout whose signal pins lie under wiring that a
+# metal-only change may not route again. It reads the layout as it stands,
+# and make spare-reach SPARE_DB=FILE checks another one.
+SPARE_DB ?= $(FINAL).odb
+
+.PHONY: spare-reach
+
+spare-reach:
+	@test -f scripts/spare_reach.tcl || { echo "scripts/spare_reach.tcl is missing, so spare pin reach cannot be checked"; exit 1; }
+	@test -f $(SPARE_DB) || { echo "$(SPARE_DB) is missing, so spare pin reach cannot be checked"; exit 1; }
+	$(call run_logged,IN_DB=$(SPARE_DB) REPORT_DIR=$(B)/reports $(PNR_RUN) scripts/spare_reach.tcl,$(B)/logs/spare_reach.log)
+	@grep -E '^(layout|routed nets|free spares|covered spares) ' $(B)/reports/spare_reach.txt
+	@grep -h '^spare_reach:' $(B)/logs/spare_reach.log
