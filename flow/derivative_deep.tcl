@@ -57,9 +57,21 @@ set planned_skew_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # the synthesized cells, one every 196 x 208 um where the grid point falls on
 # free rows. The outline is sized from the netlist without them.
 set spare_grid         {9 6}
+
+# Each row ends in its flip-flop, away from the gates' pins, so that the
+# flip-flop's nets stay clear of them. The ties still hold at most 8 inputs.
 set spare_rows {
-  {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_or2_1
-   sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_inv_1}
-  {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1
-   sg13g2_tielo sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_antennanp}
+  {sg13g2_tielo sg13g2_and2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_tielo
+   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_sdfrbpq_1}
+  {sg13g2_tielo sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_tielo
+   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_antennanp sg13g2_sdfrbpq_1}
 }
+
+# In the compact derivative's routed layout other nets ran Metal2 over 128
+# of the 390 free gates, and the same pool here left 85 of 403 under nets
+# that also reach beyond Metal3. Metal2 is obstructed over the gates, open
+# 0.6 um round the tie nets' pins, and Via3 over them keeps the ties on
+# Metal1 to Metal3. A metal-only change deletes these obstructions first.
+set spare_guard_layer    Metal2
+set spare_guard_via      Via3
+set spare_guard_opening  0.6

@@ -236,3 +236,166 @@ set_dont_touch [get_nets [lmap net $tie_nets {$net getName}]]
 puts [format "spare_pool: %d clusters of %.2f x %.2f um, %d cells, %d of them flip-flops" \
   [llength $clusters] [expr {double($cluster_w) / $dbu}] [expr {double($cluster_h) / $dbu}] \
   [expr {[llength $kept_cells] + [llength $flops]}] [llength $flops]]
+
+# ----------------------------------------------------------------------------
+# Routing guard
+# ----------------------------------------------------------------------------
+# Only where the settings give spare_guard_layer. Left open, the router runs
+# other nets over the free gates' pins, and a net there that also reaches
+# beyond Metal3 cannot be routed again by a metal-only change. The guard
+# layer is obstructed over each row's run of gates, with an opening round
+# every pin of a tie net so that the ties still route, and the guard via
+# layer over the same run keeps the tie nets below it. The flip-flops stay
+# open for their clock, reset and scan nets. A metal-only change must delete
+# these obstructions before it routes to a spare.
+if {![info exists spare_guard_layer]} {
+  return
+}
+
+set tech        [$database getTech]
+set guard_layer [$tech findLayer $spare_guard_layer]
+set guard_via   [$tech findLayer $spare_guard_via]
+set opening     [expr {round($spare_guard_opening * $dbu)}]
+# An opening keeps a wall of the layer's width to the run's edge, so that no
+# wire reaches it from outside
+set wall        [$guard_layer getWidth]
+
+# Box less the openings, as rectangles merged along x
+proc spare_subtract {box holes} {
+  lassign $box x1 y1 x2 y2
+  set edges [list $x1 $x2]
+  foreach hole $holes {
+    lappend edges [lindex $hole 0] [lindex $hole 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set strips [dict create]
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set cuts {}
+    foreach hole $holes {
+      if {[lindex $hole 0] <= $left && $right <= [lindex $hole 2]} {
+        lappend cuts [list [lindex $hole 1] [lindex $hole 3]]
+      }
+    }
+    set y $y1
+    foreach cut [lsort -integer -index 0 $cuts] {
+      if {[lindex $cut 0] > $y} {
+        dict lappend strips "$y [lindex $cut 0]" [list $left $right]
+      }
+      set y [expr {max($y, [lindex $cut 1])}]
+    }
+    if {$y < $y2} {
+      dict lappend strips "$y $y2" [list $left $right]
+    }
+  }
+  set rects {}
+  dict for {span pieces} $strips {
+    lassign $span low high
+    set start {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$start ne {} && $left == $end} {
+        set end $right
+        continue
+      }
+      if {$start ne {}} {
+        lappend rects [list $start $low $end $high]
+      }
+      lassign $piece start end
+    }
+    lappend rects [list $start $low $end $high]
+  }
+  return $rects
+}
+
+# The supply's stacked vias cross the guard via layer at the rails, and an
+# obstruction on a cut breaks the cut spacing to them, so each is left an
+# opening
+set supply_cuts {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      foreach cut [$via getBoxes] {
+        if {[$cut getTechLayer] eq $guard_via} {
+          lappend supply_cuts [list [expr {[$sbox xMin] - $opening}] [expr {[$sbox yMin] - $opening}] \
+                                    [expr {[$sbox xMax] + $opening}] [expr {[$sbox yMax] + $opening}]]
+          break
+        }
+      }
+    }
+  }
+}
+
+# Cells of each cluster row from west to east
+set tie_names [lmap net $tie_nets {$net getName}]
+set row_cells [dict create]
+foreach inst [concat $kept_cells $flops] {
+  regexp {^(spare_r\d+c\d+)_} [$inst getName] -> prefix
+  lassign [$inst getLocation] x y
+  dict lappend row_cells "$prefix $y" [list $x $inst]
+}
+
+set guard_count 0
+dict for {key cells} $row_cells {
+  set runs {}
+  set run  {}
+  foreach entry [lsort -integer -index 0 $cells] {
+    set inst [lindex $entry 1]
+    if {[lsearch -exact $flops $inst] >= 0} {
+      if {$run ne {}} {
+        lappend runs $run
+      }
+      set run {}
+    } else {
+      lappend run $inst
+    }
+  }
+  if {$run ne {}} {
+    lappend runs $run
+  }
+
+  foreach run $runs {
+    set first [[lindex $run 0] getBBox]
+    set last  [[lindex $run end] getBBox]
+    set box   [list [$first xMin] [$first yMin] [$last xMax] [$last yMax]]
+    lassign $box x1 y1 x2 y2
+    set holes {}
+    foreach inst $run {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ni $tie_names} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        lappend holes [list [expr {max([$pin xMin] - $opening, $x1 + $wall)}] \
+                            [expr {max([$pin yMin] - $opening, $y1 + $wall)}] \
+                            [expr {min([$pin xMax] + $opening, $x2 - $wall)}] \
+                            [expr {min([$pin yMax] + $opening, $y2 - $wall)}]]
+      }
+    }
+    foreach rect [spare_subtract $box $holes] {
+      odb::dbObstruction_create $block $guard_layer {*}$rect
+      incr guard_count
+    }
+    set holes {}
+    foreach cut $supply_cuts {
+      lassign $cut u1 v1 u2 v2
+      if {$u1 < $x2 && $x1 < $u2 && $v1 < $y2 && $y1 < $v2} {
+        lappend holes [list [expr {max($u1, $x1)}] [expr {max($v1, $y1)}] [expr {min($u2, $x2)}] [expr {min($v2, $y2)}]]
+      }
+    }
+    foreach rect [spare_subtract $box $holes] {
+      odb::dbObstruction_create $block $guard_via {*}$rect
+      incr guard_count
+    }
+  }
+}
+puts "spare_pool: $guard_count obstructions on $spare_guard_layer and $spare_guard_via over the gates"
