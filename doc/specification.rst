@@ -1251,17 +1251,44 @@ release 1.0 wraps to entry 0, and a bank transfer past word 511, or from a
 bank index of 512 or more, writes words 512 to 1023, where release 1.0 wraps
 to word 0.
 
+The bench runs ECO 2's cases on the derivative, and its model runs them at
+both depths. A case whose outcome rests on release 1.0's depths is built
+again for the derivative, and Table 28 lists these cases.
+
+.. table:: Table 28. Cases of ECO 2 built again for the derivative
+
+   ====================  ================================================================
+   Case                  Reason
+   ====================  ================================================================
+   random_1              loads and stores at addresses with bit 9 set, which release 1.0
+                         folds onto words 0 to 511
+   random_2 to random_4  branch targets with bit 9 set, and loads and stores at addresses
+                         with bit 9 set
+   hostmem               a program across the PC's wrap at 512, loaded across the index
+                         wrap at 1024, bank words at indices of 512 and more, and loads
+                         from negative addresses, all folded at 512 words
+   workload              a prologue at 505 to 511 that runs on into address 0 by the PC's
+                         wrap at 512, and loads from a negative pointer folded at 512 words
+   ====================  ================================================================
+
+Each copy keeps its case's intent at the new depths. The random
+cases take all 1024 words of both banks and targets with random bits above
+bit 9, and random_4 runs across the wrap from 1023. The host memory case runs
+across the wrap from 1023, loads across the index wrap at 2048 and into bank
+indices with bit 10 set. The workload runs its loop at 720, in the upper
+half, with the same throughput.
+
 16.2 SRAM read budget and clock lead
 ------------------------------------
 
-The 1024-word SRAMs are slower to read than release 1.0's. Table 28 gives
+The 1024-word SRAMs are slower to read than release 1.0's. Table 29 gives
 their clock to output at slow from the kit's Liberty tables, at the planned
 clock slew of 0.19 ns and a load of 10 fF (one register input within 100 um),
 and the read paths by the budget rule of Section 11 (1.05 x clock to output +
 0.1 ns wire + 0.35 ns scan setup + 0.2 ns clock OCV, against 8.083 ns, the
 period less the setup uncertainty).
 
-.. table:: Table 28. SRAM read paths at slow
+.. table:: Table 29. SRAM read paths at slow
 
    ======================  ==============  ===========  ============  ============  ============
    Path                    Clock to        Budget rule  Lead 0.30 ns  Lead 0.40 ns  Release 1.0
