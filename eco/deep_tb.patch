@@ -132,7 +132,7 @@ diff -ruN a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
        default:                return 16'h0000;
      endcase
    endfunction
-@@ -2395,19 +2406,190 @@
+@@ -2395,19 +2406,191 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -311,14 +311,15 @@ diff -ruN a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 -      for (int i = 0; i < 5; i++) begin
 -        random_state[i] = random_state[i] ^ (32'(seed) * 32'h9e37_79b9);
 -        if (random_state[i] == 0) random_state[i] = 32'h0000_0001;
-+  // A run names one test or several, joined by commas.
++  // A run names one test or several, joined by plus signs, since the runs' own
++  // lists are joined by commas.
 +  string tests [$];
 +
 +  function automatic void split_tests(input string list);
 +    int first;
 +    first = 0;
 +    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list[i] == ",") begin
++      if (i == list.len() || list[i] == "+") begin
 +        tests.push_back(list.substr(first, i - 1));
 +        first = i + 1;
        end
@@ -332,7 +333,7 @@ diff -ruN a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
        "units": begin
          reset_both();
          run_case("units");
-@@ -2435,8 +2617,34 @@
+@@ -2435,8 +2618,34 @@
        "workload":    test_workload();
        "restart":     test_restart();
        "saturation":  test_saturation();
