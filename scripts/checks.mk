@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan flush, reset X, capture, proof and equivalence targets
+# checks.mk : scan, reset X, capture, proof, equivalence and fault targets
 # =============================================================================
 
 # Included after the Makefile's own rules, whose variables the prerequisites
@@ -199,3 +199,53 @@ frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY
 	    test $$status -ne 0 && grep -qE '^points that differ .*u_front_end\.pc\[' $(B)/logs/frozen_equiv_bad.log || \
 	    { echo "the bad patch ended with exit $$status, without the PC among the points that differ"; exit 1; }; \
 	    echo "bad patch: exit $$status, the PC among the points that differ, as expected"
+
+# =============================================================================
+# Seeded faults
+# =============================================================================
+# The bench's runs in the simulator on copies of the derivative's RTL, each
+# with one fault that a sed script seeds. Every copy must fail at least one
+# run, and the target names those runs. A script that changes no file of the
+# RTL fails the target, as does a run that fails on the RTL as it stands.
+SEEDED_FAULTS_deep := tests/faults/pc_bit9_low.sed tests/faults/host_index_bit10_low.sed
+SEEDED_FAULTS      = $(SEEDED_FAULTS_$(DERIVATIVE))
+SEEDED             = $(B)/seeded
+
+# $(call bench_run,RTL_DIR,RUN,LOG): one bench run on the RTL in RTL_DIR,
+# true when it passes
+bench_run = SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed \
+    $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(patsubst $(ECO_SRC)/rtl/%,$(1)/%,$(RTL_FILES)) \
+    $(BENCH_DIR)/ranohira_dsp_tb.sv $$(echo $(2) | tr , ' ') +period_ns=$(CORE_PERIOD) > $(3) 2>&1 \
+    && grep -q '^BENCH PASS$$' $(3) && ! grep -q 'BENCH FAIL' $(3)
+
+.PHONY: seeded-faults
+
+seeded-faults: $(ECO_SRC_READY)
+	@test -n "$(SEEDED_FAULTS)" || { echo "seeded-faults seeds faults into the deep-memory derivative's RTL, so give DERIVATIVE=deep"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
+	@rm -rf $(SEEDED) && mkdir -p $(SEEDED)/good
+
+# the bench as it stands
+	@status=0; for run in $(BENCH_RUNS); do \
+	    log=$(SEEDED)/good/$$(echo $$run | sed 's/^+//; s/,+/,/g').log; \
+	    $(call bench_run,$(ECO_SRC)/rtl,$$run,$$log) || { echo "$$run fails without a fault, see $$log"; status=1; }; \
+	done; test $$status -eq 0 && echo "$(words $(BENCH_RUNS)) runs pass on the RTL as it stands"; exit $$status
+
+# each fault in a copy of its own
+	@status=0; for script in $(SEEDED_FAULTS); do \
+	    fault=$$(basename $$script .sed); copy=$(SEEDED)/$$fault; \
+	    mkdir -p $$copy/rtl; changed=""; \
+	    for file in $(ECO_SRC)/rtl/*.sv; do \
+	        sed -f $$script $$file > $$copy/rtl/$$(basename $$file); \
+	        cmp -s $$file $$copy/rtl/$$(basename $$file) || changed="$$changed $$(basename $$file)"; \
+	    done; \
+	    if test -z "$$changed"; then echo "$$fault: $$script changes nothing in the RTL"; status=1; continue; fi; \
+	    caught=""; \
+	    for run in $(BENCH_RUNS); do \
+	        log=$$copy/$$(echo $$run | sed 's/^+//; s/,+/,/g').log; \
+	        $(call bench_run,$$copy/rtl,$$run,$$log) || caught="$$caught $$(echo $$run | sed 's/^+//; s/,+/,/g')"; \
+	    done; \
+	    if test -z "$$caught"; then echo "$$fault in$$changed: every run passes"; status=1; \
+	    else echo "$$fault in$$changed: $$(echo $$caught | wc -w) of $(words $(BENCH_RUNS)) runs fail:$$caught"; \
+	        for run in $$caught; do grep -m1 'BENCH FAIL' $$copy/$$run.log || echo "$$run: no BENCH PASS line"; done; fi; \
+	done; exit $$status
