@@ -154,7 +154,7 @@ def self_check():
     expect("header of bank index 1029", host_header(MEMORY_BANK0, 1029, 3), 0x6028_0380)
     expect("header of index 1023", host_header(MEMORY_TABLE_B, 1023, 0), 0x5FF8_0000)
 
-    # host writes at the edges of Table 27
+    # host writes at each memory's wrap and alias
     core = Core()
     core.command_load()
     for word in (host_header(MEMORY_PROGRAM, 2046, 3), 0x11, 0x22, 0x33,
@@ -808,7 +808,7 @@ def scratch_build(build, folder, depths):
                     differ.append(file)
         return ", ".join(differ) or None
     except (ModelError, ValueError, AssertionError, IndexError, OSError) as error:
-        return f"{type(error).__name__}: {error}"
+        return f"{type(error).__name__}: {error}" if str(error) else type(error).__name__
     finally:
         eco1.HERE = saved
         shutil.rmtree(scratch)
