@@ -590,19 +590,21 @@ ci-flow:
 	$(MAKE) equiv NETLIST=$(B)/pnr/2_place.odb
 	$(MAKE) early
 
-# The test command of the repository, in three chains that share no build
-# folder and run side by side: release 1.0's bench, whose RTL and bench are
-# locked, without mutants, its status capture check and its flow through
-# global placement, then ECO 1's bench with coverage, capture check, sample
-# FIFO word proof, synthesis and netlist, proved equal to its patched RTL;
-# the compact derivative's flow with its spare pool, ECO 2's bench with
-# coverage and mutants (ECO 1's mutants run in make signoff) and ECO 2 mapped
-# onto the pool of the derivative's placed database and proved equal to its
-# patched RTL, then the 135 MHz grade's flow; and the low-power revision's
-# bench with coverage, its held word proofs, capture check, flow and the
-# proof of its netlist against the frozen RTL. Each flow runs its floorplan
-# check, equivalence proofs and early sign-off check.
-CI_CHAINS := ci-release ci-compact ci-low-power
+# The test command of the repository, in chains that share no build folder
+# and run side by side: release 1.0's bench, whose RTL and bench are locked,
+# without mutants, its status capture check and its flow through global
+# placement, then ECO 1's bench with coverage, capture check, sample FIFO
+# word proof, synthesis and netlist, proved equal to its patched RTL; the
+# compact derivative's flow with its spare pool, ECO 2's bench with coverage
+# and ECO 2 mapped onto the pool of the derivative's placed database and
+# proved equal to its patched RTL, then the 135 MHz grade's flow; the
+# low-power revision's bench with coverage, its held word proofs, capture
+# check, flow and the proof of its netlist against the frozen RTL; the
+# deep-memory derivative's bench with coverage and mutants, its held word
+# proofs, capture check and seeded faults; and its flow. Each flow runs its
+# floorplan check, equivalence proofs and early sign-off check. The mutants
+# of release 1.0, ECO 1 and ECO 2 run in make signoff.
+CI_CHAINS := ci-release ci-compact ci-low-power ci-deep ci-deep-flow
 
 .PHONY: ci $(CI_CHAINS)
 
@@ -623,7 +625,7 @@ ci-release:
 
 ci-compact:
 	$(MAKE) -j1 DERIVATIVE=compact ci-flow
-	$(MAKE) -j1 ECO=eco2 bench
+	$(MAKE) -j1 ECO=eco2 bench BENCH_CHECKS=lock,design,bench,coverage
 	$(MAKE) -j1 ECO=eco2 eco-netlist ECO_NETLIST_DB=build/compact/pnr/2_place.odb
 	$(MAKE) -j1 ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v ECO_NETLIST_DB=build/compact/pnr/2_place.odb
 	$(MAKE) -j1 GRADE=135 ci-flow
@@ -634,6 +636,15 @@ ci-low-power:
 	$(MAKE) -j1 DERIVATIVE=low_power capture-check
 	$(MAKE) -j1 DERIVATIVE=low_power ci-flow
 	$(MAKE) -j1 DERIVATIVE=low_power frozen-equiv
+
+ci-deep:
+	$(MAKE) -j1 DERIVATIVE=deep bench
+	$(MAKE) -j1 DERIVATIVE=deep held-word-proof
+	$(MAKE) -j1 DERIVATIVE=deep capture-check
+	$(MAKE) -j1 DERIVATIVE=deep seeded-faults
+
+ci-deep-flow:
+	$(MAKE) -j1 DERIVATIVE=deep ci-flow
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \

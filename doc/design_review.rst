@@ -250,7 +250,7 @@ cases in Table 7.
    ====  ==========================================================  ========  ================================================  ===============================
    Item  Failing case                                                Severity  Fix                                               Covered by
    ====  ==========================================================  ========  ================================================  ===============================
-   V1    By the budget rule the 1024-word SRAMs' reads into IR and   high      The program SRAM and both banks are clocked       Table 28 of the specification,
+   V1    By the budget rule the 1024-word SRAMs' reads into IR and   high      The program SRAM and both banks are clocked       Table 29 of the specification,
          the load/store registers miss by 0.20 to 0.35 ns without              0.30 to 0.40 ns ahead of their capture            sign-off setup and the clock
          a lead, and the low-power gates put the capture registers             registers on the free-running tree, which         report of the derivative's run
          behind the pipeline gate while the SRAMs must stay on the             wait at the tree's latest arrival, planned        record
