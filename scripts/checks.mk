@@ -201,23 +201,6 @@ frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY
 	    echo "bad patch: exit $$status, the PC among the points that differ, as expected"
 
 # =============================================================================
-# Spare pin reach
-# ======================================================================
-# =============================================================================
-# Free spares of the final layout whose signal pins lie under wiring that a
-# metal-only change may not route again. It reads the layout as it stands,
-# and make spare-reach SPARE_DB=FILE checks another one.
-SPARE_DB ?= $(FINAL).odb
-
-.PHONY: spare-reach
-
-spare-reach:
-	@test -f scripts/spare_reach.tcl || { echo "scripts/spare_reach.tcl is missing, so spare pin reach cannot be checked"; exit 1; }
-	@test -f $(SPARE_DB) || { echo "$(SPARE_DB) is missing, so spare pin reach cannot be checked"; exit 1; }
-	$(call run_logged,IN_DB=$(SPARE_DB) REPORT_DIR=$(B)/reports $(PNR_RUN) scripts/spare_reach.tcl,$(B)/logs/spare_reach.log)
-	@grep -E '^(layout|routed nets|free spares|covered spares) ' $(B)/reports/spare_reach.txt
-	@grep -h '^spare_reach:' $(B)/logs/spare_reach.log
-=======
 # Seeded faults
 # =============================================================================
 # The bench's runs in the simulator on copies of the derivative's RTL, each
@@ -266,3 +249,20 @@ seeded-faults: $(ECO_SRC_READY)
 	    else echo "$$fault in$$changed: $$(echo $$caught | wc -w) of $(words $(BENCH_RUNS)) runs fail:$$caught"; \
 	        for run in $$caught; do grep -m1 'BENCH FAIL' $$copy/$$run.log || echo "$$run: no BENCH PASS line"; done; fi; \
 	done; exit $$status
+
+# =============================================================================
+# Spare pin reach
+# =============================================================================
+# Free spares of the final layout whose signal pins lie under wiring that a
+# metal-only change may not route again. It reads the layout as it stands,
+# and make spare-reach SPARE_DB=FILE checks another one.
+SPARE_DB ?= $(FINAL).odb
+
+.PHONY: spare-reach
+
+spare-reach:
+	@test -f scripts/spare_reach.tcl || { echo "scripts/spare_reach.tcl is missing, so spare pin reach cannot be checked"; exit 1; }
+	@test -f $(SPARE_DB) || { echo "$(SPARE_DB) is missing, so spare pin reach cannot be checked"; exit 1; }
+	$(call run_logged,IN_DB=$(SPARE_DB) REPORT_DIR=$(B)/reports $(PNR_RUN) scripts/spare_reach.tcl,$(B)/logs/spare_reach.log)
+	@grep -E '^(layout|routed nets|free spares|covered spares) ' $(B)/reports/spare_reach.txt
+	@grep -h '^spare_reach:' $(B)/logs/spare_reach.log
