@@ -1335,3 +1335,77 @@ against the limit of 0.6 ns. Paths into the SRAMs (address, data and write
 enable from the PC, the load/store unit and the host loader) lose the lead
 at setup and gain it at hold; they kept more than 1 ns of setup slack in
 release 1.0.
+
+16.3 Outline
+------------
+
+The outline is derived as in Section 9, at 53 % starting utilization and
+1.4 : 1, from the derivative's own synthesized netlist with every flip-flop
+counted at the scan flip-flop's area. The spare pool is added at placement
+and is not counted. Table 30 gives the figures.
+
+.. table:: Table 30. Outline of the deep-memory derivative
+
+   ==================================  ==========================================
+   Item                                Value
+   ==================================  ==========================================
+   Scan flip-flops                     3,388 (215,153 um2)
+   Other cells                         23,198 (222,694 um2)
+   Macros                              730,673 um2
+   Core at 53 %                        2,204,755 um2
+   Die at 1.4 : 1, 25 um margin        1816.92 x 1297.80 um
+   Die on the site and row grid        1817.76 x 1300.32 um (2,363,670 um2)
+   Core                                1766.88 x 1247.40 um at (25.44, 26.46)
+   Starting utilization                53.02 %
+   ==================================  ==========================================
+
+The die is 24.5 % larger than release 1.0's 1,898,922 um2 and inside the
+specification's goal of 2,390,000 um2. The standard cells take 437,847 um2,
+about as much as release 1.0's 437,600 um2.
+
+16.4 Floorplan
+--------------
+
+The SRAMs keep release 1.0's arrangement and orientations for the reasons of
+Section 14.2: the front-end column at the north centre, the data banks on the
+south edge either side of the 80 um gap for core_clk and core_rst_n, all
+with their pin edges facing the centre band. The program SRAM and the banks
+are 145.12 um taller than release 1.0's, and the core is 136.08 um taller,
+so with release 1.0's 92.90 um channels the band under table B would shrink
+to 148.8 um. Table 31 gives the height budget.
+
+.. table:: Table 31. Height budget of the core (um)
+
+   =================================  ===========  ==========================
+   Item                               Release 1.0  Deep-memory derivative
+   =================================  ===========  ==========================
+   Data banks                         191.34       336.46
+   Centre band under table B          303.84       222.98
+   Table B                            118.78       118.78
+   Channel C2                         92.90        62.66
+   Table A                            118.78       118.78
+   Channel C1                         92.90        47.54
+   Program SRAM                       191.34       336.46
+   Above the program SRAM             1.44         0.74
+   Core height                        1111.32      1247.40
+   =================================  ===========  ==========================
+
+The band holds table B's capture rows, the register file, the load/store
+unit over the banks' pin edges, the clock root and the pipeline gate, and in
+release 1.0 it also held the ALUs, the front end's logic and the streams,
+86,068 um2 of cells in all. Its 202.98 um inside the pin keep-outs of table
+B and the banks span 159,000 um2 across the column's width, which holds
+about 80,000 um2 at the placement density of 0.5. The channels therefore
+take the compact derivative's widths of 47.54 and 62.66 um on the row grid,
+with its soft blockages below the capture rows, which keep the channels for
+routes and repair buffers (Section 14.2). Channel C1 still carries the IR's
+capture rows, the IR to the table addresses and the program SRAM's address
+and write data out of the column's ends, and C2 the table A half of the CW
+out to the wings.
+
+The wings are 491 um wide, 99 um more than release 1.0's, and hold the four
+MACs, two a side, where the MAC fields leave C2, and whatever of the ALUs and
+the front end the band does not take. The stream FIFOs are held by their pins
+in inclusive regions as in the compact derivative, since the wider die puts
+the band's ends 0.5 mm from the east and west pins. The supply grid keeps
+release 1.0's straps and pitches.

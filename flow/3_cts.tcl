@@ -217,7 +217,8 @@ proc parent_net {net} {
   return ""
 }
 
-# A clock pin behind a chain of up to three buffers at the location. Each
+# A clock pin behind a chain of buffers at the location, up to the
+# settings' longest chain. Each
 # length of chain is tried with every mix of cells, and the chain grows until
 # the best mix's score (higher is better, a script run in the caller's scope)
 # reaches the goal. Returns the buffers, the best mix and its score.
@@ -226,7 +227,7 @@ proc buffer_chain {pin location prefix first_index goal score} {
   set buffers {}
   set best_score -1.0e9
   set best_cells {}
-  while {$best_score < $goal && [llength $buffers] < 3} {
+  while {$best_score < $goal && [llength $buffers] < $::planned_skew_chain_max} {
     set index [expr {$first_index + [llength $buffers]}]
     lappend buffers [insert_buffer -buffer_cell [lindex $::planned_skew_cells 0] \
       -load_pins [get_pins $pin] -location $location \

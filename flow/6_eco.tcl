@@ -114,12 +114,16 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Where the settings ask for it, the cells of each planned SRAM's clock
 # branch are chosen again on the routed parasitics, with the window of the
-# clock tree stage. The chain keeps its length and places.
+# clock tree stage or one of its own, and a chain too short for it grows up to the longest
+# that the settings allow. The first cell of a chain stays, since a new
+# cell there would route the clock net it hangs on again, and in run r27
+# that moved every SRAM by 0.15 to 0.19 ns.
 if {$planned_skew_retune} {
   source $flow_dir/clock_branches.tcl
   set retune_report [open $report_dir/6_eco_sram_clocks.txt w]
   puts $retune_report [format "%-24s %-44s %-44s %7s %7s %7s %7s" sram "cells before" "cells after" \
     "gap min" "max" "after" "max"]
+  set added 0
   foreach name $planned_skew {
     set sram  [$block findInst $name]
     set chain [sram_clock_chain $sram]
@@ -130,35 +134,58 @@ if {$planned_skew_retune} {
     if {[dict exists $planned_skew_windows $name]} {
       set window [dict get $planned_skew_windows $name]
     }
+    if {[llength $planned_skew_retune_window] == 2} {
+      set window $planned_skew_retune_window
+    }
     lassign $window skew_low skew_high
     set flop_pins [lmap flop [capture_registers $sram] {expr {"[$flop getName]/CLK"}}]
     set chain_before [lmap inst $chain {[$inst getMaster] getName}]
     set gap_before [capture_gap $name $flop_pins]
-    unset_dont_touch [get_cells [lmap inst $chain {$inst getName}]]
+    if {[llength $chain] < 2} {
+      error "$name: its clock branch has a single cell, which must stay"
+    }
 
+    # A chain too short for the window grows by a cell behind its first
     set cell_count [llength $planned_skew_cells]
-    set best_score -1.0e9
-    set best_cells $chain_before
-    for {set mix 0} {$mix < int(pow($cell_count, [llength $chain]))} {incr mix} {
-      set cells {}
-      set code $mix
-      foreach inst $chain {
-        set cell [lindex $planned_skew_cells [expr {$code % $cell_count}]]
-        set code [expr {$code / $cell_count}]
+    while {1} {
+      set tuned [lrange $chain 1 end]
+      unset_dont_touch [get_cells [lmap inst $tuned {$inst getName}]]
+      set best_score -1.0e9
+      set best_cells {}
+      for {set mix 0} {$mix < int(pow($cell_count, [llength $tuned]))} {incr mix} {
+        set cells {}
+        set code $mix
+        foreach inst $tuned {
+          set cell [lindex $planned_skew_cells [expr {$code % $cell_count}]]
+          set code [expr {$code / $cell_count}]
+          replace_cell [$inst getName] $cell
+          lappend cells $cell
+        }
+        lassign [capture_gap $name $flop_pins] gap_low gap_high
+        set score [expr {min($gap_low - $skew_low, $skew_high - $gap_high)}]
+        if {$score > $best_score} {
+          set best_score $score
+          set best_cells $cells
+        }
+      }
+      foreach inst $tuned cell $best_cells {
         replace_cell [$inst getName] $cell
-        lappend cells $cell
       }
-      lassign [capture_gap $name $flop_pins] gap_low gap_high
-      set score [expr {min($gap_low - $skew_low, $skew_high - $gap_high)}]
-      if {$score > $best_score} {
-        set best_score $score
-        set best_cells $cells
+      set_dont_touch [get_cells [lmap inst $tuned {$inst getName}]]
+      if {$best_score >= 0.0 || [llength $chain] >= $planned_skew_chain_max} {
+        break
       }
+      set second [lindex $chain 1]
+      lassign [$second getLocation] x y
+      unset_dont_touch [get_cells [lmap inst [lrange $chain 0 1] {$inst getName}]]
+      insert_buffer -buffer_cell [lindex $planned_skew_cells 0] \
+        -load_pins [get_pins "[$second getName]/A"] \
+        -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+        -buffer_name sram_clock_retune_[incr added] -net_name sram_clock_retune_$added
+      set_dont_touch [get_cells [[lindex $chain 0] getName]]
+      set chain [sram_clock_chain $sram]
     }
-    foreach inst $chain cell $best_cells {
-      replace_cell [$inst getName] $cell
-    }
-    set_dont_touch [get_cells [lmap inst $chain {$inst getName}]]
+    set best_cells [lmap inst $chain {[$inst getMaster] getName}]
     puts $retune_report [format "%-24s %-44s %-44s %7.3f %7.3f %7.3f %7.3f" $name [join $chain_before ,] \
       [join $best_cells ,] {*}$gap_before {*}[capture_gap $name $flop_pins]]
     if {$best_score < 0.0} {

@@ -189,6 +189,7 @@ set planned_skew_window    {0.0 0.1}
 # Window of an SRAM that differs from the one above
 set planned_skew_windows   {}
 set planned_skew_margin    0.015
+set planned_skew_chain_max 3
 # Window (ns) before the tree's latest flip-flop at slow into which the
 # capture registers of those SRAMs are delayed, or empty to leave them where
 # the tree builder puts them
@@ -196,6 +197,8 @@ set planned_capture_window {}
 # Cells of those SRAMs' clock branches chosen again on the routed
 # parasitics at the ECO stage (1), or kept (0)
 set planned_skew_retune    0
+# Window (ns) of that choice where it differs from the clock tree stage's
+set planned_skew_retune_window {}
 set planned_skew_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                             sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 

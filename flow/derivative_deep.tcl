@@ -47,6 +47,11 @@ set planned_skew {
   u_bank1_ram.u_macro
 }
 set planned_skew_window  {0.30 0.40}
+
+# A bank reached from the root needs up to about 1.3 ns of delay, which three
+# delay cells did not always give once its capture registers waited for the
+# tree's latest (run r27)
+set planned_skew_chain_max 4
 set planned_skew_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -59,6 +64,11 @@ set planned_capture_window {0.0 0.08}
 # registers than the placement estimate had them (run r27), so the ECO stage
 # chooses their branch cells again
 set planned_skew_retune 1
+
+# On those parasitics bank 1's capture registers spread over 0.09 ns, which
+# no chain fits into a 0.1 ns window, so the ECO stage allows leads of up to
+# 0.45 ns, inside the skew limit with the tree's latest sinks (run r27)
+set planned_skew_retune_window {0.30 0.45}
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -131,13 +131,15 @@ lef-compare:
 # arc on one side only or a line that cannot be read fails it.
 #
 # make liberty-compare LIBERTY_REFERENCE_DIR=FOLDER compares the slow and
-# fast timing models with those of the same name in FOLDER, every arc at
+# fast timing models with those of the same name in FOLDER, or of the name
+# LIBERTY_REFERENCE_NAME where the views are named otherwise, every arc at
 # COMPARE_TRANSITION (ns) and COMPARE_LOAD (pF), or at each table's largest
 # value with COMPARE_LARGEST=1. make antenna-compare LEF_REFERENCE=FILE
 # compares every pin's antenna figures with another abstract, and make
 # clock-compare CLOCK_REFERENCE=FILE the insertion delay of the clock report
 # with another clock report.
 LIBERTY_REFERENCE_DIR ?=
+LIBERTY_REFERENCE_NAME = $(VIEW_NAME)
 CLOCK_REFERENCE       ?=
 COMPARE_TRANSITION    ?= 0.1
 COMPARE_LOAD          ?= 0.02
@@ -149,8 +151,8 @@ liberty-compare:
 	@test -n "$(LIBERTY_REFERENCE_DIR)" || { echo "liberty-compare needs LIBERTY_REFERENCE_DIR, the views to compare with"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/liberty_compare.py \
-	    --corner slow $(LIBERTY_REFERENCE_DIR)/$(VIEW_NAME)_slow.lib $(VIEWS)_slow.lib \
-	    --corner fast $(LIBERTY_REFERENCE_DIR)/$(VIEW_NAME)_fast.lib $(VIEWS)_fast.lib \
+	    --corner slow $(LIBERTY_REFERENCE_DIR)/$(LIBERTY_REFERENCE_NAME)_slow.lib $(VIEWS)_slow.lib \
+	    --corner fast $(LIBERTY_REFERENCE_DIR)/$(LIBERTY_REFERENCE_NAME)_fast.lib $(VIEWS)_fast.lib \
 	    --transition $(COMPARE_TRANSITION) --load $(COMPARE_LOAD) $(if $(COMPARE_LARGEST),--largest) \
 	    --out $(B)/reports/liberty_compare.rst
 
