@@ -59,6 +59,21 @@ ranohira_dsp_compact_eco2,setup_slack_ns,0.250079
 ranohira_dsp_compact_eco2,synth_cells,32501
 ranohira_dsp_compact_eco2,timed_endpoints,21726
 ranohira_dsp_compact_eco2,wire_length_um,2.13982e+06
+ranohira_dsp_deep,bench_cycles,441
+ranohira_dsp_deep,bench_macs_per_cycle,4
+ranohira_dsp_deep,cell_area_um2,502545
+ranohira_dsp_deep,core_area_um2,2.20401e+06
+ranohira_dsp_deep,die_area_um2,2.36367e+06
+ranohira_dsp_deep,excepted_endpoints,7026
+ranohira_dsp_deep,exceptions,16
+ranohira_dsp_deep,hold_slack_ns,0.070539
+ranohira_dsp_deep,max_delays_ns,48.333
+ranohira_dsp_deep,period_ns,8.333
+ranohira_dsp_deep,power_mw,12.5203
+ranohira_dsp_deep,setup_slack_ns,0.154813
+ranohira_dsp_deep,synth_cells,26586
+ranohira_dsp_deep,timed_endpoints,21802
+ranohira_dsp_deep,wire_length_um,2.30957e+06
 ranohira_dsp_eco1,bench_cycles,441
 ranohira_dsp_eco1,bench_macs_per_cycle,4
 ranohira_dsp_eco1,cell_area_um2,479974
