@@ -297,9 +297,9 @@ class Model:
 # ============================================================================
 # Comparison
 # ============================================================================
-def compare(reference, revision, point, largest):
+def compare(reference, revision, point, largest, reference_cell=None):
     failures = []
-    if reference.cell != revision.cell:
+    if (reference_cell or revision.cell) != reference.cell:
         failures.append(f"cell {revision.cell}, reference {reference.cell}")
     for name in CORNER_ATTRIBUTES:
         if reference.corner[name] != revision.corner[name]:
@@ -382,6 +382,7 @@ def main():
     parser.add_argument("--load", type=float, default=0.02, help="output load, pF")
     parser.add_argument("--largest", action="store_true", help="take each table's largest value")
     parser.add_argument("--highlights", type=int, default=8, help="largest changes printed per corner")
+    parser.add_argument("--reference-cell", help="the reference models' cell name, where the views are named otherwise")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -401,7 +402,7 @@ def main():
                 failures.append(f"{corner}: {path}: {error}")
         if len(models) < 2:
             continue
-        corner_failures, arcs, attributes = compare(*models, point, args.largest)
+        corner_failures, arcs, attributes = compare(*models, point, args.largest, args.reference_cell)
         failures += [f"{corner}: {failure}" for failure in sorted(corner_failures)]
         results.append((corner, models, arcs, attributes))
 

@@ -154,6 +154,7 @@ liberty-compare:
 	    --corner slow $(LIBERTY_REFERENCE_DIR)/$(LIBERTY_REFERENCE_NAME)_slow.lib $(VIEWS)_slow.lib \
 	    --corner fast $(LIBERTY_REFERENCE_DIR)/$(LIBERTY_REFERENCE_NAME)_fast.lib $(VIEWS)_fast.lib \
 	    --transition $(COMPARE_TRANSITION) --load $(COMPARE_LOAD) $(if $(COMPARE_LARGEST),--largest) \
+	    $(if $(filter-out $(VIEW_NAME),$(LIBERTY_REFERENCE_NAME)),--reference-cell $(LIBERTY_REFERENCE_NAME)) \
 	    --out $(B)/reports/liberty_compare.rst
 
 antenna-compare:
