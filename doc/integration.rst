@@ -697,3 +697,97 @@ saving falls while the core is halted (specification, Section 15), so a chip
 that keeps the core running saves less: over the kernel alone the project's
 estimate is 51.5 mW against 52.4 mW. Firmware sees no difference, and the
 bench's runs are release 1.0's.
+
+17 Deep-memory derivative
+=========================
+
+The deep-memory derivative ``ranohira_dsp_deep`` has ECO 2's function with a
+1024 x 64 program SRAM and two 1024 x 32 data banks, and the low-power
+revision's clock gates, laid out from scratch (specification, Section 16). Its
+ports, port budgets, pin edges and order, clocks, modes and supplies are
+release 1.0's, and firmware sees the wider addresses of the interface
+specification's Section 8. Its figures are from run r27 at commit 8ba8c59,
+whose views were built from that run's layout with ``make DERIVATIVE=deep
+views views-check``.
+
+The views carry the new name in the LEF macro, the Liberty cell and library,
+the GDS top cell, the netlists and the SPEF and SDC files, since the abstract
+is new. Table 18 gives the abstract against release 1.0's.
+
+.. table:: Table 18. Abstract of the deep-memory derivative
+
+   ================  ==========================  ==========================
+   Item              Release 1.0                 Deep-memory derivative
+   ================  ==========================  ==========================
+   Macro             ranohira_dsp                ranohira_dsp_deep
+   Size (um)         1631.04 x 1164.24           1817.76 x 1300.32
+   Pins              144 on the same edges       144, same edges and order
+   Blockages         Metal1 to Metal5 and        the same over the new
+                     TopMetal1 over the block    outline
+   Supply pins       TopMetal1 straps, 50.4 um   the same pitch
+   ================  ==========================  ==========================
+
+The pins keep their edges and order, but not their places, since the edges
+are longer (``make lef-compare`` finds every pin moved). The core_clk and
+core_rst_n pins stay in the gap between the data banks at the south centre.
+
+Table 19 gives the clock insertion at each corner beside release 1.0's, from
+the clock report on each layout's view SPEF over every flip-flop and SRAM
+clock pin (``make clock-compare``). core_clk reaches the block's sinks up to
+0.72 ns later at slow than in release 1.0, because the die is larger, the
+tree goes through the pipeline gate, and the capture registers of the program
+SRAM and the banks wait for the tree's latest sinks while the SRAMs are
+clocked 0.31 to 0.42 ns ahead of them (specification, Section 16.5). The skew
+of 0.525 ns is within the specification's 0.6 ns, and a chip balances its
+clocks against the derivative's figures, not release 1.0's.
+
+.. table:: Table 19. Clock insertion delay by corner (ns)
+
+   ========  ======  ==============  ==============  =============  ========
+   Clock     Corner  Release 1.0     Derivative      Latest change  Skew
+   ========  ======  ==============  ==============  =============  ========
+   core_clk  slow    1.394 to 1.611  1.806 to 2.331  +0.720         0.525
+   core_clk  fast    0.622 to 0.773  0.766 to 1.086  +0.313         0.320
+   ring_clk  slow    0.646 to 0.688  0.787 to 0.860  +0.172         0.073
+   ring_clk  fast    0.281 to 0.300  0.332 to 0.366  +0.066         0.034
+   ========  ======  ==============  ==============  =============  ========
+
+Table 20 lists the port arcs that move most, as ranges over each bus, with
+every arc at an input and clock transition of 0.1 ns and a load of 0.02 pF
+(``make liberty-compare LIBERTY_REFERENCE_NAME=ranohira_dsp``, whose report
+gives all 778 arcs at each corner). Outputs leave later and inputs need more
+hold, from the longer tree. Every budget of the specification holds in the
+derivative's own sign-off.
+
+.. table:: Table 20. Port arcs that change most (ns)
+
+   ==============  ===========  ======  ================  ================  ================
+   Pin             Arc          Corner  Release 1.0       Derivative        Change
+   ==============  ===========  ======  ================  ================  ================
+   result_valid    clock to Q   slow    2.139 to 2.184    2.690 to 2.727    +0.542 to +0.551
+   sample_ready    clock to Q   slow    2.211 to 2.263    2.706 to 2.724    +0.460 to +0.495
+   result_data     clock to Q   slow    2.185 to 2.536    2.530 to 2.670    +0.039 to +0.440
+   host_ready      clock to Q   slow    3.005 to 3.177    3.393 to 3.523    +0.346 to +0.388
+   scan_out        clock to Q   slow    1.202 to 3.126    1.343 to 3.900    +0.141 to +1.185
+   host_valid      hold         slow    0.131 to 0.276    1.036 to 1.147    +0.871 to +0.906
+   result_ready    hold         slow    0.355 to 0.467    0.893 to 1.172    +0.538 to +0.705
+   sample_data     hold         slow    0.547 to 0.826    1.132 to 1.293    +0.332 to +0.663
+   sample_data     setup        slow    -0.581 to -0.240  -0.975 to -0.768  -0.611 to -0.248
+   ring_rst_n      setup        slow    1.524             3.444             +1.921
+   result_valid    clock to Q   fast    0.944 to 0.959    1.105 to 1.118    +0.158 to +0.160
+   host_valid      hold         fast    0.229 to 0.284    0.475 to 0.515    +0.232 to +0.247
+   result_ready    hold         fast    0.256 to 0.303    0.413 to 0.508    +0.157 to +0.205
+   sample_data     hold         fast    0.288 to 0.413    0.455 to 0.524    +0.050 to +0.213
+   ==============  ===========  ======  ================  ================  ================
+
+The antenna figures change with the new layout (``make antenna-compare``).
+Of the 90 pins with an area ratio, 60 differ from release 1.0's. The largest
+ratio is 93.8, at core_rst_n (4.8 in release 1.0), then sample_data[15]
+(68.9) and core_clk (65.8), all under the kit's limit of 200. A chip that
+joins these pins with long wires on one layer checks them again with the
+derivative's figures.
+
+The derivative's power on the workload run is 12.52 mW at the typical corner,
+against release 1.0's 13.23 mW and ECO 2's 13.90 mW (specification, Section
+16.7). The spare pool's obstructions guide routing inside the block only and
+are not part of the abstract.

@@ -1409,3 +1409,133 @@ the front end the band does not take. The stream FIFOs are held by their pins
 in inclusive regions as in the compact derivative, since the wider die puts
 the band's ends 0.5 mm from the east and west pins. The supply grid keeps
 release 1.0's straps and pitches.
+
+16.5 Clock tree as built
+------------------------
+
+core_clk enters at the south-centre gap between the banks. The clock tree
+stage sets the root buffer (sg13g2_buf_16) in the band at (899.5, 472.5) um
+and the pipeline gate at the centre of the 83 gates it drives, (926.9,
+570.8) um, before the tree is built, as in the low-power revision
+(Section 15.2). The plan of Section 16.2 then met three effects that the
+first layouts of run r27 showed, and the stages handle each:
+
+- Left where the tree builder put them, IR's registers came 0.30 ns before
+  the tree's latest flip-flop, so a 0.34 ns lead gave a skew of 0.639 ns.
+  The clock tree stage delays the leaf nets of each planned SRAM's capture
+  registers, where needed, until they arrive within 0.08 ns of the latest
+  flip-flop at slow (``3_cts_capture_clocks.txt``).
+- The tree is built and the SRAM branches chosen on placement parasitics,
+  while sign-off extracts with 12 % more capacitance at slow. On sign-off's
+  parasitics the sinks came 0.28 ns later on average, the gated sinks up to
+  0.36 ns, and the delay-cell branches of the banks hardly at all, so a bank
+  came 0.63 ns ahead of its registers. The ECO stage therefore extracts as
+  sign-off does and chooses the cells of each SRAM branch again there, for
+  a lead of 0.30 to 0.45 ns, and grows a branch by a cell where it is too
+  short (``6_eco_sram_clocks.txt``). Bank 1's registers spread over 0.09 ns
+  on those parasitics, which is why the window is wider than the clock tree
+  stage's 0.30 to 0.40 ns.
+- A new first cell in a branch routed the root net again, which moved every
+  SRAM by 0.15 to 0.19 ns. The ECO stage keeps each branch's first cell.
+
+Table 32 gives the SRAM branches of the signed-off layout.
+
+.. table:: Table 32. SRAM clock branches at slow (ns)
+
+   ======================  ====================================================  ==============  ==============
+   SRAM                    Cells from the root net                               Lead, clock     Lead, final
+                                                                                 tree stage      layout
+   ======================  ====================================================  ==============  ==============
+   Program                 dlygate4sd3, dlygate4sd2, dlygate4sd2                 0.352 to 0.360  0.346 to 0.353
+   Data bank 0             buf_2, dlygate4sd3, dlygate4sd3, buf_8                0.348 to 0.351  0.311 to 0.322
+   Data bank 1             buf_1, dlygate4sd3, dlygate4sd3, dlygate4sd2          0.305 to 0.393  0.329 to 0.419
+   ======================  ====================================================  ==============  ==============
+
+16.6 Spare cell pool
+--------------------
+
+The derivative carries the compact derivative's spare clusters (Table 18) on
+a grid of 9 columns and 6 rows, one every 196 x 208 um, where the grid point
+falls on free rows: 31 clusters, 465 gates and flip-flops, 1.75 % of the
+26,591 synthesized cells, and 620 cells of 8,662 um2 with the tie cells and
+diodes. The outline is derived without them. Each cluster row ends in its
+flip-flop, so that the flip-flop's clock, reset and scan nets stay clear of
+the gates.
+
+In the compact derivative the router ran other nets' Metal2 over free spare
+pins, and 128 of 390 free gates lay under nets that reach beyond Metal3,
+which a metal-only change may not route again. Here the placement stage puts
+a Metal2 obstruction over each row's run of gates, open 0.6 um round every
+pin of a tie net, and a Via3 obstruction over the same run, so that no other
+net reaches the gates' pins on Metal1 or Metal2 and the tie nets stay on
+Metal2 and Metal3. The obstructions are not drawn in the GDS, and a
+metal-only change deletes those over the spares it uses before it routes.
+``make DERIVATIVE=deep spare-reach`` counts the free spares with a pin under
+wiring that reaches beyond Metal3 (within 0.3 um, as ECO 2's mapping counts
+them). Without the obstructions it found 85 of 403.
+
+16.7 Results
+------------
+
+The derivative gave SIGNOFF PASS from a clean checkout of commit 8ba8c59
+(run r27), with every own check passing. Table 33 gives its figures beside
+release 1.0's, and Table 34 the rows of the timing budget that the 1024-word
+SRAMs change, with sign-off's parasitics (``make worst-paths``).
+
+.. table:: Table 33. Results of the deep-memory derivative
+
+   =====================================  ====================  ====================
+   Figure                                 Release 1.0           Deep-memory
+                                                                derivative
+   =====================================  ====================  ====================
+   Setup slack, slow                      +0.649 ns             +0.155 ns
+   Hold slack, fast                       +0.124 ns             +0.071 ns
+   core_clk insertion, slow               1.380 to 1.602 ns     1.801 to 2.325 ns
+   core_clk skew over every sink, slow    0.222 ns              0.524 ns
+   Link slack, minimum                    +0.756 ns             +0.320 ns
+   Die                                    1,898,922 um2         2,363,670 um2
+   Standard-cell area (sign-off)          479,025 um2           502,545 um2
+   Final utilization                      55.5 %                56.0 %
+   Static IR drop                         0.04 %                0.04 % (0.47 mV)
+   MACs a cycle on the workload           4.00                  4.00
+   Workload power, typical corner         13.23 mW              12.52 mW
+   =====================================  ====================  ====================
+
+.. table:: Table 34. Timing budget rows of the derivative (ns)
+
+   ======================================  ===========  ===========
+   Path                                    Release 1.0  Derivative
+   ======================================  ===========  ===========
+   Program SRAM to IR                      0.970        0.204
+   Data bank to LS register                0.979        0.228
+   Table SRAM to CW register               2.274        2.114
+   ALU loop                                1.022        0.739
+   Into the run control's running flag     0.648        0.155
+   ======================================  ===========  ===========
+
+The SRAM rows come out as Section 16.2 estimated from release 1.0's
+measurement (+0.2 to +0.3 ns). The worst path of the layout ends on the run
+control's running flag, as in release 1.0, and starts at ALU 0's result,
+through the branch operand, the next PC and the breakpoint compare. It has
+0.49 ns less slack than release 1.0's, because it starts on a register behind
+the pipeline gate, which the tree clocks up to 0.4 ns later than the
+free-running run control, and the larger die lengthens it.
+
+Table 35 gives the workload power by group (``make power-tables``). The
+SRAMs draw as much as release 1.0's, and the low-power revision's gates save
+on the flip-flops and buffers what the larger die and tree add.
+
+.. table:: Table 35. Workload power by group (mW)
+
+   ==============================  ===========  ===========
+   Group                           Release 1.0  Derivative
+   ==============================  ===========  ===========
+   SRAMs                           5.100        5.090
+   Clock tree above the gates      1.169        1.264
+   Clock gates                     0.229        0.107
+   Clock branches below the gates  0.827        0.924
+   Flip-flops                      3.631        3.263
+   Repair and port buffers         1.199        0.853
+   Logic                           1.071        1.018
+   Total                           13.227       12.520
+   ==============================  ===========  ===========

@@ -28,6 +28,8 @@ stage on that layout. Low pow is the low-power revision; its attempts of r25
 that did not land as a commit ran in the working build (work) or in clean
 checkouts with one setting changed (clone), as its record gives, and their
 setup is sign-off's at slow where sign-off ran and the flow's otherwise.
+Deep is the deep-memory derivative, and the ECO row of r27 gives the ECO stage's
+own extraction, as sign-off extracts, where the stage stopped.
 The rows of r26 give each layout's global route counted again, as tracks over
 the adjusted capacity in its record; ECO 1 and ECO 2 keep their base's. Overflow counts gcell edges short of tracks;
 r18's global route also ran 8 tracks over the adjusted capacity, which its
@@ -88,4 +90,10 @@ record gives.
    r26   8c2becd  Compact  release    +0.250     0       +0.119    0         0      495,856        release 1.5, GR 8 tracks (r26_release_1_5)
    r26   8c2becd  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.5 (r26_release_1_5)
    r26   8c2becd  Low pow  release    +0.450     0       +0.118    0         0      485,145        release 1.5, GR 3 tracks (r26_release_1_5)
+   r27   3474404  Deep     final      (n/a)      (n/a)   (n/a)     (n/a)     0      (n/a)          skew 0.639 ns (r27_deep_signoff)
+   r27   2054790  Deep     sign-off   -0.126     -0.720  +0.062    (n/a)     0      488,540        bench not yet patched, 317 fF (r27_deep_signoff)
+   r27   7321bf7  Deep     CTS        (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          bank 1 fits no branch (r27_deep_signoff)
+   r27   (work)   Deep     ECO        -0.033     -0.033  +0.126    (n/a)     (n/a)  (n/a)          skew 0.645 ns (r27_deep_signoff)
+   r27   8ba8c59  Deep     sign-off   +0.155     0       +0.071    17        0      502,545        SIGNOFF PASS, recorded (r27_deep_signoff)
+   r28   741aaa9  Deep     bench      (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          function checks in CI (r28_deep_function_checks)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
