@@ -1521,21 +1521,23 @@ through the branch operand, the next PC and the breakpoint compare. It has
 the pipeline gate, which the tree clocks up to 0.4 ns later than the
 free-running run control, and the larger die lengthens it.
 
-Table 35 gives the workload power by group (``make power-tables``). The
-SRAMs draw as much as release 1.0's, and the low-power revision's gates save
-on the flip-flops and buffers what the larger die and tree add.
+Table 35 gives the workload power by group (``make power-tables``) beside
+release 1.0's (run r25) and ECO 2's (run r29), the newest released function.
+The 1024-word SRAMs draw as much as the 512-word ones on this run, and the
+low-power revision's gates save on the flip-flops and buffers what the
+larger die and tree add. The derivative draws 10 % less than ECO 2.
 
 .. table:: Table 35. Workload power by group (mW)
 
-   ==============================  ===========  ===========
-   Group                           Release 1.0  Derivative
-   ==============================  ===========  ===========
-   SRAMs                           5.100        5.090
-   Clock tree above the gates      1.169        1.264
-   Clock gates                     0.229        0.107
-   Clock branches below the gates  0.827        0.924
-   Flip-flops                      3.631        3.263
-   Repair and port buffers         1.199        0.853
-   Logic                           1.071        1.018
-   Total                           13.227       12.520
-   ==============================  ===========  ===========
+   ==============================  ===========  ===========  ===========
+   Group                           Release 1.0  ECO 2        Derivative
+   ==============================  ===========  ===========  ===========
+   SRAMs                           5.100        5.100        5.090
+   Clock tree above the gates      1.169        1.489        1.264
+   Clock gates                     0.229        0.229        0.107
+   Clock branches below the gates  0.827        0.834        0.924
+   Flip-flops                      3.631        3.894        3.263
+   Repair and port buffers         1.199        1.310        0.853
+   Logic                           1.071        1.042        1.018
+   Total                           13.227       13.898       12.520
+   ==============================  ===========  ===========  ===========
