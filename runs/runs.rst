@@ -96,4 +96,11 @@ record gives.
    r27   (work)   Deep     ECO        -0.033     -0.033  +0.126    (n/a)     (n/a)  (n/a)          skew 0.645 ns (r27_deep_signoff)
    r27   8ba8c59  Deep     sign-off   +0.155     0       +0.071    17        0      502,545        SIGNOFF PASS, recorded (r27_deep_signoff)
    r28   741aaa9  Deep     bench      (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          function checks in CI (r28_deep_function_checks)
+   r29   51e1ab3  1.0      release    +0.649     0       +0.124    4         0      479,025        release 1.6 (r29_release_1_6)
+   r29   51e1ab3  135 MHz  release    +0.319     0       +0.139    31        0      490,786        release 1.6 (r29_release_1_6)
+   r29   51e1ab3  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.6 (r29_release_1_6)
+   r29   51e1ab3  Compact  release    +0.250     0       +0.119    8         0      495,856        release 1.6 (r29_release_1_6)
+   r29   51e1ab3  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.6 (r29_release_1_6)
+   r29   51e1ab3  Low pow  release    +0.450     0       +0.118    3         0      485,145        release 1.6 (r29_release_1_6)
+   r29   51e1ab3  Deep     release    +0.155     0       +0.071    17        0      502,545        release 1.6 (r29_release_1_6)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

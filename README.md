@@ -43,13 +43,14 @@ Section 16.4).
 
 ## Status
 
-All six configurations are signed off. Release run r26 at commit 8c2becd, the
-commit of release 1.5, signed off every one from a clean checkout under the
-release bars with nothing open, and rebuilt release 1.4's five layouts and the
-low-power revision's byte for byte (its Table 1 gives each DEF's sha256). The
-RTL is frozen at commit dddffe6, and `eco/` holds the patches that make applies
-to a copy of it. The low-power revision's LEF equals release 1.0's in size and
-every pin shape (integration notes, Section 16).
+All seven configurations are signed off. Release run r29 at commit 51e1ab3,
+the commit of release 1.6, signed off every one from a clean checkout under
+the release bars with nothing open, and rebuilt release 1.5's six layouts and
+the deep-memory derivative's byte for byte (its Table 1 gives each DEF's
+sha256). The RTL is frozen at commit dddffe6, and `eco/` holds the patches
+that make applies to a copy of it. The low-power revision's LEF equals release
+1.0's in size and every pin shape (integration notes, Section 16), and the
+deep-memory derivative has an abstract of its own (Section 17).
 
 Table 2 gives the targets against the results of each configuration's recorded
 sign-off run, whose record holds its sign-off lines. Runs r09, r13 and r17
@@ -99,12 +100,15 @@ again.
 | 1.3 | 35d826b | the compact derivative, ECO 1's ring reset test, the model's start cycle and the sample FIFO word proof | [r20](runs/r20_release_1_3.rst) |
 | 1.4 | 25bac0c | the spare pool and stream FIFO pin regions in the compact derivative (release 1.3's outline, pins and abstract), and metal-only ECO 2 | [r23](runs/r23_release_1_4.rst) |
 | 1.5 | 8c2becd | the low-power revision, and CI in three chains side by side | [r26](runs/r26_release_1_5.rst) |
+| 1.6 | 51e1ab3 | the deep-memory derivative with its guarded spare pool, CI in five chains, and a short README | [r29](runs/r29_release_1_6.rst) |
 
 The run records, pictures and figures that describe a release were committed
 after its commit, as were ECO 1's picture script, a change after 25bac0c that
 lets ECO 2's mapping and layout stage share one search (with the same DEF and
-netlist) and a rewording of the specification's Section 15.2 after 8c2becd. The
-[run table](runs/runs.rst) lists every run from r01 to r26.
+netlist) and a rewording of the specification's Section 15.2 after 8c2becd. After
+51e1ab3 came the deep-memory derivative's documents, pictures and records and
+a liberty-compare option for a reference of another name. The
+[run table](runs/runs.rst) lists every run from r01 to r29.
 
 ## Using it
 
