@@ -54,6 +54,11 @@ SIGNOFF_JOBS ?= $(THREADS)
 # routed database build/compact/pnr/6_eco: its settings, floorplan plan and
 # view name, the patches of ECO 1 and then ECO 2, and the sign-off
 # configuration signoff/ranohira_dsp_compact_eco2.toml.
+#
+# ECO=eco3 builds metal-only ECO 3 in build/eco3 on the deep-memory
+# derivative's routed database build/deep/pnr/6_eco: its settings, floorplan
+# plan and view name, the patches of ECO 1, ECO 2, the derivative and ECO 3,
+# and the sign-off configuration signoff/ranohira_dsp_deep_eco3.toml.
 GRADE      ?=
 ECO        ?=
 DERIVATIVE ?=
@@ -72,12 +77,15 @@ DERIVATIVE_ECO_compact       := eco2
 DERIVATIVE_PATCHES_low_power := low_power
 DERIVATIVE_VIEW_low_power    := $(TOP)
 DERIVATIVE_PATCHES_deep      := eco1 eco2 deep
+DERIVATIVE_ECO_deep          := eco3
 
 # Patches of each ECO, in order, and the derivative whose layout it changes
 # (none for release 1.0's)
 ECO_PATCHES_eco1 := eco1
 ECO_PATCHES_eco2 := eco1 eco2
 ECO_ON_eco2      := compact
+ECO_PATCHES_eco3 := eco1 eco2 deep eco3
+ECO_ON_eco3      := deep
 
 ifneq ($(ECO),)
 ifeq ($(ECO_PATCHES_$(ECO)),)
@@ -344,14 +352,14 @@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/e
 	@for out in $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt; do \
 	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
 
-else ifeq ($(ECO),eco2)
+else
 # -----------------------------------------------------------------------------
-# Metal-only ECO 2 on the compact derivative's routed database
+# Metal-only ECOs 2 and 3 on a derivative's routed database
 # -----------------------------------------------------------------------------
 # The change is mapped onto the spare cells of the derivative's pool. The
 # mapping runs on the final database, or in CI on the placed one
-# (ECO_NETLIST_DB=build/compact/pnr/2_place.odb), and its netlist is proved
-# equal to the patched RTL.
+# (ECO_NETLIST_DB=build/compact/pnr/2_place.odb for ECO 2), and its netlist
+# is proved equal to the patched RTL.
 ECO_NETLIST_DB     ?= $(ECO_BASE).odb
 ECO_NETLIST_INPUTS := $(ECO_NETLIST_DB) eco/$(ECO)_netlist.tcl eco/$(ECO)_logic.tcl flow/config.tcl \
                       flow/derivative_$(LAYOUT_DERIVATIVE).tcl tools/tools.mk
@@ -388,7 +396,7 @@ ECO_MAP_IMAGE ?= doc/images/$(ECO)_cells.png
 
 .PHONY: eco-map
 eco-map: $(FINAL).def $(ECO_BASE).def
-	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE) $(if $(filter eco2,$(ECO)),--rewired)
+	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE) $(if $(filter eco2 eco3,$(ECO)),--rewired)
 endif
 
 # =============================================================================

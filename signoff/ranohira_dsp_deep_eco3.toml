@@ -1,0 +1,101 @@
+# =============================================================================
+# ranohira_dsp_deep_eco3.toml : sign-off configuration of metal-only ECO 3
+# =============================================================================
+
+include = "signoff/ranohira_dsp_deep_eco3.limits.toml"
+design = "design_eco3.json"
+patience = 3
+
+# The ECO's netlist: the derivative's final netlist with the saturation halt
+# mapped onto spare cells, proved equal to the RTL with the patches of ECO 1,
+# ECO 2, the derivative and ECO 3 by make ECO=eco3 equiv
+[files]
+synth = "build/eco3/netlist/ranohira_dsp.v"
+def = "build/eco3/pnr/7_eco3.def"
+gds = "build/eco3/pnr/7_eco3.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+# Only the masks of Metal1 to Metal3 with Via1 and Via2 may change, so the
+# layers listed here, whose wires, vias and fill the check compares with the
+# start, are the ones above them. Every cell, fill included, stays as the
+# derivative placed it, and the clock tree is not touched.
+[frozen]
+start = "build/deep/pnr/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on spare cells in Metal1 to Metal3, decided before the run"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each reset port clears its domain directly while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_command_sender.request", "u_command_receiver.acknowledge", "u_status_sender.request", "u_ring_node.u_status_receiver.acknowledge"]
+reason = "four-phase request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_command_sender.payload", "u_status_sender.payload"]
+reason = "payloads hold from before the request rises until the acknowledge, and the capture enable follows the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, and the RTL ties scan_out low"
