@@ -62,11 +62,12 @@ def run(command, log, cwd=None):
 
 
 # The free spare cells of a layout's pool are left out of its netlist, since
-# they have no partner in the RTL. A spare flip-flop's data input is tied low,
-# so with scan_en held at 0 it holds 0 from its reset on, and the scan data
-# pins and scan_out that it drove are held low by a tie cell in its place, as
-# are the inputs that a spare tie cell held. A spare gate whose output drives
-# a load serves a metal-only change, and stays.
+# they have no partner in the RTL. A free spare flip-flop's data input is tied
+# low, so with scan_en held at 0 it holds 0 from its reset on, and the scan
+# data pins and scan_out that it drove are held low by a tie cell in its
+# place, as are the inputs that a spare tie cell held. A spare gate whose
+# output drives a load, and a spare flip-flop whose data input is not on a
+# tie net, serve a metal-only change and stay.
 SPARE_CELLS = r"^spare_r\d+c\d+_"
 
 
@@ -82,10 +83,21 @@ def write_layout_netlist(database, netlist, top, work, log):
     spares = f"""set block [ord::get_db_block]
 set spares 0
 set driven {{}}
+set kept_flops {{}}
 foreach inst [$block getInsts] {{
   set master [$inst getMaster]
   set used 0
-  if {{[$master findMTerm CLK] eq "NULL" && ![string match *tie* [$master getName]]}} {{
+  if {{[$master findMTerm CLK] ne "NULL"}} {{
+    set data [$inst findITerm D]
+    if {{$data ne "NULL" && [$data getNet] ne "NULL"}} {{
+      set used 1
+      foreach driver [[$data getNet] getITerms] {{
+        if {{[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]}} {{
+          set used 0
+        }}
+      }}
+    }}
+  }} elseif {{![string match *tie* [$master getName]]}} {{
     foreach iterm [$inst getITerms] {{
       if {{[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"}} {{
         foreach load [[$iterm getNet] getITerms] {{
@@ -95,6 +107,9 @@ foreach inst [$block getInsts] {{
         }}
       }}
     }}
+  }}
+  if {{$used && [$master findMTerm CLK] ne "NULL" && [regexp {{{SPARE_CELLS}}} [$inst getName]]}} {{
+    lappend kept_flops [$inst getName]
   }}
   if {{!$used && [regexp {{{SPARE_CELLS}}} [$inst getName]]}} {{
     foreach iterm [$inst getITerms] {{
@@ -120,7 +135,7 @@ foreach net $driven {{
     incr held
   }}
 }}
-puts "spare cells left out: $spares, $held of their outputs held low"
+puts "spare cells left out: $spares, $held of their outputs held low, [llength $kept_flops] flip-flops kept: $kept_flops"
 """
     script.write_text(read + spares + f"write_verilog -remove_cells {{{' '.join(PHYSICAL_CELLS)}}} {netlist}\n")
     return run([PNR, "-no_init", "-no_splash", "-exit", script], log)
