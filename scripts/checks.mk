@@ -254,15 +254,18 @@ seeded-faults: $(ECO_SRC_READY)
 # Spare pin reach
 # =============================================================================
 # Free spares of the final layout whose signal pins lie under wiring that a
-# metal-only change may not route again. It reads the layout as it stands,
-# and make spare-reach SPARE_DB=FILE checks another one.
+# metal-only change may not route again, with the pool's flip-flops and
+# diodes listed as usable or not. It reads the layout as it stands, and
+# make spare-reach SPARE_DB=FILE checks another one.
 SPARE_DB ?= $(FINAL).odb
 
 .PHONY: spare-reach
 
 spare-reach:
-	@test -f scripts/spare_reach.tcl || { echo "scripts/spare_reach.tcl is missing, so spare pin reach cannot be checked"; exit 1; }
+	@for script in scripts/spare_reach.tcl scripts/spare_listing.tcl; do \
+	  test -f $$script || { echo "$$script is missing, so spare pin reach cannot be checked"; exit 1; }; \
+	done
 	@test -f $(SPARE_DB) || { echo "$(SPARE_DB) is missing, so spare pin reach cannot be checked"; exit 1; }
 	$(call run_logged,IN_DB=$(SPARE_DB) REPORT_DIR=$(B)/reports $(PNR_RUN) scripts/spare_reach.tcl,$(B)/logs/spare_reach.log)
-	@grep -E '^(layout|routed nets|free spares|covered spares) ' $(B)/reports/spare_reach.txt
+	@grep -E '^(layout|routed nets|free spares|covered spares|pool cells|usable [a-z-]+) ' $(B)/reports/spare_reach.txt
 	@grep -h '^spare_reach:' $(B)/logs/spare_reach.log

@@ -257,6 +257,7 @@ proc spare_listing {block {layers ""}} {
         }
       }
       diode {
+        # A net that holds the diode alone carries no signal
         foreach iterm [spare_searched_pins $inst $kind] {
           set net [$iterm getNet]
           if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}

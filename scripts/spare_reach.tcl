@@ -1,9 +1,10 @@
 # ============================================================================
-# spare_reach.tcl : free spare pins clear of fixed wiring
+# spare_reach.tcl : spare pool cells clear of fixed wiring
 # ============================================================================
 
-# A free gate with a signal pin under wiring that a metal-only change may
-# not route again fails the check.
+# A free gate with a covered pin fails the check. Flip-flops and diodes are
+# listed as usable or not and never fail it, because a released layout keeps
+# the ones it has.
 
 set in_db      [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : ""}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : ""}]
@@ -51,6 +52,7 @@ set covered_cells [llength [lsort -unique [lmap pin $covered {lindex [split $pin
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+set kinds {gate gates flip-flop flip-flops diode diodes tie ties}
 set lines {}
 lappend lines [format "layout              %s" $in_db]
 lappend lines [format "routed nets         %d" $routed]
@@ -59,13 +61,121 @@ lappend lines [format "covered spares      %d" $covered_cells]
 foreach pin $covered {
   lappend lines "  $pin"
 }
+lappend lines [format "pool cells          %d" [dict size $listing]]
+foreach {kind plural} $kinds {
+  set total  0
+  set usable 0
+  dict for {name cell} $listing {
+    if {[dict get $cell kind] eq $kind} {
+      incr total
+      incr usable [dict get $cell usable]
+    }
+  }
+  lappend lines [format "%-19s %d of %d" "usable $plural" $usable $total]
+}
+
+foreach kind {flip-flop diode} {
+  lappend lines "" "$kind listing"
+  dict for {name cell} $listing {
+    if {[dict get $cell kind] ne $kind} {
+      continue
+    }
+    if {[dict get $cell usable]} {
+      set verdict usable
+    } else {
+      set parts {}
+      dict for {criterion findings} [dict get $cell reasons] {
+        foreach finding $findings {
+          lappend parts "$criterion: $finding"
+        }
+      }
+      set verdict "not usable: [join $parts {; }]"
+    }
+    lappend lines [format "  %-24s %-18s %s" $name [dict get $cell master] $verdict]
+  }
+}
+
 if {$report_dir ne ""} {
   file mkdir $report_dir
   set file [open $report_dir/spare_reach.txt w]
   puts $file [join $lines \n]
   close $file
+  set file [open $report_dir/spare_reach.txt]
+  set text [read -nonewline $file]
+  close $file
+} else {
+  set text [join $lines \n]
 }
-puts [join $lines \n]
+puts $text
+
+# ----------------------------------------------------------------------------
+# Report read back
+# ----------------------------------------------------------------------------
+# Every line must parse, both listings must be there, and the listed cells
+# must agree with the totals
+set criteria {
+  flip-flop {free d_clear q_clear d_layers q_layers}
+  diode     {free pin_clear}
+}
+set totals  [dict create]
+set listed  [dict create]
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^(layout|routed nets|free spares|covered spares) } $line] || [regexp {^  spare_r\d+c\d+_\S+/} $line]} {
+    continue
+  }
+  if {[regexp {^pool cells +(\d+)$} $line -> pool_total]} {
+    continue
+  }
+  if {[regexp {^usable ([a-z-]+) +(\d+) of (\d+)$} $line -> plural usable total]} {
+    dict set totals $plural [list $usable $total]
+    continue
+  }
+  if {$line eq ""} {
+    set section ""
+    continue
+  }
+  if {[regexp {^(flip-flop|diode) listing$} $line -> section]} {
+    dict set listed $section [list 0 0]
+    continue
+  }
+  if {$section eq "" || ![regexp {^  (spare_r\d+c\d+_\S+) +(\S+) +(usable|not usable: (.+))$} $line -> name master verdict why]} {
+    error "spare_reach: report line not understood: '$line'"
+  }
+  foreach part [expr {$verdict eq "usable" ? {} : [split [string map {"; " \x1f} $why] \x1f]}] {
+    if {![regexp {^([a-z_]+): [^:]+$} $part -> criterion] || $criterion ni [dict get $criteria $section]} {
+      error "spare_reach: finding '$part' not understood in '$line'"
+    }
+  }
+  lassign [dict get $listed $section] usable total
+  dict set listed $section [list [expr {$usable + ($verdict eq "usable")}] [incr total]]
+}
+
+if {![info exists pool_total]} {
+  error "spare_reach: the report has no pool cell count"
+}
+if {$pool_total == 0} {
+  error "spare_reach: $in_db holds no spare pool cell (spare_rNcN_)"
+}
+set sum 0
+foreach {kind plural} $kinds {
+  if {![dict exists $totals $plural]} {
+    error "spare_reach: the report has no total of $plural"
+  }
+  incr sum [lindex [dict get $totals $plural] 1]
+}
+if {$sum != $pool_total} {
+  error "spare_reach: the kinds' totals add up to $sum of $pool_total pool cells"
+}
+foreach kind {flip-flop diode} {
+  if {![dict exists $listed $kind]} {
+    error "spare_reach: the report has no $kind listing"
+  }
+  lassign [dict get $listed $kind] usable total
+  if {[dict get $listed $kind] ne [dict get $totals ${kind}s]} {
+    error "spare_reach: the $kind listing holds $total cells, $usable usable, against its total line"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -130,7 +130,7 @@ one variable of Table 1.
 | `make views`, `views-check`, `lef-compare`, `liberty-compare`, `antenna-compare`, `clock-compare` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at slow and fast, SDC of each mode), read back, and compared with another build's as tables in the build's `reports/` |
 | `make doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture`, `ECO=eco2 eco-map` | the pin, link slack and clock documents, and the pictures |
 | `make ECO=eco1 fifo-word-proof`, `DERIVATIVE=low_power held-word-proof`, `frozen-equiv` | the proofs of the word registers that hold between offered words (also `DERIVATIVE=deep`), and of the low-power netlist against the frozen RTL |
-| `make DERIVATIVE=deep seeded-faults`, `spare-reach` | the bench on two seeded faults of the deep RTL, each of which must fail it, and the count of free spares under wiring that a metal-only change may not route again |
+| `make DERIVATIVE=deep seeded-faults`, `spare-reach` | the bench on two seeded faults of the deep RTL, each of which must fail it, and the count of free spares under wiring that a metal-only change may not route again, with the spare flip-flops and diodes listed as usable or not |
 | `make power-tables POWER_RUN=...`, `make route-overflow` | the workload power of a sign-off power run by group, unit and phase, and each global route's overflow |
 
 `ECO=eco2` brings its base (the compact derivative in `build/compact`), and
