@@ -1,11 +1,10 @@
 # ============================================================================
-# spare_reach.tcl : free spare pins clear of fixed wiring
+# spare_reach.tcl : spare pool cells clear of fixed wiring
 # ============================================================================
 
-# A metal-only change may route again only nets that stay on Metal1 to
-# Metal3. A free spare's signal pin counts as covered when a net that reaches
-# beyond those layers has Metal1 or Metal2 wiring, or a via whose bottom
-# layer is Metal1 or Metal2, within 0.3 um of it.
+# A free gate with a covered pin fails the check. Flip-flops and diodes are
+# listed as usable or not and never fail it, because a released layout keeps
+# the ones it has.
 
 set in_db      [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : ""}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : ""}]
@@ -13,179 +12,181 @@ if {$in_db eq "" || ![file readable $in_db]} {
   error "spare_reach: no routed database ($in_db)"
 }
 read_db $in_db
+source [file join [file dirname [file normalize [info script]]] spare_listing.tcl]
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set change_layers {Metal1 Via1 Metal2 Via2 Metal3}
-set margin [expr {round(0.3 * $dbu)}]
-set bucket [expr {10 * $dbu}]
+set listing [spare_listing $block]
 
-# ----------------------------------------------------------------------------
-# Free spares
-# ----------------------------------------------------------------------------
-# A fixed cell with inputs and outputs and no clock, whose outputs drive
-# nothing and whose inputs are tied or open
-proc driver_master {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  return ""
-}
-
-set spares {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$inst isFixed] || [$master getType] ne "CORE" || [$master findMTerm CLK] ne "NULL"} {
-    continue
-  }
-  set inputs  0
-  set outputs 0
-  set free    1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal]} {
-      incr inputs
-      if {$net ne "NULL" && ![string match sg13g2_tie* [driver_master $net]]} {
-        set free 0
-      }
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        set free 0
-      }
-    }
-  }
-  if {$free && $inputs > 0 && $outputs > 0} {
-    lappend spares $inst
-  }
-}
-
-# Signal pins, widened by the margin, in buckets of 10 um
-set pin_areas [dict create]
-set pin_count 0
-foreach inst $spares {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    incr pin_count
-    set box  [$iterm getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    lassign $area x0 y0 x1 y1
-    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
-      for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
-        dict lappend pin_areas $column,$row [list $iterm $area]
-      }
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Wiring
-# ----------------------------------------------------------------------------
-# Every routed net is read once: the layers it uses, and its low shapes that
-# come near a spare pin
-set routed  0
-set covered [dict create]
-set shape   [odb::dbShape]
+set routed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  incr routed
-  set beyond 0
-  set near   {}
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set bottom [[$via getBottomLayer] getName]
-      foreach layer [list $bottom [[$via getTopLayer] getName]] {
-        if {$layer ni $change_layers} {
-          set beyond 1
-        }
-      }
-      foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getName] ni $change_layers} {
-          set beyond 1
-        }
-      }
-      if {$bottom ni {Metal1 Metal2}} {
-        continue
-      }
-      set box [$via getBBox]
-      lassign [$shape getViaXY] x y
-      set low [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-      if {$layer ni $change_layers} {
-        set beyond 1
-      }
-      if {$layer ni {Metal1 Metal2}} {
-        continue
-      }
-      set low [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-    lassign $low x0 y0 x1 y1
-    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
-      for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
-        if {![dict exists $pin_areas $column,$row]} {
-          continue
-        }
-        foreach entry [dict get $pin_areas $column,$row] {
-          lassign $entry iterm area
-          if {$x1 > [lindex $area 0] && $x0 < [lindex $area 2] && $y1 > [lindex $area 1] && $y0 < [lindex $area 3]} {
-            lappend near $iterm
-          }
-        }
-      }
-    }
-  }
-  if {!$beyond} {
-    continue
-  }
-  foreach iterm [lsort -unique $near] {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    dict lappend covered [[$iterm getInst] getName] "$name under [$net getName]"
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed
   }
 }
+
+# ----------------------------------------------------------------------------
+# Free gates
+# ----------------------------------------------------------------------------
+set spares    {}
+set pin_count 0
+set covered   {}
+dict for {name cell} $listing {
+  set reasons [dict get $cell reasons]
+  if {[dict get $cell kind] ne "gate" || [dict exists $reasons fixed] || [dict exists $reasons free]} {
+    continue
+  }
+  lappend spares $name
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      incr pin_count
+    }
+  }
+  if {[dict exists $reasons pins_clear]} {
+    foreach finding [dict get $reasons pins_clear] {
+      lappend covered "$name/$finding"
+    }
+  }
+}
+set covered_cells [llength [lsort -unique [lmap pin $covered {lindex [split $pin /] 0}]]]
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+set kinds {gate gates flip-flop flip-flops diode diodes tie ties}
 set lines {}
 lappend lines [format "layout              %s" $in_db]
 lappend lines [format "routed nets         %d" $routed]
 lappend lines [format "free spares         %d (%d signal pins)" [llength $spares] $pin_count]
-lappend lines [format "covered spares      %d" [dict size $covered]]
-dict for {cell pins} $covered {
-  foreach pin $pins {
-    lappend lines "  $pin"
+lappend lines [format "covered spares      %d" $covered_cells]
+foreach pin $covered {
+  lappend lines "  $pin"
+}
+lappend lines [format "pool cells          %d" [dict size $listing]]
+foreach {kind plural} $kinds {
+  set total  0
+  set usable 0
+  dict for {name cell} $listing {
+    if {[dict get $cell kind] eq $kind} {
+      incr total
+      incr usable [dict get $cell usable]
+    }
+  }
+  lappend lines [format "%-19s %d of %d" "usable $plural" $usable $total]
+}
+
+foreach kind {flip-flop diode} {
+  lappend lines "" "$kind listing"
+  dict for {name cell} $listing {
+    if {[dict get $cell kind] ne $kind} {
+      continue
+    }
+    if {[dict get $cell usable]} {
+      set verdict usable
+    } else {
+      set parts {}
+      dict for {criterion findings} [dict get $cell reasons] {
+        foreach finding $findings {
+          lappend parts "$criterion: $finding"
+        }
+      }
+      set verdict "not usable: [join $parts {; }]"
+    }
+    lappend lines [format "  %-24s %-18s %s" $name [dict get $cell master] $verdict]
   }
 }
+
 if {$report_dir ne ""} {
   file mkdir $report_dir
   set file [open $report_dir/spare_reach.txt w]
   puts $file [join $lines \n]
   close $file
+  set file [open $report_dir/spare_reach.txt]
+  set text [read -nonewline $file]
+  close $file
+} else {
+  set text [join $lines \n]
 }
-puts [join $lines \n]
+puts $text
 
+# ----------------------------------------------------------------------------
+# Report read back
+# ----------------------------------------------------------------------------
+# Every line must parse, both listings must be there, and the listed cells
+# must agree with the totals
+set criteria {
+  flip-flop {free d_clear q_clear d_layers q_layers}
+  diode     {free pin_clear}
+}
+set totals  [dict create]
+set listed  [dict create]
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^(layout|routed nets|free spares|covered spares) } $line] || [regexp {^  spare_r\d+c\d+_\S+/} $line]} {
+    continue
+  }
+  if {[regexp {^pool cells +(\d+)$} $line -> pool_total]} {
+    continue
+  }
+  if {[regexp {^usable ([a-z-]+) +(\d+) of (\d+)$} $line -> plural usable total]} {
+    dict set totals $plural [list $usable $total]
+    continue
+  }
+  if {$line eq ""} {
+    set section ""
+    continue
+  }
+  if {[regexp {^(flip-flop|diode) listing$} $line -> section]} {
+    dict set listed $section [list 0 0]
+    continue
+  }
+  if {$section eq "" || ![regexp {^  (spare_r\d+c\d+_\S+) +(\S+) +(usable|not usable: (.+))$} $line -> name master verdict why]} {
+    error "spare_reach: report line not understood: '$line'"
+  }
+  foreach part [expr {$verdict eq "usable" ? {} : [split [string map {"; " \x1f} $why] \x1f]}] {
+    if {![regexp {^([a-z_]+): [^:]+$} $part -> criterion] || $criterion ni [dict get $criteria $section]} {
+      error "spare_reach: finding '$part' not understood in '$line'"
+    }
+  }
+  lassign [dict get $listed $section] usable total
+  dict set listed $section [list [expr {$usable + ($verdict eq "usable")}] [incr total]]
+}
+
+if {![info exists pool_total]} {
+  error "spare_reach: the report has no pool cell count"
+}
+if {$pool_total == 0} {
+  error "spare_reach: $in_db holds no spare pool cell (spare_rNcN_)"
+}
+set sum 0
+foreach {kind plural} $kinds {
+  if {![dict exists $totals $plural]} {
+    error "spare_reach: the report has no total of $plural"
+  }
+  incr sum [lindex [dict get $totals $plural] 1]
+}
+if {$sum != $pool_total} {
+  error "spare_reach: the kinds' totals add up to $sum of $pool_total pool cells"
+}
+foreach kind {flip-flop diode} {
+  if {![dict exists $listed $kind]} {
+    error "spare_reach: the report has no $kind listing"
+  }
+  lassign [dict get $listed $kind] usable total
+  if {[dict get $listed $kind] ne [dict get $totals ${kind}s]} {
+    error "spare_reach: the $kind listing holds $total cells, $usable usable, against its total line"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
 if {$routed == 0} {
   error "spare_reach: $in_db holds no routed net"
 }
 if {[llength $spares] == 0} {
   error "spare_reach: no free spare cell in $in_db"
 }
-if {[dict size $covered] > 0} {
-  error "spare_reach: [dict size $covered] of [llength $spares] free spares have a pin under wiring beyond Metal3"
+if {$covered_cells > 0} {
+  error "spare_reach: $covered_cells of [llength $spares] free spares have a pin under wiring beyond Metal3"
 }
 puts "spare_reach: all [llength $spares] free spares reachable on Metal1 to Metal3"
