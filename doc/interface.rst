@@ -397,3 +397,34 @@ The other registers are as in Table 4, and unused bits read 0.
    3     BREAK0      R/W     9:0 breakpoint address, 15 enable
    4     BREAK1      R/W     9:0 breakpoint address, 15 enable
    ====  ==========  ======  ========================================================
+
+
+9 Metal-only ECO 3
+==================
+
+Metal-only ECO 3 of the deep-memory derivative, ``ranohira_dsp_deep_eco3``,
+has the ports, protocols, commands and ring registers of Section 8. It adds
+one stop, the saturation halt, which a control word with bit 54 set takes
+when a saturation flag is set (Ranohira-DSP core specification,
+Section 17.1). The status word keeps the layout of Table 5, and Table 11
+gives the bits whose meaning ECO 3 widens.
+
+.. table:: Table 11. Status word bits of ECO 3
+
+   ======  ==============  ================================================================
+   Bit     Name            Meaning
+   ======  ==============  ================================================================
+   0       halted          the core is halted, by one of the stops of Table 5 or by a
+                           saturation halt
+   5:2     stop causes     as in Table 5. A saturation halt sets none of them
+   13:10   saturated       as in Table 5, since the last start or restart. A CW with bit 54
+                           set that executes while one of them is set halts the core
+   ======  ==============  ================================================================
+
+A saturation halt leaves bits 7:2 clear, so with the loader open the status
+word reads 0x0103 with the flags in bits 13:10, for example 0x0503 for MAC
+0 alone. It is the only stop of a started program with bits 5:2 all clear,
+which is how firmware tells it from the others. The flags are set and
+cleared as under ECO 2. The halt clears nothing, so the host reads at the
+halt every flag that loaded up to the halting edge. A RESUME restarts the
+halted core and clears the flags and bits 2 to 7 at the end of its cycle.

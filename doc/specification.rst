@@ -160,7 +160,8 @@ write field the select is bits 2:0, the address bits 7:3 and the enable bit 8.
                                  sample pop              127
    =================  =========  ======================  =========
 
-The all-zero CW is the no-op.
+The all-zero CW is the no-op. Metal-only ECO 3 takes bit 54 as ``sat_halt``
+(Section 17).
 
 The compressed instruction holds the immediate in bits 31:0, the table A index
 in bits 39:32 and the table B index in bits 47:40. Bits 63:48 are ignored.
@@ -1541,3 +1542,162 @@ larger die and tree add. The derivative draws 10 % less than ECO 2.
    Logic                           1.071        1.042        1.018
    Total                           13.227       13.898       12.520
    ==============================  ===========  ===========  ===========
+
+
+17 Metal-only ECO 3
+===================
+
+ECO 3 gives the deep-memory derivative a saturation halt, in the metal
+layers alone, on release 1.6's routed layout. An auto-ranging kernel can then
+stop at the first block in which a MAC saturated, so that the host reads
+which MAC it was, lowers the front-end gain and resumes, where the kernel
+would otherwise run on to its HALT with clipped results. The level is
+``ranohira_dsp_deep_eco3``, built by ``make ECO=eco3`` in build/eco3 from the
+RTL with the patches of ECO 1, ECO 2, the deep-memory derivative and ECO 3.
+Its views keep the name ``ranohira_dsp_deep``, since the abstract does not
+change.
+
+17.1 Function
+-------------
+
+CW bit 54, table A's bit 54, which Table 3 leaves unused, becomes
+``sat_halt``. Every other rule is the deep-memory derivative's
+(Section 16.1).
+
+A valid CW in EX with sat_halt set, in a cycle in which the pipeline
+advances, halts the core at the end of that cycle if any of the four
+saturation flags (status bits 13:10) is set at the start of the cycle. The
+CW's own operations take place, a branch included, and the words behind it
+wait in the front end, so a resume goes on with the next word in program
+order. The halt sets no stop cause bit. With every flag clear the bit has no
+effect. The bit is held in a register that loads with the CW, on the
+pipeline's advance, so a frozen CW keeps its bit. In the RTL the halt is
+saturation_stop = advance & cw_valid & sat_halt & (saturated != 0), and it
+ends only the running term of run control's next state::
+
+   running_next = start_taken | (((running & !saturation_stop) | resume_taken) & !stop)
+
+A stop of Section 6 (HALT opcode, breakpoint, HALT command) therefore still
+wins, and a resume taken in the same cycle keeps the core running. Table 36
+gives the outcome wherever a saturation halt meets another event. The
+halting cycle is h, a resume of the halted core is taken in cycle R and a
+start in cycle S.
+
+.. table:: Table 36. Meetings of a saturation halt
+
+   =================================  ============================================================
+   Case                               Outcome
+   =================================  ============================================================
+   HALT opcode in the same CW         the core halts once with bit 2 set and the flags as they
+                                      stand, which reads as the kernel's end
+   Breakpoint fires in the same       the core halts once with the breakpoint's bit 3 or 4 set
+   cycle
+   HALT command taken in the same     the core halts once with bit 5 set
+   cycle
+   Start taken in the same cycle      the start wins. The CW is discarded with its bit as in
+                                      Section 6, the flags are cleared, and the core runs from
+                                      the start address
+   Resume taken in the same cycle     the resume wins. The core keeps running, bits 2 to 7 are
+   (the core runs)                    cleared and the flags are kept, so the next sat_halt CW
+                                      halts on them
+   Resume of the halted core          cannot meet, because the pipeline holds in cycle R and the
+                                      flags are clear at its end. A sat_halt CW in R + 1, such as
+                                      the word after the halting one, does not halt
+   Freeze (advance low)               no halt while frozen. The bit is held with its CW, which
+                                      decides in the cycle the freeze ends, on the flags at its
+                                      start. A HALT command in the freeze halts the core before
+                                      the CW, and a resume in the freeze is not in the CW's cycle,
+                                      so it does not keep the core running
+   Readouts in flight                 only flags loaded by the end of cycle h - 1 decide. A
+                                      readout issued in h - 5 loads at the end of h, with the
+                                      halt, and shows in the status without deciding it. One
+                                      issued in h - 4 to h waits in the held MAC pipeline and
+                                      loads at the end of R + 1 to R + 5, after ECO 2's clear at
+                                      the end of R, or of S + 1 to S + 5 after a start, and sets
+                                      its flag in the new run
+   =================================  ============================================================
+
+A saturation halt thus sees only the flags of readouts that loaded by the
+end of the cycle before it. Table 37 follows a readout of MAC N, issued by
+the CW in EX in cycle t, through the registers of its path. Each of them
+loads only in a cycle in which the pipeline advances, so the cycles of the
+table are advancing cycles and a freeze or a halt moves none of them.
+
+.. table:: Table 37. Registers of a readout from issue to its flag
+
+   ==============================================  ==========================
+   Register                                        Loads at the end of cycle
+   ==============================================  ==========================
+   Operand stage (opcode and shift)                t
+   Multiplier stage 1                              t + 1
+   Multiplier stage 2, whose slot the readout      t + 2
+   holds in cycle t + 3
+   Readout sample (accumulator select and shift)   t + 3
+   Shift stage                                     t + 4
+   Output register and saturation flag N           t + 5
+   ==============================================  ==========================
+
+This is the latency of Section 5.3, under which the CW in EX in cycle t + 6
+is the first to select the result. The reference model takes the
+accumulator at the end of cycle t + 3 and loads the output register and the
+flag two cycles later, at the same edge. A sat_halt CW in cycle h reads the
+flag register, so it sees the readout when t + 5 <= h - 1, that is h - t >= 6.
+A kernel must therefore place sat_halt at least six advancing cycles after
+the last readout of the block that it closes, which in straight-line code is
+six words or more, delay slots counted as the words they are. At that
+distance every readout of the block is in the status word at the halt, and
+none is still in the pipeline, so the restart's clear starts the next block
+with no flag of the old one. Closer than that, a saturation in the block's
+last readouts is missed by its own halt and, after the resume, halts the
+next sat_halt CW on the old block.
+
+At a saturation halt the status word reads halted (bit 0) and started
+(bit 1) with bits 5:2 clear and one or more of bits 13:10 set. Bits 6 and 7
+are clear, because the start or resume that began the run cleared them, and
+bit 8 is set once LOAD has opened the loader. With the loader open a halt on
+MAC N's flag alone reads 0x0103 + 2^(10 + N), that is 0x0503, 0x0903,
+0x1103 or 0x2103. A RESUME restarts the core and clears the flags at the end of R
+(ECO 2). Table 38 gives the status bits of every stop.
+
+.. table:: Table 38. Stops of ECO 3 and their status bits
+
+   ==============================  =====  =====  ===============  ============
+   Stop                            Bit 0  Bit 1  Bits 5:2         Bits 13:10
+   ==============================  =====  =====  ===============  ============
+   HALT opcode                     1      1      bit 2            any
+   Breakpoint 0                    1      1      bit 3            any
+   Breakpoint 1                    1      1      bit 4            any
+   HALT command                    1      1      bit 5            any
+   Saturation halt                 1      1      none             not zero
+   Out of a core reset             1      0      none             zero
+   Running or frozen               0      1      none             any
+   ==============================  =====  =====  ===============  ============
+
+Stops in one cycle set all of their bits. A saturation halt is the only
+stop that leaves the core halted with bit 1 set and bits 5:2 all clear, and
+firmware tells it from every other stop by that rule. Bits 13:10 then name
+the MACs. Any other stop of a
+started program sets one of bits 5:2, and a saturation halt that meets such a
+stop reads as that stop, with the flags to show that the block saturated
+too. A kernel that saturates after its last sat_halt CW ends at its HALT
+with bit 2 and the flag set, 0x0507 for MAC 0 with the loader open, where a
+saturation halt on MAC 0 reads 0x0503, so firmware never takes a finished
+kernel for a halted block.
+
+17.2 Compatibility
+------------------
+
+A program whose table A words all have bit 54 clear runs on ECO 3 exactly as
+on the deep-memory derivative, because the halt then never fires and ECO 3
+changes nothing else. The bits above 54 stay unused and ignored. Every
+released case folder and load image writes the bit zero.
+``make ECO=eco3 cw-bit-check`` reads the host words of the 44 case folders
+of the earlier releases (every folder under tests/cases but ECO 3's own),
+with the host words of their scripts, and follows each header as the loader
+does. It finds 44,563 host words, of which 4,766 write table A, and bit 54
+clear in all 2,383 upper halves. The bench's own host words, read in its
+source, write the program SRAM, the banks and dropped memories, and no table
+A word. Table 3
+called bits 63:54 ignored, so a load image made elsewhere that sets bit 54
+halts on ECO 3 where the derivative runs on, and must be written again with
+the bit clear.
