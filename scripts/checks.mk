@@ -38,6 +38,18 @@ reset-xcheck: $(XCHECK_NETLISTS)
 	@tail -n 5 $(B)/logs/reset_xcheck.log
 
 # =============================================================================
+# Control word bit 54
+# =============================================================================
+# ECO 3 takes table A's bit 54 as sat_halt, so every released case folder and
+# the host words of its script must write table A with the bit clear. ECO 3's
+# own folders, tests/cases/eco3_*, are left out.
+.PHONY: cw-bit-check
+
+cw-bit-check:
+	@test -f scripts/cw_bit_check.py || { echo "scripts/cw_bit_check.py is missing, so control word bit 54 cannot be checked"; exit 1; }
+	python3 scripts/cw_bit_check.py --cases tests/cases
+
+# =============================================================================
 # Status capture check
 # =============================================================================
 # The bench's runs again in the team simulator, with a bound check that the
