@@ -1689,15 +1689,18 @@ kernel for a halted block.
 
 A program whose table A words all have bit 54 clear runs on ECO 3 exactly as
 on the deep-memory derivative, because the halt then never fires and ECO 3
-changes nothing else. The bits above 54 stay unused and ignored. Every
-released case folder and load image writes the bit zero.
+changes nothing else. The bits above 54 stay unused and ignored. The
+reference model with ECO 3's patch builds the 26 cases that the derivative's
+bench reads again, and every word of each comes out unchanged
+(``make ECO=eco3 eco-cases``).
+
+Every released case folder and load image writes the bit zero.
 ``make ECO=eco3 cw-bit-check`` reads the host words of the 44 case folders
 of the earlier releases (every folder under tests/cases but ECO 3's own),
 with the host words of their scripts, and follows each header as the loader
 does. It finds 44,563 host words, of which 4,766 write table A, and bit 54
 clear in all 2,383 upper halves. The bench's own host words, read in its
 source, write the program SRAM, the banks and dropped memories, and no table
-A word. Table 3
-called bits 63:54 ignored, so a load image made elsewhere that sets bit 54
-halts on ECO 3 where the derivative runs on, and must be written again with
-the bit clear.
+A word. Table 3 called bits 63:54 ignored, so a load image made elsewhere
+that sets bit 54 halts on ECO 3 whenever a flag is set, where the derivative
+runs on, and must be written again with the bit clear.
