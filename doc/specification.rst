@@ -1656,8 +1656,8 @@ At a saturation halt the status word reads halted (bit 0) and started
 are clear, because the start or resume that began the run cleared them, and
 bit 8 is set once LOAD has opened the loader. With the loader open a halt on
 MAC N's flag alone reads 0x0103 + 2^(10 + N), that is 0x0503, 0x0903,
-0x1103 or 0x2103. A RESUME restarts the core and clears the flags at the end of R
-(ECO 2). Table 38 gives the status bits of every stop.
+0x1103 or 0x2103. A RESUME restarts the core and clears the flags at the
+end of R (ECO 2). Table 38 gives the status bits of every stop.
 
 .. table:: Table 38. Stops of ECO 3 and their status bits
 
@@ -1676,13 +1676,12 @@ MAC N's flag alone reads 0x0103 + 2^(10 + N), that is 0x0503, 0x0903,
 Stops in one cycle set all of their bits. A saturation halt is the only
 stop that leaves the core halted with bit 1 set and bits 5:2 all clear, and
 firmware tells it from every other stop by that rule. Bits 13:10 then name
-the MACs. Any other stop of a
-started program sets one of bits 5:2, and a saturation halt that meets such a
-stop reads as that stop, with the flags to show that the block saturated
-too. A kernel that saturates after its last sat_halt CW ends at its HALT
-with bit 2 and the flag set, 0x0507 for MAC 0 with the loader open, where a
-saturation halt on MAC 0 reads 0x0503, so firmware never takes a finished
-kernel for a halted block.
+the MACs. Any other stop of a started program sets one of bits 5:2, and a
+saturation halt that meets such a stop reads as that stop, with the flags to
+show that the block saturated too. A kernel that saturates after its last
+sat_halt CW ends at its HALT with bit 2 and the flag set, 0x0507 for MAC 0
+with the loader open, where a saturation halt on MAC 0 reads 0x0503, so
+firmware never takes a finished kernel for a halted block.
 
 17.2 Compatibility
 ------------------
