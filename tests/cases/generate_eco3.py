@@ -36,13 +36,16 @@ sat_halt while a flag is set.
 After every halt short of the H-th the bench sends RESUME with both
 breakpoints cleared. The words pushed are a prefix of results.hex.
 
-trace.hex, of cases in_flight and late_readout, gives the PC register and
-the status word at the end of every cycle of every run, in rows of four
-words: run, cycle, PC, status. Run n is the n-th start or resume taken in
-the case, from 0, and cycle 0 is the cycle in which it is taken. A run's
-rows end with the cycle at whose end the core halts. These cases pop no
-sample and push at most one word a cycle, so with the result port always
-ready no cycle freezes and cycle k of a run is its k-th core_clk cycle.
+trace.hex, of cases in_flight and late_readout, gives every cycle of every
+run in rows of six words: run, cycle, the PC register (F1) and the status
+word at the end of the cycle, 1 if the cycle's CW pushed a word, else 0, and
+that word, else 0. Run n is the n-th start or resume taken in the case, from
+0, and cycle 0 is the cycle in which it is taken, at whose end host_ready
+falls. A run's rows end with the cycle at whose end the core halts. These
+cases pop no sample and push at most one word a cycle, so with the result
+port always ready no cycle freezes and cycle k of a run is its k-th core_clk
+cycle. At the ports the pushes and host_ready show each cycle, and the
+status at each halt.
 """
 
 import copy
@@ -162,6 +165,7 @@ class Script(eco2.Script):
     """ECO 2's script with a HALT command, and a trace of every run."""
 
     HALT = 6
+    TRACE_ROW = 6
 
     def __init__(self, core, traced=False):
         super().__init__(core)
@@ -189,11 +193,12 @@ class Script(eco2.Script):
     def _begin(self):
         self.runs += 1
         self.cycle = 0
-        self._row()
+        self._row(None)
 
-    def _row(self):
+    def _row(self, pushed):
         if self.traced:
-            self.trace += [self.runs, self.cycle, self.core.pc, self.core.status()]
+            self.trace += [self.runs, self.cycle, self.core.pc, self.core.status(),
+                           int(pushed is not None), pushed or 0]
 
     def run(self, available):
         for _ in range(4000):
@@ -202,9 +207,10 @@ class Script(eco2.Script):
                 break
             if self.traced and eco2.executes_pop(core):
                 raise ModelError("a traced case must not pop")
+            before = len(core.results)
             core.step()
             self.cycle += 1
-            self._row()
+            self._row(core.results[-1] if len(core.results) > before else None)
         else:
             raise ModelError("no halt or freeze within 4000 cycles")
         self.rows += [self.RUN, available, len(self.core.results), self.core.status(),
@@ -691,7 +697,8 @@ def in_flight():
     check("in_flight: end", script.run(0), FINAL_STATUS)
 
     # the first sat_halt word shows MAC 2's flag at its own edge
-    rows = [script.trace[i:i + 4] for i in range(0, len(script.trace), 4)]
+    width = Script.TRACE_ROW
+    rows = [script.trace[i:i + width] for i in range(0, len(script.trace), width)]
     shown = [row for row in rows if row[0] == 0 and row[3] & flag(2)]
     check("in_flight: MAC 2's flag first shown while running", shown[0][3], RUNNING | flag(2))
     check("in_flight: cycle of MAC 2's flag", shown[0][1], 4 + first + 1)
@@ -705,7 +712,9 @@ def in_flight():
 # MAC 0's three cycles ahead is still in flight. It loads at the end of
 # cycle 2 after the resume, after the restart's clear, so the host does not
 # see it at the halt, and the next block's sat_halt word, six cycles after a
-# readout on a limit, halts on it.
+# readout on a limit, halts on it. Every word from MAC 0's first readout on
+# pushes MAC 0, so the result port shows in which cycle its saturated
+# readout loads, at the edge that sets its flag.
 
 LATE_START = 420
 LATE_DEPTH = 3
@@ -713,17 +722,20 @@ LATE_DEPTH = 3
 
 def late_readout():
     piece = Kernel()
-    t = piece.saturate(eco1.PIECE_FIRST, 1, 0)
+    t = piece.edge(eco1.PIECE_FIRST, 0, 1)
+    old = piece.readout(t, 0, 1)
+    t = piece.saturate(t + 1, 1, 0)
     t = piece.saturate(t, 0, 0, -1)
     t = piece.edge(t, 2, 1)
     h = t + 8
     piece.readout(h - 8, 1, 0)
     piece.readout(h - LATE_DEPTH, 0, 0)
-    piece.sat_halt(h, push="MAC1")
+    piece.sat_halt(h)
     next_read = piece.readout(h + 2, 2, 1)
-    piece.block.at(h + 3, push="MAC0")
-    after = piece.sat_halt(next_read + DISTANCE, push="MAC2")
-    words = piece.end(after + 4)
+    after = piece.sat_halt(next_read + DISTANCE)
+    halt = after + 4
+    piece.block.fill(old + 6, halt, push="MAC0")
+    words = piece.end(halt)
     host = host_image(image_of(LATE_START, words))
 
     core = loaded_core(host)
@@ -736,14 +748,19 @@ def late_readout():
     script.resume()
     check("late_readout: end", script.run(0), FINAL_STATUS)
 
-    # MAC 0's flag after the resume, cycle by cycle
-    rows = [script.trace[i:i + 4] for i in range(rows_before - 4, len(script.trace), 4)]
-    for run, cycle, _, status in rows:
-        if run == 1 and cycle <= 4:
-            check(f"late_readout: flags in cycle {cycle} after the resume", status & FLAG_MASK,
-                  flag(0) if cycle >= 5 - LATE_DEPTH else 0)
-    check("late_readout: words", core.results,
-          [readout(LIMIT, 0), readout(-LIMIT - 1, 0), readout(LIMIT - 1, 0)])
+    # MAC 0's flag and output register after the resume, cycle by cycle
+    width = Script.TRACE_ROW
+    rows = [script.trace[i:i + width]
+            for i in range(rows_before - width, len(script.trace), width)]
+    loaded = 5 - LATE_DEPTH
+    for run, cycle, _, status, pushed, word in rows:
+        if run != 1:
+            continue
+        check(f"late_readout: flags in cycle {cycle} after the resume", status & FLAG_MASK,
+              flag(0) if cycle >= loaded else 0)
+        if cycle:
+            check(f"late_readout: push in cycle {cycle} after the resume", (pushed, word),
+                  (1, readout(-LIMIT - 1, 0) if cycle > loaded else readout(LIMIT - 1, 0)))
     return script_case("late_readout", host, [], script, LATE_START)
 
 
