@@ -94,15 +94,17 @@ diff -ru a/rtl/run_control.sv b/rtl/run_control.sv
    logic stall;
    logic running_next;
  
-@@ -90,7 +92,10 @@
+@@ -90,7 +92,12 @@
    // --------------------------------------------------------------------------
    assign ring_stop    = halt_command & running;
    assign stop         = halt_op | break0_hit | break1_hit | ring_stop;
 -  assign running_next = start_taken | ((running | resume_taken) & !stop);
 +
-+  // ECO 3: a saturation halt clears running alone and sets no stop cause
++  // ECO 3: a saturation halt ends the running term alone and sets no stop
++  // cause. A resume taken in the same cycle keeps the core running, as it
++  // does for a running core, and a stop still wins over both.
 +  assign saturation_stop = sat_halt_op & (|saturated);
-+  assign running_next    = start_taken | ((running | resume_taken) & !stop & !saturation_stop);
++  assign running_next    = start_taken | (((running & !saturation_stop) | resume_taken) & !stop);
    assign halted_next  = !running_next;
  
    always_ff @(posedge clk or negedge rst_n) begin
