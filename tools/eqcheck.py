@@ -5,12 +5,15 @@
 """Prove a netlist equal to the RTL of a design file (design.json) with eqcheck.
 
 Usage: tools/eqcheck.py NETLIST WORK_DIR [--design FILE] [--hints DIR] [--gates-as-enables]
+                       [--register-names FILE]
 
 NETLIST is a Verilog netlist, or a layout database (.odb) or DEF, from which
 the layout tool writes one. A netlist with scan flip-flops is compared with
 scan_en held at 0 and without the scan outputs. --gates-as-enables lets a
 clock gate of the netlist that the RTL lacks stand for the enable of the
-registers behind it. Only exit status 0 passes. A run that does not pass
+registers behind it. --register-names gives a spare flip-flop that a metal-only
+change uses the name of the RTL register it holds ("CELL REGISTER" lines), so
+that the registers pair by name. Only exit status 0 passes. A run that does not pass
 prints the netlist's points that differ, where eqcheck names them.
 """
 
@@ -71,7 +74,7 @@ def run(command, log, cwd=None):
 SPARE_CELLS = r"^spare_r\d+c\d+_"
 
 
-def write_layout_netlist(database, netlist, top, work, log):
+def write_layout_netlist(database, netlist, top, work, log, names=()):
     """Write the netlist of a layout database, DEF or netlist with the layout tool."""
     script = work / "write_netlist.tcl"
     if database.suffix == ".odb":
@@ -84,6 +87,7 @@ def write_layout_netlist(database, netlist, top, work, log):
 set spares 0
 set driven {{}}
 set kept_flops {{}}
+set unused {{}}
 foreach inst [$block getInsts] {{
   set master [$inst getMaster]
   set used 0
@@ -112,19 +116,24 @@ foreach inst [$block getInsts] {{
     lappend kept_flops [$inst getName]
   }}
   if {{!$used && [regexp {{{SPARE_CELLS}}} [$inst getName]]}} {{
-    foreach iterm [$inst getITerms] {{
-      set net [$iterm getNet]
-      if {{$net ne "NULL"}} {{
-        $net setDoNotTouch 0
-        if {{[$iterm isOutputSignal]}} {{
-          lappend driven $net
-        }}
+    lappend unused $inst
+  }}
+}}
+# Cells are left out only once every flip-flop has been judged, since a
+# spare flip-flop's tie cell is one of them
+foreach inst $unused {{
+  foreach iterm [$inst getITerms] {{
+    set net [$iterm getNet]
+    if {{$net ne "NULL"}} {{
+      $net setDoNotTouch 0
+      if {{[$iterm isOutputSignal]}} {{
+        lappend driven $net
       }}
     }}
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    incr spares
   }}
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  incr spares
 }}
 set tie [[ord::get_db] findMaster sg13g2_tielo]
 set held 0
@@ -137,7 +146,15 @@ foreach net $driven {{
 }}
 puts "spare cells left out: $spares, $held of their outputs held low, [llength $kept_flops] flip-flops kept: $kept_flops"
 """
-    script.write_text(read + spares + f"write_verilog -remove_cells {{{' '.join(PHYSICAL_CELLS)}}} {netlist}\n")
+    renames = "".join(f"""set inst [$block findInst {{{cell}}}]
+if {{$inst eq "NULL" || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"}} {{
+  error "no flip-flop {cell} with a Q net to name {register}"
+}}
+[[$inst findITerm Q] getNet] rename {{{register}}}
+$inst rename {{{register}$_spare_}}
+puts "{cell} named {register}"
+""" for cell, register in names)
+    script.write_text(read + spares + renames + f"write_verilog -remove_cells {{{' '.join(PHYSICAL_CELLS)}}} {netlist}\n")
     return run([PNR, "-no_init", "-no_splash", "-exit", script], log)
 
 
@@ -163,6 +180,8 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="clock gates stand for the enables of their registers")
+    parser.add_argument("--register-names", type=Path,
+                        help="lines 'CELL REGISTER' naming spare flip-flops after their RTL registers")
     args = parser.parse_args()
 
     design = json.loads(args.design.read_text())
@@ -183,8 +202,17 @@ def main():
     # Candidate
     netlist = inputs / "net.v"
     spare_instance = re.compile(r"^\s*\w+\s+\\?" + SPARE_CELLS[1:] + r"\S*\s*\(", re.M)
+    names = []
+    if args.register_names:
+        for line in args.register_names.read_text().splitlines():
+            words = line.split()
+            if len(words) != 2:
+                raise SystemExit(f"eqcheck.py: a line of {args.register_names} is not 'CELL REGISTER': {line}")
+            names.append(tuple(words))
+        if not names:
+            raise SystemExit(f"eqcheck.py: {args.register_names} names no register")
     if netlist_in.suffix in (".odb", ".def") or spare_instance.search(netlist_in.read_text()):
-        if write_layout_netlist(netlist_in, netlist, top, work, log) != 0 or not netlist.is_file():
+        if write_layout_netlist(netlist_in, netlist, top, work, log, names) != 0 or not netlist.is_file():
             print(f"eqcheck.py: no netlist written from {args.netlist}; see {log}")
             return 5
     else:
