@@ -86,6 +86,8 @@ ECO_PATCHES_eco2 := eco1 eco2
 ECO_ON_eco2      := compact
 ECO_PATCHES_eco3 := eco1 eco2 deep eco3
 ECO_ON_eco3      := deep
+ECO_SHARED_eco3  := scripts/spare_listing.tcl eco/eco2_splice.py
+EQUIV_FLAGS_eco3 := --register-names build/eco3/netlist/eco3_registers.txt
 
 ifneq ($(ECO),)
 ifeq ($(ECO_PATCHES_$(ECO)),)
@@ -362,7 +364,7 @@ else
 # is proved equal to the patched RTL.
 ECO_NETLIST_DB     ?= $(ECO_BASE).odb
 ECO_NETLIST_INPUTS := $(ECO_NETLIST_DB) eco/$(ECO)_netlist.tcl eco/$(ECO)_logic.tcl flow/config.tcl \
-                      flow/derivative_$(LAYOUT_DERIVATIVE).tcl tools/tools.mk
+                      flow/derivative_$(LAYOUT_DERIVATIVE).tcl tools/tools.mk $(ECO_SHARED_$(ECO))
 
 $(B)/stamps/eco_netlist: $(ECO_NETLIST_INPUTS) FORCE
 	$(call stamp,$(ECO_NETLIST_INPUTS),$(TOOL_VERSIONS))
@@ -374,7 +376,7 @@ $(ECO_NETLIST): $(B)/stamps/eco_netlist
 
 ECO_LAYOUT_INPUTS := $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE_B)/pnr/scan_chains.txt \
                      $(ECO_LAYOUT) eco/$(ECO)_logic.tcl $(wildcard eco/$(ECO)_*.py) $(CONSTRAINTS) flow/config.tcl \
-                     flow/derivative_$(LAYOUT_DERIVATIVE).tcl flow/gds_merge.py tools/tools.mk
+                     flow/derivative_$(LAYOUT_DERIVATIVE).tcl flow/gds_merge.py tools/tools.mk $(ECO_SHARED_$(ECO))
 
 $(B)/stamps/eco_layout: $(ECO_LAYOUT_INPUTS) FORCE
 	@test -f $(ECO_LAYOUT) || { echo "$(ECO_LAYOUT) is missing, so the ECO stage cannot run"; exit 1; }
@@ -503,7 +505,8 @@ checks: $(SYNTH_OUT) $(B)/pnr/2_place.def
 # make equiv NETLIST=$(B)/pnr/2_place.odb proves the netlist of a layout
 NETLIST ?= $(SYNTH_OUT)
 EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
-EQUIV_INPUTS := $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_FILES) tools/tools.mk
+EQUIV_INPUTS := $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_FILES) tools/tools.mk \
+                $(filter-out --%,$(EQUIV_FLAGS_$(ECO)))
 
 equiv: $(B)/equiv/$(EQUIV_NAME).pass
 
@@ -513,7 +516,8 @@ $(B)/stamps/equiv_$(EQUIV_NAME): $(EQUIV_INPUTS) FORCE
 $(B)/equiv/$(EQUIV_NAME).pass: $(B)/stamps/equiv_$(EQUIV_NAME)
 	@mkdir -p $(BUILD)/equiv
 	@rm -f $@
-	$(call run_logged,$(EQUIV_RUN) $(NETLIST) $(B)/equiv/$(EQUIV_NAME) --design $(DESIGN_JSON) --hints $(B)/synth/stages,$(B)/logs/equiv_$(EQUIV_NAME).log)
+	$(call run_logged,$(EQUIV_RUN) $(NETLIST) $(B)/equiv/$(EQUIV_NAME) --design $(DESIGN_JSON) --hints $(B)/synth/stages \
+	    $(EQUIV_FLAGS_$(ECO)),$(B)/logs/equiv_$(EQUIV_NAME).log)
 	@tail -n 2 $(B)/logs/equiv_$(EQUIV_NAME).log | tee $@
 
 # =============================================================================
