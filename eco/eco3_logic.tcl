@@ -559,12 +559,14 @@ if {[load_count $dout_net] > 0 || [$dout_net getWire] ne "NULL"} {
   eco_error "[$dout_net getName] on A_DOUT\[54\] already has loads or wiring"
 }
 
-# The SRAM's output drives at most its Liberty limit, 0.064 pF, which the
-# 577 um of a first route to the nearest cluster broke at 0.119 pF (0.20 fF
-# per um on the default rule). The net takes the tree's non-default rule,
-# whose wider spacing cuts the coupling, and the flip-flop's cluster must lie
-# within the route that the limit allows at dout_wire_cap, with a tenth kept
-# in hand; the layout stage checks the extracted load after the route.
+# The SRAM's output drives at most its Liberty limit, 0.064 pF, which a first
+# route of 577 um to cluster r2c5, along the channel under table A's pins,
+# broke at 0.119 pF (0.20 fF per um, run r30). The flip-flop's cluster must
+# lie within the route that the limit allows at dout_wire_cap, with a tenth
+# kept in hand, and the layout stage checks the extracted load after the
+# route. A non-default rule with wider spacing would cut the coupling, but
+# the tree's rule cannot reach a pin 0.25 um from its neighbour, and global
+# routing overflowed with it.
 proc liberty_bus_limit {master bus key} {
   foreach file $::libs_slow {
     if {[string first $master [file tail $file]] < 0} {
@@ -585,18 +587,7 @@ set dout_cap_max [liberty_bus_limit [[$table_a getMaster] getName] A_DOUT max_ca
 set mux_pin_cap  [get_property [lindex [get_lib_pins */sg13g2_mux2_1/A1] 0] capacitance]
 set dout_route_max [expr {0.9 * ($dout_cap_max - $mux_pin_cap) * 1000.0 / $dout_wire_cap}]
 
-set wide_rule "NULL"
-foreach rule [$block getNonDefaultRules] {
-  set layer_rule [$rule getLayerRule [[$db getTech] findLayer Metal2]]
-  if {$layer_rule ne "NULL" && ($wide_rule eq "NULL" || [$layer_rule getSpacing] > $wide_spacing)} {
-    set wide_rule $rule
-    set wide_spacing [$layer_rule getSpacing]
-  }
-}
-if {$wide_rule eq "NULL"} {
-  eco_error "the layout has no non-default rule for DOUT\[54\]"
-}
-puts [format "eco3: DOUT\[54\] may drive %.3f pF, %.0f um of route on %s" $dout_cap_max $dout_route_max [$wide_rule getName]]
+puts [format "eco3: DOUT\[54\] may drive %.3f pF, %.0f um of route" $dout_cap_max $dout_route_max]
 
 # ----------------------------------------------------------------------------
 # Join
