@@ -580,6 +580,7 @@ own-checks: $(FINAL).def
 	$(MAKE) scan-flush SCAN_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) capture-check || status=1; \
+	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(ECO_NETLIST) || status=1;) \
 	exit $$status
 
 clock-report: $(FINAL).odb
@@ -613,9 +614,11 @@ ci-flow:
 # low-power revision's bench with coverage, its held word proofs, capture
 # check, flow and the proof of its netlist against the frozen RTL; the
 # deep-memory derivative's bench with coverage and mutants, its held word
-# proofs, capture check and seeded faults; and its flow. Each flow runs its
-# floorplan check, equivalence proofs and early sign-off check. The mutants
-# of release 1.0, ECO 1 and ECO 2 run in make signoff.
+# proofs, capture check and seeded faults; and its flow, then the check that
+# released programs leave CW bit 54 clear and ECO 3's bench with coverage.
+# Each flow runs its floorplan check, equivalence proofs and early sign-off
+# check. The mutants of release 1.0, ECO 1, ECO 2 and ECO 3, and ECO 3's
+# seeded faults and mapping, run in make signoff.
 CI_CHAINS := ci-release ci-compact ci-low-power ci-deep ci-deep-flow
 
 .PHONY: ci $(CI_CHAINS)
@@ -657,6 +660,8 @@ ci-deep:
 
 ci-deep-flow:
 	$(MAKE) -j1 DERIVATIVE=deep ci-flow
+	$(MAKE) -j1 ECO=eco3 cw-bit-check
+	$(MAKE) -j1 ECO=eco3 bench BENCH_CHECKS=lock,design,bench,coverage
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \
