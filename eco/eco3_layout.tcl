@@ -277,6 +277,7 @@ foreach net $held {
   $net clearSpecial
 }
 write_def $report_dir/eco3_scratch.def
+set scratch_diodes [lmap edit $diode_edits {list [[lindex $edit 0] getName] [[lindex $edit 1] getName]}]
 ord::clear
 
 # ----------------------------------------------------------------------------
@@ -300,7 +301,6 @@ puts [exec $python $eco_dir/eco3_splice.py $in_def $report_dir/eco3_scratch.def 
 # The start database takes the same edits, and the spliced wiring of the
 # changed nets, so that it keeps all that the DEF does not carry (dont_touch
 # marks, the order of the ports). Written as DEF, it must equal the splice.
-set scratch_diodes [lmap edit $diode_edits {list [[lindex $edit 0] getName] [[lindex $edit 1] getName]}]
 read_libraries
 read_db $in_db
 source $eco_dir/eco3_logic.tcl
