@@ -631,12 +631,14 @@ while {$frontier ne {}} {
 }
 
 set joins {}
+set join_tried 0
 foreach entry $level_pins {
   lassign $entry iterm level
   set net [$iterm getNet]
   if {[$net isSpecial] || ![wire_allowed $net]} {
     continue
   }
+  incr join_tried
   set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   foreach level_value [list 0 $all_ones] {
     array unset memo
@@ -654,7 +656,8 @@ if {$joins eq {}} {
 set joins [lsort -integer -decreasing -index 2 [lsort -unique -index 0 $joins]]
 lassign [lindex $joins 0] join_iterm join_level join_depth
 set join_net [$join_iterm getNet]
-puts "eco3: [llength $joins] joins; [[$join_iterm getInst] getName]/[[$join_iterm getMTerm] getName] on\
+puts "eco3: [llength $joins] joins of [llength $level_pins] inputs within six cells, [expr {$join_tried}] on the masks;\
+  [[$join_iterm getInst] getName]/[[$join_iterm getMTerm] getName] on\
   [$join_net getName], forced to $join_level, $join_depth cells ahead of the register"
 
 # ----------------------------------------------------------------------------
