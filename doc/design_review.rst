@@ -268,3 +268,38 @@ cases in Table 7.
    V5    A second mutant run beside ECO 2's adds 17 to 21 minutes    medium    The derivative's mutants replace ECO 2's in CI,   CI time of the landing commit
          to CI.                                                                and ECO 2's run in make signoff.
    ====  ==========================================================  ========  ================================================  ===============================
+
+9 Review of ECO 3
+=================
+
+ECO 3 adds a saturation halt to the deep-memory derivative in the metal
+layers alone (specification, Section 17). A review of the change against
+release 1.6's layout, its spare pool and the project's equivalence step found
+the cases in Table 8.
+
+.. table:: Table 8. Review of ECO 3
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   H1    The equivalence step leaves out every spare cell with a     high      A spare flip-flop whose data input is not on a    make ECO=eco3 equiv on the
+         clock pin and ties its Q low, so the used flip-flop is                tie net counts as used, stays in the proved       mapped netlist, and its failure
+         dropped, sat_halt is stuck at 0 in the proved netlist and             netlist, and takes the name of the RTL register   on a copy with the data input
+         the proof fails however right the mapping is.                         it holds.                                         tied low again (run r30)
+   H2    The used gates' outputs and the diodes' pins lie under the  high      The layout stage deletes and lists the Metal2     The splice's check, sign-off
+         Metal2 guard, and ECO 2's splice stops on any difference              obstructions over the used spares, and a          routing with no markers, and a
+         in BLOCKAGES.                                                         diode's before its net is routed again. The       scratch run that put a pool
+                                                                               splice takes BLOCKAGES only as the base's less    diode on a net (run r30)
+                                                                               exactly the listed rectangles.
+   H3    With stop_halt_op set, a saturation halt on MAC 0 and a     high      The saturation halt sets no stop cause bit, so    eco3_after_last and the flag
+         kernel that saturates after its last sat_halt CW and ends             it reads 0x0503 and the finished kernel 0x0507.   cases on ECO 3's bench
+         at its HALT both read 0x0507, and firmware would resume a                                                               (run r31)
+         finished kernel.
+   H4    A readout issued three cycles before the halting CW loads   medium    Kernels put sat_halt six advancing cycles or      eco3_late_readout, checked
+         after the resume's clear, so the host does not see its                more after the block's last readout, as Section   cycle by cycle at the ports,
+         flag and the next sat_halt CW halts on the old block.                 17.1 of the specification derives.                and eco3_in_flight (run r31)
+   H5    The used flip-flop's Q gains loads, so its scan-out net is  medium    make spare-reach lists each flip-flop and diode   make spare-reach on the
+         routed again and must stay on Metal1 to Metal3, and the               as usable or not with its reasons, without        derivative and on ECO 3, and
+         reach check skipped flip-flops and diodes.                            failing on the derivative's layout, and the       its failure on a bad database
+                                                                               mapping takes only usable cells.                  (run r30)
+   ====  ==========================================================  ========  ================================================  ===============================

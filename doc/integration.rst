@@ -791,3 +791,37 @@ The derivative's power on the workload run is 12.52 mW at the typical corner,
 against release 1.0's 13.23 mW and ECO 2's 13.90 mW (specification, Section
 16.7). The spare pool's obstructions guide routing inside the block only and
 are not part of the abstract.
+
+18 Metal-only ECO 3
+===================
+
+ECO 3 adds a saturation halt to the deep-memory derivative in Metal1 to
+Metal3 with Via1 and Via2 alone, on release 1.6's routed layout
+(specification, Section 17). Its views keep the name ``ranohira_dsp_deep``,
+since the abstract does not change, and a chip takes them in place of the
+derivative's. Firmware sees CW bit 54 as sat_halt and the status word of the
+interface specification's Section 9. The figures are from run r30, whose
+views were built from that run's layout with ``make ECO=eco3 views
+views-check``.
+
+Table 21 gives ECO 3's views against the derivative's.
+
+.. table:: Table 21. ECO 3's views against the derivative's
+
+   ==================  ==================================================
+   View                Against the derivative's
+   ==================  ==================================================
+   LEF abstract        equal byte for byte (``make lef-compare``)
+   Mode SDC files      equal byte for byte
+   GDS                 Metal1 to Metal3, Via1 and Via2 change
+   Netlists            eight spare cells connected, no cell added
+   SPEF                the 23 nets routed again change
+   Liberty             778 arcs at each corner, largest change 0.004 ns
+   ==================  ==================================================
+
+The Liberty models change by 0.004 ns at most at slow (the minimum period
+arc, 8.233 to 8.237 ns) and not at all at fast, with every arc at an input
+and clock transition of 0.1 ns and a load of 0.02 pF (``make ECO=eco3
+liberty-compare LIBERTY_REFERENCE_DIR=build/deep/views``). The clock
+insertion arcs move by 0.002 ns at most, so a chip balanced against the
+derivative's figures (Table 19) holds with ECO 3.

@@ -1703,3 +1703,96 @@ source, write the program SRAM, the banks and dropped memories, and no table
 A word. Table 3 called bits 63:54 ignored, so a load image made elsewhere
 that sets bit 54 halts on ECO 3 whenever a flag is set, where the derivative
 runs on, and must be written again with the bit clear.
+
+17.3 Metal-only change
+----------------------
+
+ECO 3 is mapped onto the guarded spare pool of release 1.6's routed layout
+(Section 16.6) and routed on Metal1 to Metal3 with Via1 and Via2, the masks
+fixed before the run. No cell is added, removed, moved or resized, fill
+included, and the clock tree is not touched. ``make ECO=eco3`` maps the
+change on the derivative's final database and writes its netlist
+(``eco-netlist``), then routes it in a session read from the final DEF, with
+every other net held as fixed wiring, and splices the routed nets into the
+DEF and the database.
+
+The mapping finds every net by its function, evaluated on 1,024 patterns in
+which the command, loader and run registers take all their combinations and
+every other register, SRAM output and input port a random level. The load
+condition is the enable of the CW A register's clock gate, and the mapping
+taps a net of the same level. The flags are taken from their hold-buffer
+copies, since the flag registers' own nets reach Metal4 and Metal5. The join
+is the input pin of running's next state that, forced low wherever the core
+advances, gives exactly the RTL's next state with the running term cut. Of
+the 120 inputs within six cells of the register, 81 have nets on the
+change's masks, and one of them has that function: B2 of the hold term's
+a22oi gate, whose net is the running input (running and no HALT command). The pins on the worst path
+(+0.155 ns into running in run r27) would cut the resume term as well, which
+is why the RTL keeps a resume taken in the halting cycle. After the edits
+the mapping evaluates the mapped logic again and stops if it differs from
+the RTL's rule on any pattern.
+
+Table 39 gives the spares that the change uses, with the route round the
+macros to the farthest logic that each one joins.
+
+.. table:: Table 39. Spare cells used by ECO 3 in run r30
+
+   ================  =====================  ==============  ====================  =============
+   Role              Spare                  Cell            Place (um)            Route (um)
+   ================  =====================  ==============  ====================  =============
+   sat_halt enable   spare_r3c7_mux2_1      mux2_1          1482.72, 756.00       660
+   sat_halt          spare_r3c7_sdfrbpq_2   sdfrbpq_1       1500.96, 756.00       10
+   Flags 0 and 1     spare_r2c4_nor2_1      nor2_1          904.32, 548.10        660
+   Flags 2 and 3     spare_r2c4_nor2_2      nor2_1          906.24, 548.10        570
+   Any flag          spare_r2c4_nand2_1     nand2_1         900.48, 544.32        0
+   sat_halt issued   spare_r2c4_and2_1      and2_1          891.36, 544.32        220
+   Join inverse      spare_r2c4_inv_1       inv_1           904.32, 544.32        270
+   Join              spare_r2c4_a21oi_1     a21oi_1         908.16, 548.10        260
+   ================  =====================  ==============  ====================  =============
+
+Table A's DOUT[54] may drive 0.064 pF, its Liberty limit. A first route to
+cluster r2c5, 577 um along the channel under table A's pins, loaded it with
+0.119 pF at slow (0.20 fF per um), so the flip-flop's cluster must lie within
+324 um of the pin at 0.17 fF per um, with a tenth in hand. Cluster r3c7, at
+310 um beyond the end of the SRAM row, is the only one that does. The
+tree's wide-spacing rule, tried on the net, cannot reach a pin 0.25 um from
+its neighbour and left global routing with overflow. The write-mask net on
+A_BM[54], 0.25 um from DOUT[54], is routed again with it, and the plan checks
+before routing that its wiring lies on Metal1 to Metal3.
+
+Before routing, the plan gives each new path's slack with the placement's
+estimate for every net (Table 40), and stops the change if any falls under
+the derivative's setup margin of 0.1 ns or below zero hold. The join's path
+keeps 1.5 ns of setup, and the worst path into running is not lengthened,
+since the join enters a gate input of its own.
+
+.. table:: Table 40. Budget of the new paths before routing, run r30 (ns)
+
+   ===================  ==========================  =======  =====
+   Path end             Pin                         Setup    Hold
+   ===================  ==========================  =======  =====
+   sat_halt enable      spare_r3c7_mux2_1/X         1.914    0.492
+   sat_halt load        spare_r3c7_sdfrbpq_2/D      1.914    0.492
+   Any flag             spare_r2c4_nand2_1/Y        3.302    1.194
+   sat_halt issued      spare_r2c4_and2_1/X         1.514    1.186
+   Join                 _46448_/B2                  1.514    0.974
+   Running              u_run_control.running/D     0.373    0.408
+   ===================  ==========================  =======  =====
+
+The used gates lie under the pool's Metal2 guard. Before any route the
+layout stage deletes the 26 Metal2 obstructions that overlap the spares used
+(18 in cluster r2c4 and 8 in r3c7) and lists them, and keeps the other 1,531
+obstructions and every Via3 one. The splice takes BLOCKAGES from the routed
+DEF only when they are the base's less exactly the listed rectangles, and the
+start database takes the same deletions. A net that breaks the antenna rule
+after layer jumps takes the nearest usable pool diode, whose guard
+obstruction is deleted and listed before the net is routed again. The route
+of run r30 left no antenna fault. The 23 nets routed again are the 13 that
+the change connects, the tie nets that lose the used gates' inputs, the
+flip-flop's scan-out net, which gains two loads, the write-mask net, and two
+nets whose wiring lay within 0.3 um of a pin that the change connects.
+
+The netlist of the change is proved equal to the RTL with ECO 3's patch,
+register by register (``make ECO=eco3 equiv NETLIST=build/eco3/netlist/ranohira_dsp.v``).
+The proof leaves out every free spare and keeps a spare flip-flop whose data
+input is not on a tie net, with the name of the RTL register that it holds.
