@@ -203,12 +203,16 @@ frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY
 # =============================================================================
 # Seeded faults
 # =============================================================================
-# The bench's runs in the simulator on copies of the derivative's RTL, each
-# with one fault that a sed script seeds. Every copy must fail at least one
-# run, and the target names those runs. A script that changes no file of the
-# RTL fails the target, as does a run that fails on the RTL as it stands.
+# The bench's runs in the simulator on copies of the patched RTL, each with
+# one fault that a sed script seeds. Every copy must fail at least one run,
+# and the target names those runs. A missing script or one that changes no
+# file of the RTL fails the target, as does a run that fails on the RTL as it
+# stands. ECO 3 carries the derivative's function, so it takes the
+# derivative's faults as well as its own.
 SEEDED_FAULTS_deep := tests/faults/pc_bit9_low.sed tests/faults/host_index_bit10_low.sed
-SEEDED_FAULTS      = $(SEEDED_FAULTS_$(DERIVATIVE))
+SEEDED_FAULTS_eco3 := $(SEEDED_FAULTS_deep) tests/faults/eco3_sat_halt_ignored.sed \
+                      tests/faults/eco3_sat_halt_without_flag.sed
+SEEDED_FAULTS      = $(SEEDED_FAULTS_$(or $(ECO),$(DERIVATIVE)))
 SEEDED             = $(B)/seeded
 
 # $(call bench_run,RTL_DIR,RUN,LOG): one bench run on the RTL in RTL_DIR,
@@ -221,7 +225,7 @@ bench_run = SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed
 .PHONY: seeded-faults
 
 seeded-faults: $(ECO_SRC_READY)
-	@test -n "$(SEEDED_FAULTS)" || { echo "seeded-faults seeds faults into the deep-memory derivative's RTL, so give DERIVATIVE=deep"; exit 1; }
+	@test -n "$(SEEDED_FAULTS)" || { echo "seeded-faults seeds faults into the deep-memory derivative's RTL or ECO 3's, so give DERIVATIVE=deep or ECO=eco3"; exit 1; }
 	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@rm -rf $(SEEDED) && mkdir -p $(SEEDED)/good
 
@@ -234,6 +238,7 @@ seeded-faults: $(ECO_SRC_READY)
 # each fault in a copy of its own
 	@status=0; for script in $(SEEDED_FAULTS); do \
 	    fault=$$(basename $$script .sed); copy=$(SEEDED)/$$fault; \
+	    if ! test -f $$script; then echo "$$fault: $$script is missing"; status=1; continue; fi; \
 	    mkdir -p $$copy/rtl; changed=""; \
 	    for file in $(ECO_SRC)/rtl/*.sv; do \
 	        sed -f $$script $$file > $$copy/rtl/$$(basename $$file); \
