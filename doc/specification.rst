@@ -1656,8 +1656,8 @@ At a saturation halt the status word reads halted (bit 0) and started
 are clear, because the start or resume that began the run cleared them, and
 bit 8 is set once LOAD has opened the loader. With the loader open a halt on
 MAC N's flag alone reads 0x0103 + 2^(10 + N), that is 0x0503, 0x0903,
-0x1103 or 0x2103. A RESUME restarts the core and clears the flags at the end of R
-(ECO 2). Table 38 gives the status bits of every stop.
+0x1103 or 0x2103. A RESUME restarts the core and clears the flags at the
+end of R (ECO 2). Table 38 gives the status bits of every stop.
 
 .. table:: Table 38. Stops of ECO 3 and their status bits
 
@@ -1676,28 +1676,30 @@ MAC N's flag alone reads 0x0103 + 2^(10 + N), that is 0x0503, 0x0903,
 Stops in one cycle set all of their bits. A saturation halt is the only
 stop that leaves the core halted with bit 1 set and bits 5:2 all clear, and
 firmware tells it from every other stop by that rule. Bits 13:10 then name
-the MACs. Any other stop of a
-started program sets one of bits 5:2, and a saturation halt that meets such a
-stop reads as that stop, with the flags to show that the block saturated
-too. A kernel that saturates after its last sat_halt CW ends at its HALT
-with bit 2 and the flag set, 0x0507 for MAC 0 with the loader open, where a
-saturation halt on MAC 0 reads 0x0503, so firmware never takes a finished
-kernel for a halted block.
+the MACs. Any other stop of a started program sets one of bits 5:2, and a
+saturation halt that meets such a stop reads as that stop, with the flags to
+show that the block saturated too. A kernel that saturates after its last
+sat_halt CW ends at its HALT with bit 2 and the flag set, 0x0507 for MAC 0
+with the loader open, where a saturation halt on MAC 0 reads 0x0503, so
+firmware never takes a finished kernel for a halted block.
 
 17.2 Compatibility
 ------------------
 
 A program whose table A words all have bit 54 clear runs on ECO 3 exactly as
 on the deep-memory derivative, because the halt then never fires and ECO 3
-changes nothing else. The bits above 54 stay unused and ignored. Every
-released case folder and load image writes the bit zero.
+changes nothing else. The bits above 54 stay unused and ignored. The
+reference model with ECO 3's patch builds the 26 cases that the derivative's
+bench reads again, and every word of each comes out unchanged
+(``make ECO=eco3 eco-cases``).
+
+Every released case folder and load image writes the bit zero.
 ``make ECO=eco3 cw-bit-check`` reads the host words of the 44 case folders
 of the earlier releases (every folder under tests/cases but ECO 3's own),
 with the host words of their scripts, and follows each header as the loader
 does. It finds 44,563 host words, of which 4,766 write table A, and bit 54
 clear in all 2,383 upper halves. The bench's own host words, read in its
 source, write the program SRAM, the banks and dropped memories, and no table
-A word. Table 3
-called bits 63:54 ignored, so a load image made elsewhere that sets bit 54
-halts on ECO 3 where the derivative runs on, and must be written again with
-the bit clear.
+A word. Table 3 called bits 63:54 ignored, so a load image made elsewhere
+that sets bit 54 halts on ECO 3 whenever a flag is set, where the derivative
+runs on, and must be written again with the bit clear.
