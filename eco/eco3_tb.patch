@@ -1,0 +1,479 @@
+diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
+--- a/tb/ranohira_dsp_tb.sv
++++ b/tb/ranohira_dsp_tb.sv
+@@ -141,8 +141,8 @@
+       fail($sformatf("%s: expected %h, seen %h", what, expected, seen));
+   endfunction
+ 
+-  // Each test of a run gets one span, and the ECO test, which strings four parts
+-  // together, three.
++  // Each test of a run gets one span, the ECO test, which strings four parts
++  // together, three, and ECO 3's command sweep, which may take six passes, two.
+   initial begin
+     #(WATCHDOG_NS);
+     if (test_spans > 1) #((test_spans - 1) * WATCHDOG_NS);
+@@ -195,9 +195,10 @@
+   // Case data
+   // --------------------------------------------------------------------------
+   // Every case is ECO 1's copy, made by its own generator from the patched model,
+-  // but for those that ECO 2's generator writes and those that the derivative's
+-  // generator writes for its depths.
++  // but for those that ECO 2's generator writes, those that the derivative's
++  // generator writes for its depths, and ECO 3's, which keep their prefix.
+   function automatic string case_folder(input string name);
++    if (name.len() > 5 && name.substr(0, 4) == "eco3_") return {"tests/cases/", name, "/"};
+     case (name)
+       "sticky", "sweep", "resume", "restart", "flags_run": return {"tests/cases/eco2_", name, "/"};
+       "random_1", "random_2", "random_3", "random_4", "hostmem", "workload", "wrap", "targets",
+@@ -2138,6 +2139,7 @@
+   localparam int SCRIPT_RESUME  = 3;
+   localparam int SCRIPT_LOAD    = 4;
+   localparam int SCRIPT_HOST    = 5;
++  localparam int SCRIPT_HALT    = 6;
+   localparam int RESUME_MAX     = 1200;
+   localparam int RESUME_ROW     = 7;
+   localparam int RESUME_ARRIVAL = 23;
+@@ -2145,6 +2147,9 @@
+   localparam int RESUME_PASSES  = 5;
+ 
+   logic [32:0] script_words [0:5*SCRIPT_MAX];
++  logic [15:0] script_halts [$];
++  int          script_probe_run   = -1;
++  logic [15:0] script_probe_break = 16'h0000;
+   logic [32:0] resume_words [0:RESUME_MAX];
+   int          resume_hits  [3][3];
+ 
+@@ -2155,12 +2160,18 @@
+   // RESUME with the breakpoints of its payload, a LOAD, a host word, or a run
+   // with the samples sent so far, which ends at a halt or at a freeze on the
+   // next sample. After a run the result count and the status must be the
+-  // model's, so the flags are judged at every halt and freeze.
++  // model's, so the flags are judged at every halt and freeze. A HALT
++  // command goes to a frozen core, so its cycle does not matter.
++  //
++  // With script_probe_run set, the script ends at that start or resume of the
++  // program, counted from 0, which goes out with BREAK0 on script_probe_break.
+   task automatic run_script(input string what);
+     logic [15:0] status;
+     int          rows;
+     int          kind;
++    int          taken;
+     logic [31:0] word [4];
++    logic [15:0] break0;
+     string       step;
+ 
+     for (int i = 0; i <= 5 * SCRIPT_MAX; i++) script_words[i] = MISSING;
+@@ -2171,6 +2182,8 @@
+       fail($sformatf("%s/script.hex does not hold rows of five words", case_name));
+       $fatal(1, "case file incomplete");
+     end
++    script_halts.delete();
++    taken = 0;
+ 
+     for (int row = 0; row < rows; row++) begin
+       kind = int'(script_words[5*row][31:0]);
+@@ -2178,16 +2191,21 @@
+       step = $sformatf("%s step %0d", what, row);
+       case (kind)
+         SCRIPT_START: begin
++          break0 = (taken == script_probe_run) ? script_probe_break : word[1][15:0];
+           ring_write(REG_START_ADDR, word[0][15:0]);
+-          ring_write(REG_BREAK0, word[1][15:0]);
++          ring_write(REG_BREAK0, break0);
+           ring_write(REG_BREAK1, word[2][15:0]);
+           start_program();
++          if (taken++ == script_probe_run) return;
+         end
+         SCRIPT_RESUME: begin
+-          ring_write(REG_BREAK0, word[0][15:0]);
++          break0 = (taken == script_probe_run) ? script_probe_break : word[0][15:0];
++          ring_write(REG_BREAK0, break0);
+           ring_write(REG_BREAK1, word[1][15:0]);
+           ring_command(CMD_RESUME);
++          if (taken++ == script_probe_run) return;
+         end
++        SCRIPT_HALT: ring_command(CMD_HALT);
+         SCRIPT_LOAD: begin
+           ring_command(CMD_LOAD);
+           settle();
+@@ -2212,6 +2230,10 @@
+           end
+           check_equal({step, ": results"}, result_count, word[1]);
+           check_status(step, status, word[2][15:0]);
++          if (word[3][0]) begin
++            check_stop_rule(step, status);
++            script_halts.push_back(status);
++          end
+         end
+         default: begin
+           fail($sformatf("%s: unknown step kind %0d", step, kind));
+@@ -2572,6 +2594,347 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // ECO 3: saturation halt
++  // --------------------------------------------------------------------------
++  localparam logic [15:0] SAT_HALTED     = ST_HALTED | ST_STARTED | ST_LOADER_OPEN;
++  localparam logic [15:0] HALT_END       = SAT_HALTED | ST_STOP_HALT_OP;
++  localparam logic [15:0] ENABLE         = 16'h8000;
++  localparam int          MEET_MAX       = 1200;
++  localparam int          MEET_ROW       = 8;
++  localparam int          MEET_HALTS     = 3;
++  localparam int          MEET_ARRIVAL   = 23;
++  localparam int          MEET_SPREAD    = 3;
++  localparam int          MEET_PASSES    = 6;
++  localparam int          TRACE_MAX      = 4 * 400;
++
++  logic [32:0] meet_words  [0:MEET_MAX];
++  int          meet_hits   [3][3];
++  logic [32:0] trace_words [0:TRACE_MAX];
++  logic [15:0] sat_expected [$];
++
++  // A halted, started core with bits 5:2 clear took a saturation halt, which
++  // only a set flag allows.
++  function automatic void check_stop_rule(input string what, input logic [15:0] status);
++    if (status[1:0] === 2'b11 && status[5:2] === 4'b0000 && status[13:10] === 4'b0000)
++      fail($sformatf("%s: halted with no stop cause and no flag set (status %h)", what, status));
++  endfunction
++
++  // --------------------------------------------------------------------------
++  // Scripted kernels
++  // --------------------------------------------------------------------------
++  // Each case is run as its script, and the status at every halt is then
++  // checked once more against sat_expected, the words worked by hand.
++  task automatic sat_script(input string name);
++    load_case(name);
++    load_program();
++    sample_index = 0;
++    sample_limit = 0;
++    sample_gap   = 0;
++    arm_results();
++    run_script(name);
++    check_equal({name, ": halts"}, script_halts.size(), sat_expected.size());
++    foreach (sat_expected[i])
++      if (i < script_halts.size())
++        check_status($sformatf("%s halt %0d, by hand", name, i), script_halts[i], sat_expected[i]);
++  endtask
++
++  // One flag at a time, then no flag with the bit in every word up to the HALT
++  task automatic test_sat_halt_flags();
++    reset_both();
++    for (int mac = 0; mac < 4; mac++) begin
++      sat_expected = '{SAT_HALTED | saturated(mac), HALT_END};
++      sat_script($sformatf("eco3_flag_%0d", mac));
++    end
++    sat_expected = '{HALT_END};
++    sat_script("eco3_no_flag");
++  endtask
++
++  // A HALT opcode and both breakpoints in the halting cycle, the bit held on a
++  // frozen CW, a resume and a second halt, and a kernel that saturates after
++  // its last sat_halt CW and ends at its HALT.
++  task automatic test_sat_halt_meetings();
++    reset_both();
++    sat_expected = '{HALT_END | saturated(2)};
++    sat_script("eco3_halt_op");
++    sat_expected = '{SAT_HALTED | ST_STOP_BREAK0 | saturated(3), HALT_END,
++                     SAT_HALTED | ST_STOP_BREAK1 | saturated(3), HALT_END};
++    sat_script("eco3_break");
++    sat_expected = '{SAT_HALTED | saturated(1), SAT_HALTED | ST_STOP_RING | saturated(0), HALT_END};
++    sat_script("eco3_frozen");
++    sat_expected = '{SAT_HALTED | saturated(0), SAT_HALTED | saturated(3), HALT_END};
++    sat_script("eco3_resume");
++    sat_expected = '{HALT_END | saturated(0)};
++    sat_script("eco3_after_last");
++    check_equal("kernel ending at its HALT after its last sat_halt CW",
++                32'(script_halts[0]), 32'h0507);
++  endtask
++
++  // The upper-half kernel halts on MAC2 and then on MAC3.
++  task automatic test_sat_halt_upper();
++    reset_both();
++    sat_expected = '{SAT_HALTED | saturated(2), SAT_HALTED | saturated(3), HALT_END};
++    sat_script("eco3_upper");
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Commands against a saturation halt
++  // --------------------------------------------------------------------------
++  // meet.hex gives for each command (HALT, START, RESUME) its CONTROL code,
++  // the halting cycle E, its START_ADDR and breakpoints, and for every cycle in
++  // which the command may be taken the result count and status at up to three
++  // halts. The first halt names the cycles that the try can have been, and
++  // each halt after it narrows them.
++  function automatic logic [31:0] meet_word(input int index);
++    return meet_words[index][31:0];
++  endfunction
++
++  function automatic int meet_variant(input int variant);
++    return 5 + variant * (5 + MEET_ROW * int'(meet_word(3)));
++  endfunction
++
++  function automatic string meet_command(input int variant);
++    case (meet_word(meet_variant(variant)))
++      32'(CMD_START):  return "START";
++      32'(CMD_HALT):   return "HALT";
++      32'(CMD_RESUME): return "RESUME";
++      default:         return $sformatf("code %0d", meet_word(meet_variant(variant)));
++    endcase
++  endfunction
++
++  task automatic meet_try(input int variant, input int delay, input int lead);
++    logic [15:0] status;
++    logic [15:0] code;
++    bit          candidate [64];
++    int          base;
++    int          rows;
++    int          row;
++    int          event_cycle;
++    int          low;
++    int          high;
++    int          fits;
++    int          more;
++    string       what;
++
++    base        = meet_variant(variant);
++    rows        = int'(meet_word(3));
++    code        = meet_word(base)[15:0];
++    event_cycle = int'(meet_word(base + 1));
++    what        = $sformatf("%s, release %0d", meet_command(variant), delay);
++    result_total = int'(meet_word(1));
++    arm_results();
++    ring_write(REG_START_ADDR, case_start_addr);
++    ring_write(REG_BREAK0, 16'h0000);
++    ring_write(REG_BREAK1, 16'h0000);
++    start_program();
++    expect_flags(meet_word(4)[15:0], "commands program A waiting on its sample");
++    check_equal("commands program A: results ahead of its sample", result_count, meet_word(0));
++
++    ring_write(REG_START_ADDR, meet_word(base + 2)[15:0]);
++    ring_write(REG_BREAK0, meet_word(base + 3)[15:0]);
++    ring_write(REG_BREAK1, meet_word(base + 4)[15:0]);
++    core_cycles(lead);
++    fork
++      ring_command(code);
++      begin
++        core_cycles(delay);
++        sample_limit = sample_index + 1;
++      end
++    join
++
++    for (int i = 0; i < rows; i++) candidate[i] = 1'b1;
++    for (int halt = 0; halt < MEET_HALTS; halt++) begin
++      poll_halted(status, what);
++      core_cycles(100);
++      check_stop_rule($sformatf("%s, halt %0d", what, halt), status);
++      fits = 0;
++      more    = 0;
++      for (int i = 0; i < rows; i++) begin
++        row = base + 5 + MEET_ROW * i;
++        if (candidate[i] && int'(meet_word(row + 1)) > halt &&
++            meet_word(row + 2 + 2 * halt) == result_count &&
++            meet_word(row + 3 + 2 * halt) == 32'(status)) begin
++          fits++;
++          if (int'(meet_word(row + 1)) > halt + 1) more++;
++        end else
++          candidate[i] = 1'b0;
++      end
++      if (fits == 0) begin
++        fail($sformatf("%s: no cycle of the command gives %0d results and status %h at halt %0d",
++                       what, result_count, status, halt));
++        return;
++      end
++      if (more != 0 && more != fits) begin
++        fail($sformatf("%s: the cycles left at halt %0d differ in their count of halts", what, halt));
++        return;
++      end
++      if (more == 0) break;
++      ring_write(REG_BREAK0, 16'h0000);
++      ring_write(REG_BREAK1, 16'h0000);
++      ring_command(CMD_RESUME);
++    end
++
++    low  = rows;
++    high = -1;
++    for (int i = 0; i < rows; i++)
++      if (candidate[i]) begin
++        if (low == rows) low = i;
++        high = i;
++      end
++    low  = int'(signed'(meet_word(base + 5 + MEET_ROW * low)));
++    high = int'(signed'(meet_word(base + 5 + MEET_ROW * high)));
++    $display("%s: %0d results, status %h, as the command in cycle %0d to %0d", what, result_count,
++             status, low, high);
++    if (high < event_cycle) meet_hits[variant][0]++;
++    else if (low == event_cycle && high == event_cycle) meet_hits[variant][1]++;
++    else if (low > event_cycle) meet_hits[variant][2]++;
++
++    // A START taken before the waiting word leaves the sample in the FIFO, so
++    // the core is reset and loaded again.
++    if (result_count == int'(meet_word(0))) begin
++      core_reset_pulse();
++      load_program();
++    end
++  endtask
++
++  function automatic int meet_missing(input logic report);
++    int missing;
++    missing = 0;
++    for (int variant = 0; variant < 3; variant++)
++      for (int side = 0; side < 3; side++)
++        if (meet_hits[variant][side] == 0) begin
++          missing++;
++          if (report)
++            fail($sformatf("commands: no %s taken %s the halting cycle", meet_command(variant),
++                           side == 0 ? "before" : side == 1 ? "in" : "after"));
++        end
++    return missing;
++  endfunction
++
++  task automatic test_sat_halt_commands();
++    int event_cycle;
++    reset_both();
++    load_case("eco3_commands");
++    for (int i = 0; i <= MEET_MAX; i++) meet_words[i] = MISSING;
++    $readmemh({case_folder(case_name), "meet.hex"}, meet_words);
++    if (meet_word(2) != 3 || int'(meet_word(3)) > 64 || meet_words[meet_variant(3) - 1][32] ||
++        !meet_words[meet_variant(3)][32]) begin
++      fail("eco3_commands/meet.hex does not hold three variants");
++      $fatal(1, "case file incomplete");
++    end
++    foreach (meet_hits[variant, side]) meet_hits[variant][side] = 0;
++
++    // every try sends the case's one sample
++    for (int i = 1; i < WORD_MAX; i++) sample_words[i] = sample_words[0];
++    load_program();
++    sample_index = 0;
++    sample_limit = 0;
++    sample_gap   = 0;
++
++    // The command is taken about MEET_ARRIVAL cycles after it is sent, so the
++    // release is swept round the halting cycle, one core cycle later against
++    // the ring in each pass.
++    for (int pass = 0; pass < MEET_PASSES; pass++) begin
++      for (int variant = 0; variant < 3; variant++) begin
++        event_cycle = int'(meet_word(meet_variant(variant) + 1));
++        for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++)
++          meet_try(variant, MEET_ARRIVAL - event_cycle + offset, pass);
++      end
++      if (meet_missing(1'b0) == 0) break;
++    end
++    void'(meet_missing(1'b1));
++    for (int variant = 0; variant < 3; variant++)
++      $display("commands: %s %0d times before, %0d in, %0d after the halting cycle",
++               meet_command(variant), meet_hits[variant][0], meet_hits[variant][1],
++               meet_hits[variant][2]);
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Readouts in flight, cycle by cycle
++  // --------------------------------------------------------------------------
++  // trace.hex gives the PC and the status at the end of every cycle of every
++  // run. Each cycle after the first of a run is probed from a core reset: the
++  // script runs again up to that run, whose command carries BREAK0 on the PC
++  // of the cycle, and the core must halt with the cycle's status and bit 3.
++  // The kernels push no word that depends on a halt, so every probe's words
++  // are a prefix of the case's.
++  task automatic sat_trace(input string name);
++    logic [15:0] status;
++    logic [15:0] expected;
++    int          rows;
++    int          runs;
++    int          commands;
++    int          probes;
++    int          run;
++    int          cycle;
++    logic [15:0] pc;
++    logic        repeated;
++
++    load_case(name);
++    for (int i = 0; i <= TRACE_MAX; i++) trace_words[i] = MISSING;
++    $readmemh({case_folder(name), "trace.hex"}, trace_words);
++    rows = 0;
++    while (rows < TRACE_MAX / 4 && !trace_words[4*rows][32]) rows++;
++    if (rows == 0 || trace_words[4*rows-1][32] || !trace_words[4*rows][32]) begin
++      fail($sformatf("%s/trace.hex does not hold rows of four words", name));
++      $fatal(1, "case file incomplete");
++    end
++    runs = int'(trace_words[4*(rows-1)][31:0]) + 1;
++
++    // the whole script first, which must take one run for each command
++    load_program();
++    arm_results();
++    run_script(name);
++    commands = 0;
++    for (int i = 0; i <= 5 * SCRIPT_MAX && !script_words[i][32]; i += 5)
++      if (script_words[i][31:0] == SCRIPT_START || script_words[i][31:0] == SCRIPT_RESUME)
++        commands++;
++    check_equal({name, ": runs of the trace against the script's commands"}, runs, commands);
++    check_equal({name, ": halts of the script"}, script_halts.size(), sat_expected.size());
++    foreach (sat_expected[i])
++      if (i < script_halts.size())
++        check_status($sformatf("%s halt %0d, by hand", name, i), script_halts[i], sat_expected[i]);
++
++    probes = 0;
++    for (int i = 0; i < rows; i++) begin
++      run   = int'(trace_words[4*i][31:0]);
++      cycle = int'(trace_words[4*i+1][31:0]);
++      pc    = trace_words[4*i+2][15:0];
++      expected = trace_words[4*i+3][15:0] | ST_HALTED | ST_STOP_BREAK0;
++      repeated = 1'b0;
++      for (int j = 0; j < i; j++)
++        if (int'(trace_words[4*j][31:0]) == run && trace_words[4*j+1][31:0] != 0 &&
++            trace_words[4*j+2][15:0] == pc)
++          repeated = 1'b1;
++      if (cycle == 0 || repeated) continue;
++
++      core_reset_pulse();
++      load_program();
++      arm_results();
++      script_probe_run   = run;
++      script_probe_break = ENABLE | pc;
++      run_script($sformatf("%s probe of run %0d", name, run));
++      script_probe_run = -1;
++      poll_halted(status, $sformatf("%s run %0d cycle %0d", name, run, cycle));
++      core_cycles(20);
++      check_status($sformatf("%s run %0d cycle %0d, BREAK0 on PC %0d", name, run, cycle, pc),
++                   status, expected);
++      probes++;
++    end
++    $display("%s: %0d cycles of %0d runs probed", name, probes, runs);
++  endtask
++
++  // MAC0's readout three cycles ahead of the halting CW loads in the second
++  // cycle after the resume, and MAC2's five cycles ahead loads with the halt.
++  task automatic test_sat_halt_trace();
++    reset_both();
++    sat_expected = '{SAT_HALTED | saturated(1), SAT_HALTED | saturated(0), HALT_END};
++    sat_trace("eco3_late_readout");
++    sat_expected = '{SAT_HALTED | saturated(2), SAT_HALTED | saturated(1),
++                     SAT_HALTED | saturated(0) | saturated(3), HALT_END};
++    sat_trace("eco3_in_flight");
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Main sequence
+   // --------------------------------------------------------------------------
+   // A run names one test or several, joined by plus signs, since the runs' own
+@@ -2628,6 +2991,11 @@
+         traffic = TRAFFIC_RANDOM;
+         test_upper_ring_reset();
+       end
++      "sat_halt_flags":    test_sat_halt_flags();
++      "sat_halt_meetings": test_sat_halt_meetings();
++      "sat_halt_upper":    test_sat_halt_upper();
++      "sat_halt_commands": test_sat_halt_commands();
++      "sat_halt_trace":    test_sat_halt_trace();
+       default:       fail($sformatf("unknown test '%s'", name));
+     endcase
+   endtask
+@@ -2644,7 +3012,8 @@
+ 
+     split_tests(test_name);
+     test_spans = 0;
+-    foreach (tests[i]) test_spans += (tests[i] == "saturation") ? 3 : 1;
++    foreach (tests[i])
++      test_spans += (tests[i] == "saturation") ? 3 : (tests[i] == "sat_halt_commands") ? 2 : 1;
+     foreach (tests[i]) run_test(tests[i]);
+ 
+     ring_cycles(4);
