@@ -107,7 +107,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
          end
          default: begin
            fail($sformatf("%s: unknown step kind %0d", step, kind));
-@@ -2572,6 +2594,347 @@
+@@ -2572,6 +2594,348 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -200,7 +200,8 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +  // the halting cycle E, its START_ADDR and breakpoints, and for every cycle in
 +  // which the command may be taken the result count and status at up to three
 +  // halts. The first halt names the cycles that the try can have been, and
-+  // each halt after it narrows them.
++  // each halt after it narrows them. The outcomes of a command taken in E - 1,
++  // E and E + 1 must each be seen.
 +  function automatic logic [31:0] meet_word(input int index);
 +    return meet_words[index][31:0];
 +  endfunction
@@ -226,6 +227,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +    int          rows;
 +    int          row;
 +    int          event_cycle;
++    int          cycle;
 +    int          low;
 +    int          high;
 +    int          fits;
@@ -290,20 +292,18 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +      ring_command(CMD_RESUME);
 +    end
 +
-+    low  = rows;
-+    high = -1;
++    low  = 0;
++    high = -2;
 +    for (int i = 0; i < rows; i++)
 +      if (candidate[i]) begin
-+        if (low == rows) low = i;
-+        high = i;
++        cycle = int'(signed'(meet_word(base + 5 + MEET_ROW * i)));
++        if (high < -1) low = cycle;
++        high = cycle;
++        if (cycle >= event_cycle - 1 && cycle <= event_cycle + 1)
++          meet_hits[variant][cycle - event_cycle + 1]++;
 +      end
-+    low  = int'(signed'(meet_word(base + 5 + MEET_ROW * low)));
-+    high = int'(signed'(meet_word(base + 5 + MEET_ROW * high)));
 +    $display("%s: %0d results, status %h, as the command in cycle %0d to %0d", what, result_count,
 +             status, low, high);
-+    if (high < event_cycle) meet_hits[variant][0]++;
-+    else if (low == event_cycle && high == event_cycle) meet_hits[variant][1]++;
-+    else if (low > event_cycle) meet_hits[variant][2]++;
 +
 +    // A START taken before the waiting word leaves the sample in the FIFO, so
 +    // the core is reset and loaded again.
@@ -321,8 +321,9 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +        if (meet_hits[variant][side] == 0) begin
 +          missing++;
 +          if (report)
-+            fail($sformatf("commands: no %s taken %s the halting cycle", meet_command(variant),
-+                           side == 0 ? "before" : side == 1 ? "in" : "after"));
++            fail($sformatf("commands: no %s gave the outcome of one taken %s",
++                           meet_command(variant), side == 0 ? "in the cycle before the halting cycle" :
++                           side == 1 ? "in the halting cycle" : "in the cycle after the halting cycle"));
 +        end
 +    return missing;
 +  endfunction
@@ -360,7 +361,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +    end
 +    void'(meet_missing(1'b1));
 +    for (int variant = 0; variant < 3; variant++)
-+      $display("commands: %s %0d times before, %0d in, %0d after the halting cycle",
++      $display("commands: %s with the outcome of the cycle before, in and after the halting cycle %0d, %0d and %0d times",
 +               meet_command(variant), meet_hits[variant][0], meet_hits[variant][1],
 +               meet_hits[variant][2]);
 +  endtask
@@ -455,7 +456,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    // Main sequence
    // --------------------------------------------------------------------------
    // A run names one test or several, joined by plus signs, since the runs' own
-@@ -2628,6 +2991,11 @@
+@@ -2628,6 +2992,11 @@
          traffic = TRAFFIC_RANDOM;
          test_upper_ring_reset();
        end
@@ -467,7 +468,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
        default:       fail($sformatf("unknown test '%s'", name));
      endcase
    endtask
-@@ -2644,7 +3012,8 @@
+@@ -2644,7 +3013,8 @@
  
      split_tests(test_name);
      test_spans = 0;
