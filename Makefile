@@ -580,7 +580,8 @@ own-checks: $(FINAL).def
 	$(MAKE) scan-flush SCAN_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) capture-check || status=1; \
-	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(ECO_NETLIST) || status=1;) \
+	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(ECO_NETLIST) || status=1; \
+	    $(MAKE) seeded-faults || status=1;) \
 	exit $$status
 
 clock-report: $(FINAL).odb
