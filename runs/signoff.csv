@@ -74,6 +74,21 @@ ranohira_dsp_deep,setup_slack_ns,0.154813
 ranohira_dsp_deep,synth_cells,26586
 ranohira_dsp_deep,timed_endpoints,21802
 ranohira_dsp_deep,wire_length_um,2.30957e+06
+ranohira_dsp_deep_eco3,bench_cycles,441
+ranohira_dsp_deep_eco3,bench_macs_per_cycle,4
+ranohira_dsp_deep_eco3,cell_area_um2,502545
+ranohira_dsp_deep_eco3,core_area_um2,2.20401e+06
+ranohira_dsp_deep_eco3,die_area_um2,2.36367e+06
+ranohira_dsp_deep_eco3,excepted_endpoints,7026
+ranohira_dsp_deep_eco3,exceptions,16
+ranohira_dsp_deep_eco3,hold_slack_ns,0.070645
+ranohira_dsp_deep_eco3,max_delays_ns,48.333
+ranohira_dsp_deep_eco3,period_ns,8.333
+ranohira_dsp_deep_eco3,power_mw,12.5221
+ranohira_dsp_deep_eco3,setup_slack_ns,0.151513
+ranohira_dsp_deep_eco3,synth_cells,32953
+ranohira_dsp_deep_eco3,timed_endpoints,21804
+ranohira_dsp_deep_eco3,wire_length_um,2.31468e+06
 ranohira_dsp_eco1,bench_cycles,441
 ranohira_dsp_eco1,bench_macs_per_cycle,4
 ranohira_dsp_eco1,cell_area_um2,479974
