@@ -815,7 +815,7 @@ Table 21 gives ECO 3's views against the derivative's.
    Mode SDC files      equal byte for byte
    GDS                 Metal1 to Metal3, Via1 and Via2 change
    Netlists            eight spare cells connected, no cell added
-   SPEF                the 23 nets routed again change
+   SPEF                the 24 nets routed again change
    Liberty             778 arcs at each corner, largest change 0.004 ns
    ==================  ==================================================
 

@@ -1787,12 +1787,51 @@ DEF only when they are the base's less exactly the listed rectangles, and the
 start database takes the same deletions. A net that breaks the antenna rule
 after layer jumps takes the nearest usable pool diode, whose guard
 obstruction is deleted and listed before the net is routed again. The route
-of run r30 left no antenna fault. The 23 nets routed again are the 13 that
-the change connects, the tie nets that lose the used gates' inputs, the
-flip-flop's scan-out net, which gains two loads, the write-mask net, and two
-nets whose wiring lay within 0.3 um of a pin that the change connects.
+of run r30 left no antenna fault. The 24 nets routed again are the 21 that
+the change rewires (seven new nets, the nine it taps, among them the
+flip-flop's scan-out net, which gains two loads, and the five tie nets that
+lose the used gates' inputs), the write-mask net, and two nets whose wiring
+lay within 0.3 um of a pin that the change connects.
 
 The netlist of the change is proved equal to the RTL with ECO 3's patch,
 register by register (``make ECO=eco3 equiv NETLIST=build/eco3/netlist/ranohira_dsp.v``).
 The proof leaves out every free spare and keeps a spare flip-flop whose data
 input is not on a tie net, with the name of the RTL register that it holds.
+
+17.4 Results
+------------
+
+Run r30 signed ECO 3 off with ``--record`` from a clean checkout of commit
+30b894d with an empty build folder, after rebuilding the derivative's layout
+byte for byte (its DEF's sha256 begins 32fef3e5). Table 41 gives its figures
+beside the derivative's of run r27. The worst path is the derivative's, from
+ALU 0's result into running, 3 ps shorter of slack from the coupling of the
+new wiring.
+
+.. table:: Table 41. The deep-memory derivative and ECO 3
+
+   ==========================================  ==================  ==================
+   Figure                                      Derivative, r27     ECO 3, r30
+   ==========================================  ==================  ==================
+   Setup slack, slow                           +0.155 ns           +0.152 ns
+   Hold slack, fast                            +0.071 ns           +0.071 ns
+   Program SRAM to IR, bank to LS register     +0.204, +0.228 ns   +0.204, +0.228 ns
+   core_clk insertion, slow                    1.801 to 2.325 ns   1.801 to 2.325 ns
+   core_clk skew, slow and fast                0.524, 0.318 ns     0.525, 0.318 ns
+   Link slack, minimum                         +0.320 ns           +0.321 ns
+   Static IR drop                              0.47 mV             0.47 mV
+   Workload power, typical                     12.52 mW            12.52 mW
+   Cells added, removed, resized, moved        none                none
+   Nets routed again                                               24
+   Free spare gates, usable flip-flops         403, 10             396, 9
+   ==========================================  ==================  ==================
+
+The clock report reads sign-off's parasitics of the final layout. Sign-off
+loads DOUT[54] with 0.043 pF at slow, against its limit of 0.064 pF, and
+finds no pin over its capacitance or slew limit. The scan flush shifts all
+3,450 flip-flops of the eight chains, the used spare among them. The
+four-state reset check passes on the RTL and the synthesized netlist, and
+fails on the layout's netlist, because chain 2 ends on the status sender's
+payload[13], which has no reset, so scan_out[2] reads X after a reset in the
+functional mode. The derivative's own layout netlist fails the same way (run
+r30), and its record ran the check on the synthesized netlist alone.
