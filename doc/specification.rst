@@ -1826,9 +1826,10 @@ new wiring.
    Free spare gates, usable flip-flops         403, 10             396, 9
    ==========================================  ==================  ==================
 
-The clock report reads sign-off's parasitics of the final layout. Sign-off
-loads DOUT[54] with 0.043 pF at slow, against its limit of 0.064 pF, and
-finds no pin over its capacitance or slew limit. The scan flush shifts all
+The clock report reads sign-off's parasitics of the final layout. At the
+typical corner sign-off loads DOUT[54] with 0.043 pF, the tightest pin
+there, against its limit of 0.064 pF, and no pin at any corner is over its
+capacitance or slew limit. The scan flush shifts all
 3,450 flip-flops of the eight chains, the used spare among them. The
 four-state reset check passes on the RTL and the synthesized netlist, and
 fails on the layout's netlist, because chain 2 ends on the status sender's
