@@ -29,7 +29,9 @@ that did not land as a commit ran in the working build (work) or in clean
 checkouts with one setting changed (clone), as its record gives, and their
 setup is sign-off's at slow where sign-off ran and the flow's otherwise.
 Deep is the deep-memory derivative, and the ECO row of r27 gives the ECO stage's
-own extraction, as sign-off extracts, where the stage stopped.
+own extraction, as sign-off extracts, where the stage stopped. The ECO 3 rows
+of r30 give the attempt's failing figure, and its sign-off row the global
+route of the ECO's own nets, which the detailed router settled.
 The rows of r26 give each layout's global route counted again, as tracks over
 the adjusted capacity in its record; ECO 1 and ECO 2 keep their base's. Overflow counts gcell edges short of tracks;
 r18's global route also ran 8 tracks over the adjusted capacity, which its
@@ -103,4 +105,7 @@ record gives.
    r29   51e1ab3  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.6 (r29_release_1_6)
    r29   51e1ab3  Low pow  release    +0.450     0       +0.118    3         0      485,145        release 1.6 (r29_release_1_6)
    r29   51e1ab3  Deep     release    +0.155     0       +0.071    17        0      502,545        release 1.6 (r29_release_1_6)
+   r30   (work)   ECO 3    ECO        (n/a)      (n/a)   (n/a)     (n/a)     0      (n/a)          A_DOUT[54] 119.3 fF (r30_eco3_signoff)
+   r30   (work)   ECO 3    ECO        (n/a)      (n/a)   (n/a)     1         (n/a)  (n/a)          wide rule: overflow (r30_eco3_signoff)
+   r30   30b894d  ECO 3    sign-off   +0.152     0       +0.071    0         0      502,545        SIGNOFF PASS, recorded (r30_eco3_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
