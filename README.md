@@ -12,9 +12,9 @@ operand links. It is one flat IHP SG13G2 block, `ranohira_dsp`, at 120 MHz.
 
 Table 1 lists the released configurations. Each is built by one make variable
 into its own build folder, the ECOs and derivatives from a patched copy of the
-frozen RTL. Only ECO 1, the compact derivative, ECO 2 and the deep-memory
-derivative hold the saturation flags, and the others read those status bits
-as 0.
+frozen RTL. Only ECO 1, the compact derivative, ECO 2, the deep-memory
+derivative and ECO 3 hold the saturation flags, and the others read those
+status bits as 0.
 
 | Configuration | Release | Make variable | Build folder | Contents |
 |---|---|---|---|---|
@@ -25,6 +25,7 @@ as 0.
 | ECO 2 | 1.4 | `ECO=eco2` | `build/eco2` | metal-only ECO 2 on the derivative's spare cells, so that a RESUME that restarts a halted core clears the flags |
 | Low-power revision | 1.5 | `DERIVATIVE=low_power` | `build/low_power` | release 1.0's function, outline, pins, SRAMs and abstract, laid out anew with clock gates for 17.5 % less power on the workload run, under the name `ranohira_dsp` |
 | Deep-memory derivative | 1.6 | `DERIVATIVE=deep` | `build/deep` | `ranohira_dsp_deep`, ECO 2's function with a 1024 x 64 program SRAM, two 1024 x 32 data banks and the low-power revision's clock gates, laid out anew with a guarded spare pool |
+| ECO 3 | 1.7 | `ECO=eco3` | `build/eco3` | metal-only ECO 3 on the deep-memory derivative's spare cells, under its name: CW bit 54 (sat_halt) halts the core at the first block in which a MAC saturated, with no stop cause, so that the host can lower the gain and resume |
 
 ![Routed layout of release 1.0](doc/images/layout.png)
 
@@ -37,9 +38,9 @@ specification describes the layouts in Sections 9 (Floorplan), 14.2
 [grade](doc/images/layout_135.png) (r13), [ECO 1](doc/images/eco1_cells.png)
 (r16), the [compact derivative](doc/images/layout_compact.png) (r21),
 [ECO 2](doc/images/eco2_cells.png) (r22), the
-[low-power revision](doc/images/layout_low_power.png) (r25) and the
+[low-power revision](doc/images/layout_low_power.png) (r25), the
 [deep-memory derivative](doc/images/layout_deep.png) (r27, specification
-Section 16.4).
+Section 16.4) and [ECO 3](doc/images/eco3_cells.png) (r30, Section 17.3).
 
 ## Status
 
@@ -50,7 +51,10 @@ the deep-memory derivative's byte for byte (its Table 1 gives each DEF's
 sha256). The RTL is frozen at commit dddffe6, and `eco/` holds the patches
 that make applies to a copy of it. The low-power revision's LEF equals release
 1.0's in size and every pin shape (integration notes, Section 16), and the
-deep-memory derivative has an abstract of its own (Section 17).
+deep-memory derivative has an abstract of its own (Section 17). ECO 3 gave
+SIGNOFF PASS with `--record` from a clean checkout (run r30 at 30b894d), with
+its own checks passing but the four-state reset check (Open items), and its
+release run is still to come.
 
 Table 2 gives the targets against the results of each configuration's recorded
 sign-off run, whose record holds its sign-off lines. Runs r09, r13 and r17
@@ -62,24 +66,24 @@ but the grade's core_clk period, the outline of the compact derivative and ECO
 2, the low-power revision's added power goals, and the deep-memory
 derivative's outline and die-area goal.
 
-| Target | Specification | Release 1.0 | 135 MHz grade | ECO 1 | Compact derivative | ECO 2 | Low-power revision | Deep-memory derivative |
-|---|---|---|---|---|---|---|---|---|
-| Run, commit | | [r08](runs/r08_closure_signoff.rst), 974f047 | [r13](runs/r13_grade_signoff.rst), fbd3810 | [r16](runs/r16_eco1_signoff.rst), d59f3d7 | [r21](runs/r21_compact_pool_signoff.rst), bbb12e1 | [r22](runs/r22_eco2_signoff.rst), b753aa7 | [r25](runs/r25_low_power_signoff.rst), 20459e2 | [r27](runs/r27_deep_signoff.rst), 8ba8c59 |
-| core_clk setup slack, slow, 5 % OCV | period 8.333 ns (grade 7.407 ns) | +0.649 ns | +0.319 ns | +0.628 ns | +0.250 ns | +0.250 ns | +0.450 ns | +0.155 ns |
-| Hold slack, fast | met | +0.124 ns | +0.139 ns | +0.125 ns | +0.119 ns | +0.119 ns | +0.118 ns | +0.071 ns |
-| Both modes (func, shift) at both corners, shift setup slack | met | +17.10 ns | +16.57 ns | +17.10 ns | +15.03 ns | +15.03 ns | +16.37 ns | +19.21 ns |
-| Clock insertion delay, slow and fast | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns, 0.614 to 0.768 ns | 1.130 to 1.615 ns, 0.486 to 0.699 ns | 1.380 to 1.602 ns, 0.614 to 0.768 ns | 1.389 to 1.921 ns, 0.582 to 0.910 ns | 1.389 to 1.921 ns, 0.582 to 0.910 ns | 1.676 to 2.095 ns, 0.725 to 0.947 ns | 1.801 to 2.325 ns, 0.767 to 1.085 ns |
-| Clock skew, slow and fast | within 0.6 ns | 0.222 ns, 0.154 ns (registers 0.211 ns) | 0.485 ns, 0.213 ns (registers 0.225 ns) | 0.222 ns, 0.154 ns (registers 0.211 ns) | 0.531 ns, 0.329 ns (sign-off 0.506 ns) | 0.531 ns, 0.329 ns (sign-off 0.506 ns) | 0.419 ns, 0.222 ns (sign-off 0.255 ns) | 0.524 ns, 0.318 ns (SRAMs 0.31 to 0.42 ns ahead of their registers) |
-| Link forwarding slack, slow, minimum of 152 links | non-negative | +0.756 ns | +0.377 ns | +0.749 ns | +0.249 ns | +0.249 ns | +0.666 ns | +0.320 ns |
-| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | 0.04 % (0.47 mV) |
-| Die area | frozen die 1631.04 x 1164.24 um, compact at most 1,460,000 um2, deep at most 2,390,000 um2 | 1,898,922 um2 | 1,898,922 um2 | 1,898,922 um2 | 1,455,457 um2 (1426.08 x 1020.60 um) | 1,455,457 um2 | 1,898,922 um2 | 2,363,670 um2 (1817.76 x 1300.32 um) |
-| Cells placed, synthesized | about 29,000, at most 58,000 | 31,129, 26,713 | 32,531, 26,601 | 31,159, 26,742 in its netlist | 32,532 with 600 spares, 26,549 | 32,532, the compact cells | 31,522, 27,036 | 32,958 with 620 spares, 26,586 |
-| ECO cells | ECO 1 none moved and at most 50 added (twice the synthesized difference of 25), ECO 2 none added, removed, resized or moved | | | 30 added, none moved, removed or resized, 94 nets routed again | | none added, moved, removed or resized, 24 nets routed again | | |
-| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | 4 | 4 | 4 |
-| Starting utilization (final) | 53 %, compact at least 70 % | 53.16 % (55.5 %) | 53.12 % (56.2 %) | (55.6 %) | 70.67 %, 70.04 % without the pool (74.5 %) | (74.5 %) | 53.16 % (55.9 %) | 53.02 % (56.0 %) |
-| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle |
-| Workload power, typical corner | reported, low-power at most 11.9 mW and 221.6 nJ over a run of 18,400 to 18,800 ns | 13.23 mW | 14.59 mW | 13.25 mW | 13.90 mW | 13.90 mW | 10.91 mW, 203.1 nJ over 18,613.7 ns | 12.52 mW |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean |
+| Target | Specification | Release 1.0 | 135 MHz grade | ECO 1 | Compact derivative | ECO 2 | Low-power revision | Deep-memory derivative | ECO 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| Run, commit | | [r08](runs/r08_closure_signoff.rst), 974f047 | [r13](runs/r13_grade_signoff.rst), fbd3810 | [r16](runs/r16_eco1_signoff.rst), d59f3d7 | [r21](runs/r21_compact_pool_signoff.rst), bbb12e1 | [r22](runs/r22_eco2_signoff.rst), b753aa7 | [r25](runs/r25_low_power_signoff.rst), 20459e2 | [r27](runs/r27_deep_signoff.rst), 8ba8c59 | [r30](runs/r30_eco3_signoff.rst), 30b894d |
+| core_clk setup slack, slow, 5 % OCV | period 8.333 ns (grade 7.407 ns) | +0.649 ns | +0.319 ns | +0.628 ns | +0.250 ns | +0.250 ns | +0.450 ns | +0.155 ns | +0.152 ns |
+| Hold slack, fast | met | +0.124 ns | +0.139 ns | +0.125 ns | +0.119 ns | +0.119 ns | +0.118 ns | +0.071 ns | +0.071 ns |
+| Both modes (func, shift) at both corners, shift setup slack | met | +17.10 ns | +16.57 ns | +17.10 ns | +15.03 ns | +15.03 ns | +16.37 ns | +19.21 ns | +19.21 ns |
+| Clock insertion delay, slow and fast | at most 2.7 ns at every flop and SRAM clock pin | 1.380 to 1.602 ns, 0.614 to 0.768 ns | 1.130 to 1.615 ns, 0.486 to 0.699 ns | 1.380 to 1.602 ns, 0.614 to 0.768 ns | 1.389 to 1.921 ns, 0.582 to 0.910 ns | 1.389 to 1.921 ns, 0.582 to 0.910 ns | 1.676 to 2.095 ns, 0.725 to 0.947 ns | 1.801 to 2.325 ns, 0.767 to 1.085 ns | 1.801 to 2.325 ns, 0.768 to 1.085 ns |
+| Clock skew, slow and fast | within 0.6 ns | 0.222 ns, 0.154 ns (registers 0.211 ns) | 0.485 ns, 0.213 ns (registers 0.225 ns) | 0.222 ns, 0.154 ns (registers 0.211 ns) | 0.531 ns, 0.329 ns (sign-off 0.506 ns) | 0.531 ns, 0.329 ns (sign-off 0.506 ns) | 0.419 ns, 0.222 ns (sign-off 0.255 ns) | 0.524 ns, 0.318 ns (SRAMs 0.31 to 0.42 ns ahead of their registers) | 0.525 ns, 0.318 ns |
+| Link forwarding slack, slow, minimum of 152 links | non-negative | +0.756 ns | +0.377 ns | +0.749 ns | +0.249 ns | +0.249 ns | +0.666 ns | +0.320 ns | +0.321 ns |
+| Static IR drop | 3 % per rail | 0.04 % (0.50 mV) | 0.05 % (0.57 mV) | 0.04 % (0.50 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | 0.04 % (0.49 mV) | 0.04 % (0.47 mV) | 0.04 % (0.47 mV) |
+| Die area | frozen die 1631.04 x 1164.24 um, compact at most 1,460,000 um2, deep at most 2,390,000 um2 | 1,898,922 um2 | 1,898,922 um2 | 1,898,922 um2 | 1,455,457 um2 (1426.08 x 1020.60 um) | 1,455,457 um2 | 1,898,922 um2 | 2,363,670 um2 (1817.76 x 1300.32 um) | 2,363,670 um2 |
+| Cells placed, synthesized | about 29,000, at most 58,000 | 31,129, 26,713 | 32,531, 26,601 | 31,159, 26,742 in its netlist | 32,532 with 600 spares, 26,549 | 32,532, the compact cells | 31,522, 27,036 | 32,958 with 620 spares, 26,586 | 32,985 with 620 spares, the derivative's cells |
+| ECO cells | ECO 1 none moved and at most 50 added (twice the synthesized difference of 25), ECO 2 and ECO 3 none added, removed, resized or moved | | | 30 added, none moved, removed or resized, 94 nets routed again | | none added, moved, removed or resized, 24 nets routed again | | | none added, moved, removed or resized, 24 nets routed again, 8 spares used |
+| MAC count | 4 (3 to 5) | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 |
+| Starting utilization (final) | 53 %, compact at least 70 % | 53.16 % (55.5 %) | 53.12 % (56.2 %) | (55.6 %) | 70.67 %, 70.04 % without the pool (74.5 %) | (74.5 %) | 53.16 % (55.9 %) | 53.02 % (56.0 %) | (56.0 %) |
+| Sustained MAC rate | 3.6 a cycle (0.9 N) | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle | 4.00 a cycle |
+| Workload power, typical corner | reported, low-power at most 11.9 mW and 221.6 nJ over a run of 18,400 to 18,800 ns | 13.23 mW | 14.59 mW | 13.25 mW | 13.90 mW | 13.90 mW | 10.91 mW, 203.1 nJ over 18,613.7 ns | 12.52 mW | 12.52 mW |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean | clean |
 
 The limiting paths are in the specification's timing budget (Section 11), every
 link's slack and clock figure in the generated documents "Ranohira-DSP link
@@ -121,19 +125,20 @@ one variable of Table 1.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI, in five chains that share no build folder (release 1.0 then ECO 1, the compact derivative and ECO 2 then the grade, the low-power revision, the deep-memory derivative's bench with mutants and proofs, and its flow), with their benches, capture checks and proofs, and each flow through placement, the floorplan check, equivalence and the early sign-off check |
+| `make ci` | the test command of CI, in five chains that share no build folder (release 1.0 then ECO 1, the compact derivative and ECO 2 then the grade, the low-power revision, the deep-memory derivative's bench with mutants and proofs, and its flow with the CW bit 54 check and ECO 3's bench), with their benches, capture checks and proofs, and each flow through placement, the floorplan check, equivalence and the early sign-off check |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
-| `make signoff` | `make signoff-run` (the whole sign-off run on the final layout) and then `make own-checks`, and for release 1.0 and the compact derivative then ECO 1 or ECO 2. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `--release` applies the release bars |
-| `make own-checks` | floorplan check, utilization, clock report, link slack, worst paths, scan flush, four-state reset check and status capture check |
+| `make signoff` | `make signoff-run` (the whole sign-off run on the final layout) and then `make own-checks`, and for release 1.0, the compact derivative and the deep-memory derivative then ECO 1, ECO 2 or ECO 3. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `--release` applies the release bars |
+| `make own-checks` | floorplan check, utilization, clock report, link slack, worst paths, scan flush, four-state reset check and status capture check, and for ECO 3 the spare listing, the proof of its mapped netlist and its seeded faults |
 | `make bench`, `make capture-check`, `make equiv` | sign-off's bench with coverage and mutants (`BENCH_CHECKS`), the status capture check, and the proof of the netlist against its RTL |
 | `make eco-src`, `eco-netlist`, `eco-cases` | an ECO's or derivative's patched copy of `rtl/`, `model/` and `tb/` in its `src/`, its ECO netlist, and its case folders from `tests/cases/generate_<set>.py` |
 | `make views`, `views-check`, `lef-compare`, `liberty-compare`, `antenna-compare`, `clock-compare` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at slow and fast, SDC of each mode), read back, and compared with another build's as tables in the build's `reports/` |
-| `make doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture`, `ECO=eco2 eco-map` | the pin, link slack and clock documents, and the pictures |
+| `make doc-tables RUN=... COMMIT=...`, `unit-map`, `layout-picture`, `ECO=eco2 eco-map` (or `ECO=eco3`) | the pin, link slack and clock documents, and the pictures |
 | `make ECO=eco1 fifo-word-proof`, `DERIVATIVE=low_power held-word-proof`, `frozen-equiv` | the proofs of the word registers that hold between offered words (also `DERIVATIVE=deep`), and of the low-power netlist against the frozen RTL |
-| `make DERIVATIVE=deep seeded-faults`, `spare-reach` | the bench on two seeded faults of the deep RTL, each of which must fail it, and the count of free spares under wiring that a metal-only change may not route again, with the spare flip-flops and diodes listed as usable or not |
+| `make DERIVATIVE=deep seeded-faults`, `spare-reach`, `ECO=eco3 cw-bit-check` | the bench on two seeded faults of the deep RTL (four with `ECO=eco3`), each of which must fail it, the count of free spares under wiring that a metal-only change may not route again, with the spare flip-flops and diodes listed as usable or not, and the check that every released case writes table A with CW bit 54 clear |
 | `make power-tables POWER_RUN=...`, `make route-overflow` | the workload power of a sign-off power run by group, unit and phase, and each global route's overflow |
 
-`ECO=eco2` brings its base (the compact derivative in `build/compact`), and
+`ECO=eco2` and `ECO=eco3` bring their bases (the compact derivative in
+`build/compact`, the deep-memory derivative in `build/deep`), and
 `build/` may be a link to a folder outside the checkout. A layout repeats byte
 for byte only at the thread count that built it, which for the released ones is
 the default `THREADS=8`. The released cases regenerate byte for byte with
@@ -146,6 +151,8 @@ what was checked, beside those of the integration notes (Section 12, Not
 checked or estimated), such as layer density and the views' extraction.
 
 Verification:
+- The four-state reset check fails on the layout netlists of the deep-memory derivative and ECO 3: chain 2 ends on the status sender's payload[13], which has no reset, so scan_out[2] reads X in the functional mode until the first status transfer. It passes on their RTL and synthesized netlists (run r30). This is a listed miss of ECO 3's own checks.
+- ECO 3's tests share the derivative's bench runs under the twelve-run limit, and its antenna repair by a pool diode was seen only in a scratch run that forced it (run r30).
 - The deep-memory derivative's four new tests share bench runs with ECO 2's, since the design check allows twelve runs, and its control mutant survivor is release 1.0's known one (run r28).
 - A control mutant (the status receiver's acknowledge stuck at 0) survives sign-off's bench in release 1.0, the grade and ECO 1, and `make capture-check` catches it (review item E4).
 - A second mutant draw on ECO 1 (`--seed 2`) caught 27 of 30 (20 of 20 in control logic). Its survivors are proved invisible at the ports (`make ECO=eco1 fifo-word-proof`), caught by the capture check, or active in scan mode only.
@@ -159,16 +166,18 @@ Verification:
 
 Layout and timing:
 - The deep-memory derivative clocks its program SRAM and banks 0.31 to 0.42 ns ahead of their registers, with skew 0.524 ns against 0.6 ns and insertion up to 2.33 ns at slow, 0.72 ns later than release 1.0, so a chip balances against its own figures (integration notes, Section 17). Its SRAM branches are tuned on the ECO stage's extraction as sign-off extracts, since the flow's nominal extraction read 0.28 ns less insertion (run r27).
-- Its spare pool's Metal2 and Via3 obstructions keep every free spare reachable (403 of 403), and a metal-only change must delete those over the spares it uses before it routes (specification, Section 16.6).
+- Its spare pool's Metal2 and Via3 obstructions keep every free spare reachable (403 of 403), and a metal-only change must delete those over the spares it uses before it routes (specification, Section 16.6). ECO 3 deleted 26, and after it 396 gates, 9 of 62 flip-flops and 31 diodes are usable (the other flip-flops' pins lie beside scan nets that reach Metal4).
+- ECO 3's held bit sits 310 um of route from table A's DOUT[54], which sign-off loads with 0.043 pF at the typical corner against its 0.064 pF limit, and no other cluster lies within reach of table A's outputs. Its plan rests on the placement's estimate, and its worst path is the derivative's, 3 ps shorter of slack (runs r27, r30).
 - The units are placed as built, not as planned (specification, Section 9, run r01).
 - The grade clocks the program SRAM and banks 0.32 ns early (skew 0.485 ns), so a chip must balance against the grade's insertion figures, not release 1.0's.
 - The compact derivative's clock root move cost about 0.2 ns of skew and setup (runs r19, r21), and its layout stays since ECO 2 stands on it.
 - Only the compact derivative has spare cells. Its route runs over free spare pins, so ECO 2 avoided 128 of 390 free gates and a later change has fewer to choose from (run r22).
-- The equivalence step leaves free spares out and holds low the scan data pins that a spare flip-flop drives, and the views check passes over their open outputs.
+- The equivalence step leaves free spares out and holds low the scan data pins that a spare flip-flop drives, and the views check passes over their open outputs. A spare flip-flop whose data input is not tied stays in, with the name of the RTL register it holds.
 - The low-power revision gives up 0.20 ns of setup, 6 ps of hold, 0.20 ns of skew and up to 0.49 ns of insertion, so a chip must time it again (integration notes, Section 16).
 
 Power and views:
 - Power is at the typical corner, and the SRAMs' share rests on the kit's Liberty models.
 - The low-power revision saves little in the kernel (51.5 mW against 52.4 mW), and its phase, kernel and slow-corner figures are estimates (run r25).
 - The deep-memory derivative's case generator repeats a few of release 1.0's case builders at other depths, and its spare reach check repeats a few lines of ECO 2's wiring scan; both are left as they are.
+- ECO 3's mapping, layout and netlist scripts repeat ECO 2's procedures for wire layers, pin coverage, the route grid round the macros and the DEF route loader, and its case generator some of ECO 2's builders, so that ECO 2's released scripts stay unchanged.
 - The views of release 1.0, the grade, ECO 1 and the low-power revision share their names, and only the build folder tells them apart (integration notes, Sections 9 and 16).
