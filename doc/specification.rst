@@ -1473,7 +1473,12 @@ Metal2 and Metal3. The obstructions are not drawn in the GDS, and a
 metal-only change deletes those over the spares it uses before it routes.
 ``make DERIVATIVE=deep spare-reach`` counts the free spares with a pin under
 wiring that reaches beyond Metal3 (within 0.3 um, as ECO 2's mapping counts
-them). Without the obstructions it found 85 of 403.
+them). Without the obstructions it found 85 of 403. The same target lists
+each spare flip-flop as usable when its data and Q pins are clear and its
+tie and scan-out nets stay on Metal1 to Metal3, and each diode when it is
+free and its pin clear. On the released layout 10 of the 62 flip-flops are
+usable, since the others have a pin beside a scan net that reaches Metal4,
+and all 31 diodes (run r30).
 
 16.7 Results
 ------------
