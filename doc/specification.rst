@@ -1477,7 +1477,8 @@ them). Without the obstructions it found 85 of 403. The same target lists
 each spare flip-flop as usable when its data and Q pins are clear and its
 tie and scan-out nets stay on Metal1 to Metal3, and each diode when it is
 free and its pin clear. On the released layout 10 of the 62 flip-flops are
-usable, since the others have a pin beside a scan net that reaches Metal4,
+usable, since each of the others has a pin within 0.3 um of a net that
+reaches Metal4, most often its own scan-in or scan-out net,
 and all 31 diodes (run r30).
 
 16.7 Results
