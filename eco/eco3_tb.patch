@@ -107,27 +107,30 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
          end
          default: begin
            fail($sformatf("%s: unknown step kind %0d", step, kind));
-@@ -2572,6 +2594,348 @@
+@@ -2572,6 +2594,361 @@
    endtask
  
    // --------------------------------------------------------------------------
 +  // ECO 3: saturation halt
 +  // --------------------------------------------------------------------------
-+  localparam logic [15:0] SAT_HALTED     = ST_HALTED | ST_STARTED | ST_LOADER_OPEN;
-+  localparam logic [15:0] HALT_END       = SAT_HALTED | ST_STOP_HALT_OP;
-+  localparam logic [15:0] ENABLE         = 16'h8000;
-+  localparam int          MEET_MAX       = 1200;
-+  localparam int          MEET_ROW       = 8;
-+  localparam int          MEET_HALTS     = 3;
-+  localparam int          MEET_ARRIVAL   = 23;
-+  localparam int          MEET_SPREAD    = 3;
-+  localparam int          MEET_PASSES    = 6;
-+  localparam int          TRACE_MAX      = 4 * 400;
++  localparam logic [15:0] SAT_HALTED   = ST_HALTED | ST_STARTED | ST_LOADER_OPEN;
++  localparam logic [15:0] HALT_END     = SAT_HALTED | ST_STOP_HALT_OP;
++  localparam logic [15:0] ENABLE       = 16'h8000;
++  localparam int          MEET_MAX     = 1200;
++  localparam int          MEET_ROW     = 8;
++  localparam int          MEET_HALTS   = 3;
++  localparam int          MEET_ARRIVAL = 23;
++  localparam int          MEET_SPREAD  = 3;
++  localparam int          MEET_PASSES  = 6;
++  localparam int          TRACE_MAX    = 4 * 400;
 +
-+  logic [32:0] meet_words  [0:MEET_MAX];
-+  int          meet_hits   [3][3];
-+  logic [32:0] trace_words [0:TRACE_MAX];
-+  logic [15:0] sat_expected [$];
++  logic [32:0] meet_words   [0:MEET_MAX];
++  int          meet_hits    [3][3];
++  logic [32:0] trace_words  [0:TRACE_MAX];
++  string       kernel_names [$];
++  logic        kernel_traced [$];
++  int          kernel_halts [$];
++  logic [15:0] kernel_words [$];
 +
 +  // A halted, started core with bits 5:2 clear took a saturation halt, which
 +  // only a set flag allows.
@@ -139,61 +142,157 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +  // --------------------------------------------------------------------------
 +  // Scripted kernels
 +  // --------------------------------------------------------------------------
-+  // Each case is run as its script, and the status at every halt is then
-+  // checked once more against sat_expected, the words worked by hand.
-+  task automatic sat_script(input string name);
-+    load_case(name);
-+    load_program();
-+    sample_index = 0;
-+    sample_limit = 0;
-+    sample_gap   = 0;
-+    arm_results();
-+    run_script(name);
-+    check_equal({name, ": halts"}, script_halts.size(), sat_expected.size());
-+    foreach (sat_expected[i])
-+      if (i < script_halts.size())
-+        check_status($sformatf("%s halt %0d, by hand", name, i), script_halts[i], sat_expected[i]);
++  // A test lists its cases with the status at each halt, worked by hand, and
++  // run_test runs them after it. Each case runs as its script. The trace.hex
++  // of a traced case gives the PC and the status at the end of every cycle of
++  // every run, and each cycle after the first of a run is then probed from a
++  // core reset: the script runs again up to that run, whose command carries
++  // BREAK0 on the PC of the cycle, and the core must halt with the cycle's
++  // status and bit 3. Every word that a probe pushes is checked against the
++  // case's results, as the kernels push nothing that a halt changes.
++  //
++  // The kernels are run from one place, since the simulator copies a task's
++  // body to every call.
++  function automatic void kernel(input string name, input logic traced,
++                                 input logic [15:0] first, input logic [15:0] second = 16'h0000,
++                                 input logic [15:0] third = 16'h0000,
++                                 input logic [15:0] fourth = 16'h0000);
++    logic [15:0] words [4];
++    words = '{first, second, third, fourth};
++    kernel_names.push_back(name);
++    kernel_traced.push_back(traced);
++    kernel_halts.push_back(0);
++    foreach (words[i])
++      if (words[i] != 16'h0000) begin
++        kernel_words.push_back(words[i]);
++        kernel_halts[kernel_halts.size() - 1]++;
++      end
++  endfunction
++
++  task automatic run_kernels();
++    logic [15:0] status;
++    logic [15:0] expected;
++    logic [15:0] pc;
++    logic        repeated;
++    string       name;
++    int          word;
++    int          rows;
++    int          runs;
++    int          commands;
++    int          probes;
++    int          run;
++    int          cycle;
++
++    reset_both();
++    word = 0;
++    foreach (kernel_names[number]) begin
++      name = kernel_names[number];
++      load_case(name);
++      sample_index = 0;
++      sample_limit = 0;
++      sample_gap   = 0;
++      rows = 0;
++      runs = 0;
++      if (kernel_traced[number]) begin
++        for (int i = 0; i <= TRACE_MAX; i++) trace_words[i] = MISSING;
++        $readmemh({case_folder(name), "trace.hex"}, trace_words);
++        while (rows < TRACE_MAX / 4 && !trace_words[4*rows][32]) rows++;
++        if (rows == 0 || trace_words[4*rows-1][32] || !trace_words[4*rows][32]) begin
++          fail($sformatf("%s/trace.hex does not hold rows of four words", name));
++          $fatal(1, "case file incomplete");
++        end
++        runs = int'(trace_words[4*(rows-1)][31:0]) + 1;
++      end
++
++      // the whole script, then a probe for each traced cycle
++      probes = 0;
++      for (int i = -1; i < rows; i++) begin
++        if (i >= 0) begin
++          run      = int'(trace_words[4*i][31:0]);
++          cycle    = int'(trace_words[4*i+1][31:0]);
++          pc       = trace_words[4*i+2][15:0];
++          expected = trace_words[4*i+3][15:0] | ST_HALTED | ST_STOP_BREAK0;
++          repeated = 1'b0;
++          for (int j = 0; j < i; j++)
++            if (int'(trace_words[4*j][31:0]) == run && trace_words[4*j+1][31:0] != 0 &&
++                trace_words[4*j+2][15:0] == pc)
++              repeated = 1'b1;
++          if (cycle == 0 || repeated) continue;
++          core_reset_pulse();
++        end
++        load_program();
++        arm_results();
++        script_probe_run   = (i < 0) ? -1 : run;
++        script_probe_break = ENABLE | pc;
++        run_script(i < 0 ? name : $sformatf("%s probe of run %0d", name, run));
++        script_probe_run = -1;
++
++        if (i < 0) begin
++          check_equal({name, ": halts"}, script_halts.size(), kernel_halts[number]);
++          for (int halt = 0; halt < kernel_halts[number]; halt++)
++            if (halt < script_halts.size())
++              check_status($sformatf("%s halt %0d, by hand", name, halt), script_halts[halt],
++                           kernel_words[word + halt]);
++          word += kernel_halts[number];
++          if (kernel_traced[number]) begin
++            commands = 0;
++            for (int row = 0; row <= 5 * SCRIPT_MAX && !script_words[row][32]; row += 5)
++              if (script_words[row][31:0] == SCRIPT_START || script_words[row][31:0] == SCRIPT_RESUME)
++                commands++;
++            check_equal({name, ": runs of the trace against the script's commands"}, runs,
++                        commands);
++          end
++        end else begin
++          poll_halted(status, $sformatf("%s run %0d cycle %0d", name, run, cycle));
++          core_cycles(20);
++          check_status($sformatf("%s run %0d cycle %0d, BREAK0 on PC %0d", name, run, cycle, pc),
++                       status, expected);
++          probes++;
++        end
++      end
++      if (kernel_traced[number])
++        $display("%s: %0d cycles of %0d runs probed", name, probes, runs);
++    end
++    kernel_names.delete();
++    kernel_traced.delete();
++    kernel_halts.delete();
++    kernel_words.delete();
 +  endtask
 +
 +  // One flag at a time, then no flag with the bit in every word up to the HALT
-+  task automatic test_sat_halt_flags();
-+    reset_both();
-+    for (int mac = 0; mac < 4; mac++) begin
-+      sat_expected = '{SAT_HALTED | saturated(mac), HALT_END};
-+      sat_script($sformatf("eco3_flag_%0d", mac));
-+    end
-+    sat_expected = '{HALT_END};
-+    sat_script("eco3_no_flag");
-+  endtask
++  function automatic void sat_halt_flags();
++    for (int mac = 0; mac < 4; mac++)
++      kernel($sformatf("eco3_flag_%0d", mac), 1'b0, SAT_HALTED | saturated(mac), HALT_END);
++    kernel("eco3_no_flag", 1'b0, HALT_END);
++  endfunction
 +
 +  // A HALT opcode and both breakpoints in the halting cycle, the bit held on a
 +  // frozen CW, a resume and a second halt, and a kernel that saturates after
-+  // its last sat_halt CW and ends at its HALT.
-+  task automatic test_sat_halt_meetings();
-+    reset_both();
-+    sat_expected = '{HALT_END | saturated(2)};
-+    sat_script("eco3_halt_op");
-+    sat_expected = '{SAT_HALTED | ST_STOP_BREAK0 | saturated(3), HALT_END,
-+                     SAT_HALTED | ST_STOP_BREAK1 | saturated(3), HALT_END};
-+    sat_script("eco3_break");
-+    sat_expected = '{SAT_HALTED | saturated(1), SAT_HALTED | ST_STOP_RING | saturated(0), HALT_END};
-+    sat_script("eco3_frozen");
-+    sat_expected = '{SAT_HALTED | saturated(0), SAT_HALTED | saturated(3), HALT_END};
-+    sat_script("eco3_resume");
-+    sat_expected = '{HALT_END | saturated(0)};
-+    sat_script("eco3_after_last");
-+    check_equal("kernel ending at its HALT after its last sat_halt CW",
-+                32'(script_halts[0]), 32'h0507);
-+  endtask
++  // its last sat_halt CW and ends at its HALT with 0x0507.
++  function automatic void sat_halt_meetings();
++    kernel("eco3_halt_op", 1'b0, HALT_END | saturated(2));
++    kernel("eco3_break", 1'b0, SAT_HALTED | ST_STOP_BREAK0 | saturated(3), HALT_END,
++           SAT_HALTED | ST_STOP_BREAK1 | saturated(3), HALT_END);
++    kernel("eco3_frozen", 1'b0, SAT_HALTED | saturated(1), SAT_HALTED | ST_STOP_RING | saturated(0),
++           HALT_END);
++    kernel("eco3_resume", 1'b0, SAT_HALTED | saturated(0), SAT_HALTED | saturated(3), HALT_END);
++    kernel("eco3_after_last", 1'b0, 16'h0507);
++  endfunction
 +
 +  // The upper-half kernel halts on MAC2 and then on MAC3.
-+  task automatic test_sat_halt_upper();
-+    reset_both();
-+    sat_expected = '{SAT_HALTED | saturated(2), SAT_HALTED | saturated(3), HALT_END};
-+    sat_script("eco3_upper");
-+  endtask
++  function automatic void sat_halt_upper();
++    kernel("eco3_upper", 1'b0, SAT_HALTED | saturated(2), SAT_HALTED | saturated(3), HALT_END);
++  endfunction
 +
-+  // --------------------------------------------------------------------------
++  // MAC0's readout three cycles ahead of the halting CW loads in the second
++  // cycle after the resume, and MAC2's five cycles ahead loads with the halt.
++  function automatic void sat_halt_trace();
++    kernel("eco3_late_readout", 1'b1, SAT_HALTED | saturated(1), SAT_HALTED | saturated(0),
++           HALT_END);
++    kernel("eco3_in_flight", 1'b1, SAT_HALTED | saturated(2), SAT_HALTED | saturated(1),
++           SAT_HALTED | saturated(0) | saturated(3), HALT_END);
++  endfunction
++
 +  // Commands against a saturation halt
 +  // --------------------------------------------------------------------------
 +  // meet.hex gives for each command (HALT, START, RESUME) its CONTROL code,
@@ -367,108 +466,25 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +  endtask
 +
 +  // --------------------------------------------------------------------------
-+  // Readouts in flight, cycle by cycle
-+  // --------------------------------------------------------------------------
-+  // trace.hex gives the PC and the status at the end of every cycle of every
-+  // run. Each cycle after the first of a run is probed from a core reset: the
-+  // script runs again up to that run, whose command carries BREAK0 on the PC
-+  // of the cycle, and the core must halt with the cycle's status and bit 3.
-+  // The kernels push no word that depends on a halt, so every probe's words
-+  // are a prefix of the case's.
-+  task automatic sat_trace(input string name);
-+    logic [15:0] status;
-+    logic [15:0] expected;
-+    int          rows;
-+    int          runs;
-+    int          commands;
-+    int          probes;
-+    int          run;
-+    int          cycle;
-+    logic [15:0] pc;
-+    logic        repeated;
-+
-+    load_case(name);
-+    for (int i = 0; i <= TRACE_MAX; i++) trace_words[i] = MISSING;
-+    $readmemh({case_folder(name), "trace.hex"}, trace_words);
-+    rows = 0;
-+    while (rows < TRACE_MAX / 4 && !trace_words[4*rows][32]) rows++;
-+    if (rows == 0 || trace_words[4*rows-1][32] || !trace_words[4*rows][32]) begin
-+      fail($sformatf("%s/trace.hex does not hold rows of four words", name));
-+      $fatal(1, "case file incomplete");
-+    end
-+    runs = int'(trace_words[4*(rows-1)][31:0]) + 1;
-+
-+    // the whole script first, which must take one run for each command
-+    load_program();
-+    arm_results();
-+    run_script(name);
-+    commands = 0;
-+    for (int i = 0; i <= 5 * SCRIPT_MAX && !script_words[i][32]; i += 5)
-+      if (script_words[i][31:0] == SCRIPT_START || script_words[i][31:0] == SCRIPT_RESUME)
-+        commands++;
-+    check_equal({name, ": runs of the trace against the script's commands"}, runs, commands);
-+    check_equal({name, ": halts of the script"}, script_halts.size(), sat_expected.size());
-+    foreach (sat_expected[i])
-+      if (i < script_halts.size())
-+        check_status($sformatf("%s halt %0d, by hand", name, i), script_halts[i], sat_expected[i]);
-+
-+    probes = 0;
-+    for (int i = 0; i < rows; i++) begin
-+      run   = int'(trace_words[4*i][31:0]);
-+      cycle = int'(trace_words[4*i+1][31:0]);
-+      pc    = trace_words[4*i+2][15:0];
-+      expected = trace_words[4*i+3][15:0] | ST_HALTED | ST_STOP_BREAK0;
-+      repeated = 1'b0;
-+      for (int j = 0; j < i; j++)
-+        if (int'(trace_words[4*j][31:0]) == run && trace_words[4*j+1][31:0] != 0 &&
-+            trace_words[4*j+2][15:0] == pc)
-+          repeated = 1'b1;
-+      if (cycle == 0 || repeated) continue;
-+
-+      core_reset_pulse();
-+      load_program();
-+      arm_results();
-+      script_probe_run   = run;
-+      script_probe_break = ENABLE | pc;
-+      run_script($sformatf("%s probe of run %0d", name, run));
-+      script_probe_run = -1;
-+      poll_halted(status, $sformatf("%s run %0d cycle %0d", name, run, cycle));
-+      core_cycles(20);
-+      check_status($sformatf("%s run %0d cycle %0d, BREAK0 on PC %0d", name, run, cycle, pc),
-+                   status, expected);
-+      probes++;
-+    end
-+    $display("%s: %0d cycles of %0d runs probed", name, probes, runs);
-+  endtask
-+
-+  // MAC0's readout three cycles ahead of the halting CW loads in the second
-+  // cycle after the resume, and MAC2's five cycles ahead loads with the halt.
-+  task automatic test_sat_halt_trace();
-+    reset_both();
-+    sat_expected = '{SAT_HALTED | saturated(1), SAT_HALTED | saturated(0), HALT_END};
-+    sat_trace("eco3_late_readout");
-+    sat_expected = '{SAT_HALTED | saturated(2), SAT_HALTED | saturated(1),
-+                     SAT_HALTED | saturated(0) | saturated(3), HALT_END};
-+    sat_trace("eco3_in_flight");
-+  endtask
-+
-+  // --------------------------------------------------------------------------
    // Main sequence
    // --------------------------------------------------------------------------
    // A run names one test or several, joined by plus signs, since the runs' own
-@@ -2628,6 +2992,11 @@
+@@ -2628,8 +3005,14 @@
          traffic = TRAFFIC_RANDOM;
          test_upper_ring_reset();
        end
-+      "sat_halt_flags":    test_sat_halt_flags();
-+      "sat_halt_meetings": test_sat_halt_meetings();
-+      "sat_halt_upper":    test_sat_halt_upper();
++      "sat_halt_flags":    sat_halt_flags();
++      "sat_halt_meetings": sat_halt_meetings();
++      "sat_halt_upper":    sat_halt_upper();
 +      "sat_halt_commands": test_sat_halt_commands();
-+      "sat_halt_trace":    test_sat_halt_trace();
++      "sat_halt_trace":    sat_halt_trace();
        default:       fail($sformatf("unknown test '%s'", name));
      endcase
++    if (kernel_names.size() > 0) run_kernels();
    endtask
-@@ -2644,7 +3013,8 @@
+ 
+   initial begin
+@@ -2644,7 +3027,8 @@
  
      split_tests(test_name);
      test_spans = 0;
