@@ -107,7 +107,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
          end
          default: begin
            fail($sformatf("%s: unknown step kind %0d", step, kind));
-@@ -2572,6 +2594,361 @@
+@@ -2572,6 +2594,480 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -122,7 +122,9 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +  localparam int          MEET_ARRIVAL = 23;
 +  localparam int          MEET_SPREAD  = 3;
 +  localparam int          MEET_PASSES  = 6;
-+  localparam int          TRACE_MAX    = 4 * 400;
++  localparam int          TRACE_ROW    = 6;
++  localparam int          TRACE_MAX    = TRACE_ROW * 400;
++  localparam int          RESULT_EDGES = 1;
 +
 +  logic [32:0] meet_words   [0:MEET_MAX];
 +  int          meet_hits    [3][3];
@@ -131,6 +133,10 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +  logic        kernel_traced [$];
 +  int          kernel_halts [$];
 +  logic [15:0] kernel_words [$];
++  logic        port_recording = 1'b0;
++  logic        port_ready [$];
++  logic        port_valid [$];
++  logic [31:0] port_data  [$];
 +
 +  // A halted, started core with bits 5:2 clear took a saturation halt, which
 +  // only a set flag allows.
@@ -144,12 +150,15 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +  // --------------------------------------------------------------------------
 +  // A test lists its cases with the status at each halt, worked by hand, and
 +  // run_test runs them after it. Each case runs as its script. The trace.hex
-+  // of a traced case gives the PC and the status at the end of every cycle of
-+  // every run, and each cycle after the first of a run is then probed from a
-+  // core reset: the script runs again up to that run, whose command carries
-+  // BREAK0 on the PC of the cycle, and the core must halt with the cycle's
-+  // status and bit 3. Every word that a probe pushes is checked against the
-+  // case's results, as the kernels push nothing that a halt changes.
++  // of a traced case gives the PC, the status and the push of every cycle of
++  // every run. While its script runs, host_ready and the result port are
++  // judged at every core_clk edge against the trace, and the status read at
++  // each halt against the status of the run's last cycle. Each cycle after
++  // the first of a run is then probed from a core reset: the script runs
++  // again up to that run, whose command carries BREAK0 on the PC of the
++  // cycle, and the core must halt with the cycle's status and bit 3. Every
++  // word that a probe pushes is checked against the case's results, as the
++  // kernels push nothing that a halt changes.
 +  //
 +  // The kernels are run from one place, since the simulator copies a task's
 +  // body to every call.
@@ -167,6 +176,100 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +        kernel_words.push_back(words[i]);
 +        kernel_halts[kernel_halts.size() - 1]++;
 +      end
++  endfunction
++
++  function automatic logic [31:0] trace_field(input int row, input int column);
++    return trace_words[TRACE_ROW*row+column][31:0];
++  endfunction
++
++  always @(negedge core_clk) begin : port_recorder
++    if (port_recording) begin
++      port_ready.push_back(host_ready);
++      port_valid.push_back(result_valid);
++      port_data.push_back(result_data);
++    end
++  end
++
++  // The edge that ends cycle 0 of a run is the one after which host_ready
++  // reads low, and the edge that ends the halting cycle the one after which it
++  // reads high again. With result_ready held high a word pushed at the end of
++  // cycle k is on the result port from the end of cycle k + 1 for one cycle.
++  function automatic void check_ports(input string name, input int rows, input int runs);
++    int          falls [$];
++    int          last  [$];
++    logic        ready [];
++    logic        valid [];
++    logic [31:0] data  [];
++    int          edges;
++    int          pushes;
++    int          run;
++    int          cycle;
++    int          index;
++    int          misses;
++    int          first_miss;
++
++    edges = port_ready.size();
++    for (int i = 1; i < edges; i++)
++      if (port_ready[i-1] === 1'b1 && port_ready[i] === 1'b0) falls.push_back(i);
++    check_equal({name, ": runs seen at host_ready"}, falls.size(), runs);
++    for (int n = 0; n < runs; n++) last.push_back(0);
++    for (int row = 0; row < rows; row++) last[int'(trace_field(row, 0))] = int'(trace_field(row, 1));
++
++    // the ports as the trace gives them
++    ready = new[edges];
++    valid = new[edges];
++    data  = new[edges];
++    foreach (ready[i]) begin
++      ready[i] = 1'b1;
++      valid[i] = 1'b0;
++      data[i]  = '0;
++    end
++    pushes = 0;
++    for (int n = 0; n < runs && n < falls.size(); n++)
++      for (int i = falls[n]; i < falls[n] + last[n] && i < edges; i++) ready[i] = 1'b0;
++    for (int row = 0; row < rows; row++) begin
++      run   = int'(trace_field(row, 0));
++      cycle = int'(trace_field(row, 1));
++      if (trace_field(row, 4) == 0) continue;
++      check_equal($sformatf("%s: run %0d cycle %0d push against results.hex", name, run, cycle),
++                  trace_field(row, 5), result_words[pushes][31:0]);
++      pushes++;
++      if (run >= falls.size()) continue;
++      index = falls[run] + cycle + RESULT_EDGES;
++      if (index >= edges) begin
++        fail($sformatf("%s: run %0d cycle %0d pushes after the recording ends", name, run, cycle));
++        continue;
++      end
++      valid[index] = 1'b1;
++      data[index]  = trace_field(row, 5);
++    end
++    check_equal({name, ": pushes of the trace"}, pushes, result_total);
++
++    // every recorded edge
++    misses     = 0;
++    first_miss = -1;
++    for (int i = 0; i < edges; i++)
++      if (port_ready[i] !== ready[i] || port_valid[i] !== valid[i] ||
++          (valid[i] && port_data[i] !== data[i])) begin
++        if (misses == 0) first_miss = i;
++        misses++;
++      end
++    if (misses > 0) begin
++      run   = -1;
++      cycle = 0;
++      foreach (falls[n])
++        if (first_miss >= falls[n]) begin
++          run   = n;
++          cycle = first_miss - falls[n];
++        end
++      fail($sformatf({"%s: %0d edges differ from the trace at the ports, first at the end of ",
++                      "run %0d cycle %0d: host_ready %b, result_valid %b, result_data %h, ",
++                      "expected %b, %b, %h"}, name, misses, run, cycle, port_ready[first_miss],
++                     port_valid[first_miss], port_data[first_miss], ready[first_miss],
++                     valid[first_miss], data[first_miss]));
++    end
++    $display("%s: %0d core_clk edges of %0d runs judged at the ports, %0d pushes", name, edges,
++             runs, pushes);
 +  endfunction
 +
 +  task automatic run_kernels();
@@ -194,28 +297,30 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +      rows = 0;
 +      runs = 0;
 +      if (kernel_traced[number]) begin
++        if (traffic != TRAFFIC_STEADY || result_hold)
++          fail($sformatf("%s: a traced case needs result_ready held high", name));
 +        for (int i = 0; i <= TRACE_MAX; i++) trace_words[i] = MISSING;
 +        $readmemh({case_folder(name), "trace.hex"}, trace_words);
-+        while (rows < TRACE_MAX / 4 && !trace_words[4*rows][32]) rows++;
-+        if (rows == 0 || trace_words[4*rows-1][32] || !trace_words[4*rows][32]) begin
-+          fail($sformatf("%s/trace.hex does not hold rows of four words", name));
++        while (rows < TRACE_MAX / TRACE_ROW && !trace_words[TRACE_ROW*rows][32]) rows++;
++        if (rows == 0 || trace_words[TRACE_ROW*rows-1][32] || !trace_words[TRACE_ROW*rows][32]) begin
++          fail($sformatf("%s/trace.hex does not hold rows of six words", name));
 +          $fatal(1, "case file incomplete");
 +        end
-+        runs = int'(trace_words[4*(rows-1)][31:0]) + 1;
++        runs = int'(trace_field(rows - 1, 0)) + 1;
 +      end
 +
 +      // the whole script, then a probe for each traced cycle
 +      probes = 0;
 +      for (int i = -1; i < rows; i++) begin
 +        if (i >= 0) begin
-+          run      = int'(trace_words[4*i][31:0]);
-+          cycle    = int'(trace_words[4*i+1][31:0]);
-+          pc       = trace_words[4*i+2][15:0];
-+          expected = trace_words[4*i+3][15:0] | ST_HALTED | ST_STOP_BREAK0;
++          run      = int'(trace_field(i, 0));
++          cycle    = int'(trace_field(i, 1));
++          pc       = 16'(trace_field(i, 2));
++          expected = 16'(trace_field(i, 3)) | ST_HALTED | ST_STOP_BREAK0;
 +          repeated = 1'b0;
 +          for (int j = 0; j < i; j++)
-+            if (int'(trace_words[4*j][31:0]) == run && trace_words[4*j+1][31:0] != 0 &&
-+                trace_words[4*j+2][15:0] == pc)
++            if (int'(trace_field(j, 0)) == run && trace_field(j, 1) != 0 &&
++                16'(trace_field(j, 2)) == pc)
 +              repeated = 1'b1;
 +          if (cycle == 0 || repeated) continue;
 +          core_reset_pulse();
@@ -224,7 +329,12 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +        arm_results();
 +        script_probe_run   = (i < 0) ? -1 : run;
 +        script_probe_break = ENABLE | pc;
++        port_ready.delete();
++        port_valid.delete();
++        port_data.delete();
++        port_recording = (i < 0) && kernel_traced[number];
 +        run_script(i < 0 ? name : $sformatf("%s probe of run %0d", name, run));
++        port_recording   = 1'b0;
 +        script_probe_run = -1;
 +
 +        if (i < 0) begin
@@ -241,6 +351,15 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +                commands++;
 +            check_equal({name, ": runs of the trace against the script's commands"}, runs,
 +                        commands);
++            check_ports(name, rows, runs);
++            check_equal({name, ": halts of the trace"}, script_halts.size(), runs);
++            for (int row = 0; row < rows; row++) begin
++              run = int'(trace_field(row, 0));
++              if ((row == rows - 1 || int'(trace_field(row + 1, 0)) != run) &&
++                  run < script_halts.size())
++                check_status($sformatf("%s run %0d, halt against the trace", name, run),
++                             script_halts[run], 16'(trace_field(row, 3)));
++            end
 +          end
 +        end else begin
 +          poll_halted(status, $sformatf("%s run %0d cycle %0d", name, run, cycle));
@@ -469,7 +588,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    // Main sequence
    // --------------------------------------------------------------------------
    // A run names one test or several, joined by plus signs, since the runs' own
-@@ -2628,8 +3005,14 @@
+@@ -2628,8 +3124,14 @@
          traffic = TRAFFIC_RANDOM;
          test_upper_ring_reset();
        end
@@ -484,7 +603,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    endtask
  
    initial begin
-@@ -2644,7 +3027,8 @@
+@@ -2644,7 +3146,8 @@
  
      split_tests(test_name);
      test_spans = 0;
