@@ -107,7 +107,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
          end
          default: begin
            fail($sformatf("%s: unknown step kind %0d", step, kind));
-@@ -2572,6 +2594,480 @@
+@@ -2572,6 +2594,483 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -213,7 +213,10 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
 +      if (port_ready[i-1] === 1'b1 && port_ready[i] === 1'b0) falls.push_back(i);
 +    check_equal({name, ": runs seen at host_ready"}, falls.size(), runs);
 +    for (int n = 0; n < runs; n++) last.push_back(0);
-+    for (int row = 0; row < rows; row++) last[int'(trace_field(row, 0))] = int'(trace_field(row, 1));
++    for (int row = 0; row < rows; row++) begin
++      run       = int'(trace_field(row, 0));
++      last[run] = int'(trace_field(row, 1));
++    end
 +
 +    // the ports as the trace gives them
 +    ready = new[edges];
@@ -588,7 +591,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    // Main sequence
    // --------------------------------------------------------------------------
    // A run names one test or several, joined by plus signs, since the runs' own
-@@ -2628,8 +3124,14 @@
+@@ -2628,8 +3127,14 @@
          traffic = TRAFFIC_RANDOM;
          test_upper_ring_reset();
        end
@@ -603,7 +606,7 @@ diff -ru a/tb/ranohira_dsp_tb.sv b/tb/ranohira_dsp_tb.sv
    endtask
  
    initial begin
-@@ -2644,7 +3146,8 @@
+@@ -2644,7 +3149,8 @@
  
      split_tests(test_name);
      test_spans = 0;
