@@ -108,4 +108,5 @@ record gives.
    r30   (work)   ECO 3    ECO        (n/a)      (n/a)   (n/a)     (n/a)     0      (n/a)          A_DOUT[54] 119.3 fF (r30_eco3_signoff)
    r30   (work)   ECO 3    ECO        (n/a)      (n/a)   (n/a)     1         (n/a)  (n/a)          wide rule: overflow (r30_eco3_signoff)
    r30   30b894d  ECO 3    sign-off   +0.152     0       +0.071    1         0      502,545        SIGNOFF PASS, recorded (r30_eco3_signoff)
+   r31   2d58ef7  ECO 3    bench      (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          function checks (r31_eco3_function_checks)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
