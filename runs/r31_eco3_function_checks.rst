@@ -22,19 +22,19 @@ lists them.
 
 .. table:: Table 1. Function checks of ECO 3
 
-   ==================================================  ======================================  =========
-   Command                                             Result                                  Time
-   ==================================================  ======================================  =========
-   ``make ECO=eco3 bench`` (sign-off's lock, design,   every check passes                      10 min 54 s
+   ==================================================  ============================================  ===========
+   Command                                             Result                                        Time
+   ==================================================  ============================================  ===========
+   ``make ECO=eco3 bench`` (sign-off's lock, design,   every check passes                            10 min 54 s
    bench, coverage and mutants)
-   ``make ECO=eco3 bench BENCH_CHECKS=lock,design,     every check passes (in CI too)          7 min 1 s
+   ``make ECO=eco3 bench BENCH_CHECKS=lock,design,     every check passes (in CI too)                7 min 1 s
    bench,coverage``
-   ``make ECO=eco3 seeded-faults``                     12 runs pass as the RTL stands, each    1 min 56 s
-                                                       of the four faults fails 4 to 8 of them
-   ``make ECO=eco3 cw-bit-check``                      no released table A word sets bit 54    1 s
-   ``make ECO=eco3 eco-cases``                         the derivative's 26 cases built again   8 s
+   ``make ECO=eco3 seeded-faults``                     12 runs pass as the RTL stands, and each of   1 min 56 s
+                                                       the four faults fails 4 to 8 of them
+   ``make ECO=eco3 cw-bit-check``                      no released table A word sets bit 54          1 s
+   ``make ECO=eco3 eco-cases``                         the derivative's 26 cases built again         8 s
                                                        unchanged, the 14 ECO 3 cases written
-   ==================================================  ======================================  =========
+   ==================================================  ============================================  ===========
 
 2 Cases and tests
 =================
