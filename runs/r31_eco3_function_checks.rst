@@ -27,8 +27,8 @@ lists them.
    ==================================================  ============================================  ===========
    ``make ECO=eco3 bench`` (sign-off's lock, design,   every check passes                            10 min 54 s
    bench, coverage and mutants)
-   ``make ECO=eco3 bench BENCH_CHECKS=lock,design,     every check passes (in CI too)                7 min 1 s
-   bench,coverage``
+   ``make ECO=eco3 bench`` with BENCH_CHECKS of        every check passes (in CI too)                7 min 1 s
+   lock, design, bench and coverage
    ``make ECO=eco3 seeded-faults``                     12 runs pass as the RTL stands, and each of   1 min 56 s
                                                        the four faults fails 4 to 8 of them
    ``make ECO=eco3 cw-bit-check``                      no released table A word sets bit 54          1 s
