@@ -109,4 +109,12 @@ record gives.
    r30   (work)   ECO 3    ECO        (n/a)      (n/a)   (n/a)     1         (n/a)  (n/a)          wide rule: overflow (r30_eco3_signoff)
    r30   30b894d  ECO 3    sign-off   +0.152     0       +0.071    1         0      502,545        SIGNOFF PASS, recorded (r30_eco3_signoff)
    r31   2d58ef7  ECO 3    bench      (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          function checks (r31_eco3_function_checks)
+   r32   2d58ef7  1.0      release    +0.649     0       +0.124    4         0      479,025        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  135 MHz  release    +0.319     0       +0.139    31        0      490,786        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  ECO 1    release    +0.628     0       +0.125    0         0      479,974        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  Compact  release    +0.250     0       +0.119    8         0      495,856        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  ECO 2    release    +0.250     0       +0.119    0         0      495,856        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  Low pow  release    +0.450     0       +0.118    3         0      485,145        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  Deep     release    +0.155     0       +0.071    17        0      502,545        release 1.7 (r32_release_1_7)
+   r32   2d58ef7  ECO 3    release    +0.152     0       +0.071    1         0      502,545        release 1.7 (r32_release_1_7)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

@@ -44,17 +44,17 @@ Section 16.4) and [ECO 3](doc/images/eco3_cells.png) (r30, Section 17.3).
 
 ## Status
 
-All seven configurations are signed off. Release run r29 at commit 51e1ab3,
-the commit of release 1.6, signed off every one from a clean checkout under
-the release bars with nothing open, and rebuilt release 1.5's six layouts and
-the deep-memory derivative's byte for byte (its Table 1 gives each DEF's
-sha256). The RTL is frozen at commit dddffe6, and `eco/` holds the patches
+All eight configurations are signed off. Release run r32 at commit 2d58ef7,
+the commit of release 1.7, signed off every one from a clean checkout under
+the release bars with nothing open, rebuilt release 1.6's seven layouts byte
+for byte and ECO 3's as recorded in run r30 (its Table 1 gives each DEF's
+sha256). ECO 3's own checks pass but the four-state reset check on its
+layout netlist, a listed miss that the derivative's layout shares (Open
+items). The RTL is frozen at commit dddffe6, and `eco/` holds the patches
 that make applies to a copy of it. The low-power revision's LEF equals release
 1.0's in size and every pin shape (integration notes, Section 16), and the
-deep-memory derivative has an abstract of its own (Section 17). ECO 3 gave
-SIGNOFF PASS with `--record` from a clean checkout (run r30 at 30b894d), with
-its own checks passing but the four-state reset check (Open items), and its
-release run is still to come.
+deep-memory derivative has an abstract of its own (Section 17), which ECO 3
+keeps byte for byte (Section 18).
 
 Table 2 gives the targets against the results of each configuration's recorded
 sign-off run, whose record holds its sign-off lines. Runs r09, r13 and r17
@@ -105,14 +105,16 @@ again.
 | 1.4 | 25bac0c | the spare pool and stream FIFO pin regions in the compact derivative (release 1.3's outline, pins and abstract), and metal-only ECO 2 | [r23](runs/r23_release_1_4.rst) |
 | 1.5 | 8c2becd | the low-power revision, and CI in three chains side by side | [r26](runs/r26_release_1_5.rst) |
 | 1.6 | 51e1ab3 | the deep-memory derivative with its guarded spare pool, CI in five chains, and a short README | [r29](runs/r29_release_1_6.rst) |
+| 1.7 | 2d58ef7 | metal-only ECO 3 (the saturation halt) on the derivative's spare pool, the spare listing of flip-flops and diodes, and spare flip-flops kept in the equivalence proof | [r32](runs/r32_release_1_7.rst) |
 
 The run records, pictures and figures that describe a release were committed
 after its commit, as were ECO 1's picture script, a change after 25bac0c that
 lets ECO 2's mapping and layout stage share one search (with the same DEF and
 netlist) and a rewording of the specification's Section 15.2 after 8c2becd. After
 51e1ab3 came the deep-memory derivative's documents, pictures and records and
-a liberty-compare option for a reference of another name. The
-[run table](runs/runs.rst) lists every run from r01 to r29.
+a liberty-compare option for a reference of another name, and after 2d58ef7
+ECO 3's release record and README status. The
+[run table](runs/runs.rst) lists every run from r01 to r32.
 
 ## Using it
 
