@@ -1263,6 +1263,15 @@ module ranohira_dsp_tb;
     expect_status(ST_HALTED | ST_RESUME_IGNORED, "after the core reset and a resume");
     core_cycles(200);
 
+    // Two commands written during a core reset. The HALT is in flight when the core arms, the
+    // START waits behind it, and neither is acted on.
+    core_reset_assert();
+    ring_write(REG_CONTROL, CMD_HALT);
+    ring_write(REG_CONTROL, CMD_START);
+    ring_cycles(pick(RANDOM_MAIN, 0, 3));
+    core_reset_release();
+    expect_status(ST_HALTED, "after a HALT and a START written during a core reset");
+
     // a full run afterwards
     load_program();
     write_run_registers();
