@@ -77,6 +77,11 @@ ifneq ($(words $(GRADE) $(ECO) $(DERIVATIVE)),$(words $(firstword $(GRADE) $(ECO
 $(error GRADE, ECO and DERIVATIVE cannot be combined: each builds its own configuration)
 endif
 
+# Every configuration takes eco/core_reset_rtl.patch first, which resets the
+# ring node's command sender with the core as well as with the ring. The
+# patches of a derivative or an ECO follow it.
+MEND_PATCHES := core_reset
+
 # ECO patches that give each derivative its function, and the ECO that its
 # sign-off goes on to
 DERIVATIVE_PATCHES_compact   := eco1
@@ -187,15 +192,16 @@ endef
 # =============================================================================
 # ECO sources
 # =============================================================================
-# The RTL, model and bench of an ECO or a derivative are the released files
-# with eco/NAME_*.patch applied, in a copy that is made again whenever the
-# content of either changes.
-PATCH_SET := $(if $(ECO),$(ECO_PATCHES_$(ECO)),$(if $(DERIVATIVE),$(DERIVATIVE_PATCHES_$(DERIVATIVE))))
+# The RTL, model and bench of every configuration are the frozen files with
+# eco/NAME_*.patch applied, in a copy in $(B)/src that is made again whenever
+# the content of either changes.
+CONFIG_PATCHES := $(if $(ECO),$(ECO_PATCHES_$(ECO)),$(if $(DERIVATIVE),$(DERIVATIVE_PATCHES_$(DERIVATIVE))))
 ifneq ($(DERIVATIVE),)
-ifeq ($(PATCH_SET),)
+ifeq ($(CONFIG_PATCHES),)
 $(error DERIVATIVE is $(DERIVATIVE), for which the Makefile names no patches)
 endif
 endif
+PATCH_SET := $(MEND_PATCHES) $(CONFIG_PATCHES)
 
 ifneq ($(PATCH_SET),)
 ECO_SRC        := $(B)/src
@@ -224,7 +230,7 @@ $(ECO_SRC)/%: $(ECO_SRC)/.copied ;
 # The ECO's case folders, tests/cases/$(ECO)_*, are written by its own
 # generator from the patched model. They are committed, and only the patched
 # bench reads them.
-ECO_GENERATOR := tests/cases/generate_$(lastword $(PATCH_SET)).py
+ECO_GENERATOR := tests/cases/generate_$(lastword $(CONFIG_PATCHES)).py
 
 .PHONY: eco-cases
 eco-cases: $(ECO_SRC)/.copied

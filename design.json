@@ -1,32 +1,32 @@
 {
   "top": "ranohira_dsp",
   "files": [
-    "rtl/ranohira_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/synchronizer.sv",
-    "rtl/reset_synchronizer.sv",
-    "rtl/program_ram.sv",
-    "rtl/table_ram.sv",
-    "rtl/bank_ram.sv",
-    "rtl/operand_select.sv",
-    "rtl/register_file.sv",
-    "rtl/alu_unit.sv",
-    "rtl/mac_multiplier.sv",
-    "rtl/mac_readout.sv",
-    "rtl/mac_unit.sv",
-    "rtl/load_store_unit.sv",
-    "rtl/execute_stage.sv",
-    "rtl/front_end.sv",
-    "rtl/run_control.sv",
-    "rtl/sample_fifo.sv",
-    "rtl/result_fifo.sv",
-    "rtl/host_loader.sv",
-    "rtl/command_sender.sv",
-    "rtl/command_receiver.sv",
-    "rtl/status_sender.sv",
-    "rtl/status_receiver.sv",
-    "rtl/ring_node.sv",
-    "rtl/ranohira_dsp.sv"
+    "build/src/rtl/ranohira_pkg.sv",
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/synchronizer.sv",
+    "build/src/rtl/reset_synchronizer.sv",
+    "build/src/rtl/program_ram.sv",
+    "build/src/rtl/table_ram.sv",
+    "build/src/rtl/bank_ram.sv",
+    "build/src/rtl/operand_select.sv",
+    "build/src/rtl/register_file.sv",
+    "build/src/rtl/alu_unit.sv",
+    "build/src/rtl/mac_multiplier.sv",
+    "build/src/rtl/mac_readout.sv",
+    "build/src/rtl/mac_unit.sv",
+    "build/src/rtl/load_store_unit.sv",
+    "build/src/rtl/execute_stage.sv",
+    "build/src/rtl/front_end.sv",
+    "build/src/rtl/run_control.sv",
+    "build/src/rtl/sample_fifo.sv",
+    "build/src/rtl/result_fifo.sv",
+    "build/src/rtl/host_loader.sv",
+    "build/src/rtl/command_sender.sv",
+    "build/src/rtl/command_receiver.sv",
+    "build/src/rtl/status_sender.sv",
+    "build/src/rtl/status_receiver.sv",
+    "build/src/rtl/ring_node.sv",
+    "build/src/rtl/ranohira_dsp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +56,7 @@
   "bench": {
     "top": "ranohira_dsp_tb",
     "files": [
-      "tb/ranohira_dsp_tb.sv"
+      "build/src/tb/ranohira_dsp_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -179,9 +179,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to $status_into_core
 # -----------------------------------------------------------------------------
 # Reset inputs
 # -----------------------------------------------------------------------------
-# Only paths from the raw ports are excepted. A port clears its synchronizer,
-# and every register of its domain in scan_mode. The release is timed from the
-# synchronizer output like any other path.
+# Only paths from the raw ports are excepted. core_rst_n clears one
+# synchronizer on core_clk and one on ring_clk, which holds the ring node's
+# command sender, and ring_rst_n one on ring_clk. In scan_mode each port
+# clears the registers behind its synchronizers directly. The release is timed
+# from the synchronizer outputs like any other path.
 
 # core_rst_n asserts asynchronously, so only its delay to the clears is bounded
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]

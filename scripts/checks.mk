@@ -170,8 +170,9 @@ held-word-proof: $(ECO_SRC_READY)
 # Equivalence with the frozen RTL
 # =============================================================================
 # The patched netlist is proved equal, register by register, to the patched
-# RTL and to the frozen RTL with the patched sample FIFO and host loader in
-# place of the frozen ones, which held-word-proof covers at their ports. A clock gate
+# RTL and to the frozen RTL with the command sender's reset patch, and with
+# the patched sample FIFO and host loader in place of the frozen ones, which
+# held-word-proof covers at their ports. A clock gate
 # that the frozen RTL lacks stands for the enable of the registers behind it.
 # With the pipeline gate enabled by running alone, the proof must not pass and
 # must name the PC among the points that differ, since its load in a taken
@@ -183,16 +184,20 @@ BAD_RTL      := $(FROZEN_EQUIV)/bad/rtl
 .PHONY: frozen-equiv
 
 frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY))
-	@test -n "$(filter low_power,$(PATCH_SET))" || { echo "frozen-equiv proves the low-power netlist against rtl/, so give DERIVATIVE=low_power"; exit 1; }
+	@test -n "$(filter low_power,$(PATCH_SET))" || { echo "frozen-equiv proves the low-power netlist against the frozen RTL, so give DERIVATIVE=low_power"; exit 1; }
 	$(MAKE) equiv NETLIST=$(SYNTH_OUT)
 	@rm -rf $(FROZEN_EQUIV) && mkdir -p $(FROZEN_EQUIV) $(BUILD)/logs
 
-# reference: the frozen files with the patched sample FIFO and host loader
+# reference: the frozen files with the reset patch, and the patched sample
+# FIFO and host loader
+	@cp -r rtl $(FROZEN_EQUIV)/
+	@for patch in $(foreach set,$(MEND_PATCHES),$(wildcard eco/$(set)_rtl.patch)); do \
+	    patch -p1 -s -d $(FROZEN_EQUIV) --no-backup-if-mismatch < $$patch || exit 1; done
 	@python3 -c 'import json, sys; \
-	    design = json.load(open("design.json")); \
-	    held = ["rtl/sample_fifo.sv", "rtl/host_loader.sv"]; \
-	    files = [name.replace("rtl/", "$(ECO_SRC)/rtl/") if name in held else name for name in design["files"]]; \
-	    sum(name in held for name in design["files"]) == len(held) or sys.exit("design.json lacks one of " + " ".join(held)); \
+	    design = json.load(open("$(DESIGN_JSON)")); \
+	    held = ["$(ECO_SRC)/rtl/sample_fifo.sv", "$(ECO_SRC)/rtl/host_loader.sv"]; \
+	    files = [name if name in held else name.replace("$(ECO_SRC)/rtl/", "$(FROZEN_EQUIV)/rtl/") for name in design["files"]]; \
+	    sum(name in held for name in design["files"]) == len(held) or sys.exit("$(DESIGN_JSON) lacks one of " + " ".join(held)); \
 	    json.dump({"top": design["top"], "files": files, "inc": design.get("inc", [])}, open("$(FROZEN_EQUIV)/reference.json", "w"), indent=2)'
 
 # patched netlist

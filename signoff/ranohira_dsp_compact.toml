@@ -41,13 +41,13 @@ sdc = ["constraints/shift.sdc"]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so each reset port clears its domain directly while shifting"
+reason = "scan_mode bypasses the reset synchronizers, so each reset port clears the registers behind them directly while shifting, core_rst_n also the ring node's command sender"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer on each clock whose registers it clears, so core_rst_n also through one on ring_clk that holds the ring node's command sender"
 
 [[crossing]]
 scheme = "synchroniser"
