@@ -184,9 +184,15 @@ check_placement
 set core_resets  [concat [pin_nets {u_run_control.*$_DFF*_P[PN]0*} RESET_B] \
                    [pin_nets {u_execute.*$_DFF*_P[PN]0*} RESET_B]]
 set payload_ties [pin_nets {u_status_sender.payload*$_DFF_P_} RESET_B]
-# The status copy takes the ring reset of its own registers. The ring node's
-# command sender has a reset of its own, which the core reset also asserts.
-set ring_resets  [pin_nets {u_ring_node.u_status_receiver.*$_DFF*_P[PN]0*} RESET_B]
+# The ring node's command sender has a reset of its own, which the core reset
+# also asserts, so its nets are no candidates for the status copy
+set sender_resets [pin_nets {u_ring_node.u_command_sender.*$_DFF*_P[PN]0*} RESET_B]
+set ring_resets   {}
+foreach net [pin_nets {u_ring_node.*$_DFF*_P[PN]0*} RESET_B] {
+  if {$net ni $sender_resets} {
+    lappend ring_resets $net
+  }
+}
 set scan_enables [pin_nets {*$_DFF_*} SCE]
 
 set flops {}

@@ -38,8 +38,9 @@ proc read_libraries {} {
 set constraint_suffix  ""
 set core_func_period   8.333
 # Die width and height (um) to keep, or empty to size the die from the
-# netlist at the starting utilization, as release 1.0 does
-set frozen_outline     {}
+# netlist at the starting utilization. Release 1.0's die was sized so at its
+# RTL freeze and is kept since, so that its pins and abstract stay.
+set frozen_outline     {1631.04 1164.24}
 
 # ----------------------------------------------------------------------------
 # Kit views

@@ -14,10 +14,12 @@ set view_name          ranohira_dsp_compact
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is sized at 70 % starting utilization, and the final layout
-# stands near 73 %
+# The outline was sized at 70 % starting utilization for the derivative's
+# release and is kept since, so that its pins and abstract stay. The final
+# layout stands near 73 %.
 set utilization        0.70
 set utilization_band   {0.68 0.80}
+set frozen_outline     {1426.08 1020.6}
 
 # Channels C1 and C2 narrow to 45 and 60 um, which gives the centre band
 # under table B 75 um back. Logic that the placer put into the channels

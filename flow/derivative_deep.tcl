@@ -25,6 +25,10 @@ set sram_masters {
 set channel_width      {45.0 60.0}
 set channel_blockage   soft
 
+# The outline as sized for the derivative's release, kept since, so that its
+# pins and abstract stay
+set frozen_outline     {1817.76 1300.32}
+
 # The stream FIFOs stand by their pins
 set pin_regions        {u_sample_fifo west u_result_fifo east}
 

@@ -6,12 +6,6 @@
 source [file join [file dirname [file normalize [info script]]] derivative_deep.tcl]
 
 # ----------------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------------
-# The derivative's outline, so that its pins and abstract stay
-set frozen_outline     {1817.76 1300.32}
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan_end_on_reset  1
