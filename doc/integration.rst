@@ -169,15 +169,17 @@ constrained with a minimum delay of 0 on every port.
 
 .. table:: Table 6. Port budgets in the functional mode
 
-   =====================  =========  =======  ============  ===========  ======
-   Ports                  Clock      Budget   Driver        Load         Edge
-   =====================  =========  =======  ============  ===========  ======
-   sample_*               core_clk   3.3 ns   sg13g2_buf_4  10 fF        west
-   result_*               core_clk   3.3 ns   sg13g2_buf_4  10 fF        east
-   host_*                 core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
-   ring_*                 ring_clk   18 ns    sg13g2_buf_4  20 fF        south
-   scan_*, resets         core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
-   =====================  =========  =======  ============  ===========  ======
+   ===================================  =========  =======  ============  ===========  ======
+   Ports                                Clock      Budget   Driver        Load         Edge
+   ===================================  =========  =======  ============  ===========  ======
+   sample_*                             core_clk   3.3 ns   sg13g2_buf_4  10 fF        west
+   result_*                             core_clk   3.3 ns   sg13g2_buf_4  10 fF        east
+   host_*                               core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
+   ring_in_*, ring_out_*                ring_clk   18 ns    sg13g2_buf_4  20 fF        south
+   scan_en, scan_mode, core_rst_n       core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
+   scan_in[6:0], scan_out[6:0]          core_clk   4.2 ns   sg13g2_buf_4  20 fF        south
+   scan_in[7], scan_out[7], ring_rst_n  ring_clk   4.2 ns   sg13g2_buf_4  20 fF        south
+   ===================================  =========  =======  ============  ===========  ======
 
 In the scan shift mode every port has 16 ns in and out, and the outputs drive
 20 fF. result_ready reaches the result output register's enable and the result

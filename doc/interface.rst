@@ -48,13 +48,17 @@ rising edge of core_clk at which valid and ready are both high. A sender
 holds valid and data until the word is transferred.
 
 * Sample port. sample_ready is registered. The core takes one word a cycle in
-  sustained flow when the program pops one a cycle.
+  sustained flow when the program pops one a cycle. A word taken at the end of
+  cycle t can be popped from cycle t + 2, and with no pops the port takes four
+  words before sample_ready falls.
 * Result port. result_valid and result_data come from an output register. The
   word moves at exactly the edge at which result_ready is high, and the
   register reloads from the result FIFO at that edge. An empty output register
   (result_valid low) loads from the FIFO without waiting for result_ready, so
-  up to five pushed words can wait in the core. Every pushed word appears
-  once, in push order. The core can send one word a cycle.
+  up to five pushed words can wait in the core. A word pushed at the end of
+  cycle t loads an empty output register at the end of cycle t + 1. Every
+  pushed word appears once, in push order. The core can send one word a
+  cycle.
 * Host port. host_ready is registered. It is high exactly while the core is
   halted and out of reset, and falls at the edge at which the core starts
   running. The loader takes one word a cycle.
@@ -93,13 +97,17 @@ the data banks bits 8:0 with one word an entry. The deep-memory derivative
 takes an eleventh index bit from header bit 7 (Section 8).
 
 The loader is busy from the header until its last data word is written, and
-while a word is in its registers. Otherwise it is idle.
+while a word is in its registers. Otherwise it is idle. A word taken at the
+end of cycle t is in the registers in cycle t + 1, and a data word is written
+at the end of it, so after the last data word the loader is idle from cycle
+t + 2.
 
 4 Register ring
 ===============
 
 The ring is a daisy chain of nodes on ring_clk. The node forwards every byte
-from ring_in to ring_out with one cycle of latency. A packet is three bytes
+from ring_in to ring_out with one cycle of latency. ring_out_data repeats
+ring_in_data of the cycle before, also while ring_in_valid is low. A packet is three bytes
 on consecutive cycles with ring_in_valid high: a header, data bits 7:0 and
 data bits 15:8. A cycle with ring_in_valid low ends any partial packet, which
 then has no effect on this node. After a ring reset the node frames and serves
@@ -118,7 +126,8 @@ packets from the third ring_clk cycle on (Section 6). Table 3 gives the header.
 
 The node serves a packet whose node field is 1 and whose done bit is 0. It
 forwards the header with done set. For a read it replaces both data bytes with
-the register's value. A write takes effect after the third byte. All other
+the register's value. It takes the value once, in the cycle of the data 7:0
+byte, and returns it in both bytes. A write takes effect after the third byte. All other
 packets pass unchanged. Table 4 is the register map.
 
 .. table:: Table 4. Ring registers
@@ -134,7 +143,9 @@ packets pass unchanged. Table 4 is the register map.
    5-7   (none)      R       read 0, writes ignored
    ====  ==========  ======  ========================================================
 
-Unused bits read 0. A write to CONTROL with another code sends no command.
+Unused bits read 0 and are ignored on write, so a CONTROL write takes its
+code from bits 2:0 alone. Writes to STATUS are ignored. A write to CONTROL
+with another code sends no command.
 The deep-memory derivative's addresses take bits 9:0 (Section 8).
 Ring reset clears START_ADDR, BREAK0, BREAK1 and the status copy.
 
@@ -213,11 +224,17 @@ in the new run. Table 8 gives the requests that meet a resume.
 A write to CONTROL makes a command in the ring node. The command crosses to
 core_clk as a four-phase request and acknowledge, each level through a
 two-flop synchronizer. Its payload is the command code, START_ADDR, BREAK0 and
-BREAK1 as they stand when the command is sent. The payload registers have no
-reset. They change only while the request and the synchronized acknowledge are
-both low, and they are captured on the receiver's rising request. The node
-holds one waiting command behind the one in flight. A newer command replaces
-the waiting one.
+BREAK1 as they stand when its request is raised, so a waiting command takes
+them as it leaves the node. The payload registers have no reset. They change
+only while the request and the synchronized acknowledge are both low, and they
+are captured on the receiver's rising request. The node holds one waiting
+command behind the one in flight. A newer command replaces the waiting one.
+
+On an idle node the core acts on a command within one ring_clk cycle and five
+core_clk cycles after the ring_clk edge that takes the third byte of its
+CONTROL write. The node sends the next command four to eight ring_clk cycles
+plus at most three core_clk cycles after the core acts. The ring's status copy
+is at most 14 ring_clk cycles older than the core's status word.
 
 The core acts on every command that it receives. It also loads its breakpoint
 addresses and enables from the payload of each one, so a breakpoint written on
@@ -277,7 +294,9 @@ The synchronizer releases the ring node two ring_clk cycles after ring_rst_n
 rises. Cycles after a ring reset are counted by the rising edges of ring_clk
 at which ring_rst_n is high: cycle n ends with the n-th such edge, and a byte
 on ring_in in cycle n is taken at that edge. Table 7 gives the node's
-behaviour in each cycle.
+behaviour in each cycle. Cycles after a core reset are counted the same way
+on core_clk. host_ready and sample_ready rise at the end of cycle 3, so the
+first host word or sample is taken at the end of cycle 4.
 
 .. table:: Table 7. Ring node after a ring reset
 
@@ -326,6 +345,9 @@ resource.
    Start or resume while the loader is busy           refused, refused flag set, loader unchanged
    Start while the last host word is in the loader    refused (the loader is busy)
    Host word in the cycle a start is taken            it is a header or is discarded, never a write
+   LOAD taken in cycle L while a host word is in the  a data word taken at the end of cycle L - 1 is dropped with
+   loader                                             the transfer, and a word taken at the end of cycle L is the
+                                                      first header
    Ring command during a core reset                   acknowledged without action when the core arms
    Ring command during a ring reset                   lost with the ring's registers
    Second command while one is in flight              waits in the node; a third replaces it

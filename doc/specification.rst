@@ -426,9 +426,11 @@ A_DLY tied to 1. Table 10 lists them.
 
 Each SRAM's chip enable is the pipeline's request without the freeze, or the
 loader's write. The loader writes with the read enable low, so the SRAM output
-keeps the last word that the pipeline read. A host write to the program or
-tables while halted does not change words already fetched. Only a start
-refetches. Every SRAM output goes to one register and to nothing else.
+keeps the last word that the pipeline read. A host write while halted
+reaches the program word at the PC and the table words of the instructions in
+F1 to F3, which are read after it (Table 1). Words in later stages keep what
+was read. Only a start refetches. Every SRAM output goes to one register and
+to nothing else.
 
 The contents of all five SRAMs are undefined after core_rst_n is asserted.
 The registers that drive each SRAM's address, chip enable and write enable
