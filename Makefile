@@ -598,6 +598,7 @@ own-checks: $(FINAL).def
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) capture-check || status=1; \
 	$(MAKE) core-reset-standin || status=1; \
+	$(MAKE) core-reset-window || status=1; \
 	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(ECO_NETLIST) || status=1; \
 	    $(MAKE) seeded-faults || status=1;) \
 	$(if $(filter deep_b,$(DERIVATIVE)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(FINAL).odb || status=1;) \
@@ -625,8 +626,9 @@ ci-flow:
 
 # The test command of the repository, in chains that share no build folder
 # and run side by side: release 1.0's bench, whose bench is locked, without
-# mutants, the stand-in for its listed core_reset miss, its status capture
-# check and its flow through global placement, then ECO 1's bench with coverage, capture check, sample FIFO
+# mutants, the stand-in for its listed core_reset miss, the bench of ring
+# commands around a core reset, its status capture check and its flow through
+# global placement, then ECO 1's bench with coverage, capture check, sample FIFO
 # word proof, synthesis and netlist, proved equal to its patched RTL; the
 # compact derivative's flow with its spare pool, ECO 2's bench with coverage
 # and ECO 2 mapped onto the pool of the derivative's placed database and
@@ -654,6 +656,7 @@ timed-%:
 ci-release:
 	$(MAKE) -j1 bench BENCH_CHECKS=lock,design,bench
 	$(MAKE) -j1 core-reset-standin
+	$(MAKE) -j1 core-reset-window
 	$(MAKE) -j1 capture-check
 	$(MAKE) -j1 ci-flow
 	$(MAKE) -j1 ECO=eco1 bench BENCH_CHECKS=lock,design,bench,coverage

@@ -107,18 +107,32 @@ reset's effect in full.
    Port        Domain    Assertion and release            Effect
    ==========  ========  ===============================  ====================================================
    core_rst_n  core_clk  low active; asserted at any      pipeline, FIFOs, loader and the core's crossing ends
-                         time, released through a two-    cleared; the core comes out halted with its loader
-                         flop synchronizer; at least      closed; host_ready, sample_ready and result_valid
-                         three ring_clk cycles low        low while in reset; SRAM contents undefined after
-                                                          it, so the host reloads what a program uses
-   ring_rst_n  ring_clk  as core_rst_n                    ring node, its registers, waiting command and status
-                                                          copy cleared; ring_out_valid low while in reset;
+                         time, released through two-flop  cleared, and the ring node's command sender with its
+                         synchronizers on core_clk and    waiting command; the core comes out halted with its
+                         on ring_clk; at least three      loader closed; host_ready, sample_ready and
+                         ring_clk cycles low              result_valid low while in reset; SRAM contents
+                                                          undefined after it, so the host reloads what a
+                                                          program uses
+   ring_rst_n  ring_clk  as core_rst_n, through one       ring node, its registers, waiting command and status
+                         synchronizer on ring_clk         copy cleared; ring_out_valid low while in reset;
                                                           the core keeps running
    ==========  ========  ===============================  ====================================================
 
 Either reset may be asserted alone. Neither creates a command, a status change
-or a transfer in the other domain. In scan_mode both synchronizers are
+or a transfer in the other domain. In scan_mode the synchronizers are
 bypassed, so the reset ports act directly.
+
+A command written on the ring during a core reset is dropped, and so is one
+that waits in the node when the core reset asserts. The node's command sender
+leaves reset two ring_clk cycles after core_rst_n rises, so a CONTROL write
+whose third byte arrives in those two cycles is dropped too, and one in the
+third cycle may be. The ring master therefore ends its first CONTROL write
+after a core reset in the fourth ring_clk cycle or later, counting the rising
+edges of ring_clk at which core_rst_n is high. The node still serves a
+dropped write with done set, so a master that must know reads STATUS (bit 8
+after a LOAD). core_clk must run when core_rst_n rises, so that the core's
+receiver arms within six core_clk cycles, before the node can send a command.
+The interface specification (Section 6) gives the rule in full.
 
 5 Register ring
 ===============
@@ -190,7 +204,9 @@ FIFO's pop without a boundary register.
 
 scan_en and scan_mode are 0 in functional use. For shift, both are 1.
 scan_en selects the scan input of every flip-flop and opens every clock gate
-through its test enable. scan_mode bypasses the reset synchronizers. Table 7
+through its test enable. scan_mode bypasses the reset synchronizers, so both
+reset ports are held high while shifting. core_rst_n then clears the ring
+node's command sender on chain 7 as well as the core's registers. Table 7
 gives the chains.
 
 .. table:: Table 7. Scan chains

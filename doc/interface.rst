@@ -233,8 +233,12 @@ command behind the one in flight. A newer command replaces the waiting one.
 On an idle node the core acts on a command within one ring_clk cycle and five
 core_clk cycles after the ring_clk edge that takes the third byte of its
 CONTROL write. The node sends the next command four to eight ring_clk cycles
-plus at most three core_clk cycles after the core acts. The ring's status copy
-is at most 14 ring_clk cycles older than the core's status word.
+plus at most three core_clk cycles after the core acts. While the core is out
+of reset, the ring's status copy is at most 14 ring_clk cycles older than the
+core's status word. The node is not idle in the first four ring_clk cycles
+after a core or ring reset, because its command sender arms only then, so a
+command that the sender takes in cycle 3 or 4 is sent at the end of cycle 5
+(Section 6).
 
 The core acts on every command that it receives. It also loads its breakpoint
 addresses and enables from the payload of each one, so a breakpoint written on
@@ -268,21 +272,38 @@ is acknowledged without being acted on. The status receiver captures a request
 that is high when it arms, because the status payload is always the current
 state. While the core is in reset its status sender is held, so the ring's
 status copy keeps its last value until the first transfer after the reset.
+The command sender is reset by the core reset as well as by the ring reset
+(Section 6).
 
 6 Resets of one domain
 ======================
 
-core_rst_n and ring_rst_n are asserted asynchronously and released through a
-two-flop synchronizer in their own domain. Each must be held low for at least
-three ring_clk cycles. In scan_mode the synchronizers are bypassed.
+core_rst_n and ring_rst_n are asserted asynchronously and released through
+two-flop synchronizers: core_rst_n through one on core_clk and one on
+ring_clk, and ring_rst_n through one on ring_clk. Each must be held low for at
+least three ring_clk cycles. In scan_mode the synchronizers are bypassed.
 
 A core reset alone clears the pipeline, the FIFOs, the loader and the core's
 crossing ends. The core comes out halted, with its loader closed. The ring
-keeps running and forwarding. A command in flight during the core reset is
-acknowledged without action when the core's receiver arms. The ring's status
-copy is refreshed by the next status transfer. The SRAM contents are undefined
-after the reset (Ranohira-DSP core specification, Section 8), so the host
-reloads every memory that the next program uses before it sends START.
+keeps running and forwarding. Through its synchronizer on ring_clk the core
+reset also clears the ring node's command sender, so the request in flight
+falls and a waiting command is dropped. The sender stays in reset until two
+ring_clk cycles after core_rst_n rises, counted as for a ring reset below with
+core_rst_n in place of ring_rst_n. A CONTROL write whose third byte is taken
+while core_rst_n is low or in cycle 1 or 2 sends no command. One taken in
+cycle 3 may send none, because the synchronizer sees core_rst_n rise up to one
+core_clk period after the port (the bound on that path), and one taken in
+cycle 4 or later is acted on. The packet itself is forwarded and served as in
+Section 4, with done set, so writes to START_ADDR, BREAK0 and BREAK1 take
+effect, and done does not show whether a command was sent. A master that needs
+to know reads STATUS, for example bit 8 after a LOAD. This timing assumes that
+core_clk runs when core_rst_n rises: the core's command receiver must arm
+within six core_clk cycles, before the node sends its first command at the end
+of cycle 5, or that command is acknowledged without action (Section 5). The
+ring's status copy is refreshed by the next status transfer. The SRAM contents
+are undefined after the reset (Ranohira-DSP core specification, Section 8), so
+the host reloads every memory that the next program uses before it sends
+START.
 
 A ring reset alone clears the ring node, its registers, its waiting command and
 its status copy, and drops its requests. The core keeps running, and the SRAMs
@@ -348,7 +369,9 @@ resource.
    LOAD taken in cycle L while a host word is in the  a data word taken at the end of cycle L - 1 is dropped with
    loader                                             the transfer, and a word taken at the end of cycle L is the
                                                       first header
-   Ring command during a core reset                   acknowledged without action when the core arms
+   CONTROL write during a core reset, or taken in     no command is sent, and a command that waits in the node
+   ring_clk cycle 1 or 2 after core_rst_n rises       when the core reset asserts is dropped; in cycle 3 one may
+                                                      be sent or not, and from cycle 4 on it is (Section 6)
    Ring command during a ring reset                   lost with the ring's registers
    Second command while one is in flight              waits in the node; a third replaces it
    Breakpoint during a freeze                         fires when the freeze ends and the PC is loaded

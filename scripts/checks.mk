@@ -139,6 +139,30 @@ core-reset-standin: $(ECO_SRC_READY)
 	@echo "without the core reset patch: fails at the status read after the HALT and START, as expected"
 
 # =============================================================================
+# Ring commands around a core reset
+# =============================================================================
+# A directed bench at the ports: CONTROL writes before, during and after a
+# core reset, with the release at 16 phases of ring_clk, each judged by the
+# interface specification (Section 6, Table 8). It runs on the
+# configuration's RTL, and make core-reset-window WINDOW_RTL=rtl runs it on
+# the frozen RTL without the reset patch, where it must fail.
+WINDOW_BENCH := tests/reset/core_reset_window_tb.sv
+WINDOW_RTL   ?= $(ECO_SRC)/rtl
+WINDOW_LOG    = $(B)/window/$(subst /,_,$(WINDOW_RTL)).log
+
+.PHONY: core-reset-window
+
+core-reset-window: $(ECO_SRC_READY)
+	@test -f $(WINDOW_BENCH) || { echo "$(WINDOW_BENCH) is missing, so the window bench cannot run"; exit 1; }
+	@mkdir -p $(BUILD)/window
+	@SIM=$(SIM) python3 tools/simulate.py --top core_reset_window_tb --untimed \
+	    $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(patsubst $(ECO_SRC)/rtl/%,$(WINDOW_RTL)/%,$(RTL_FILES)) \
+	    $(WINDOW_BENCH) > $(WINDOW_LOG) 2>&1 || true
+	@grep -E '^(case|BENCH)' $(WINDOW_LOG) | tail -n 12
+	@grep -q '^BENCH PASS$$' $(WINDOW_LOG) && ! grep -q 'BENCH FAIL' $(WINDOW_LOG) || \
+	    { echo "the window bench fails on $(WINDOW_RTL), see $(WINDOW_LOG)"; exit 1; }
+
+# =============================================================================
 # Sample FIFO word register proof
 # =============================================================================
 # The sample FIFO with its word register unreset is proved equal to the RTL at
