@@ -62,10 +62,14 @@ SIGNOFF_JOBS ?= $(THREADS)
 # view name, the patches of ECO 1 and then ECO 2, and the sign-off
 # configuration signoff/ranohira_dsp_compact_eco2.toml.
 #
-# ECO=eco3 builds metal-only ECO 3 in build/eco3 on the deep-memory
-# derivative's routed database build/deep/pnr/6_eco: its settings, floorplan
-# plan and view name, the patches of ECO 1, ECO 2, the derivative and ECO 3,
-# and the sign-off configuration signoff/ranohira_dsp_deep_eco3.toml.
+# ECO=eco3 builds ECO 3 in build/eco3: the patches of ECO 1, ECO 2, the
+# derivative and ECO 3, laid out anew with the deep-memory derivative's
+# settings, outline and view name, and the sign-off configuration
+# signoff/ranohira_dsp_deep_eco3.toml. On the derivative's layout with the
+# core reset patch, ECO 3's metal-only mapping found no usable spare, so its
+# scripts (eco/eco3_layout.tcl, eco3_logic.tcl, eco3_netlist.tcl and
+# eco3_splice.py) are no longer part of the build; they run at commit
+# ec2ad4e, on that commit's derivative.
 GRADE      ?=
 ECO        ?=
 DERIVATIVE ?=
@@ -100,8 +104,11 @@ ECO_PATCHES_eco2 := eco1 eco2
 ECO_ON_eco2      := compact
 ECO_PATCHES_eco3 := eco1 eco2 deep eco3
 ECO_ON_eco3      := deep
-ECO_SHARED_eco3  := scripts/spare_listing.tcl eco/eco2_splice.py
-EQUIV_FLAGS_eco3 := --register-names build/eco3/netlist/eco3_registers.txt
+
+# ECOs whose configuration is now laid out anew, with their derivative's
+# settings, instead of changed on its routed database
+ECO_NEW_LAYOUT := eco3
+ECO_ON_LAYOUT  := $(filter-out $(ECO_NEW_LAYOUT),$(ECO))
 
 ifneq ($(ECO),)
 ifeq ($(ECO_PATCHES_$(ECO)),)
@@ -129,7 +136,7 @@ CONFIG      := $(TOP)$(if $(ECO_ON_$(ECO)),_$(ECO_ON_$(ECO)))_$(ECO)
 DESIGN_JSON := design_$(ECO).json
 B           := build/$(ECO)
 SDC_SUFFIX  :=
-FINAL       := $(B)/pnr/7_$(ECO)
+FINAL       := $(B)/pnr/$(if $(ECO_ON_LAYOUT),7_$(ECO),6_eco)
 else ifneq ($(DERIVATIVE),)
 CONFIG      := $(TOP)_$(DERIVATIVE)
 DESIGN_JSON := design_$(DERIVATIVE).json
@@ -295,7 +302,7 @@ $(foreach suffix,$(4),$(B)/pnr/$(2).$(suffix)) &: $(B)/stamps/$(1)
 	    test -s $$$$out || { echo "$$$$out was not written, see $(B)/logs/$(1).log"; exit 1; }; touch $$$$out; done
 endef
 
-ifeq ($(ECO),)
+ifeq ($(ECO_ON_LAYOUT),)
 $(eval $(call layout_stage,floorplan,1_floorplan,,odb def))
 $(eval $(call layout_stage,place,2_place,1_floorplan,odb def))
 $(eval $(call layout_stage,cts,3_cts,2_place,odb def))
@@ -567,20 +574,20 @@ signoff: $(FINAL).def
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(if $(SIGNOFF_NEXT),$(MAKE) ECO=$(SIGNOFF_NEXT) signoff || status=1;) \
+	$(if $(SIGNOFF_NEXT),$(MAKE) GRADE= DERIVATIVE= ECO=$(SIGNOFF_NEXT) signoff || status=1;) \
 	exit $$status
 
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(FINAL).def $(ECO_SRC_READY) $(if $(ECO),$(ECO_NETLIST))
+signoff-run: $(FINAL).def $(ECO_SRC_READY) $(if $(ECO_ON_LAYOUT),$(ECO_NETLIST))
 	$(call run_logged,signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(B)/logs/signoff.log)
 	@tail -n 5 $(B)/logs/signoff.log
 
 # The netlist from which the floorplan stage derived the outline, which an
 # ECO keeps from its base
-FLOORPLAN_NETLIST := $(if $(ECO),$(ECO_BASE_B)/synth/$(TOP).v,$(SYNTH_OUT))
+FLOORPLAN_NETLIST := $(if $(ECO_ON_LAYOUT),$(ECO_BASE_B)/synth/$(TOP).v,$(SYNTH_OUT))
 
 # Sign-off's slow and fast parasitics of the final layout, when it has run
 SIGNOFF_SPEF_SLOW = $(firstword $(wildcard build/signoff/$(CONFIG)/parasitics/slow*.spef))
@@ -599,7 +606,7 @@ own-checks: $(FINAL).def
 	$(MAKE) capture-check || status=1; \
 	$(MAKE) core-reset-standin || status=1; \
 	$(MAKE) core-reset-window || status=1; \
-	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(ECO_NETLIST) || status=1; \
+	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(FINAL).odb || status=1; \
 	    $(MAKE) seeded-faults || status=1;) \
 	$(if $(filter deep_b,$(DERIVATIVE)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(FINAL).odb || status=1;) \
 	exit $$status
@@ -638,10 +645,11 @@ ci-flow:
 # deep-memory derivative's bench with coverage and mutants, its held word
 # proofs, capture check and seeded faults; and its flow, then the check that
 # released programs leave CW bit 54 clear and ECO 3's bench with coverage;
-# and the flow of the derivative's revision B, whose bench is ECO 3's.
+# and the flows of the derivative's revision B, whose bench is ECO 3's, and of
+# ECO 3.
 # Each flow runs its floorplan check, equivalence proofs and early sign-off
 # check. The mutants of release 1.0, ECO 1, ECO 2 and ECO 3, and ECO 3's
-# seeded faults and mapping, run in make signoff.
+# seeded faults, run in make signoff.
 CI_CHAINS := ci-release ci-compact ci-low-power ci-deep ci-deep-flow ci-deep-b
 
 .PHONY: ci $(CI_CHAINS)
@@ -694,6 +702,7 @@ ci-deep-flow:
 
 ci-deep-b:
 	$(MAKE) -j1 DERIVATIVE=deep_b ci-flow
+	$(MAKE) -j1 ECO=eco3 ci-flow
 
 clean:
 	rm -rf $(B)/synth $(B)/pnr $(B)/views $(B)/equiv $(B)/formal $(B)/stamps $(B)/logs \

@@ -625,11 +625,11 @@ unknown after reset. Every scan flop is a reset type, and a register without
 a reset has RESET_B tied high, so a flop counts as reset when no tie cell
 holds its RESET_B, directly or through buffers. The layout setting
 scan_end_on_reset makes the scan stitch end every chain on such a flop that
-is not a spare, and the floorplan check then fails any other chain end. The
-released layouts keep the setting off, so that they rebuild byte for byte,
-and the check only notes their chain ends. Those of the deep-memory
-derivative and ECO 3 end chain 2 on the status sender's payload[13] and
-chain 6 on a spare flip-flop (run r33). Every register group with an enable has a clock gate (sg13g2_slgcp_1
+is not a spare, and the floorplan check then fails any other chain end. Every
+configuration sets it. Where it is off, the check only notes the chain ends.
+The layouts of releases 1.6 to 1.8 of the deep-memory derivative and ECO 3
+were stitched with it off and ended chain 2 on the status sender's
+payload[13] and chain 6 on a spare flip-flop (run r33). Every register group with an enable has a clock gate (sg13g2_slgcp_1
 behind a wrapper), whose test enable is scan_en. Shift runs at 25 MHz. In
 scan_mode the reset synchronizers are bypassed, so that the reset ports act
 directly.

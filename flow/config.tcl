@@ -132,9 +132,9 @@ set ring_clock_port    ring_clk
 # A chain never ends on the first flop of a synchronizer
 set sync_first_stage_patterns {*first_stage*}
 
-# Chains of new layouts end on a reset flop that is not a spare, so that no
-# scan_out is unknown after reset. Released layouts keep their chains.
-set scan_end_on_reset  0
+# Every chain ends on a reset flop that is not a spare, so that no scan_out
+# is unknown after reset
+set scan_end_on_reset  1
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -6,11 +6,6 @@
 source [file join [file dirname [file normalize [info script]]] derivative_deep.tcl]
 
 # ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-set scan_end_on_reset  1
-
-# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 # The grid clusters reach neither the middle output pins of table A nor

@@ -169,7 +169,7 @@ clock-compare:
 
 # make route-overflow gives the overflow of each global route in the route
 # stage's log, or in an ECO stage's log where it routes globally
-ROUTE_LOG ?= $(B)/logs/$(if $(ECO),eco,route).log
+ROUTE_LOG ?= $(B)/logs/$(if $(ECO_ON_LAYOUT),eco,route).log
 
 .PHONY: route-overflow
 

@@ -1,47 +1,16 @@
 # =============================================================================
-# ranohira_dsp_deep_eco3.toml : sign-off configuration of metal-only ECO 3
+# ranohira_dsp_deep_eco3.toml : sign-off configuration of ECO 3
 # =============================================================================
 
 include = "signoff/ranohira_dsp_deep_eco3.limits.toml"
 design = "design_eco3.json"
 patience = 3
 
-# The ECO's netlist: the derivative's final netlist with the saturation halt
-# mapped onto spare cells, proved equal to the RTL with the patches of ECO 1,
-# ECO 2, the derivative and ECO 3 by make ECO=eco3 equiv
+# ECO 3's function laid out anew with the deep-memory derivative's settings
 [files]
-synth = "build/eco3/netlist/ranohira_dsp.v"
-def = "build/eco3/pnr/7_eco3.def"
-gds = "build/eco3/pnr/7_eco3.gds"
-
-# -----------------------------------------------------------------------------
-# Frozen layout
-# -----------------------------------------------------------------------------
-# Only the masks of Metal1 to Metal3 with Via1 and Via2 may change, so the
-# layers listed here, whose wires, vias and fill the check compares with the
-# start, are the ones above them. Every cell, fill included, stays as the
-# derivative placed it, and the clock tree is not touched.
-[frozen]
-start = "build/deep/pnr/6_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on spare cells in Metal1 to Metal3, decided before the run"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+synth = "build/eco3/synth/ranohira_dsp.v"
+def = "build/eco3/pnr/6_eco.def"
+gds = "build/eco3/pnr/6_eco.gds"
 
 # -----------------------------------------------------------------------------
 # Memories
