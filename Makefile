@@ -57,19 +57,21 @@ SIGNOFF_JOBS ?= $(THREADS)
 # the sign-off configuration signoff/ranohira_dsp_deep_b.toml. Its views
 # keep the derivative's name, ranohira_dsp_deep.
 #
-# ECO=eco2 builds metal-only ECO 2 in build/eco2 on the compact derivative's
-# routed database build/compact/pnr/6_eco: its settings, floorplan plan and
-# view name, the patches of ECO 1 and then ECO 2, and the sign-off
-# configuration signoff/ranohira_dsp_compact_eco2.toml.
+# ECO=eco2 builds ECO 2 in build/eco2: the patches of ECO 1 and then ECO 2,
+# laid out anew with the compact derivative's settings, outline and view
+# name, and the sign-off configuration signoff/ranohira_dsp_compact_eco2.toml.
 #
 # ECO=eco3 builds ECO 3 in build/eco3: the patches of ECO 1, ECO 2, the
 # derivative and ECO 3, laid out anew with the deep-memory derivative's
 # settings, outline and view name, and the sign-off configuration
-# signoff/ranohira_dsp_deep_eco3.toml. On the derivative's layout with the
-# core reset patch, ECO 3's metal-only mapping found no usable spare, so its
-# scripts (eco/eco3_layout.tcl, eco3_logic.tcl, eco3_netlist.tcl and
-# eco3_splice.py) are no longer part of the build; they run at commit
-# ec2ad4e, on that commit's derivative.
+# signoff/ranohira_dsp_deep_eco3.toml.
+#
+# ECO 2 and ECO 3 were metal-only changes on their derivatives' spare cells.
+# On the derivatives' layouts with the core reset patch their mappings found
+# no usable spares, so their scripts (eco/eco2_layout.tcl, eco2_logic.tcl,
+# eco2_netlist.tcl, eco2_splice.py and ECO 3's of the same names) are no
+# longer part of the build. They run at commit ec2ad4e, on that commit's
+# derivatives.
 GRADE      ?=
 ECO        ?=
 DERIVATIVE ?=
@@ -107,7 +109,7 @@ ECO_ON_eco3      := deep
 
 # ECOs whose configuration is now laid out anew, with their derivative's
 # settings, instead of changed on its routed database
-ECO_NEW_LAYOUT := eco3
+ECO_NEW_LAYOUT := eco2 eco3
 ECO_ON_LAYOUT  := $(filter-out $(ECO_NEW_LAYOUT),$(ECO))
 
 ifneq ($(ECO),)
@@ -332,7 +334,6 @@ eco-netlist: $(ECO_NETLIST)
 
 eco: $(FINAL).def
 
-ifeq ($(ECO),eco1)
 # -----------------------------------------------------------------------------
 # Functional ECO 1 on release 1.0's routed database
 # -----------------------------------------------------------------------------
@@ -378,51 +379,13 @@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/e
 	@for out in $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt; do \
 	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
 
-else
-# -----------------------------------------------------------------------------
-# Metal-only ECOs 2 and 3 on a derivative's routed database
-# -----------------------------------------------------------------------------
-# The change is mapped onto the spare cells of the derivative's pool. The
-# mapping runs on the final database, or in CI on the placed one
-# (ECO_NETLIST_DB=build/compact/pnr/2_place.odb for ECO 2), and its netlist
-# is proved equal to the patched RTL.
-ECO_NETLIST_DB     ?= $(ECO_BASE).odb
-ECO_NETLIST_INPUTS := $(ECO_NETLIST_DB) eco/$(ECO)_netlist.tcl eco/$(ECO)_logic.tcl flow/config.tcl \
-                      flow/derivative_$(LAYOUT_DERIVATIVE).tcl tools/tools.mk $(ECO_SHARED_$(ECO))
 
-$(B)/stamps/eco_netlist: $(ECO_NETLIST_INPUTS) FORCE
-	$(call stamp,$(ECO_NETLIST_INPUTS),$(TOOL_VERSIONS))
-
-$(ECO_NETLIST): $(B)/stamps/eco_netlist
-	@mkdir -p $(BUILD)/netlist
-	$(call run_logged,IN_DB=$(ECO_NETLIST_DB) OUT_NETLIST=$@ REPORT_DIR=$(B)/netlist $(PNR_RUN) eco/$(ECO)_netlist.tcl,$(B)/logs/eco_netlist.log)
-	@test -s $@ || { echo "$@ was not written, see $(B)/logs/eco_netlist.log"; exit 1; }
-
-ECO_LAYOUT_INPUTS := $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE_B)/pnr/scan_chains.txt \
-                     $(ECO_LAYOUT) eco/$(ECO)_logic.tcl $(wildcard eco/$(ECO)_*.py) $(CONSTRAINTS) flow/config.tcl \
-                     flow/derivative_$(LAYOUT_DERIVATIVE).tcl flow/gds_merge.py tools/tools.mk $(ECO_SHARED_$(ECO))
-
-$(B)/stamps/eco_layout: $(ECO_LAYOUT_INPUTS) FORCE
-	@test -f $(ECO_LAYOUT) || { echo "$(ECO_LAYOUT) is missing, so the ECO stage cannot run"; exit 1; }
-	$(call stamp,$(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(THREADS))
-
-# The spare flip-flops were stitched with the base layout, so the chains stay
-$(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt &: $(B)/stamps/eco_layout
-	@mkdir -p $(BUILD)/pnr/report/$(FINAL_STAGE)
-	$(call run_logged,IN_DB=$(ECO_BASE).odb IN_DEF=$(ECO_BASE).def SDC=$(FLOW_SDC) FUNC_SDC=$(FUNC_SDC) \
-	    OUT_PREFIX=$(FINAL) REPORT_DIR=$(B)/pnr/report/$(FINAL_STAGE) $(PNR_RUN) $(ECO_LAYOUT),$(B)/logs/eco.log)
-	cp $(ECO_BASE_B)/pnr/scan_chains.txt $(B)/pnr/scan_chains.txt
-	@for out in $(FINAL).odb $(FINAL).def $(FINAL).gds $(B)/pnr/scan_chains.txt; do \
-	    test -s $$out || { echo "$$out was not written, see $(B)/logs/eco.log"; exit 1; }; touch $$out; done
-endif
-
-# The ECO's cells in red on its base layout, and for a metal-only ECO the
-# cells that it rewired in orange
+# The ECO's cells in red on its base layout
 ECO_MAP_IMAGE ?= doc/images/$(ECO)_cells.png
 
 .PHONY: eco-map
 eco-map: $(FINAL).def $(ECO_BASE).def
-	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE) $(if $(filter eco2 eco3,$(ECO)),--rewired)
+	python3 scripts/eco_map.py $(ECO_BASE).def $(FINAL).def --image $(ECO_MAP_IMAGE)
 endif
 
 # =============================================================================
@@ -638,8 +601,7 @@ ci-flow:
 # global placement, then ECO 1's bench with coverage, capture check, sample FIFO
 # word proof, synthesis and netlist, proved equal to its patched RTL; the
 # compact derivative's flow with its spare pool, ECO 2's bench with coverage
-# and ECO 2 mapped onto the pool of the derivative's placed database and
-# proved equal to its patched RTL, then the 135 MHz grade's flow; the
+# and its flow, then the 135 MHz grade's flow; the
 # low-power revision's bench with coverage, its held word proofs, capture
 # check, flow and the proof of its netlist against the frozen RTL; the
 # deep-memory derivative's bench with coverage and mutants, its held word
@@ -678,8 +640,7 @@ ci-release:
 ci-compact:
 	$(MAKE) -j1 DERIVATIVE=compact ci-flow
 	$(MAKE) -j1 ECO=eco2 bench BENCH_CHECKS=lock,design,bench,coverage
-	$(MAKE) -j1 ECO=eco2 eco-netlist ECO_NETLIST_DB=build/compact/pnr/2_place.odb
-	$(MAKE) -j1 ECO=eco2 equiv NETLIST=build/eco2/netlist/$(TOP).v ECO_NETLIST_DB=build/compact/pnr/2_place.odb
+	$(MAKE) -j1 ECO=eco2 ci-flow
 	$(MAKE) -j1 GRADE=135 ci-flow
 
 ci-low-power:

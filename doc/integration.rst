@@ -207,7 +207,7 @@ scan_en selects the scan input of every flip-flop and opens every clock gate
 through its test enable. scan_mode bypasses the reset synchronizers, so both
 reset ports are held high while shifting. core_rst_n then clears the ring
 node's command sender on chain 7 as well as the core's registers. Table 7
-gives the chains.
+gives release 1.0's chains (run r38).
 
 .. table:: Table 7. Scan chains
 
@@ -215,7 +215,7 @@ gives the chains.
    Chain     Scan in      Scan out      Clock     Length
    ========  ===========  ============  ========  =========
    0 to 6    scan_in[n]   scan_out[n]   core_clk  465 each
-   7         scan_in[7]   scan_out[7]   ring_clk  110
+   7         scan_in[7]   scan_out[7]   ring_clk  112
    ========  ===========  ============  ========  =========
 
 No chain mixes clocks, and none ends on a synchronizer's first stage. A flush
@@ -224,9 +224,10 @@ SRAMs' BIST inputs are tied inactive inside the block, so the SRAMs have no
 test access of their own. The chip tests them through the host load port and
 the data path, or not at all.
 
-The hand-off netlists of the deep-memory derivative and ECO 3 drive one scan
-output from a register without a reset, so it is unknown after reset in
-functional use (Section 19).
+The hand-off netlists of releases 1.6 to 1.8 of the deep-memory derivative
+and ECO 3 drive one scan output from a register without a reset, so it is
+unknown after reset in functional use (Section 19). Every layout since then
+ends each chain on a reset flop.
 
 8 Supplies and power
 ====================
@@ -563,7 +564,8 @@ running core leaves them. It is a metal-only change of the compact
 derivative, mapped onto six spare cells of its pool, and only its layout has
 it; release 1.0, the grade, ECO 1 and the compact derivative keep the clear
 at a start alone. Its figures are from run r22 at commit b753aa7, on the
-derivative's layout of run r21.
+derivative's layout of run r21, and give releases 1.4 to 1.8. ECO 2 is now
+laid out anew with the derivative's settings (Section 21).
 
 The base layers are the derivative's: no cell is added, removed, moved or
 resized, fill included, and sign-off's frozen check found the cells, clock
@@ -817,9 +819,10 @@ are not part of the abstract.
 18 Metal-only ECO 3
 ===================
 
-ECO 3 adds a saturation halt to the deep-memory derivative in Metal1 to
-Metal3 with Via1 and Via2 alone, on release 1.6's routed layout
-(specification, Section 17). Its views keep the name ``ranohira_dsp_deep``,
+This section gives releases 1.7 and 1.8, in which ECO 3 added a saturation
+halt to the deep-memory derivative in Metal1 to Metal3 with Via1 and Via2
+alone, on release 1.6's routed layout (specification, Section 17). ECO 3 is
+now laid out anew with the derivative's settings (Section 21). Its views keep the name ``ranohira_dsp_deep``,
 since the abstract does not change, and a chip takes them in place of the
 derivative's. Firmware sees CW bit 54 as sat_halt and the status word of the
 interface specification's Section 9. The figures are from run r30, whose
@@ -875,9 +878,9 @@ no meaning in functional use. In silicon the output is a 0 or a 1 during that
 time. A chip's gate-level simulation must not treat the unknown value as a
 fault: it masks scan_out[2] of these views outside scan tests, or starts from
 a random state. The RTL and the synthesized netlists tie scan_out low, so
-they show 0. Scan shift is not affected. The released layouts keep their
-chains, and the scan stitch of new layouts can end every chain on a reset
-flop.
+they show 0. Scan shift is not affected. These are the netlists of releases
+1.6 to 1.8. Every layout built since the core reset change ends each chain on
+a reset flop, and its final netlist passes the check (Section 21).
 
 
 20 Revision B of the deep-memory derivative
@@ -956,3 +959,43 @@ The antenna figures change with the layout (``make antenna-compare``). The
 largest area ratio is now 54.9, at scan_mode, against the derivative's 93.8
 at core_rst_n (now 43.0), all under the kit's limit of 200. The workload power is 12.65 mW at the typical corner, against
 the derivative's 12.52 mW (run r35).
+
+
+21 Core reset of the command sender
+===================================
+
+Every configuration now resets the ring node's command sender with the core
+as well as with the ring (interface specification, Sections 5 and 6), and
+every layout was built again with that change (run r38). Table 26 gives what
+changes for a chip.
+
+.. table:: Table 26. Changes for a chip
+
+   ====================  ==============================================================
+   Item                  Change
+   ====================  ==============================================================
+   Outline and pins      unchanged: each layout keeps its released outline, and the
+                         pin documents of release 1.0, the grade and the compact and
+                         deep-memory derivatives, written again from run r38's
+                         layouts, equal release 1.8's line for line
+   Ring master           ends its first CONTROL write after a core reset in the fourth
+                         ring_clk cycle or later, and reads STATUS where it must know
+                         that a command was sent (Section 4)
+   core_clk              runs when core_rst_n rises
+   core_rst_n            also reaches ring_clk registers, through a two-flop
+                         synchronizer whose clears the port's bound of one core_clk
+                         period covers (+0.976 ns at slow in the low-power revision,
+                         run r37)
+   Scan                  both reset ports high while shifting; chain 7 holds the two
+                         flops of the new synchronizer (112 flops in release 1.0)
+   Chain ends            every chain ends on a reset flop, so no scan_out is unknown
+                         after reset in functional use (Section 19 no longer applies)
+   ECO 2 and ECO 3       laid out anew with their derivatives' settings, since their
+                         metal-only mappings found no usable spares on the new
+                         layouts, so their base layers are no longer the
+                         derivatives'
+   Timing views          built from new layouts, so port arcs and clock insertion
+                         differ from release 1.8's; run r38 did not build the views,
+                         and a chip times the block again from views built with
+                         ``make views``
+   ====================  ==============================================================

@@ -953,6 +953,13 @@ into the register file, which the placer put in the west wing.
 14.6 Metal-only ECO 2
 ---------------------
 
+Releases 1.4 to 1.8 made this change in the metal layers alone, as below.
+With the core reset of the ring node's command sender the derivative was laid
+out again, and on that layout the mapping found no two spare cells that give
+keep from the nets that it may route again (run r38). ECO 2 is now laid out
+anew from its RTL with the derivative's settings, outline and pins, and its
+mapping scripts run at commit ec2ad4e.
+
 ECO 2 makes a resume that restarts a halted core clear the saturation flags
 (interface specification, Section 4), in the metal layers alone, on the
 derivative's routed layout of run r21. The flags' next state in the layout is
@@ -1574,6 +1581,14 @@ would otherwise run on to its HALT with clipped results. The level is
 RTL with the patches of ECO 1, ECO 2, the deep-memory derivative and ECO 3.
 Its views keep the name ``ranohira_dsp_deep``, since the abstract does not
 change.
+
+Releases 1.7 and 1.8 made the change in the metal layers alone, on the
+derivative's routed layout, as Sections 17.2 onwards describe. With the core
+reset of the ring node's command sender the derivative was laid out again,
+and on that layout the mapping found no usable spare (run r37). The level is
+now laid out anew from its RTL with the derivative's settings, outline and
+pins, and the mapping scripts run at commit ec2ad4e, on that commit's
+derivative.
 
 17.1 Function
 -------------

@@ -1,47 +1,16 @@
 # =============================================================================
-# ranohira_dsp_compact_eco2.toml : sign-off configuration of metal-only ECO 2
+# ranohira_dsp_compact_eco2.toml : sign-off configuration of ECO 2
 # =============================================================================
 
 include = "signoff/ranohira_dsp_compact_eco2.limits.toml"
 design = "design_eco2.json"
 patience = 3
 
-# The ECO's netlist: the compact derivative's final netlist with the change
-# mapped onto spare cells, proved equal to the RTL with ECO 1's and ECO 2's
-# patches by make ECO=eco2 equiv
+# ECO 2's function laid out anew with the compact derivative's settings
 [files]
-synth = "build/eco2/netlist/ranohira_dsp.v"
-def = "build/eco2/pnr/7_eco2.def"
-gds = "build/eco2/pnr/7_eco2.gds"
-
-# -----------------------------------------------------------------------------
-# Frozen layout
-# -----------------------------------------------------------------------------
-# Only the masks of Metal1 to Metal3 with Via1 and Via2 may change, so the
-# layers listed here, whose wires, vias and fill the check compares with the
-# start, are the ones above them. Every cell, fill included, stays as the
-# compact derivative placed it.
-[frozen]
-start = "build/compact/pnr/6_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on spare cells in Metal1 to Metal3, decided before the run"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+synth = "build/eco2/synth/ranohira_dsp.v"
+def = "build/eco2/pnr/6_eco.def"
+gds = "build/eco2/pnr/6_eco.gds"
 
 # -----------------------------------------------------------------------------
 # Memories
