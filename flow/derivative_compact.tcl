@@ -55,3 +55,13 @@ set spare_rows {
   {sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1
    sg13g2_tielo sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_antennanp}
 }
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The ECO repairs on parasitics extracted as sign-off extracts them. On the
+# flow's nominal extraction ECO 2's first layout of its own read +0.276 ns,
+# and sign-off found -0.310 ns on a MAC readout to ALU path, whose readout
+# flip-flop drove 226 fF with a 1.17 ns slew (run r38).
+set eco_parasitics     kit
+set setup_margin       0.1
