@@ -11,8 +11,9 @@ first written, worked through step by step. The plan was then fixed, and the
 specification carries each fix. Table 1 gives the first review, and Table 2 a
 second one of the fixed plan. A later change of the architecture gets the same
 review. Table 3 gives that of functional ECO 1, Table 4 that of the compact
-derivative, Table 5 that of its spare pool and metal-only ECO 2, and Table 6
-that of the low-power revision.
+derivative, Table 5 that of its spare pool and metal-only ECO 2, Table 6
+that of the low-power revision, and Tables 7 to 10 those of the deep-memory
+derivative, ECO 3, revision B and the core reset of the command sender.
 
 2 First review
 ==============
@@ -342,4 +343,69 @@ the scan stitch found the cases in Table 9.
          --release either refuses every configuration while the                verdict and every own check side by side.         (run r36, Table 2)
          derivative's and ECO 3's rows stand, or ignores them and
          prints SIGNOFF PASS for two that are not signed off.
+   ====  ==========================================================  ========  ================================================  ===============================
+
+11 Review of the core reset of the command sender
+=================================================
+
+The core reset now also resets the ring node's command sender, through a
+third reset synchronizer on ring_clk, in every configuration (interface
+specification, Sections 5 and 6). The change adds a crossing of core_rst_n
+into ring_clk. A reviewer who had no part in it got the requirements, the
+specifications and the plan of the change, and worked the cases in Table 10
+through them. Twenty-two other cases held, among them a core reset at every
+phase of the four-phase handshake, resets overlapping in either order, the
+shortest reset, and the status crossing, which the change leaves as it was.
+
+.. table:: Table 10. Review of the core reset of the command sender
+
+   ====  ==========================================================  ========  ================================================  ===============================
+   Item  Failing case                                                Severity  Fix                                               Covered by
+   ====  ==========================================================  ========  ================================================  ===============================
+   C1    The synchronizer on ring_clk sees core_rst_n up to one      medium    Cycle 3 may send no command, cycle 4 and later    make core-reset-window: cycles
+         core_clk period (the bound on that path) after the port,              are acted on, and the ring master ends its first  1 to 6 at 16 release phases
+         so a rise 5 ns before a ring_clk edge is not seen at it,              CONTROL write in cycle 4 or later (interface      (run r38)
+         and a CONTROL write taken in cycle 3, counted at the port,            specification, Section 6; integration notes,
+         is dropped. The first text limited this to a flip-flop's              Section 4).
+         resolution time and said in one place that cycle 3 is
+         acted on.
+   C2    A command taken in cycle 3 or 4 after a core reset waits    medium    Section 5 states that the node is not idle in     make core-reset-window, cycles
+         for the sender to arm and is sent at the end of cycle 5,              the first four cycles after a reset and when      3 and 4
+         one ring_clk cycle later than the idle-node bound of                  such a command is sent.
+         Section 5.
+   C3    A dropped CONTROL write is still served with done set, so   medium    No change of the ring protocol: a command         make core-reset-window reads
+         a master cannot tell, and a dropped LOAD leaves the loader            written during a core reset was served and        STATUS after every case
+         closed while the host's words are taken and discarded.                discarded before the change too. The documents
+                                                                               say that done does not show a sent command, and
+                                                                               that a master reads STATUS (bit 8 after a LOAD).
+   C4    The window rests on core_clk running when core_rst_n        medium    The integration notes require core_clk to run     Integration notes, Sections 4
+         rises: with core_clk starting 300 ns later the receiver               when core_rst_n rises, so that the receiver arms  and 7 (by statement, not
+         arms after the first request rises and acknowledges it                within six core_clk cycles, and both reset ports  simulated)
+         without action. In scan_mode core_rst_n now also clears               to stay high while shifting. Releasing the
+         chain 7's sender.                                                     sender from the receiver's armed flag would add
+                                                                               a crossing from core_clk and was not taken.
+   C5    The status copy's bound of 14 ring_clk cycles fails during  medium    The bound holds for a core out of reset, as       Interface specification,
+         a core reset, in which the copy keeps the word from before            Section 5 now says.                               Section 5 (by statement)
+         the reset.
+   C6    ECO 3's metal-only mapping needs a usable spare flip-flop   medium    On the derivatives' new layouts ECO 3's mapping   The sign-off of ECO 2 and ECO
+         within 324 um of table A's DOUT[54], and on a new layout              found no usable spare (run r37) and ECO 2's no    3 on their new layouts (run
+         of the derivative none may be usable.                                 two cells that give its keep term (run r38), so   r38)
+                                                                               both are laid out anew with their derivatives'
+                                                                               settings, and their mapping scripts stay in the
+                                                                               tree, outside the build.
+   C7    The receiver arms within six core_clk cycles of the port's  low       The documents give six.                           By count, in this review
+         rise, not five.
+   C8    That the existing bound on core_rst_n reaches the new       low       Sign-off's constrained and exceptions checks      Runs r37 and r38
+         synchronizer's clears on ring_clk was claimed, not shown.             pass on every layout with the new paths, and the
+                                                                               recovery path from core_rst_n to the new
+                                                                               synchronizer is reported under the one core_clk
+                                                                               period bound.
+   C9    A chain could end on the new synchronizer's first stage.    low       The stitch never ends a chain on a *first_stage*  Floorplan check and crossings
+                                                                               flop (sync_first_stage_patterns), the floorplan   on every layout (r37, r38)
+                                                                               check fails one that does, and sign-off's
+                                                                               crossings check too.
+   C10   The plan named no test of the change.                       low       The locked core_reset test writes a HALT and a    make core-reset-standin, make
+                                                                               START during a core reset, its stand-in runs it   core-reset-window
+                                                                               with the samples armed, and the window bench
+                                                                               covers the cases above.
    ====  ==========================================================  ========  ================================================  ===============================

@@ -984,8 +984,8 @@ changes for a chip.
    core_clk              runs when core_rst_n rises
    core_rst_n            also reaches ring_clk registers, through a two-flop
                          synchronizer whose clears the port's bound of one core_clk
-                         period covers (+0.976 ns at slow in the low-power revision,
-                         run r37)
+                         period covers (+1.005 ns at slow in release 1.0, run r38,
+                         with the port 0.98 ns from the clears)
    Scan                  both reset ports high while shifting; chain 7 holds the two
                          flops of the new synchronizer (112 flops in release 1.0)
    Chain ends            every chain ends on a reset flop, so no scan_out is unknown

@@ -541,15 +541,15 @@ Insertion delay is at most 2.7 ns at every flip-flop and SRAM clock pin, with
 skew within 0.6 ns, both measured on those pins and not on clock-gate pins.
 The farthest sinks (wing corners, and the program SRAM, reached round the
 column) are about 1.9 mm from the pin, which gave an estimate of 2.0 to
-2.2 ns at slow. The signed-off layout measures 1.380 to 1.602 ns at slow and
-0.614 to 0.768 ns at fast, a skew of 0.222 ns and 0.154 ns, with sign-off's
-parasitics (run r08).
+2.2 ns at slow. Release 1.0's layout measures 1.698 to 2.056 ns at slow and
+0.726 to 0.860 ns at fast, a skew of 0.359 ns and 0.134 ns, with sign-off's
+parasitics (run r38).
 
 Every SRAM hangs on the clock branch of its own capture registers (IR, the
 two CW halves, the load/store registers), placed within 100 um of the SRAM's
 output pins for the 512-word SRAMs and 300 um for the tables, with no logic
-between. The registers are clocked 0 to 0.1 ns after the SRAM's A_CLK at
-slow. The plan clocked the IR and the load/store registers 0.2 to 0.3 ns after
+between. The registers are clocked 0.05 to 0.15 ns after the SRAM's A_CLK at
+slow (run r38). The plan clocked the IR and the load/store registers 0.2 to 0.3 ns after
 their SRAM as useful skew, because its budget left those paths 0.1 to 0.3 ns.
 The routed block gave them 1.18 ns of slack with that skew (run r04), so the
 skew was taken out. With it, the program SRAM had been the earliest sink and
@@ -568,34 +568,35 @@ have more than 4 ns to spare.
 
 Table 13 gives the critical paths at the slow corner, with 5 % OCV and
 0.25 ns uncertainty, against the 8.333 ns period. The estimate is the plan's.
-The measured slack is the worst of each row on the signed-off layout with
-sign-off's parasitics (run r08, ``make worst-paths``). The last column gives
-the same for the 135 MHz grade against its 7.407 ns period (run r13).
+The measured slack is the worst of each row on release 1.0's layout with
+sign-off's parasitics (run r38, ``make worst-paths``). The last column gives
+the same for the 135 MHz grade against its 7.407 ns period (run r38), whose
+worst path has 0.261 ns.
 
 .. table:: Table 13. Timing budget
 
    ====================================================  ==================================  ========  ========  ========
    Path                                                  Estimate (ns)                       Slack     Measured  135 MHz
    ====================================================  ==================================  ========  ========  ========
-   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75      0.970     0.319
-                                                         + 0.2 clock OCV, capture 0.25 late            0.979     0.354
+   Program SRAM to IR, data bank to LS register          6.93 + 0.1 wire + 0.35 scan setup   0.75      1.034     0.261
+                                                         + 0.2 clock OCV, capture 0.25 late            1.003     0.350
    The same without the planned skew                                                         0.5       (above)
-   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46      2.274     1.347
-   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9       1.022     0.714
+   Table SRAM to CW register                             5.57 + 0.5 wire + 0.35 + 0.2        1.46      2.321     1.362
+   ALU loop                                              0.45 + 0.7 select + 2.2 add         3.9       0.717     0.780
                                                          + 0.4 result mux + 0.2 scan + 0.15
-   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4       2.827     1.665
+   CW to MAC operand register in a wing                  0.45 + 1.2 wire and fanout          5.4       1.218     2.003
                                                          + 0.7 select + 0.35
-   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8       1.704     0.953
-   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2       1.580     0.966
-   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3       2.290     1.404
-   Freeze to the run control (not in the plan)                                                         0.648     0.47
-   CW and immediate to the ALU result (not in the plan)                                                0.744     0.53
+   Accumulator loop, 40 bits                             0.45 + 2.5 + 0.35                   4.8       1.594     1.096
+   Freeze to every clock gate and SRAM enable            0.45 + 0.6 logic + 1.5 tree + 0.3   5.2       0.570     1.493
+   Host input, 4.2 ns budget                             4.2 + 0.6                           3.3       2.125     1.476
+   LS register to the run control (not in the plan)                                                    0.107     > 0.261
+   Sample FIFO flag to the ALU result (not in the plan)                                                0.250     > 0.261
    ====================================================  ==================================  ========  ========  ========
 
 In release 1.0 the SRAM rows are measured without useful skew, since the
-capture registers are clocked 0 to 0.1 ns after the SRAM (Section 10). In the
-135 MHz grade the program SRAM and both banks are clocked about 0.32 ns ahead
-of their capture registers, and the tables 0.05 to 0.14 ns. The ALU loop and
+capture registers are clocked 0.05 to 0.15 ns after the SRAM (Section 10). In
+the 135 MHz grade the program SRAM and both banks are clocked 0.29 to 0.33 ns
+ahead of their capture registers, and the tables 0.07 to 0.10 ns (run r38). The ALU loop and
 the accumulator loop are one cycle by architecture, because the compiler's
 schedule assumes that any ALU result reaches any linked unit on the next
 cycle.
