@@ -40,7 +40,11 @@ layouts, the placement of the five layouts built from scratch with the chain
 end rule off, and a sign-off run under the release bars with a pending row
 of the project's own. Rev B is revision B of the deep-memory derivative;
 the r34 rows give its clock tree attempts, timed by sign-off's timing group
-alone.
+alone. From r37 on every configuration carries the core reset of the command
+sender. The r37 rows give the first layouts with it, whose own checks found
+the faults that its record gives, and the r38 rows every configuration laid
+out again, ECO 2 and ECO 3 anew, with the ECO 2 row at a1d0611 giving
+sign-off's worst setup slack alone.
 
 .. table:: Table 1. Runs
 
@@ -138,4 +142,22 @@ alone.
    r36   ec2ad4e  Deep     release    +0.155     0       +0.071    17        0      502,545        release 1.8 (r36_release_1_8)
    r36   ec2ad4e  ECO 3    release    +0.152     0       +0.071    1         0      502,545        release 1.8 (r36_release_1_8)
    r36   ec2ad4e  Rev B    release    +0.248     0       +0.116    6         0      504,124        release 1.8 (r36_release_1_8)
+   r37   25edc15  5 bases  layout     (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          outlines drifted (r37_core_reset_first_layouts)
+   r37   25edc15  ECO 1    ECO        (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          reset net: no room (r37_core_reset_first_layouts)
+   r37   25edc15  ECO 3    ECO        (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          no usable spare (r37_core_reset_first_layouts)
+   r37   2abfa66  1.0      sign-off   +0.108     0       +0.128    (n/a)     0      480,050        SIGNOFF OPEN (r37_core_reset_first_layouts)
+   r37   2abfa66  135 MHz  sign-off   +0.261     0       +0.135    (n/a)     0      486,201        SIGNOFF OPEN (r37_core_reset_first_layouts)
+   r37   2abfa66  Compact  sign-off   +0.292     0       +0.089    (n/a)     0      492,934        SIGNOFF OPEN, ECO 2 not reached (r37)
+   r37   2abfa66  Low pow  sign-off   +0.527     0       +0.110    (n/a)     0      482,135        reset X check fails (r37)
+   r38   4639235  1.0      sign-off   +0.108     0       +0.128    10        0      480,050        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  135 MHz  sign-off   +0.261     0       +0.135    66        0      486,201        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  ECO 1    sign-off   +0.109     0       +0.128    0         0      481,001        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  Compact  ECO        (n/a)      (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          ECO 2 mapping: no spares (r38_core_reset_layouts)
+   r38   a1d0611  ECO 2    sign-off   -0.310     (n/a)   (n/a)     (n/a)     (n/a)  (n/a)          setup missed (r38_core_reset_layouts)
+   r38   43873c4  Compact  sign-off   +0.518     0       +0.096    26        0      497,753        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   43873c4  ECO 2    sign-off   +0.287     0       +0.103    13        0      500,725        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  Low pow  sign-off   +0.288     0       +0.115    12        0      482,266        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  Deep     sign-off   +0.176     0       +0.133    17        0      506,074        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  ECO 3    sign-off   +0.193     0       +0.124    6         0      507,466        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r38   4639235  Rev B    sign-off   +0.223     0       +0.107    19        0      510,955        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================
