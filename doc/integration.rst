@@ -25,7 +25,7 @@ where they differ from release 1.0's, the tables give both. Functional ECO 1
 adds saturation flags to release 1.0's routed layout, and Section 13 gives
 what it changes for the chip. Section 14 gives what differs for the chip in
 the compact derivative, ``ranohira_dsp_compact``, and Section 15 what
-metal-only ECO 2 changes in it.
+ECO 2 changes in it.
 
 2 Pins
 ======
@@ -555,8 +555,8 @@ host_data, core_rst_n and scan_mode constraints were not traced. The views check
 the derivative's views back at both corners.
 Firmware sees the same status word and flag timing as in ECO 1 (Section 13).
 
-15 Metal-only ECO 2
-===================
+15 ECO 2
+========
 
 ECO 2 makes a RESUME that restarts a halted core clear the saturation flags,
 as a taken start does (interface specification, Section 4). A RESUME to a
@@ -816,8 +816,8 @@ against release 1.0's 13.23 mW and ECO 2's 13.90 mW (specification, Section
 16.7). The spare pool's obstructions guide routing inside the block only and
 are not part of the abstract.
 
-18 Metal-only ECO 3
-===================
+18 ECO 3
+========
 
 This section gives releases 1.7 and 1.8, in which ECO 3 added a saturation
 halt to the deep-memory derivative in Metal1 to Metal3 with Via1 and Via2

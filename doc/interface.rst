@@ -199,17 +199,17 @@ a readout issued just before a HALT opcode or command loads only after the
 next resume or start. Firmware that reads the flags after a kernel lets the
 kernel run at least five cycles past its last readout before it halts.
 
-Functional ECO 2, a metal-only change of the compact derivative, adds one
-clear. A RESUME that is taken while the core is halted, one that restarts a
-started program, clears bits 13:10 as a taken start does, so that the flags
-describe the run since the last start or restart. A RESUME that reaches a
-running core is also taken by run control: it clears bits 2 to 7 and changes
-nothing else. It leaves the flags, so that a stray RESUME cannot wipe a
-saturation that the run has already shown. A refused resume and an ignored
-resume (no program started) leave them too. In the RTL the flags' clear is
-start_taken | (resume_taken & !running). Release 1.0, the 135 MHz grade, ECO 1
-and the compact derivative without ECO 2 keep the rule of the paragraphs
-above, under which only a start clears.
+Functional ECO 2 of the compact derivative adds one clear. A RESUME that is
+taken while the core is halted, one that restarts a started program, clears
+bits 13:10 as a taken start does, so that the flags describe the run since the
+last start or restart. A RESUME that reaches a running core is also taken by
+run control: it clears bits 2 to 7 and changes nothing else. It leaves the
+flags, so that a stray RESUME cannot wipe a saturation that the run has
+already shown. A refused resume and an ignored resume (no program started)
+leave them too. In the RTL the flags' clear is start_taken | (resume_taken &
+!running). Release 1.0, the 135 MHz grade, ECO 1 and the compact derivative
+without ECO 2 keep the rule of the paragraphs above, under which only a start
+clears.
 
 Under ECO 2 nothing meets the clear of a restart either. The core is halted in
 the resume's cycle R, so its pipeline holds there: no readout loads, and no
@@ -444,15 +444,15 @@ The other registers are as in Table 4, and unused bits read 0.
    ====  ==========  ======  ========================================================
 
 
-9 Metal-only ECO 3
-==================
+9 ECO 3
+=======
 
-Metal-only ECO 3 of the deep-memory derivative, ``ranohira_dsp_deep_eco3``,
-has the ports, protocols, commands and ring registers of Section 8. It adds
-one stop, the saturation halt, which a control word with bit 54 set takes
-when a saturation flag is set (Ranohira-DSP core specification,
-Section 17.1). The status word keeps the layout of Table 5, and Table 11
-gives the bits whose meaning ECO 3 widens.
+ECO 3 of the deep-memory derivative, ``ranohira_dsp_deep_eco3``, has the
+ports, protocols, commands and ring registers of Section 8. It adds one stop,
+the saturation halt, which a control word with bit 54 set takes when a
+saturation flag is set (Ranohira-DSP core specification, Section 17.1). The
+status word keeps the layout of Table 5, and Table 11 gives the bits whose
+meaning ECO 3 widens.
 
 .. table:: Table 11. Status word bits of ECO 3
 

@@ -160,7 +160,7 @@ write field the select is bits 2:0, the address bits 7:3 and the enable bit 8.
                                  sample pop              127
    =================  =========  ======================  =========
 
-The all-zero CW is the no-op. Metal-only ECO 3 takes bit 54 as ``sat_halt``
+The all-zero CW is the no-op. ECO 3 takes bit 54 as ``sat_halt``
 (Section 17).
 
 The compressed instruction holds the immediate in bits 31:0, the table A index
@@ -951,8 +951,8 @@ lower setup slack come from the clock root's move into the centre band
 (Section 14.2); the worst setup path runs from the sample FIFO's read pointer
 into the register file, which the placer put in the west wing.
 
-14.6 Metal-only ECO 2
----------------------
+14.6 ECO 2
+----------
 
 Releases 1.4 to 1.8 made this change in the metal layers alone, as below.
 With the core reset of the ring node's command sender the derivative was laid
@@ -1570,8 +1570,8 @@ larger die and tree add. The derivative draws 10 % less than ECO 2.
    ==============================  ===========  ===========  ===========
 
 
-17 Metal-only ECO 3
-===================
+17 ECO 3
+========
 
 ECO 3 gives the deep-memory derivative a saturation halt, in the metal
 layers alone, on release 1.6's routed layout. An auto-ranging kernel can then
