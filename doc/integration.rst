@@ -994,8 +994,14 @@ changes for a chip.
                          metal-only mappings found no usable spares on the new
                          layouts, so their base layers are no longer the
                          derivatives'
-   Timing views          built from new layouts, so port arcs and clock insertion
-                         differ from release 1.8's; run r38 did not build the views,
-                         and a chip times the block again from views built with
-                         ``make views``
+   Timing views          built from the new layouts and read back with ``make
+                         views`` for all nine configurations after run r38; the LEF
+                         of the grade, ECO 1 and the low-power revision equals
+                         release 1.0's, ECO 2's the compact derivative's, and ECO
+                         3's and revision B's the deep-memory derivative's, in size
+                         and every pin shape; port arcs and clock insertion differ
+                         from release 1.8's, which were not rebuilt for comparison,
+                         so a chip times the block again
+   core_rst_n arcs       a setup arc to ring_clk beside the one to core_clk in the
+                         timing models
    ====================  ==============================================================

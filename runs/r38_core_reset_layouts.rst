@@ -132,10 +132,25 @@ against the 0.6 ns limit. Global route overflow was 10 tracks in release 1.0,
 low-power revision, 17 in the deep-memory derivative, 19 in revision B and 6
 in ECO 3, each cleared by detailed routing.
 
-6 Not checked
+6 Views
+=======
+
+After the run, ``make views`` built the views of all nine layouts and read
+them back. The first attempt failed the views check in every configuration::
+
+   problem: core_rst_n has the arcs {core_clk setup, ring_clk setup} in the
+     timing model, not {core_clk setup}
+
+since core_rst_n now also clears ring_clk registers. The check now expects
+both arcs (scripts/check_views.tcl), and every views check then passed.
+``make lef-compare`` found the LEF of the grade, ECO 1 and the low-power
+revision equal to release 1.0's, ECO 2's equal to the compact derivative's,
+and ECO 3's and revision B's equal to the deep-memory derivative's, in size
+and every pin shape.
+
+7 Not checked
 =============
 
-Views were not built, so no LEF, Liberty, SPEF or SDC of these layouts was
-read back or compared with release 1.8's. Coverage and mutants did not run
-(Section 2). The spare pools of the compact and deep-memory derivatives were
+The views were not compared with release 1.8's, which were not rebuilt.
+Coverage and mutants did not run (Section 2). The spare pools of the compact and deep-memory derivatives were
 not listed, since no configuration maps a change onto them any more.

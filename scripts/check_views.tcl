@@ -132,9 +132,10 @@ if {[dict size $ports] == 0} {
 
 # Clock of each port, and the ports whose constraints keep no hold check
 # (asynchronous resets, and test controls that change only with the clocks
-# stopped)
+# stopped). core_rst_n also clears the ring node's command sender through a
+# synchronizer on ring_clk.
 proc port_clocks {port} {
-  if {$port eq "scan_en" || $port eq "scan_mode"} {
+  if {$port in {scan_en scan_mode core_rst_n}} {
     return {core_clk ring_clk}
   }
   if {[string match ring_* $port] || $port eq "scan_in\[7\]" || $port eq "scan_out\[7\]"} {

@@ -72,7 +72,7 @@ new layouts (runs r37, r38). Every chain now ends on a reset flop, so the
 four-state reset check passes on every final layout netlist, and the listed
 misses of the deep-memory derivative and ECO 3 are gone. Release 1.8 at
 commit ec2ad4e (run r36) is the last release, and the layouts of the current
-commit differ from its layouts. Run r38 built no views (open items). The RTL
+commit differ from its layouts. The RTL
 is frozen at commit dddffe6, and `eco/` holds the patches that make applies to
 a copy of it. The low-power revision keeps release 1.0's outline and pins, and
 the derivatives theirs (integration notes, Section 21).
@@ -207,7 +207,7 @@ Layout and timing:
 - The equivalence step leaves free spares out and holds low the scan data pins that a spare flip-flop drives, and the views check passes over their open outputs. A spare flip-flop whose data input is not tied stays in, with the name of the RTL register it holds.
 
 Power and views:
-- Run r38 built no views, so the new layouts' LEF, Liberty, SPEF and SDC were neither read back nor compared with release 1.8's. Their outlines are kept and their pin documents equal release 1.8's line for line, and a chip times each configuration again from views built with `make views` (integration notes, Section 21).
+- The views of run r38's layouts were built and read back for all nine configurations, and configurations that share an abstract have LEFs equal in size and every pin shape. They were not compared with release 1.8's views, which were not rebuilt: the outlines are kept and the pin documents equal release 1.8's line for line, but port arcs and clock insertion differ, so a chip times each configuration again (integration notes, Section 21).
 - Power is at the typical corner, and the SRAMs' share rests on the kit's Liberty models.
 - The low-power revision saves little in the kernel (51.5 mW against 52.4 mW), and its phase, kernel and slow-corner figures are estimates (run r25).
 - The deep-memory derivative's case generator repeats a few of release 1.0's case builders at other depths, and its spare reach check repeats a few lines of ECO 2's wiring scan; both are left as they are.
