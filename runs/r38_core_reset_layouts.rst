@@ -152,5 +152,6 @@ and every pin shape.
 =============
 
 The views were not compared with release 1.8's, which were not rebuilt.
-Coverage and mutants did not run (Section 2). The spare pools of the compact and deep-memory derivatives were
-not listed, since no configuration maps a change onto them any more.
+Coverage and mutants did not run (Section 2). The spare pools of the compact
+and deep-memory derivatives were not listed, since no configuration maps a
+change onto them any more.
