@@ -201,7 +201,7 @@ Layout and timing:
 - Every layout was built again in run r38 and none is release 1.8's. Release 1.0's has +0.108 ns of setup slack at slow, against +0.649 ns in release 1.8, on a path from a load/store register to the run control (specification, Table 13).
 - ECO 2 and ECO 3 are laid out anew, since their metal-only mappings found no usable spares on the derivatives' new layouts (runs r37, r38). Their mapping scripts stay in `eco/` outside the build and CI, and run at commit ec2ad4e.
 - The deep-memory derivative's skew is 0.577 ns against the 0.6 ns limit at slow, with its program SRAM and banks 0.32 to 0.43 ns ahead of their registers, so a chip balances against its own figures (integration notes, Section 17).
-- The compact and deep-memory derivatives keep their spare pools, placed anew, whose reach was not checked in run r38. Revision B's and ECO 3's listings give every SRAM output in reach and 403 gates, 62 flip-flops and 31 diodes usable in revision B.
+- The compact and deep-memory derivatives keep their spare pools, placed anew, whose reach was not checked in run r38. ECO 3's listing gives 403 gates, 16 of 62 flip-flops and 31 diodes usable, and revision B's 403 gates, 62 flip-flops and 31 diodes with every SRAM output in reach (run r38).
 - The units are placed as built, not as planned (specification, Section 9, run r01).
 - The grade clocks the program SRAM and banks 0.29 to 0.33 ns early (skew 0.448 ns), so a chip must balance against the grade's insertion figures, not release 1.0's.
 - The equivalence step leaves free spares out and holds low the scan data pins that a spare flip-flop drives, and the views check passes over their open outputs. A spare flip-flop whose data input is not tied stays in, with the name of the RTL register it holds.
