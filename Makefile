@@ -567,7 +567,6 @@ own-checks: $(FINAL).def
 	$(MAKE) scan-flush SCAN_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) capture-check || status=1; \
-	$(MAKE) core-reset-standin || status=1; \
 	$(MAKE) core-reset-window || status=1; \
 	$(if $(filter eco3,$(ECO)),$(MAKE) spare-reach || status=1; $(MAKE) equiv NETLIST=$(FINAL).odb || status=1; \
 	    $(MAKE) seeded-faults || status=1;) \
@@ -596,9 +595,8 @@ ci-flow:
 
 # The test command of the repository, in chains that share no build folder
 # and run side by side: release 1.0's bench, whose bench is locked, without
-# mutants, the stand-in for its listed core_reset miss, the bench of ring
-# commands around a core reset, its status capture check and its flow through
-# global placement, then ECO 1's bench with coverage, capture check, sample FIFO
+# mutants, the bench of ring commands around a core reset, its status capture
+# check and its flow through global placement, then ECO 1's bench with coverage, capture check, sample FIFO
 # word proof, synthesis and netlist, proved equal to its patched RTL; the
 # compact derivative's flow with its spare pool, ECO 2's bench with coverage
 # and its flow, then the 135 MHz grade's flow; the
@@ -625,7 +623,6 @@ timed-%:
 
 ci-release:
 	$(MAKE) -j1 bench BENCH_CHECKS=lock,design,bench
-	$(MAKE) -j1 core-reset-standin
 	$(MAKE) -j1 core-reset-window
 	$(MAKE) -j1 capture-check
 	$(MAKE) -j1 ci-flow

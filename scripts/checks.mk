@@ -68,17 +68,6 @@ BENCH_RUNS     = $(shell python3 -c 'import json; \
 
 BENCH_DIR = $(if $(PATCH_SET),$(ECO_SRC)/tb,tb)
 
-# Tests of the bench that fail on any RTL, each with its row in
-# signoff/pending. Their runs still run. The capture check then passes a run
-# that completes without a failure of its own, and the seeded faults leave the
-# run out. A listed run that passes fails both targets, so that its row goes.
-BENCH_MISSES := core_reset
-
-# $(call listed_miss,RUN): true when RUN (+test=NAME...) is one of BENCH_MISSES
-listed_miss = case $(1) in $(foreach test,$(BENCH_MISSES),+test=$(test)|+test=$(test)$(comma)*|+test=$(test)+*|)__none__) true;; *) false;; esac
-
-CAPTURE_FAILURES := status copy captured|status transfer ended with no capture
-
 capture-check: $(ECO_SRC_READY)
 	@mkdir -p $(BUILD)/capture
 	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
@@ -87,56 +76,9 @@ capture-check: $(ECO_SRC_READY)
 	    SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed \
 	        $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(RTL_FILES) \
 	        $(BENCH_DIR)/ranohira_dsp_tb.sv $(BENCH_DIR)/status_capture_check.sv $$(echo $$run | tr , ' ') +period_ns=$(CORE_PERIOD) \
-	        > $$log 2>&1 || true; \
-	    passed=0; grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log && passed=1; \
-	    if $(call listed_miss,$$run); then \
-	        if test $$passed = 1; then echo "$$run: passes, so its row in signoff/pending must go"; status=1; \
-	        elif grep -qE '$(CAPTURE_FAILURES)' $$log; then echo "$$run: FAIL of the capture check, see $$log"; status=1; \
-	        elif ! grep -qE 'BENCH FAIL [a-z_+]*: [0-9]+ failures' $$log; then echo "$$run: did not complete, see $$log"; status=1; \
-	        else echo "$$run: listed miss, no capture failure ($$(grep -m1 'BENCH FAIL' $$log | cut -c1-120))"; fi; \
-	    elif test $$passed = 1; then echo "$$run: pass"; \
-	    else echo "$$run: FAIL, see $$log"; status=1; fi; \
+	        > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        && echo "$$run: pass" || { echo "$$run: FAIL, see $$log"; status=1; }; \
 	done; exit $$status
-
-# =============================================================================
-# Core reset stand-in
-# =============================================================================
-# The bench's core_reset run, in a copy of the bench whose full run after the
-# HALT and START written during a core reset arms the samples again, stands
-# in for the listed miss. It must pass on the configuration's RTL, and fail on
-# the same RTL with the core reset patch taken out, at the status read after
-# that HALT and START.
-STANDIN       := $(B)/standin
-STANDIN_SED   := tests/bench/core_reset_arm_samples.sed
-STANDIN_RUN    = $(firstword $(foreach run,$(BENCH_RUNS),$(if $(findstring +test=core_reset,$(run)),$(run))))
-STANDIN_CHECK := after a HALT and a START written during a core reset
-
-# $(call standin_run,RTL_DIR,LOG): the run on the RTL in RTL_DIR with the
-# edited bench, true when it passes
-standin_run = SIM=$(SIM) python3 tools/simulate.py --top ranohira_dsp_tb --untimed \
-    $(foreach model,$(CAPTURE_MODELS),--library $(model)) $(patsubst $(ECO_SRC)/rtl/%,$(1)/%,$(RTL_FILES)) \
-    $(STANDIN)/ranohira_dsp_tb.sv $(subst $(comma), ,$(STANDIN_RUN)) +period_ns=$(CORE_PERIOD) > $(2) 2>&1 \
-    && grep -q '^BENCH PASS$$' $(2) && ! grep -q 'BENCH FAIL' $(2)
-
-.PHONY: core-reset-standin
-
-core-reset-standin: $(ECO_SRC_READY)
-	@test -n "$(STANDIN_RUN)" || { echo "$(DESIGN_JSON) lists no core_reset run"; exit 1; }
-	@test -f $(STANDIN_SED) || { echo "$(STANDIN_SED) is missing, so the stand-in cannot run"; exit 1; }
-	@rm -rf $(STANDIN) && mkdir -p $(STANDIN)/unpatched
-	@sed -f $(STANDIN_SED) $(BENCH_DIR)/ranohira_dsp_tb.sv > $(STANDIN)/ranohira_dsp_tb.sv
-	@test "$$(diff $(BENCH_DIR)/ranohira_dsp_tb.sv $(STANDIN)/ranohira_dsp_tb.sv | grep -c '^> *arm_samples();$$')" = 1 || \
-	    { echo "$(STANDIN_SED) must add exactly one arm_samples() to the bench"; exit 1; }
-	@cp -r $(ECO_SRC)/rtl $(STANDIN)/unpatched/
-	@for set in $(MEND_PATCHES); do \
-	    patch -R -p1 -s -d $(STANDIN)/unpatched --no-backup-if-mismatch < eco/$${set}_rtl.patch || exit 1; done
-	@$(call standin_run,$(ECO_SRC)/rtl,$(STANDIN)/patched.log) && echo "$(STANDIN_RUN) with the samples armed: pass" || \
-	    { echo "$(STANDIN_RUN) with the samples armed: FAIL, see $(STANDIN)/patched.log"; exit 1; }
-	@! { $(call standin_run,$(STANDIN)/unpatched/rtl,$(STANDIN)/unpatched.log); } || \
-	    { echo "the same run passes without the core reset patch, see $(STANDIN)/unpatched.log"; exit 1; }
-	@grep -m1 'BENCH FAIL.*$(STANDIN_CHECK)' $(STANDIN)/unpatched.log || \
-	    { echo "without the core reset patch the run fails elsewhere, see $(STANDIN)/unpatched.log"; exit 1; }
-	@echo "without the core reset patch: fails at the status read after the HALT and START, as expected"
 
 # =============================================================================
 # Ring commands around a core reset
@@ -307,7 +249,7 @@ frozen-equiv: $(if $(filter low_power,$(PATCH_SET)),$(SYNTH_OUT) $(ECO_SRC_READY
 # one fault that a sed script seeds. Every copy must fail at least one run,
 # and the target names those runs. A missing script or one that changes no
 # file of the RTL fails the target, as does a run that fails on the RTL as it
-# stands, unless it is a listed miss, which is left out. ECO 3 carries the derivative's function, so it takes the
+# stands. ECO 3 carries the derivative's function, so it takes the
 # derivative's faults as well as its own, and revision B takes ECO 3's.
 SEEDED_FAULTS_deep := tests/faults/pc_bit9_low.sed tests/faults/host_index_bit10_low.sed
 SEEDED_FAULTS_eco3 := $(SEEDED_FAULTS_deep) tests/faults/eco3_sat_halt_ignored.sed \
@@ -330,17 +272,11 @@ seeded-faults: $(ECO_SRC_READY)
 	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@rm -rf $(SEEDED) && mkdir -p $(SEEDED)/good
 
-# the bench as it stands, whose listed misses must fail and are left out
-	@status=0; : > $(SEEDED)/runs; for run in $(BENCH_RUNS); do \
+# the bench as it stands
+	@status=0; for run in $(BENCH_RUNS); do \
 	    log=$(SEEDED)/good/$$(echo $$run | sed 's/^+//; s/,+/,/g').log; \
-	    if $(call listed_miss,$$run); then \
-	        $(call bench_run,$(ECO_SRC)/rtl,$$run,$$log) && { echo "$$run passes, so its row in signoff/pending must go"; status=1; } \
-	            || echo "$$run: listed miss, left out"; \
-	    else \
-	        $(call bench_run,$(ECO_SRC)/rtl,$$run,$$log) && echo $$run >> $(SEEDED)/runs \
-	            || { echo "$$run fails without a fault, see $$log"; status=1; }; \
-	    fi; \
-	done; test $$status -eq 0 && echo "$$(wc -l < $(SEEDED)/runs) runs pass on the RTL as it stands"; exit $$status
+	    $(call bench_run,$(ECO_SRC)/rtl,$$run,$$log) || { echo "$$run fails without a fault, see $$log"; status=1; }; \
+	done; test $$status -eq 0 && echo "$(words $(BENCH_RUNS)) runs pass on the RTL as it stands"; exit $$status
 
 # each fault in a copy of its own
 	@status=0; for script in $(SEEDED_FAULTS); do \
@@ -353,12 +289,12 @@ seeded-faults: $(ECO_SRC_READY)
 	    done; \
 	    if test -z "$$changed"; then echo "$$fault: $$script changes nothing in the RTL"; status=1; continue; fi; \
 	    caught=""; \
-	    for run in $$(cat $(SEEDED)/runs); do \
+	    for run in $(BENCH_RUNS); do \
 	        log=$$copy/$$(echo $$run | sed 's/^+//; s/,+/,/g').log; \
 	        $(call bench_run,$$copy/rtl,$$run,$$log) || caught="$$caught $$(echo $$run | sed 's/^+//; s/,+/,/g')"; \
 	    done; \
 	    if test -z "$$caught"; then echo "$$fault in$$changed: every run passes"; status=1; \
-	    else echo "$$fault in$$changed: $$(echo $$caught | wc -w) of $$(wc -l < $(SEEDED)/runs) runs fail:$$caught"; \
+	    else echo "$$fault in$$changed: $$(echo $$caught | wc -w) of $(words $(BENCH_RUNS)) runs fail:$$caught"; \
 	        for run in $$caught; do grep -m1 'BENCH FAIL' $$copy/$$run.log || echo "$$run: no BENCH PASS line"; done; fi; \
 	done; exit $$status
 

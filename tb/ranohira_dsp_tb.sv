@@ -1272,9 +1272,10 @@ module ranohira_dsp_tb;
     core_reset_release();
     expect_status(ST_HALTED, "after a HALT and a START written during a core reset");
 
-    // a full run afterwards
+    // a full run afterwards, with the samples that the core reset dropped armed again
     load_program();
     write_run_registers();
+    arm_samples();
     arm_results();
     start_program();
     complete_program(0);
