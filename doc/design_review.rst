@@ -404,8 +404,7 @@ shortest reset, and the status crossing, which the change leaves as it was.
                                                                                flop (sync_first_stage_patterns), the floorplan   on every layout (r37, r38)
                                                                                check fails one that does, and sign-off's
                                                                                crossings check too.
-   C10   The plan named no test of the change.                       low       The locked core_reset test writes a HALT and a    make core-reset-standin, make
-                                                                               START during a core reset, its stand-in runs it   core-reset-window
-                                                                               with the samples armed, and the window bench
-                                                                               covers the cases above.
+   C10   The plan named no test of the change.                       low       The locked core_reset test writes a HALT and a    Sign-off's bench and gatesim
+                                                                               START during a core reset, and the window bench   (run r39), make
+                                                                               covers the cases above.                           core-reset-window
    ====  ==========================================================  ========  ================================================  ===============================

@@ -1004,4 +1004,7 @@ changes for a chip.
                          so a chip times the block again
    core_rst_n arcs       a setup arc to ring_clk beside the one to core_clk in the
                          timing models
+   Sign-off              SIGNOFF PASS in all nine configurations with every own
+                         check, on layouts equal to run r38's byte for byte (run
+                         r39); not released
    ====================  ==============================================================

@@ -1869,8 +1869,9 @@ four-state reset check passes on the RTL and the synthesized netlist, and
 fails on the layout's netlist, because chain 2 ends on the status sender's
 payload[13], which has no reset, so scan_out[2] reads X after a reset in the
 functional mode. The derivative's own layout netlist fails the same way (run
-r30), and its record ran the check on the synthesized netlist alone. Both
-misses stand in the pending list (run r33).
+r30), and its record ran the check on the synthesized netlist alone.
+Releases 1.7 and 1.8 listed both misses in the pending list (run r33); the
+new layouts end every chain on a reset flop (run r38).
 
 18 Revision B of the deep-memory derivative
 ===========================================

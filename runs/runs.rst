@@ -44,7 +44,9 @@ alone. From r37 on every configuration carries the core reset of the command
 sender. The r37 rows give the first layouts with it, whose own checks found
 the faults that its record gives, and the r38 rows every configuration laid
 out again, ECO 2 and ECO 3 anew, with the ECO 2 row at a1d0611 giving
-sign-off's worst setup slack alone.
+sign-off's worst setup slack alone. The r39 rows give the same layouts,
+byte for byte, signed off with the locked bench's mended core_reset test,
+coverage and mutants.
 
 .. table:: Table 1. Runs
 
@@ -160,4 +162,13 @@ sign-off's worst setup slack alone.
    r38   4639235  Deep     sign-off   +0.176     0       +0.133    17        0      506,074        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
    r38   4639235  ECO 3    sign-off   +0.193     0       +0.124    6         0      507,466        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
    r38   4639235  Rev B    sign-off   +0.223     0       +0.107    19        0      510,955        SIGNOFF OPEN, recorded (r38_core_reset_layouts)
+   r39   d1b2d3c  1.0      sign-off   +0.108     0       +0.128    10        0      480,050        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  135 MHz  sign-off   +0.261     0       +0.135    66        0      486,201        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  ECO 1    sign-off   +0.109     0       +0.128    0         0      481,001        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  Compact  sign-off   +0.518     0       +0.096    26        0      497,753        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  ECO 2    sign-off   +0.287     0       +0.103    13        0      500,725        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  Low pow  sign-off   +0.288     0       +0.115    12        0      482,266        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  Deep     sign-off   +0.176     0       +0.133    17        0      506,074        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  ECO 3    sign-off   +0.193     0       +0.124    6         0      507,466        SIGNOFF PASS, recorded (r39_signoff)
+   r39   d1b2d3c  Rev B    sign-off   +0.223     0       +0.107    19        0      510,955        SIGNOFF PASS, recorded (r39_signoff)
    ====  =======  =======  =========  =========  ======  ========  ========  =====  =============  ====================================

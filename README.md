@@ -49,36 +49,28 @@ the pictures of the others from run r38: the
 
 ## Status
 
-No configuration is signed off. Every configuration now resets the ring
-node's command sender with the core as well as with the ring
-(`eco/core_reset_rtl.patch`), and every layout was built again from a clean
-checkout in run r38: commit 4639235, and 43873c4 for the compact derivative
-and ECO 2. Each gives SIGNOFF OPEN with the same four items open and every
-other check passing, and every own check passes. The four items all come
-from the locked bench's core_reset test, which no RTL can pass: its second
-core reset leaves the sample driver unarmed before the full run of the
-streams case that follows, which then ends with 0 of 297 results (run r37).
-Sign-off's bench and gatesim items of that run fail, and coverage and
-mutants, which need every run to pass, are not measured. The four stand in
-`signoff/pending`. Every check of the test before that full run passes, the
-HALT and START written during a core reset included, and
-`make core-reset-standin` runs the same test with the samples armed: it
-passes in every configuration and fails on the frozen RTL at that HALT and
-START.
+Every configuration is signed off: at commit d1b2d3c, clean checkouts with
+empty build folders gave SIGNOFF PASS in all nine, with coverage and mutants
+measured, and every own check passed (run r39). `signoff/pending` is empty.
+Every configuration resets the ring node's command sender with the core as
+well as with the ring (`eco/core_reset_rtl.patch`), and its layout is the one
+built in run r38 at commit 4639235 (43873c4 for the compact derivative and
+ECO 2), which run r39 repeated byte for byte.
 
 ECO 2 and ECO 3 are now laid out anew with their derivatives' settings,
 since their metal-only mappings found no usable spares on the derivatives'
-new layouts (runs r37, r38). Every chain now ends on a reset flop, so the
-four-state reset check passes on every final layout netlist, and the listed
-misses of the deep-memory derivative and ECO 3 are gone. Release 1.8 at
-commit ec2ad4e (run r36) is the last release, and the layouts of the current
-commit differ from its layouts. The RTL
+new layouts (runs r37, r38). Every chain ends on a reset flop, so the
+four-state reset check passes on every final layout netlist. Release 1.8 at
+commit ec2ad4e (run r36) is the last release; the layouts of the current
+commit differ from its layouts, and no release run has been made of them.
+The RTL
 is frozen at commit dddffe6, and `eco/` holds the patches that make applies to
 a copy of it. The low-power revision keeps release 1.0's outline and pins, and
 the derivatives theirs (integration notes, Section 21).
 
-Table 2 gives the targets against the results of run r38, whose record holds
-its sign-off lines. Clock figures, link slack, utilization and the MAC rate
+Table 2 gives the targets against the results of run r39, whose record holds
+its sign-off lines, coverage and mutants. Its layouts equal run r38's byte
+for byte, and so do its figures. Clock figures, link slack, utilization and the MAC rate
 come from the project's own reports and the bench's workload run, the MAC
 count from run r01, the rest from sign-off. Every configuration keeps release
 1.0's limits but the grade's core_clk period, the outline of the compact
@@ -87,8 +79,9 @@ deep-memory derivative's outline and die-area goal.
 
 | Target | Specification | Release 1.0 | 135 MHz grade | ECO 1 | Compact derivative | ECO 2 | Low-power revision | Deep-memory derivative | ECO 3 | Revision B |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Run, commit |  | [r38](runs/r38_core_reset_layouts.rst), 4639235 | [r38](runs/r38_core_reset_layouts.rst), 4639235 | [r38](runs/r38_core_reset_layouts.rst), 4639235 | [r38](runs/r38_core_reset_layouts.rst), 43873c4 | [r38](runs/r38_core_reset_layouts.rst), 43873c4 | [r38](runs/r38_core_reset_layouts.rst), 4639235 | [r38](runs/r38_core_reset_layouts.rst), 4639235 | [r38](runs/r38_core_reset_layouts.rst), 4639235 | [r38](runs/r38_core_reset_layouts.rst), 4639235 |
-| Signed off (SIGNOFF PASS and every own check) | every check passes | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) | no: SIGNOFF OPEN, the locked core_reset test (listed) |
+| Run, commit |  | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c | [r39](runs/r39_signoff.rst), d1b2d3c |
+| Signed off (SIGNOFF PASS and every own check) | every check passes | yes | yes | yes | yes | yes | yes | yes | yes | yes |
+| Bench coverage (lines, branches), mutants caught (all, control) | lines and branches at least 90 %, mutants at least 85 %, control mutants at least 70 % | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.45 %; 30 of 30, 19 of 20 | 100 %, 99.46 %; 30 of 30, 19 of 20 | 100 %, 99.46 %; 30 of 30, 19 of 20 |
 | core_clk setup slack, slow, 5 % OCV | period 8.333 ns (grade 7.407 ns) | +0.108 ns | +0.261 ns | +0.109 ns | +0.518 ns | +0.287 ns | +0.288 ns | +0.176 ns | +0.193 ns | +0.223 ns |
 | Hold slack, fast | met | +0.128 ns | +0.135 ns | +0.128 ns | +0.096 ns | +0.103 ns | +0.115 ns | +0.133 ns | +0.124 ns | +0.107 ns |
 | Both modes (func, shift) at both corners, shift setup slack | met | +14.89 ns | +16.91 ns | +14.89 ns | +15.99 ns | +15.60 ns | +15.58 ns | +15.17 ns | +15.72 ns | +15.76 ns |
@@ -138,9 +131,10 @@ ECO 3's release record and README status. After ec2ad4e came revision B's
 records, specification results, picture and integration notes, a CI
 change that prints each chain's run time, and release 1.8's record. After
 those came the core reset of the ring node's command sender, the
-specification's port timing and command bounds, and the layouts of runs r37
-and r38, none of them released. The [run table](runs/runs.rst) lists every
-run from r01 to r38.
+specification's port timing and command bounds, the layouts of runs r37
+and r38, and the locked bench's mended core_reset test with the sign-off of
+run r39, none of them released. The [run table](runs/runs.rst) lists every
+run from r01 to r39.
 
 ## Using it
 
@@ -153,10 +147,10 @@ one variable of Table 1.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI, in six chains that share no build folder (release 1.0 with the core_reset stand-in and the window bench, then ECO 1; the compact derivative and ECO 2, then the grade; the low-power revision; the deep-memory derivative's bench with mutants and proofs; its flow with the CW bit 54 check and ECO 3's bench; and the flows of revision B and ECO 3), with their benches, capture checks and proofs, and each flow through placement, the floorplan check, equivalence and the early sign-off check |
+| `make ci` | the test command of CI, in six chains that share no build folder (release 1.0 with the window bench, then ECO 1; the compact derivative and ECO 2, then the grade; the low-power revision; the deep-memory derivative's bench with mutants and proofs; its flow with the CW bit 54 check and ECO 3's bench; and the flows of revision B and ECO 3), with their benches, capture checks and proofs, and each flow through placement, the floorplan check, equivalence and the early sign-off check |
 | `make synth` ... `make eco` | one flow stage each (synth, floorplan, place, cts, route, final, eco), redone only when its inputs' content changes |
 | `make signoff` | `make signoff-run` (the whole sign-off run on the final layout) and then `make own-checks`, and for release 1.0, the compact derivative and the deep-memory derivative then ECO 1, ECO 2 or ECO 3. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `--release` applies the release bars |
-| `make own-checks` | floorplan check, utilization, clock report, link slack, worst paths, scan flush, four-state reset check (RTL, synthesized and final layout netlists), status capture check, the core_reset stand-in (`core-reset-standin`) and the bench of ring commands around a core reset (`core-reset-window`), for ECO 3 the spare listing, the proof of its final netlist and its seeded faults, and for revision B the spare listing and the proof of its final netlist |
+| `make own-checks` | floorplan check, utilization, clock report, link slack, worst paths, scan flush, four-state reset check (RTL, synthesized and final layout netlists), status capture check and the bench of ring commands around a core reset (`core-reset-window`), for ECO 3 the spare listing, the proof of its final netlist and its seeded faults, and for revision B the spare listing and the proof of its final netlist |
 | `make bench`, `make capture-check`, `make equiv` | sign-off's bench with coverage and mutants (`BENCH_CHECKS`), the status capture check, and the proof of the netlist against its RTL |
 | `make eco-src`, `eco-netlist`, `eco-cases` | a configuration's patched copy of `rtl/`, `model/` and `tb/` in its `src/`, ECO 1's netlist, and an ECO's or derivative's case folders from `tests/cases/generate_<set>.py` |
 | `make views`, `views-check`, `lef-compare`, `liberty-compare`, `antenna-compare`, `clock-compare` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at slow and fast, SDC of each mode), read back, and compared with another build's as tables in the build's `reports/` |
@@ -173,15 +167,9 @@ the thread count that built it, which for every recorded run is the default
 
 ## Open items
 
-`signoff/pending` lists four items, all from the core_reset test of the
-locked bench, which no RTL passes (run r37): sign-off's bench and gatesim
-items of that run, and coverage and mutants, which run only when every bench
-run passes. This round therefore measured no coverage and ran no mutants. The
-test passes once its samples are armed again before its last full run, which
-`make core-reset-standin` shows in every configuration, and the bench of ring
-commands around a core reset (`make core-reset-window`) covers the change at
-the ports. The other items below are limits of what was checked, beside those
-of the integration notes (Section 12, Not checked or estimated), such as layer
+`signoff/pending` is empty, and nothing below keeps a configuration from
+sign-off. The items are limits of what was checked, beside those of the
+integration notes (Section 12, Not checked or estimated), such as layer
 density and the views' extraction.
 
 Verification:
@@ -189,7 +177,8 @@ Verification:
 - A HALT written during a core reset cannot be told from a dropped one at the ports, since it would halt a halted core, and a core_clk that starts after core_rst_n rises is not simulated (review items C4 and C10).
 - A dropped CONTROL write is served with done set, as a command during a core reset always was, so a ring master that must know reads STATUS (review item C3).
 - ECO 3's tests share the derivative's bench runs under the twelve-run limit, and the deep-memory derivative's four new tests share bench runs with ECO 2's.
-- A control mutant (the status receiver's acknowledge stuck at 0) survived sign-off's bench in release 1.0, the grade and ECO 1 before this round, and `make capture-check` catches it (review item E4).
+- One control mutant, the status receiver's acknowledge stuck at 0, survives sign-off's bench in all nine configurations (19 of 20 control mutants caught, run r39), since it changes nothing at the ports. `make capture-check` catches it (review item E4; run r39 shows it on release 1.0's and revision B's sources).
+- The scan-mode arm of the reset synchronizer is the one branch that no bench run takes (run r39).
 - Sign-off's rtl check rests the multiplier partial products on random cycles, and the netlists are proved in full.
 - ECO 1's netlist for sign-off is release 1.0's with the ECO's edits, since a fresh synthesis left three registers undecided (run r15).
 - ECO 1's committed cases were checked by hand against `make ECO=eco1 eco-cases`, and CI does not regenerate them.
